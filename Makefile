@@ -30,15 +30,15 @@ STAGE_INPUTS_floorplan = flow/floorplan.tcl flow/tracks.tcl flow/libraries.tcl f
 STAGE_INPUTS_scan = flow/scan_replace.tcl flow/queries.tcl flow/config.mk
 STAGE_INPUTS_pdn = flow/pdn.tcl flow/config.mk
 STAGE_INPUTS_place = flow/place.tcl flow/config.mk
-STAGE_INPUTS_stitch = flow/stitch.tcl flow/check_layout.tcl flow/config.mk
+STAGE_INPUTS_stitch = flow/stitch.tcl flow/check_layout.tcl flow/queries.tcl flow/config.mk
 STAGE_INPUTS_cts = flow/cts.tcl flow/constraints.tcl flow/libraries.tcl $(wildcard flow/constraints/*.sdc)
-STAGE_SETTINGS_cts = CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_REPAIR_MARGIN SETUP_REPAIR_MARGIN SETUP_REPAIR_SECONDS
-STAGE_INPUTS_grt = flow/global_route.tcl flow/constraints.tcl
+STAGE_SETTINGS_cts = CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_BANK_TAP_REACH HOLD_REPAIR_MARGIN SETUP_REPAIR_MARGIN SETUP_REPAIR_SECONDS
+STAGE_INPUTS_grt = flow/global_route.tcl flow/queries.tcl flow/constraints.tcl
 STAGE_SETTINGS_grt = MACRO_PIN_ACCESS GLOBAL_ROUTE_ARGS GLOBAL_ROUTE_ITERATIONS MIN_CLOCK_ROUTING_LAYER DIODE_CELL FILL_CELLS HOLD_REPAIR_MARGIN SETUP_REPAIR_MARGIN
 STAGE_INPUTS_route = flow/route.tcl
 STAGE_SETTINGS_route = GLOBAL_ROUTE_ARGS MIN_CLOCK_ROUTING_LAYER DIODE_CELL ROUTE_ITERATIONS
 STAGE_INPUTS_final = flow/final.tcl flow/gds.sh
-STAGE_SETTINGS_final = FILL_OPTIONS
+STAGE_SETTINGS_final = FILL_OPTIONS GDS_ALLOW_EMPTY
 
 .PHONY: synth floorplan place early check-floorplan ci-flow
 .DELETE_ON_ERROR:
@@ -107,7 +107,14 @@ $(RESULTS_DIR)/8_grt.odb: $(RESULTS_DIR)/7_cts.odb $(STAMPS)/grt.md5
 $(RESULTS_DIR)/9_route.odb: $(RESULTS_DIR)/8_grt.odb $(STAMPS)/route.md5
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/9_route.log; exit $${PIPESTATUS[0]}
 
-# An ECO, when there is one, writes 9_route_eco.odb, which then takes over.
+# ECO
+# A scripted round of repair on the routed database, read with the
+# sign-off extraction. It writes 9_route_eco.odb, which then takes over.
+ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+.PHONY: eco
+eco: $(RESULTS_DIR)/9_route.odb
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) CORNERS="slow fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log; exit $${PIPESTATUS[0]}
+
 FINAL_SOURCE = $(if $(wildcard $(RESULTS_DIR)/9_route_eco.odb),9_route_eco.odb,9_route.odb)
 $(FINAL_DIR)/nowra_qp.gds: $(RESULTS_DIR)/$(FINAL_SOURCE) $(STAMPS)/final.md5
 	FINAL_SOURCE=$(FINAL_SOURCE) FINAL_DIR=$(FINAL_DIR) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log; exit $${PIPESTATUS[0]}

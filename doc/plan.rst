@@ -238,7 +238,7 @@ Clock tree
 
 The ``clk`` trunk runs from the pad to the centre of the lanes on Metal4 and
 Metal5 with a double-width, double-spacing rule. It crosses the northeast A
-pair on Metal5, which the macros leave free, and drops west of the pair. From
+stack on Metal5, which the macros leave free, and drops west of the stack. From
 the lane centre an H-tree spreads over the core and feeds the clock gates.
 Every stage has a fanout of at most 8.
 
@@ -512,12 +512,20 @@ These rules hold for every macro:
 
 Two two-port banks side by side take 2 x 702.83 = 1,405.66 um, plus their
 halos, which is more than a core of 1,400 um has and nearly all of one of
-1,550 um. The factor banks are therefore placed as face-to-face pairs in the
-corners. In a pair the lower bank is MX and the upper R0, so both pin edges
-face an 80 um channel, which keeps 60 um between halos. The pairs sit against
-the core edges. A J or R pair is
-702.83 x (2 x 136.97 + 80) = 702.83 x 353.94 um and an A pair
-416.64 x (2 x 118.78 + 80) = 416.64 x 317.56 um.
+1,550 um. The factor banks are therefore stacked in the west corners and the
+A banks in the east corners, all against the core edges. Every bank faces its
+own 80 um channel (60 um between halos), with the back of the next bank or
+the free core across it. The northern stacks have their pins down (R0) and the
+southern stacks up (MX), so the last bank of each stack faces the middle of
+the core.
+
+Earlier layouts placed the banks as face-to-face pairs around one channel.
+The J pair's channel then carried about 360 nets through an 80 um mouth that
+has about 260 horizontal tracks on Metal3 and Metal5 after derating, and
+global routing overflowed at the mouths and over the banks beside them (run
+r06). A stack of two banks with their channels is
+702.83 x (2 x 136.97 + 2 x 80) = 702.83 x 433.94 um for J or R, and
+416.64 x (2 x 118.78 + 80) = 416.64 x 317.56 um for A.
 
 .. list-table::
    :header-rows: 1
@@ -527,36 +535,40 @@ the core edges. A J or R pair is
      - lower-left corner in the 1,500 um core (um)
      - place
    * - ``u_qeven``, ``u_qodd``
-     - R0, MX
+     - R0, R0
      - (0, 1,363.03), (0, 1,146.06)
-     - northwest pair, channel opens east
-   * - ``u_reven``, ``u_rodd``
-     - R0, MX
-     - (0, 216.97), (0, 0)
-     - southwest pair, channel opens east
-   * - ``u_amat0``, ``u_amat1``
-     - R0, MX
-     - (1,083.36, 1,381.22), (1,083.36, 1,182.44)
-     - northeast pair, channel opens west
-   * - ``u_amat2``, ``u_amat3``
-     - R0, MX
-     - (1,083.36, 343.14), (1,083.36, 144.36)
-     - southeast pair above the bounds bank, channel opens west
+     - northwest stack, channels open east
+   * - ``u_linv``
+     - R0
+     - (0, 947.28)
+     - below the J stack, pins south towards the link receive logic
+   * - ``u_rodd``, ``u_reven``
+     - MX, MX
+     - (0, 0), (0, 216.97)
+     - southwest stack, channels open east
    * - ``u_vec``
      - MX
-     - (0, 413.94)
-     - 60 um above the R pair, pins north towards the lanes
+     - (0, 433.94)
+     - above the R stack, pins north towards the lanes
+   * - ``u_amat0``, ``u_amat1``
+     - R0, R0
+     - (1,083.36, 1,381.22), (1,083.36, 1,182.44)
+     - northeast stack, ``u_amat1`` facing the free core
+   * - ``u_amat3``, ``u_amat2``
+     - MX, MX
+     - (1,083.36, 144.36), (1,083.36, 343.14)
+     - southeast stack above the bounds bank, ``u_amat2`` facing the free core
    * - ``u_bounds``
      - MX
      - (715.52, 0)
-     - south edge under the southeast pair, pins north into an 80 um channel
-   * - ``u_linv``
-     - R0
-     - (0, 967.28)
-     - 60 um below the J pair, pins south towards the link receive logic
+     - south edge under the southeast stack, pins north into an 80 um channel
 
-The layout snaps these corners to the site and row grid. The pairs are
+The layout snaps these corners to the site and row grid. The stacks are
 anchored to the core corners and keep their places when the outline changes.
+Outside the pad ring the routing layers are closed: the global router had
+found free room in the seal-ring band and sent long nets round the west
+banks through it (run r06).
+
 The islands are first positions, which the trial placement may move within the
 rules above.
 
@@ -565,22 +577,22 @@ reads and write-backs travel about 200 to 350 um. The ratio test, the A-side
 operand registers and the bounds bank sit between the lanes and the A mouths.
 The wide buses run east-west on Metal3 and Metal5 through the middle band,
 where no macro blocks them. Link receive runs along the west edge between the
-J and R pairs and link transmit along the east edge between the A pairs, with
+J and R stacks and link transmit along the east edge between the A stacks, with
 each FIFO next to its pads.
 
 The bounds bank is longer than half the core. It first stood against the
 east edge at mid-height, where it cut the east half in two: run r02 found
 6,600 of the 11,250 global-route overflow over it, from north-south routes that
 crossed it. It now lies along the south edge with its pin edge facing north,
-so no route has to cross it, and the southeast A pair stands on it, 80 um
+so no route has to cross it, and the southeast A stack stands on it, 80 um
 higher. Its pins span its whole length, so the 80 um between its halo and the
-A pair form its channel, open to the west.
+A stack form its channel, open to the west.
 
 Width
 ~~~~~
 
-The pairs alone need 702.83 + 416.64 = 1,119.47 um, plus the gap between a
-factor pair and an A pair. The gap takes about 416 signals north-south
+The stacks alone need 702.83 + 416.64 = 1,119.47 um, plus the gap between a
+factor stack and an A stack. The gap takes about 416 signals north-south
 (below). At 60% of the Metal2 and Metal4 tracks this needs
 416 / 0.6 / 2 x 0.48 = 166 um, so the arrangement works from a core of about
 1,290 um. The 52% rule gives 1,400 to 1,550 um, a gap of 281 to 431 um.
@@ -628,17 +640,18 @@ Metal3 and Metal5 for east-west signals, and leave Metal1 to the cells.
      - 4.00
      - power only
 
-A factor pair sends through its mouth, for each bank, a read address and a
-write address (8 bits each), three enables for each port, 32 bits of write
-data and 32 bits of read data, 86 signals. This assumes that port A reads and
-port B writes, and that port B's read data, needed only by MBIST, is selected
-after the pin registers so that one 32-bit bus leaves each bank. The pair adds
-47 MBIST signals common to both banks and a port select, which makes
-2 x 86 + 47 + 1 = 220 in all. An A pair sends 2 x 75 + 45 = 195.
+A factor bank sends through its mouth a read address and a write address
+(8 bits each), three enables for each port, 32 bits of write data and
+32 bits of read data, 86 signals, plus the MBIST signals. This assumes that
+port A reads and port B writes, and that port B's read data, needed only by
+MBIST, is selected after the pin registers. On the placed database the
+count is higher, because buffers, hold delay cells and the channel's own
+cells add nets: 360 nets left the channel of a face-to-face J pair (run r06).
+Each bank therefore has a channel of its own.
 
 We keep every cut at or below 60% of its tracks, leaving the rest to power
 via stacks, pin access and detours. The north and south gaps are the free
-width between the factor pair and the A pair.
+width between the factor stack and the A stack.
 
 .. list-table::
    :header-rows: 1
@@ -649,18 +662,18 @@ width between the factor pair and the A pair.
      - tracks
      - signals
      - use
-   * - J or R channel mouth
+   * - J or R channel mouth, one bank
      - 80
      - Metal3, Metal5
      - 380
-     - 220
-     - 58%
-   * - A channel mouth
+     - about 180
+     - 47%
+   * - A channel mouth, one bank
      - 80
      - Metal3, Metal5
      - 380
-     - 195
-     - 51%
+     - about 110
+     - 29%
    * - north gap (J and A north traffic, clock trunk)
      - 380.53
      - Metal2, Metal4
@@ -691,23 +704,22 @@ width between the factor pair and the A pair.
      - 2,980
      - 645
      - 22%
-   * - middle band east-west, between the A pairs
+   * - middle band east-west, between the A stacks
      - 864.88
      - Metal3, Metal5
      - 3,965
      - about 500
      - 13%
 
-The J and R mouths are the tightest cuts. If the port B read data left the
-channel as a bus of its own, they would carry 283 signals (74%).
+The J and R mouths are the tightest cuts.
 
 Standard-cell area
 ~~~~~~~~~~~~~~~~~~
 
 At 1,500 um and 52%, 682,155 um\ :sup:`2` of cells fit. Each factor channel
-(702.83 x 80 um) holds its pair's 128 pin registers (63.5 um\ :sup:`2` scan
-flops) and 348 delay cells at one a pin, 13,800 um\ :sup:`2` in
-56,226 um\ :sup:`2`, or 25%. Two delay cells a pin raise this to 35%.
+(702.83 x 80 um) holds its bank's 64 pin registers (63.5 um\ :sup:`2` scan
+flops) and 174 delay cells at one a pin, 6,900 um\ :sup:`2` in
+56,226 um\ :sup:`2`, or 12%. Two delay cells a pin raise this to 17%.
 
 Power grid
 ----------

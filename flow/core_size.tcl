@@ -39,8 +39,9 @@ set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set cell_area [expr {$logic_area + $scan_growth}]
 set exact_side [expr {sqrt($macro_halo_area + $cell_area / $target)}]
 
-# The west column stacks both two-port pairs, the vector and L^-1 banks and
-# their channels, and the widest band holds a J pair beside an A pair with
+# The west column stacks the four factor banks, the L^-1 bank and their
+# channels, the east column the A banks, the vector and bounds banks and
+# theirs, and the widest band holds a factor bank beside an A bank with
 # room for the lanes between them.
 set channel $::env(MACRO_CHANNEL)
 set island $::env(ISLAND_CHANNEL)
@@ -48,7 +49,10 @@ lassign [macro_size $block u_qeven] two_port_width two_port_height
 lassign [macro_size $block u_amat0] single_port_width single_port_height
 lassign [macro_size $block u_vec] vec_width vec_height
 lassign [macro_size $block u_linv] linv_width linv_height
-set column [expr {4 * $two_port_height + 2 * $channel + $vec_height + $linv_height + 4 * $island}]
+lassign [macro_size $block u_bounds] bounds_width bounds_height
+set west [expr {4 * $two_port_height + 3 * $channel + $linv_height + 2 * $island}]
+set east [expr {4 * $single_port_height + 4 * $channel + $vec_height + $bounds_height + 2 * $island}]
+set column [expr {max($west, $east)}]
 set band [expr {$two_port_width + $single_port_width + 4 * $island}]
 set floor_side [expr {max($column, $band)}]
 set side [expr {10.0 * ceil(max($exact_side, $floor_side) / 10.0)}]

@@ -27,10 +27,11 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr root_only -repair_clock_nets
 
-# Each gate joins the nearest leaf net of its own tree that has room under
-# the fanout limit. The tree is walked down from its root through buffers.
-proc tree_leaves {block root} {
-    set leaves {}
+# Each gate first joins the nearest leaf net of its own tree that has room
+# under the fanout limit. The tree is walked down from its root through
+# buffers.
+proc tree_nets {block root} {
+    set nets {}
     set pending [list [$block findNet $root]]
     while {[llength $pending]} {
         set pending [lassign $pending net]
@@ -47,13 +48,15 @@ proc tree_leaves {block root} {
                 }
             }
         }
-        if {[llength $buffers]} {
-            lappend pending {*}$buffers
-        } elseif {$loads < 8} {
-            lappend leaves $net
-        }
+        lappend nets [list $net $loads [expr {[llength $buffers] == 0}]]
+        lappend pending {*}$buffers
     }
-    return $leaves
+    return $nets
+}
+
+proc driver_distance {net x y} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] bx by
+    return [expr {abs($bx - $x) + abs($by - $y)}]
 }
 
 foreach entry $gates {
@@ -61,9 +64,10 @@ foreach entry $gates {
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 1e18
-    foreach net [tree_leaves $block $root] {
-        lassign [[[$net getFirstOutput] getInst] getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    foreach candidate [tree_nets $block $root] {
+        lassign $candidate net loads leaf
+        if {!$leaf || $loads >= 8} continue
+        set distance [driver_distance $net $x $y]
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -73,7 +77,90 @@ foreach entry $gates {
         error "no leaf of $root for [$inst getName]"
     }
     [$inst findITerm CLK] connect $best
-    puts [format "%s on %s, %.0f um from its buffer" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# BANK CLOCK TAPS
+# On the nearest leaf a bank was clocked a gate delay and a long wire after
+# the registers, and set both the insertion delay and the skew (run r05).
+# Each gate moves to the tree net within reach whose arrival, with the
+# gate's own delay and a wire estimate, comes nearest the registers' median
+# arrival. Farther taps gave unbuffered clock wires over a millimetre long.
+proc late_arrival {pin} {
+    set worst -1e30
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set worst [expr {max($worst, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return $worst
+}
+
+proc bank_arrival {inst} {
+    set worst -1e30
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[$sink getInst] getMaster] ne "" && [[[$sink getInst] getMaster] isBlock]} {
+            set worst [expr {max($worst, [late_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]])}]
+        }
+    }
+    return $worst
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] ne "" &&
+        [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    lappend register_arrivals [late_arrival $pin]
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+puts [format "register clock arrival, median %.3f ns of %d pins" [expr {$target * 1e9}] [llength $register_arrivals]]
+
+set wire_delay 0.4e-12
+set reach [expr {$::env(CTS_BANK_TAP_REACH) * [$block getDbUnitsPerMicron]}]
+foreach entry $gates {
+    lassign $entry inst root
+    lassign [$inst getLocation] x y
+    set bank [bank_arrival $inst]
+    if {$bank < -1e29} continue
+    set gate_delay [expr {$bank - [late_arrival [get_pins [$inst getName]/CLK]]}]
+    set best ""
+    set best_error 1e30
+    foreach candidate [tree_nets $block $root] {
+        lassign $candidate net loads leaf
+        if {$loads >= 8 && $net ne [[$inst findITerm CLK] getNet]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set distance [driver_distance $net $x $y]
+        if {$distance > $reach && $net ne [[$inst findITerm CLK] getNet]} continue
+        set driver_arrival [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        set predicted [expr {$driver_arrival + $gate_delay + $wire_delay * $distance / 1000.0}]
+        set error [expr {abs($predicted - $target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_distance $distance
+            set best_predicted $predicted
+        }
+    }
+    set pin [$inst findITerm CLK]
+    puts [format "%s bank clock on the nearest leaf %.3f ns" [$inst getName] [expr {$bank * 1e9}]]
+    if {$best ne [$pin getNet]} {
+        $pin disconnect
+        $pin connect $best
+    }
+    puts [format "%s on %s, %.0f um from its buffer, bank clock predicted %.3f ns" \
+        [$inst getName] [$best getName] [expr {$best_distance / 1000.0}] [expr {$best_predicted * 1e9}]]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $gates {
+    set inst [lindex $entry 0]
+    if {[bank_arrival $inst] < -1e29} continue
+    puts [format "%s bank clock %.3f ns, registers' median %.3f ns" [$inst getName] \
+        [expr {[bank_arrival $inst] * 1e9}] [expr {$target * 1e9}]]
 }
 
 # The test clock's tree came out with 16 loads on its root buffer, over the

@@ -148,23 +148,26 @@ proc place_unit {block unit x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# Signal pins lie on the bottom edge in R0 and on the top edge in MX, so each
-# face-to-face pair has its upper bank in R0 and its lower bank in MX.
+# Signal pins lie on the bottom edge in R0 and on the top edge in MX. Each
+# bank has a channel of its own in front of its pins, with the back of the
+# next bank or the free core across it: a face-to-face pair sent about 360
+# nets through one 80 um mouth, which has about 260 tracks (run r06).
 set channel $::env(MACRO_CHANNEL)
-set island_gap $::env(ISLAND_CHANNEL)
 lassign [macro_size $block u_qeven] two_port_width two_port_height
 lassign [macro_size $block u_amat0] single_port_width single_port_height
 lassign [macro_size $block u_bounds] bounds_width bounds_height
 lassign [macro_size $block u_linv] linv_width linv_height
 lassign [macro_size $block u_vec] vec_width vec_height
 
-# J banks, northwest, channel open to the east
+# J banks and L^-1, northwest, pins down, channels open to the east
 place_unit $block u_qeven 0 [expr {$core_height - $two_port_height}] R0
-place_unit $block u_qodd 0 [expr {$core_height - 2 * $two_port_height - $channel}] MX
+place_unit $block u_qodd 0 [expr {$core_height - 2 * $two_port_height - $channel}] R0
+set linv_y [expr {$core_height - 2 * $two_port_height - 2 * $channel - $linv_height}]
+place_unit $block u_linv 0 $linv_y R0
 
-# R banks, southwest
-place_unit $block u_reven 0 [expr {$two_port_height + $channel}] R0
+# R banks, southwest, pins up
 place_unit $block u_rodd 0 0 MX
+place_unit $block u_reven 0 [expr {$two_port_height + $channel}] MX
 
 # Bounds bank along the south edge under the southeast A banks, pins up
 # into a channel of its own that opens west. At mid-height it cut the east
@@ -173,19 +176,16 @@ set east_column [expr {$core_width - $single_port_width}]
 place_unit $block u_bounds [expr {$core_width - $bounds_width}] 0 MX
 set bounds_top [expr {$bounds_height + $channel}]
 
-# A banks, northeast and southeast, channels open to the west
+# A banks, northeast pins down and southeast pins up, channels open to the
+# west. The vector bank closes the northeast stack, facing the free core.
+# Above the R banks it closed u_reven's channel, and routes crossed it
+# (run r06).
 place_unit $block u_amat0 $east_column [expr {$core_height - $single_port_height}] R0
-place_unit $block u_amat1 $east_column [expr {$core_height - 2 * $single_port_height - $channel}] MX
-place_unit $block u_amat2 $east_column [expr {$bounds_top + $single_port_height + $channel}] R0
+place_unit $block u_amat1 $east_column [expr {$core_height - 2 * $single_port_height - $channel}] R0
+set vec_y [expr {$core_height - 2 * $single_port_height - 2 * $channel - $vec_height}]
+place_unit $block u_vec [expr {$core_width - $vec_width}] $vec_y R0
+place_unit $block u_amat2 $east_column [expr {$bounds_top + $single_port_height + $channel}] MX
 place_unit $block u_amat3 $east_column $bounds_top MX
-
-# Vector bank above the R banks, pins up towards the lanes
-set vec_y [expr {2 * $two_port_height + $channel + $island_gap}]
-place_unit $block u_vec 0 $vec_y MX
-
-# L^-1 bank below the J banks, pins down towards the link receive logic
-set linv_y [expr {$core_height - 2 * $two_port_height - $channel - $island_gap - $linv_height}]
-place_unit $block u_linv 0 $linv_y R0
 
 # ROWS
 set halo $::env(MACRO_HALO)
@@ -202,11 +202,13 @@ proc channel_mouth {block x1 y1 x2 y2} {
         [expr {round(($core_x + $x2) * $dbu)}] [expr {round(($core_y + $y2) * $dbu)}]
 }
 set mouth $::env(CHANNEL_MOUTH)
-set northwest_channel [expr {$core_height - $two_port_height - $channel}]
-channel_mouth $block $two_port_width $northwest_channel [expr {$two_port_width + $mouth}] [expr {$northwest_channel + $channel}]
-channel_mouth $block $two_port_width $two_port_height [expr {$two_port_width + $mouth}] [expr {$two_port_height + $channel}]
-set northeast_channel [expr {$core_height - $single_port_height - $channel}]
-channel_mouth $block [expr {$east_column - $mouth}] $northeast_channel $east_column [expr {$northeast_channel + $channel}]
-channel_mouth $block [expr {$east_column - $mouth}] [expr {$bounds_top + $single_port_height}] $east_column [expr {$bounds_top + $single_port_height + $channel}]
+foreach bottom [list [expr {$core_height - $two_port_height - $channel}] [expr {$core_height - 2 * $two_port_height - 2 * $channel}] \
+                     $two_port_height] {
+    channel_mouth $block $two_port_width $bottom [expr {$two_port_width + $mouth}] [expr {$bottom + $channel}]
+}
+foreach bottom [list [expr {$core_height - $single_port_height - $channel}] [expr {$core_height - 2 * $single_port_height - 2 * $channel}] \
+                     [expr {$bounds_top + $single_port_height}]] {
+    channel_mouth $block [expr {$east_column - $mouth}] $bottom $east_column [expr {$bottom + $channel}]
+}
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb

@@ -18,6 +18,7 @@ $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" --template "$PLATFORM_DIR
     --reference-dir "$final" --map-files "$PLATFORM_DIR/sg13g2.map"
 
 # STREAM
+# The SRAM views hold a few empty bit-cell frames (GDS_ALLOW_EMPTY).
 cells="$PLATFORM_DIR/gds/sg13g2_stdcell.gds $PLATFORM_DIR/gds/sg13g2_io.gds $PLATFORM_DIR/gds/bondpad_70x70.gds"
 cells="$cells $sram_gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $sram_gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds"
 cells="$cells $sram_gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds"

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/queries.tcl
 read_db $::env(RESULTS_DIR)/7_cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
@@ -94,6 +95,18 @@ foreach inst [$block getInsts] {
         odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y1 [$box xMax] $y2
     }
 }
+# Outside the pad ring the router found free gcells and ran long nets
+# round the west banks through the seal-ring band, crossing the pads on
+# the way (run r06). That band is closed on every routing layer.
+set ring [expr {round(($::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)) * [$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $layer]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $ring}]
+    odb::dbObstruction_create $block $layer [$die xMin] [expr {[$die yMax] - $ring}] [$die xMax] [$die yMax]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {[$die xMin] + $ring}] [$die yMax]
+    odb::dbObstruction_create $block $layer [expr {[$die xMax] - $ring}] [$die yMin] [$die xMax] [$die yMax]
+}
 pin_access
 if {[catch {global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -verbose {*}$::env(GLOBAL_ROUTE_ARGS) \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_grt.rpt} message]} {
@@ -117,6 +130,8 @@ estimate_parasitics -global_routing
 set repair_start [clock seconds]
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100
 puts "setup repair done after [expr {[clock seconds] - $repair_start}] s"
+remove_rebuffer_chains $block
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -allow_setup_violations -max_buffer_percent 20

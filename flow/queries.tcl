@@ -49,3 +49,35 @@ proc macro_size {block unit} {
     set dbu [$block getDbUnitsPerMicron]
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
+
+# Single-fanout rebuffer cells next to another one, as setup repair strings
+# them. remove_buffers with no names would take every buffer, the clock
+# tree too, so an empty list removes nothing.
+proc remove_rebuffer_chains {block} {
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {![is_rebuffer $inst]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} continue
+        set driver [$input getFirstOutput]
+        if {($driver ne "NULL" && [is_rebuffer [$driver getInst]]) || [is_rebuffer [[lindex $loads 0] getInst]]} {
+            lappend chain [$inst getName]
+        }
+    }
+    puts "rebuffer chain cells removed: [llength $chain]"
+    if {[llength $chain]} {
+        remove_buffers {*}$chain
+    }
+}
+
+proc is_rebuffer {inst} {
+    return [string match rebuffer* [lindex [split [$inst getName] /] end]]
+}

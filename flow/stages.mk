@@ -4,6 +4,8 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE = 200
+# A bank clock gate may move to a tree net whose buffer stands this far away (um).
+export CTS_BANK_TAP_REACH = 300
 export HOLD_REPAIR_MARGIN = 0.08
 
 # ROUTING STAGES
@@ -19,3 +21,5 @@ export ROUTE_ITERATIONS ?= 40
 # Activ and poly fill is left out of the first pass, and the density check
 # judges what the metal fill leaves.
 export FILL_OPTIONS = -rd no_activ
+# The SRAM views hold empty bit-cell frames, which the stream may leave empty.
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

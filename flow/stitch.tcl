@@ -153,6 +153,14 @@ foreach share {10 100} {
     puts "setup repair on the worst $share% of endpoints done after $elapsed s"
     if {$elapsed >= $::env(SETUP_REPAIR_SECONDS)} break
 }
+
+# REBUFFER CHAINS
+# Setup repair strung up to 35 single-fanout rebuffer cells on some paths,
+# 4 ns on the worst (run r06). The chains are taken out, and setup is
+# repaired again without new buffers.
+remove_rebuffer_chains $block
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100 -skip_buffering
 report_tns
 report_wns
 report_checks -path_delay max -group_path_count 20 -format end

@@ -63,3 +63,12 @@ global router's total, taken as an estimate where the design was not routed.
      - not cleared in 30 iterations; 4,246 (estimate)
      - not routed
      - core 1,820 um, 57.3% of the free core at placement
+   * - :doc:`r06_bank_stacks`
+     - this commit
+     - clock tree, hold repair, global route (failed)
+     - -2.00 (placement); -1.47 with the rebuffer chains removed
+     - -256 (placement); -122
+     - 0.08 after repair
+     - 372 after 60 iterations
+     - not routed
+     - core 1,820 um, 57.0% of the free core at placement
