@@ -307,6 +307,21 @@ cycle, which gives the sequencer that long after the next ``start`` to copy
 the previous results out. The reciprocal is not part of ``special``, because
 the sequencer checks it on its way through a lane.
 
+All of this runs on one multiply-add of four stages, built like the lane
+with the work placed differently. Stage 1 stops the product tree at three
+carry-save rows, and stage 2 adds the last level in front of its compound
+adder, because the operand select leaves stage 1 the least room. Stage 3
+shifts by multiples of four only, and stage 4 shifts the rest before it
+rounds, because the two low bits of the leading-zero count settle last.
+Products leave after stage 2 on a rounding path of their own.
+
+Each operand select comes from a flop of its own, loaded from the step bits
+of the next cycle. A request starts only while the unit is idle, which an
+assertion checks. The exponent and class logic of stage 1 therefore reads
+the sequence terms alone and forces the few results that start changes, and
+the Booth digits of the start operand are encoded from ``a``, ``b`` and ``r``
+before ``op`` picks one.
+
 ``ratio_test`` takes candidates as (num, den, key) one a cycle, ``clear`` with
 the first and ``last`` with the last or alone for an empty set, compares
 num1*den2 with num2*den1 exactly, and gives the winner's key, num and den, or
@@ -320,6 +335,8 @@ passing one of them through the pipeline as a candidate against the other.
 * The input stage compares exponent sums against the slot's winner. When that
   winner is still being decided in stage B, both outcomes are prepared and the
   decision picks one. Where the sums differ by one, the incumbent's
-  significand is doubled here.
-* Stage A forms num1*den2 - num2*den1 as one carry-save tree of 26 Booth rows.
+  significand is doubled here. The candidate's significands are recoded into
+  radix-4 Booth digits in the same stage.
+* Stage A forms num1*den2 - num2*den1 as one carry-save tree of 26 Booth rows,
+  starting from the registered digits.
 * Stage B reads the sign and zero of the difference and updates the winner.

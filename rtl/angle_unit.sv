@@ -114,24 +114,47 @@ module angle_unit (
         return {(x[74:0] & y[74:0]) | (x[74:0] & z[74:0]) | (y[74:0] & z[74:0]), 1'b0};
     endfunction
 
-    // Sklansky prefix tree, {group propagate, group generate}
+    // Han-Carlson prefix tree, {group propagate, group generate}. No node
+    // drives more than two others, which keeps the mapper from rebuilding
+    // wide fanouts into long chains, at the cost of one more level.
     function automatic logic [151:0] prefix_tree(logic [75:0] generate_bits, logic [75:0] propagate_bits);
         logic [75:0] group_generate;
         logic [75:0] group_propagate;
-        int          j;
 
         group_generate  = generate_bits;
         group_propagate = propagate_bits;
-        for (int level = 0; level < 7; level++) begin
-            for (int i = 0; i < 76; i++) begin
-                if (((i >> level) & 1) != 0) begin
-                    j = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
-                    group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[j]);
-                    group_propagate[i] = group_propagate[i] & group_propagate[j];
-                end
+        for (int i = 1; i < 76; i += 2) begin
+            group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - 1]);
+            group_propagate[i] = group_propagate[i] & group_propagate[i - 1];
+        end
+        for (int level = 1; level < 7; level++) begin
+            for (int i = 75; i >= (1 << level); i -= 2) begin
+                group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - (1 << level)]);
+                group_propagate[i] = group_propagate[i] & group_propagate[i - (1 << level)];
             end
         end
+        for (int i = 2; i < 76; i += 2) begin
+            group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - 1]);
+            group_propagate[i] = group_propagate[i] & group_propagate[i - 1];
+        end
         return {group_propagate, group_generate};
+    endfunction
+
+    // Sum of two 11-bit words and a carry through a Kogge-Stone prefix
+    // tree, in which no node drives more than two others
+    function automatic logic [10:0] prefix_sum(logic [10:0] x, logic [10:0] y, logic carry_in);
+        logic [10:0] group_generate, group_propagate;
+
+        group_generate    = x & y;
+        group_propagate   = x ^ y;
+        group_generate[0] = group_generate[0] | (group_propagate[0] & carry_in);
+        for (int level = 0; level < 4; level++) begin
+            for (int i = 10; i >= (1 << level); i--) begin
+                group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - (1 << level)]);
+                group_propagate[i] = group_propagate[i] & group_propagate[i - (1 << level)];
+            end
+        end
+        return (x ^ y) ^ {group_generate[9:0], carry_in};
     endfunction
 
     // CONTROL STATE
@@ -182,18 +205,20 @@ module angle_unit (
     logic        setup_special;
     logic [31:0] setup_first_scaled;
     logic [31:0] setup_second_scaled;
-    logic signed [9:0] setup_square_offset;
     logic [31:0] drop_pivot;
     logic [31:0] drop_square_scaled;
 
-    function automatic logic [31:0] scale_down(logic [31:0] x, logic [7:0] exponent);
-        logic [8:0] shifted;
-
-        shifted = {1'b0, x[30:23]} + 9'd127 - {1'b0, exponent};
-        if (x[30:23] == 8'd0 || shifted[8] || shifted == 9'd0) begin
+    // x scaled so that the larger of the two exponents becomes 127, from
+    // the other exponent less its own. 127 - lag is the inverse of lag in
+    // seven bits, so no second adder follows the subtraction.
+    function automatic logic [31:0] scale_down(logic [31:0] x, logic signed [8:0] lag);
+        if (x[30:23] == 8'd0 || (~lag[8] & (lag[7] | (&lag[6:0])))) begin
             return {x[31], 31'd0};
         end
-        return {x[31], shifted[7:0], x[22:0]};
+        if (lag[8] || lag == 9'd0) begin
+            return {x[31], 8'd127, x[22:0]};
+        end
+        return {x[31], 1'b0, ~lag[6:0], x[22:0]};
     endfunction
 
     assign drop_pivot = previous_skip ? root_estimate : fma_result;
@@ -210,12 +235,20 @@ module angle_unit (
         end
     end
 
-    assign setup_exponent      = (setup_first[30:23] > setup_second[30:23]) ? setup_first[30:23] : setup_second[30:23];
+    // Both differences are formed side by side, and each decides alone.
+    logic signed [8:0] first_lag;    // second exponent less the first
+    logic signed [8:0] second_lag;   // first exponent less the second
+    logic              first_leads;
+
+    assign first_lag  = $signed(9'(prefix_sum({3'd0, setup_second[30:23]}, {3'b111, ~setup_first[30:23]}, 1'b1)));
+    assign second_lag = $signed(9'(prefix_sum({3'd0, setup_first[30:23]}, {3'b111, ~setup_second[30:23]}, 1'b1)));
+    assign first_leads = ~second_lag[8] & (second_lag != 9'd0);
+
+    assign setup_exponent      = first_leads ? setup_first[30:23] : setup_second[30:23];
     assign setup_second_zero   = (setup_second[30:23] == 8'd0);
     assign setup_special       = (setup_first[30:23] == 8'hFF) | (setup_second[30:23] == 8'hFF);
-    assign setup_first_scaled  = scale_down(setup_first, setup_exponent);
-    assign setup_second_scaled = scale_down(setup_second, setup_exponent);
-    assign setup_square_offset = 10'($signed({2'b00, setup_second[30:23]}) - $signed({2'b00, setup_exponent})) <<< 1;
+    assign setup_first_scaled  = scale_down(setup_first, first_lag);
+    assign setup_second_scaled = scale_down(setup_second, second_lag);
 
     // t1 was squared at exponent 127, so it takes twice the exponent step.
     // The step is formed from the pivot directly, beside the comparison
@@ -236,21 +269,18 @@ module angle_unit (
 
     // ISSUE
 
-    logic [31:0]       operand_a;
-    logic [31:0]       operand_b;
+    logic [22:0]       operand_fraction;    // fraction of the multiplicand
     logic [31:0]       operand_c;
     logic              operand_raw;
     logic signed [9:0] operand_offset;
 
     logic [22:0] start_fraction;
-    logic [31:0] start_square;
     logic        start_exit;
     logic        drop_exit;
     logic        square_parity;
     logic [1:0]  root_shift;
 
     assign start_fraction = (op == OP_RECIP) ? a[22:0] : (op == OP_GIVENS) ? b[22:0] : r[22:0];
-    assign start_square   = {1'b0, 8'd127, start_fraction};
     assign square_parity  = ~sum_of_squares[23];
     assign root_shift     = {1'b0, sum_of_squares[30:23] == 8'd129};
 
@@ -261,49 +291,49 @@ module angle_unit (
 
     assign recip_half = {1'b1, 7'b0111111, ~recip_square[23], recip_square[22:0]};
 
+    // Operand selects, one flop for each source and operand, loaded from
+    // the step bits of the next cycle so that no OR of steps sits in front
+    // of the multiplexers
+    logic [10:0] pick_a;
+    logic [5:0]  pick_b;
+    logic [2:0]  pick_c;    // mul_result, seed_base, 1.5; none gives -0
+    logic        pick_raw;
+
     logic [31:0] sequence_a;
     logic [31:0] sequence_b;
     logic [31:0] sequence_c;
 
     always_comb begin
-        sequence_a = ({32{pivot_at[1]}} & {~s[31], s[30:0]})
-                   | ({32{pivot_at[2] | core_at[20]}} & second_scaled)
-                   | ({32{pivot_at[3]}} & c)
-                   | ({32{core_at[2] | core_at[19]}} & first_scaled)
-                   | ({32{core_at[7] | recip_at[5]}} & seed_slope)
-                   | ({32{core_at[11] | recip_at[9]}} & fma_result)
-                   | ({32{core_at[13]}} & {1'b1, 7'b0111111, square_parity, sum_of_squares[22:0]})
-                   | ({32{recip_at[11]}} & recip_half)
-                   | ({32{core_at[17]}} & seed_estimate)
-                   | ({32{recip_at[15]}} & recip_estimate)
-                   | ({32{core_at[21]}} & sum_of_squares);
-        sequence_b = ({32{pivot_at[1] | core_at[7] | recip_at[5]}} & fraction_offset)
-                   | ({32{pivot_at[2]}} & second_scaled)
-                   | ({32{pivot_at[3] | core_at[20] | core_at[21]}} & root_estimate)
-                   | ({32{core_at[2]}} & first_scaled)
-                   | ({32{core_at[11] | core_at[17] | recip_at[9] | recip_at[15]}} & fma_result)
-                   | ({32{core_at[13] | core_at[19] | recip_at[11]}} & mul_result);
-        if (pivot_at[3] || (core_at[2] && op_q != OP_DROP)) begin
-            sequence_c = mul_result;
-        end else if (core_at[2] || core_at[7] || recip_at[5]) begin
-            sequence_c = seed_base;
-        end else if (core_at[13] || recip_at[11]) begin
-            sequence_c = WORD_ONE_AND_HALF;
-        end else begin
-            sequence_c = WORD_NEG_ZERO;
-        end
+        sequence_a = ({32{pick_a[0]}} & {~s[31], s[30:0]})
+                   | ({32{pick_a[1]}} & second_scaled)
+                   | ({32{pick_a[2]}} & c)
+                   | ({32{pick_a[3]}} & first_scaled)
+                   | ({32{pick_a[4]}} & seed_slope)
+                   | ({32{pick_a[5]}} & fma_result)
+                   | ({32{pick_a[6]}} & {1'b1, 7'b0111111, square_parity, sum_of_squares[22:0]})
+                   | ({32{pick_a[7]}} & recip_half)
+                   | ({32{pick_a[8]}} & seed_estimate)
+                   | ({32{pick_a[9]}} & recip_estimate)
+                   | ({32{pick_a[10]}} & sum_of_squares);
+        sequence_b = ({32{pick_b[0]}} & fraction_offset)
+                   | ({32{pick_b[1]}} & second_scaled)
+                   | ({32{pick_b[2]}} & root_estimate)
+                   | ({32{pick_b[3]}} & first_scaled)
+                   | ({32{pick_b[4]}} & fma_result)
+                   | ({32{pick_b[5]}} & mul_result);
+        sequence_c = ({32{pick_c[0]}} & mul_result)
+                   | ({32{pick_c[1]}} & seed_base)
+                   | ({32{pick_c[2]}} & WORD_ONE_AND_HALF)
+                   | ({32{pick_c == 3'd0}} & WORD_NEG_ZERO);
     end
 
     // The sequence terms are all clear in the cycle of start, and c is then -0.
-    assign operand_a   = ({32{start}} & start_square) | sequence_a;
-    assign operand_b   = ({32{start}} & start_square) | sequence_b;
-    assign operand_c   = sequence_c;
-    assign operand_raw = core_at[7] | recip_at[5];
+    assign operand_fraction = ({23{start}} & start_fraction) | sequence_a[22:0];
+    assign operand_c        = sequence_c;
+    assign operand_raw      = pick_raw;
 
     always_comb begin
-        if (start) begin
-            operand_offset = (op == OP_GIVENS || op == OP_ADD) ? setup_square_offset : 10'sd0;
-        end else if (recip_at[15]) begin
+        if (recip_at[15]) begin
             operand_offset = 10'sd127 - $signed({2'b00, recip_exponent}) - $signed({9'd0, recip_root_shift});
         end else if (core_at[17]) begin
             operand_offset = -$signed({8'd0, root_shift});
@@ -324,17 +354,21 @@ module angle_unit (
     logic        product_inf;
     logic        any_nan;
 
-    assign a_zero = (operand_a[30:23] == 8'h00);
-    assign b_zero = operand_raw ? (operand_b[17:0] == 18'd0) : (operand_b[30:23] == 8'h00);
+    // In the cycle of start every sequence term is clear and c is -0, and
+    // both operands are a significand at exponent 127. The exponent and
+    // class logic therefore reads the sequence words, which keeps start off
+    // the alignment, and only the results that start changes are forced.
+    assign a_zero = ~start & (sequence_a[30:23] == 8'h00);
+    assign b_zero = ~start & (operand_raw ? (sequence_b[17:0] == 18'd0) : (sequence_b[30:23] == 8'h00));
     assign c_zero = (operand_c[30:23] == 8'h00);
-    assign a_inf  = (operand_a[30:23] == 8'hFF) & (operand_a[22:0] == 23'd0);
-    assign b_inf  = (operand_b[30:23] == 8'hFF) & (operand_b[22:0] == 23'd0);
+    assign a_inf  = (sequence_a[30:23] == 8'hFF) & (sequence_a[22:0] == 23'd0);
+    assign b_inf  = (sequence_b[30:23] == 8'hFF) & (sequence_b[22:0] == 23'd0);
     assign c_inf  = (operand_c[30:23] == 8'hFF) & (operand_c[22:0] == 23'd0);
-    assign a_nan  = (operand_a[30:23] == 8'hFF) & (operand_a[22:0] != 23'd0);
-    assign b_nan  = (operand_b[30:23] == 8'hFF) & (operand_b[22:0] != 23'd0);
+    assign a_nan  = (sequence_a[30:23] == 8'hFF) & (sequence_a[22:0] != 23'd0);
+    assign b_nan  = (sequence_b[30:23] == 8'hFF) & (sequence_b[22:0] != 23'd0);
     assign c_nan  = (operand_c[30:23] == 8'hFF) & (operand_c[22:0] != 23'd0);
 
-    assign product_sign = operand_a[31] ^ operand_b[31];
+    assign product_sign = sequence_a[31] ^ sequence_b[31];
     assign product_zero = a_zero | b_zero;
     assign product_inf  = a_inf | b_inf;
     assign any_nan = a_nan | b_nan | c_nan
@@ -348,11 +382,43 @@ module angle_unit (
     // the window is placed from the nominal exponent.
     logic [23:0] multiplicand;
     logic [26:0] multiplier;
+    logic [38:0] digits;          // {one, two, negative} of each radix-4 digit
     logic [75:0] booth_rows [13];
 
-    assign multiplicand = {1'b1, operand_a[22:0]};
-    assign multiplier   = operand_raw ? {2'b00, 6'd0, operand_b[17:0], 1'b0}
-                                      : {2'b00, 1'b1, operand_b[22:0], 1'b0};
+    function automatic logic [38:0] booth_digits(logic [26:0] x);
+        logic [38:0] encoded;
+
+        for (int i = 0; i < 13; i++) begin
+            encoded[3 * i + 2] = x[2 * i + 1] ^ x[2 * i];
+            encoded[3 * i + 1] = (x[2 * i + 2] & ~x[2 * i + 1] & ~x[2 * i]) | (~x[2 * i + 2] & x[2 * i + 1] & x[2 * i]);
+            encoded[3 * i]     = x[2 * i + 2];
+        end
+        return encoded;
+    endfunction
+
+    // The start operand is encoded from each input before op picks one, so
+    // that the encoder sits beside the select rather than behind it.
+    logic [38:0] start_digits;
+
+    always_comb begin
+        logic [38:0] from_a, from_b, from_r;
+
+        from_a = booth_digits({2'b00, 1'b1, a[22:0], 1'b0});
+        from_b = booth_digits({2'b00, 1'b1, b[22:0], 1'b0});
+        from_r = booth_digits({2'b00, 1'b1, r[22:0], 1'b0});
+        if (op == OP_RECIP) begin
+            start_digits = from_a;
+        end else if (op == OP_GIVENS) begin
+            start_digits = from_b;
+        end else begin
+            start_digits = from_r;
+        end
+    end
+
+    assign multiplicand = {1'b1, operand_fraction};
+    assign multiplier   = operand_raw ? {2'b00, 6'd0, sequence_b[17:0], 1'b0}
+                                      : {2'b00, 1'b1, sequence_b[22:0], 1'b0};
+    assign digits       = start ? start_digits : booth_digits(multiplier);
 
     always_comb begin
         logic        one, two, negative;
@@ -363,10 +429,9 @@ module angle_unit (
             booth_rows[i] = 76'd0;
         end
         for (int i = 0; i < 13; i++) begin
-            one      = multiplier[2 * i + 1] ^ multiplier[2 * i];
-            two      = (multiplier[2 * i + 2] & ~multiplier[2 * i + 1] & ~multiplier[2 * i])
-                     | (~multiplier[2 * i + 2] & multiplier[2 * i + 1] & multiplier[2 * i]);
-            negative = multiplier[2 * i + 2];
+            one       = digits[3 * i + 2];
+            two       = digits[3 * i + 1];
+            negative  = digits[3 * i];
             magnitude = ({25{one}} & {1'b0, multiplicand}) | ({25{two}} & {multiplicand, 1'b0});
             row = {~negative, magnitude ^ {25{negative}}};
             booth_rows[i] = booth_rows[i] | (76'(row) << (2 * i));
@@ -380,14 +445,14 @@ module angle_unit (
         booth_rows[0] = booth_rows[0] | ROW_ZERO_CONSTANT;
     end
 
-    logic [75:0] product_sum;
-    logic [75:0] product_carry;
+    // The tree stops at three rows, and its last level runs in stage 2,
+    // which has the shorter path of the two.
+    logic [75:0] product_rows [3];
 
     always_comb begin
         logic [75:0] level_a [9];
         logic [75:0] level_b [6];
         logic [75:0] level_c [4];
-        logic [75:0] level_d [3];
 
         for (int i = 0; i < 4; i++) begin
             level_a[2 * i]     = carry_save_sum(booth_rows[3 * i], booth_rows[3 * i + 1], booth_rows[3 * i + 2]);
@@ -405,12 +470,9 @@ module angle_unit (
             level_c[2 * i + 1] = carry_save_carry(level_b[3 * i], level_b[3 * i + 1], level_b[3 * i + 2]);
         end
 
-        level_d[0] = carry_save_sum(level_c[0], level_c[1], level_c[2]);
-        level_d[1] = carry_save_carry(level_c[0], level_c[1], level_c[2]);
-        level_d[2] = level_c[3];
-
-        product_sum   = carry_save_sum(level_d[0], level_d[1], level_d[2]);
-        product_carry = carry_save_carry(level_d[0], level_d[1], level_d[2]);
+        product_rows[0] = carry_save_sum(level_c[0], level_c[1], level_c[2]);
+        product_rows[1] = carry_save_carry(level_c[0], level_c[1], level_c[2]);
+        product_rows[2] = level_c[3];
     end
 
     // MULTIPLY-ADD STAGE 1 ADDEND ALIGNMENT
@@ -425,9 +487,73 @@ module angle_unit (
     logic              addend_sticky;
     logic signed [9:0] exponent_reference;
 
-    assign shift_raw        = $signed({2'b00, operand_a[30:23]}) + $signed({2'b00, operand_b[30:23]})
-                            - $signed({2'b00, operand_c[30:23]}) - 10'sd100;
-    assign product_exponent = $signed({2'b00, operand_a[30:23]}) + $signed({2'b00, operand_b[30:23]}) - 10'sd127;
+    // ea + eb - ec - 100 as ea + eb + ~ec - 99, reduced to two words first
+    // so that its sign, which decides whether the product is kept, comes
+    // out of a prefix tree.
+    always_comb begin
+        logic [9:0] exponent_a, exponent_b, addend_inverted, offset;
+        logic [9:0] partial_sum, partial_carry, term_sum, term_carry;
+
+        exponent_a      = {2'b00, sequence_a[30:23]};
+        exponent_b      = {2'b00, sequence_b[30:23]};
+        addend_inverted = {2'b11, ~operand_c[30:23]};
+        offset          = -10'd99;
+        partial_sum     = exponent_a ^ exponent_b ^ addend_inverted;
+        partial_carry   = {(exponent_a[8:0] & exponent_b[8:0]) | (exponent_a[8:0] & addend_inverted[8:0])
+                           | (exponent_b[8:0] & addend_inverted[8:0]), 1'b0};
+        term_sum        = partial_sum ^ partial_carry ^ offset;
+        term_carry      = {(partial_sum[8:0] & partial_carry[8:0]) | (partial_sum[8:0] & offset[8:0])
+                           | (partial_carry[8:0] & offset[8:0]), 1'b0};
+        shift_raw       = $signed(10'(prefix_sum({1'b0, term_sum}, {1'b0, term_carry}, 1'b0)));
+    end
+
+    // ea + eb - 127, and the same plus the step's offset for the multiply
+    // exit, each as two carry-save words ahead of a prefix adder. At start
+    // the product exponent is 127 and the square's offset comes straight
+    // from the two input exponents, as 2 es - 2 ef + 127 when ef leads.
+    logic signed [10:0] offset_exponent;
+    logic signed [9:0]  step_exponent;
+    logic signed [10:0] step_offset_exponent;
+    logic signed [10:0] start_exponent;
+
+    always_comb begin
+        logic [10:0] doubled_second, doubled_first_inverted, bias;
+        logic [10:0] partial_sum, partial_carry;
+
+        doubled_second         = {2'd0, setup_second[30:23], 1'b0};
+        doubled_first_inverted = {2'b11, ~setup_first[30:23], 1'b1};
+        bias                   = 11'd128;
+        partial_sum            = doubled_second ^ doubled_first_inverted ^ bias;
+        partial_carry          = {(doubled_second[9:0] & doubled_first_inverted[9:0]) | (doubled_second[9:0] & bias[9:0])
+                                  | (doubled_first_inverted[9:0] & bias[9:0]), 1'b0};
+        if ((op == OP_GIVENS || op == OP_ADD) && first_leads) begin
+            start_exponent = $signed(prefix_sum(partial_sum, partial_carry, 1'b0));
+        end else begin
+            start_exponent = 11'sd127;
+        end
+    end
+
+    always_comb begin
+        logic [10:0] exponent_a, exponent_b, bias, offset;
+        logic [10:0] partial_sum, partial_carry, term_sum, term_carry;
+
+        exponent_a       = {3'd0, sequence_a[30:23]};
+        exponent_b       = {3'd0, sequence_b[30:23]};
+        bias             = -11'd127;
+        offset           = {operand_offset[9], operand_offset};
+        partial_sum      = exponent_a ^ exponent_b ^ bias;
+        partial_carry    = {(exponent_a[9:0] & exponent_b[9:0]) | (exponent_a[9:0] & bias[9:0])
+                            | (exponent_b[9:0] & bias[9:0]), 1'b0};
+        term_sum         = partial_sum ^ partial_carry ^ offset;
+        term_carry       = {(partial_sum[9:0] & partial_carry[9:0]) | (partial_sum[9:0] & offset[9:0])
+                            | (partial_carry[9:0] & offset[9:0]), 1'b0};
+        step_exponent        = $signed(10'(prefix_sum(partial_sum, partial_carry, 1'b0)));
+        step_offset_exponent = $signed(prefix_sum(term_sum, term_carry, 1'b0));
+    end
+
+    assign product_exponent = start ? 10'sd127 : step_exponent;
+    assign offset_exponent  = start ? start_exponent : step_offset_exponent;
+
     assign addend_dominates = shift_raw[9] & ~c_zero;
     assign keep_product     = ~product_zero & ~addend_dominates;
 
@@ -440,11 +566,13 @@ module angle_unit (
         end
     end
 
+    // Shift from the low bit of the amount up, because the adder settles
+    // the low bits first.
     always_comb begin
         logic [97:0] step;
 
         step = {1'b1, operand_c[22:0], 74'd0};
-        for (int i = 6; i >= 0; i--) begin
+        for (int i = 0; i < 7; i++) begin
             if (shift_raw[i]) begin
                 step = step >> (1 << i);
             end
@@ -472,9 +600,8 @@ module angle_unit (
 
     // MULTIPLY-ADD STAGE 1 REGISTERS
 
-    logic [49:0]        s1_product_sum;
-    logic [49:0]        s1_product_carry;
-    logic               s1_product_top;
+    logic [50:0]        s1_product_rows [3];
+    logic               s1_product_kept;
     logic [73:0]        s1_addend;
     logic               s1_sticky;
     logic               s1_subtract;
@@ -489,9 +616,10 @@ module angle_unit (
     logic               s1_inf_sign;
 
     always_ff @(posedge clk) begin
-        s1_product_sum      <= keep_product ? product_sum[49:0] : 50'd0;
-        s1_product_carry    <= keep_product ? product_carry[49:0] : 50'd0;
-        s1_product_top      <= ~keep_product | product_sum[50] | product_carry[50];
+        s1_product_rows[0]  <= keep_product ? product_rows[0][50:0] : 51'd0;
+        s1_product_rows[1]  <= keep_product ? product_rows[1][50:0] : 51'd0;
+        s1_product_rows[2]  <= keep_product ? product_rows[2][50:0] : 51'd0;
+        s1_product_kept     <= keep_product;
         s1_addend           <= (product_sign ^ operand_c[31]) ? ~addend_window : addend_window;
         s1_sticky           <= addend_sticky;
         s1_subtract         <= product_sign ^ operand_c[31];
@@ -499,11 +627,29 @@ module angle_unit (
         s1_addend_sign      <= operand_c[31];
         s1_zero_sign        <= product_zero & c_zero & product_sign & operand_c[31];
         s1_exponent         <= exponent_reference;
-        s1_product_exponent <= 11'(product_exponent) + 11'(operand_offset);
+        s1_product_exponent <= offset_exponent;
         s1_product_zero     <= product_zero;
         s1_nan              <= any_nan;
         s1_inf              <= product_inf | c_inf;
         s1_inf_sign         <= product_inf ? product_sign : operand_c[31];
+    end
+
+    // MULTIPLY-ADD STAGE 2 PRODUCT ROWS
+
+    // The rows add up to the product plus 2^50 modulo 2^51. A dropped
+    // product comes in as zero rows, and its flag stands in for bit 50.
+    logic [49:0] merged_sum;
+    logic [49:0] merged_carry;
+    logic        merged_top;
+
+    always_comb begin
+        logic [75:0] sum, carry;
+
+        sum          = carry_save_sum(76'(s1_product_rows[0]), 76'(s1_product_rows[1]), 76'(s1_product_rows[2]));
+        carry        = carry_save_carry(76'(s1_product_rows[0]), 76'(s1_product_rows[1]), 76'(s1_product_rows[2]));
+        merged_sum   = sum[49:0];
+        merged_carry = carry[49:0];
+        merged_top   = ~s1_product_kept | sum[50] | carry[50];
     end
 
     // MULTIPLY EXIT
@@ -517,9 +663,11 @@ module angle_unit (
     logic [49:0]        zero_test;
     logic               select_high;
     logic               tie_high, tie_low;
-    logic [22:0]        mul_fraction;
+    logic [22:0]        high_fraction, low_fraction;
     logic signed [10:0] mul_exponent_plain, mul_exponent_one, mul_exponent_two;
-    logic signed [10:0] mul_exponent;
+    logic [31:0]        word_plain, word_one, word_two;
+    logic               special_product;
+    logic [31:0]        special_word;
     logic [31:0]        mul_word;
 
     function automatic logic [49:0] add_rows(logic [49:0] x, logic [49:0] y, int position);
@@ -532,38 +680,59 @@ module angle_unit (
         return (sum[49:0] ^ carry[49:0]) ^ {tree[48:0], 1'b0};
     endfunction
 
-    assign injected_high = add_rows(s1_product_sum, s1_product_carry, 23);
-    assign injected_low  = add_rows(s1_product_sum, s1_product_carry, 22);
+    assign injected_high = add_rows(merged_sum, merged_carry, 23);
+    assign injected_low  = add_rows(merged_sum, merged_carry, 22);
 
-    assign zero_test = (s1_product_sum ^ s1_product_carry) ^ {s1_product_sum[48:0] | s1_product_carry[48:0], 1'b0};
+    assign zero_test = (merged_sum ^ merged_carry) ^ {merged_sum[48:0] | merged_carry[48:0], 1'b0};
     assign tie_high  = ~injected_high[23] & ~(|zero_test[22:0]);
     assign tie_low   = ~injected_low[22] & ~(|zero_test[21:0]);
 
     // A product that rounds up to 2^47 takes the upper path, which gives the
     // same word.
-    assign select_high  = injected_low[48] | injected_low[47];
-    assign mul_fraction = select_high ? {injected_high[46:25], injected_high[24] & ~tie_high}
-                                      : {injected_low[45:24], injected_low[23] & ~tie_low};
+    assign select_high   = injected_low[48] | injected_low[47];
+    assign high_fraction = {injected_high[46:25], injected_high[24] & ~tie_high};
+    assign low_fraction  = {injected_low[45:24], injected_low[23] & ~tie_low};
+
+    // Each exponent candidate gets its whole word, range included, beside
+    // the adder, so that the adder's top bits only pick one of three words.
+    function automatic logic [31:0] candidate_word(logic sign, logic signed [10:0] exponent, logic [22:0] fraction);
+        if (exponent < 11'sd1) begin
+            return {sign, 31'd0};
+        end else if (exponent > 11'sd254) begin
+            return {sign, 8'hFF, 23'd0};
+        end
+        return {sign, exponent[7:0], fraction};
+    endfunction
 
     assign mul_exponent_plain = s1_product_exponent;
     assign mul_exponent_one   = s1_product_exponent + 11'sd1;
     assign mul_exponent_two   = s1_product_exponent + 11'sd2;
-    assign mul_exponent       = ~select_high ? mul_exponent_plain
-                              : injected_high[48] ? mul_exponent_two : mul_exponent_one;
+
+    assign word_plain = candidate_word(s1_product_sign, mul_exponent_plain, low_fraction);
+    assign word_one   = candidate_word(s1_product_sign, mul_exponent_one, high_fraction);
+    assign word_two   = candidate_word(s1_product_sign, mul_exponent_two, high_fraction);
+
+    assign special_product = s1_nan | s1_inf | s1_product_zero;
 
     always_comb begin
         if (s1_nan) begin
-            mul_word = WORD_NAN;
+            special_word = WORD_NAN;
         end else if (s1_inf) begin
-            mul_word = {s1_inf_sign, 8'hFF, 23'd0};
-        end else if (s1_product_zero) begin
-            mul_word = {s1_zero_sign, 31'd0};
-        end else if (mul_exponent < 11'sd1) begin
-            mul_word = {s1_product_sign, 31'd0};
-        end else if (mul_exponent > 11'sd254) begin
-            mul_word = {s1_product_sign, 8'hFF, 23'd0};
+            special_word = {s1_inf_sign, 8'hFF, 23'd0};
         end else begin
-            mul_word = {s1_product_sign, mul_exponent[7:0], mul_fraction};
+            special_word = {s1_zero_sign, 31'd0};
+        end
+    end
+
+    always_comb begin
+        if (special_product) begin
+            mul_word = special_word;
+        end else if (!select_high) begin
+            mul_word = word_plain;
+        end else if (injected_high[48]) begin
+            mul_word = word_two;
+        end else begin
+            mul_word = word_one;
         end
     end
 
@@ -582,8 +751,8 @@ module angle_unit (
     logic        reverse;
     logic [74:0] magnitude;
 
-    assign product_row       = {25'h1FFFFFF, ~s1_product_top, s1_product_sum};
-    assign product_carry_row = {24'd0, s1_product_top, 1'b0, s1_product_carry};
+    assign product_row       = {25'h1FFFFFF, ~merged_top, merged_sum};
+    assign product_carry_row = {24'd0, merged_top, 1'b0, merged_carry};
     assign addend_row        = {{2{s1_subtract}}, s1_addend};
 
     assign final_sum   = carry_save_sum(product_row, product_carry_row, addend_row);
@@ -636,7 +805,7 @@ module angle_unit (
 
     logic [6:0]  leading_zeros;
     logic        magnitude_zero;
-    logic [74:0] normalized;
+    logic [74:0] coarse_normalized;
 
     always_comb begin
         logic       zero_level  [8][128];
@@ -664,16 +833,41 @@ module angle_unit (
         magnitude_zero = zero_level[7][0];
     end
 
+    // The two low count bits settle last, so their shift is left to stage 4,
+    // on three more bits of the register.
     always_comb begin
-        normalized = s2_magnitude;
-        for (int i = 6; i >= 0; i--) begin
+        coarse_normalized = s2_magnitude;
+        for (int i = 6; i >= 2; i--) begin
             if (leading_zeros[i]) begin
-                normalized = normalized << (1 << i);
+                coarse_normalized = coarse_normalized << (1 << i);
             end
         end
     end
 
-    logic [24:0]       s3_normalized;
+    // A bit ends up below the round position exactly when some set bit lies
+    // 25 or more places above it. Testing that on the magnitude keeps the
+    // sticky off the count and the shifter.
+    logic [74:25] upper_any;
+    logic         below_round;
+
+    // Suffix OR, Kogge-Stone
+    always_comb begin
+        logic [74:0] span;
+
+        span = s2_magnitude;
+        for (int level = 0; level < 6; level++) begin
+            for (int i = 0; i < 75; i++) begin
+                if (i + (1 << level) < 75) begin
+                    span[i] = span[i] | span[i + (1 << level)];
+                end
+            end
+        end
+        upper_any = span[74:25];
+    end
+
+    assign below_round = |(s2_magnitude[49:0] & upper_any);
+
+    logic [27:0]       s3_coarse;
     logic              s3_sticky;
     logic              s3_zero;
     logic [6:0]        s3_leading_zeros;
@@ -685,8 +879,8 @@ module angle_unit (
     logic              s3_inf_sign;
 
     always_ff @(posedge clk) begin
-        s3_normalized    <= normalized[74:50];
-        s3_sticky        <= (|normalized[49:0]) | s2_sticky;
+        s3_coarse        <= coarse_normalized[74:47];
+        s3_sticky        <= below_round | s2_sticky;
         s3_zero          <= magnitude_zero & ~s2_sticky;
         s3_leading_zeros <= leading_zeros;
         s3_sign          <= s2_sign;
@@ -699,6 +893,7 @@ module angle_unit (
 
     // MULTIPLY-ADD STAGE 4
 
+    logic [24:0]        s3_normalized;
     logic               round_up;
     logic [24:0]        rounded;
     logic signed [10:0] exponent_unrounded;
@@ -707,6 +902,13 @@ module angle_unit (
     logic               underflow;
     logic               overflow;
     logic [31:0]        fma_word;
+
+    always_comb begin
+        logic [27:0] fine;
+
+        fine = s3_coarse << s3_leading_zeros[1:0];
+        s3_normalized = fine[27:3];
+    end
 
     assign round_up = s3_normalized[0] & (s3_sticky | s3_normalized[1]);
 
@@ -796,6 +998,68 @@ module angle_unit (
         end
     end
 
+    // Step bits of the next cycle, which also load the operand selects
+    logic [1:0]  op_next;
+    logic [7:1]  pivot_next;
+    logic [23:1] core_next;
+    logic [17:1] recip_next;
+
+    always_comb begin
+        if (start) begin
+            op_next    = op;
+            pivot_next = (op == OP_DROP) ? 7'd1 : 7'd0;
+            core_next  = '0;
+            recip_next = '0;
+            if (!start_exit && (op == OP_RECIP || op == OP_DROP)) begin
+                recip_next[1] = 1'b1;
+            end else if (!start_exit) begin
+                core_next[1] = 1'b1;
+            end
+        end else begin
+            op_next    = op_q;
+            pivot_next = {pivot_at[6:1], 1'b0};
+            core_next  = {core_at[22:2], core_at[1] | (pivot_at[7] & ~drop_exit), 1'b0};
+            recip_next = {recip_at[16:1], 1'b0};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_a   <= '0;
+            pick_b   <= '0;
+            pick_c   <= '0;
+            pick_raw <= 1'b0;
+        end else begin
+            pick_a[0]  <= pivot_next[1];
+            pick_a[1]  <= pivot_next[2] | core_next[20];
+            pick_a[2]  <= pivot_next[3];
+            pick_a[3]  <= core_next[2] | core_next[19];
+            pick_a[4]  <= core_next[7] | recip_next[5];
+            pick_a[5]  <= core_next[11] | recip_next[9];
+            pick_a[6]  <= core_next[13];
+            pick_a[7]  <= recip_next[11];
+            pick_a[8]  <= core_next[17];
+            pick_a[9]  <= recip_next[15];
+            pick_a[10] <= core_next[21];
+            pick_b[0]  <= pivot_next[1] | core_next[7] | recip_next[5];
+            pick_b[1]  <= pivot_next[2];
+            pick_b[2]  <= pivot_next[3] | core_next[20] | core_next[21];
+            pick_b[3]  <= core_next[2];
+            pick_b[4]  <= core_next[11] | core_next[17] | recip_next[9] | recip_next[15];
+            pick_b[5]  <= core_next[13] | core_next[19] | recip_next[11];
+            pick_raw   <= core_next[7] | recip_next[5];
+            if (pivot_next[3] || (core_next[2] && op_next != OP_DROP)) begin
+                pick_c <= 3'b001;
+            end else if (core_next[2] || core_next[7] || recip_next[5]) begin
+                pick_c <= 3'b010;
+            end else if (core_next[13] || recip_next[11]) begin
+                pick_c <= 3'b100;
+            end else begin
+                pick_c <= 3'b000;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             op_q       <= OP_GIVENS;
@@ -805,23 +1069,15 @@ module angle_unit (
             exit_waits <= 1'b0;
             done       <= 1'b0;
         end else begin
-            done <= 1'b0;
+            done     <= 1'b0;
+            op_q     <= op_next;
+            pivot_at <= pivot_next;
+            core_at  <= core_next;
+            recip_at <= recip_next;
             if (start) begin
-                op_q       <= op;
-                pivot_at   <= (op == OP_DROP) ? 7'd1 : 7'd0;
-                core_at    <= '0;
-                recip_at   <= '0;
                 exit_waits <= 1'b0;
-                if (!start_exit && (op == OP_RECIP || op == OP_DROP)) begin
-                    recip_at[1] <= 1'b1;
-                end else if (!start_exit) begin
-                    core_at[1] <= 1'b1;
-                end
-                done <= start_exit;
+                done       <= start_exit;
             end else begin
-                pivot_at <= {pivot_at[6:1], 1'b0};
-                core_at  <= {core_at[22:2], core_at[1] | (pivot_at[7] & ~drop_exit), 1'b0};
-                recip_at <= {recip_at[16:1], 1'b0};
                 if (drop_exit) begin
                     exit_waits <= 1'b1;
                 end else if (finish_recip) begin

@@ -41,25 +41,38 @@ module ratio_test (
         return {(x[48:0] & y[48:0]) | (x[48:0] & z[48:0]) | (y[48:0] & z[48:0]), 1'b0};
     endfunction
 
-    // Radix-4 Booth rows of multiplicand * factor, or of its negation. Row i
-    // also carries the negation bit of row i - 1 at bit 2i - 2.
-    function automatic logic [649:0] booth_rows(logic [24:0] multiplicand, logic [23:0] factor, logic negate);
+    // Radix-4 Booth digits of a factor, as {one, two, negative} each
+    function automatic logic [38:0] booth_digits(logic [23:0] factor);
         logic [26:0] multiplier;
+        logic [38:0] digits;
+
+        multiplier = {2'b00, factor, 1'b0};
+        for (int i = 0; i < 13; i++) begin
+            digits[3 * i + 2] = multiplier[2 * i + 1] ^ multiplier[2 * i];
+            digits[3 * i + 1] = (multiplier[2 * i + 2] & ~multiplier[2 * i + 1] & ~multiplier[2 * i])
+                              | (~multiplier[2 * i + 2] & multiplier[2 * i + 1] & multiplier[2 * i]);
+            digits[3 * i]     = multiplier[2 * i + 2];
+        end
+        return digits;
+    endfunction
+
+    // Radix-4 Booth rows of multiplicand * factor, or of its negation, from
+    // the factor's digits. Row i also carries the negation bit of row i - 1
+    // at bit 2i - 2.
+    function automatic logic [649:0] booth_rows(logic [24:0] multiplicand, logic [38:0] digits, logic negate);
         logic [49:0] rows [13];
         logic        one, two, negative;
         logic [25:0] magnitude;
         logic [26:0] row;
         logic [649:0] packed_rows;
 
-        multiplier = {2'b00, factor, 1'b0};
         for (int i = 0; i < 13; i++) begin
             rows[i] = 50'd0;
         end
         for (int i = 0; i < 13; i++) begin
-            one       = multiplier[2 * i + 1] ^ multiplier[2 * i];
-            two       = (multiplier[2 * i + 2] & ~multiplier[2 * i + 1] & ~multiplier[2 * i])
-                      | (~multiplier[2 * i + 2] & multiplier[2 * i + 1] & multiplier[2 * i]);
-            negative  = multiplier[2 * i + 2] ^ negate;
+            one       = digits[3 * i + 2];
+            two       = digits[3 * i + 1];
+            negative  = digits[3 * i] ^ negate;
             magnitude = ({26{one}} & {1'b0, multiplicand}) | ({26{two}} & {multiplicand, 1'b0});
             row       = {~negative, magnitude ^ {26{negative}}};
             rows[i]   = rows[i] | 50'(77'(row) << (2 * i));
@@ -177,12 +190,14 @@ module ratio_test (
 
     assign in_slot_next = clear ? in_valid : (in_slot ^ in_valid);
 
-    logic   input_valid;
-    logic   input_merge;
-    logic   input_last;
-    logic   input_slot;
-    entry_t input_entry;
-    order_t input_order;
+    logic        input_valid;
+    logic        input_merge;
+    logic        input_last;
+    logic        input_slot;
+    entry_t      input_entry;
+    order_t      input_order;
+    logic [38:0] input_num_digits;    // Booth digits of the candidate's significands,
+    logic [38:0] input_den_digits;    // encoded here to keep stage A short
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -203,9 +218,11 @@ module ratio_test (
     end
 
     always_ff @(posedge clk) begin
-        input_slot  <= load_slot;
-        input_entry <= load_entry;
-        input_order <= take_fresh ? order_fresh : order_held;
+        input_slot       <= load_slot;
+        input_entry      <= load_entry;
+        input_order      <= take_fresh ? order_fresh : order_held;
+        input_num_digits <= booth_digits({1'b1, load_entry.num[22:0]});
+        input_den_digits <= booth_digits({1'b1, load_entry.den[22:0]});
     end
 
     // STAGE A PRODUCT DIFFERENCE
@@ -224,8 +241,8 @@ module ratio_test (
         logic [49:0]  level_e [4];
         logic [49:0]  level_f [3];
 
-        left_rows  = booth_rows(input_order.left_multiplicand, {1'b1, input_entry.num[22:0]}, 1'b0);
-        right_rows = booth_rows(input_order.right_multiplicand, {1'b1, input_entry.den[22:0]}, 1'b1);
+        left_rows  = booth_rows(input_order.left_multiplicand, input_num_digits, 1'b0);
+        right_rows = booth_rows(input_order.right_multiplicand, input_den_digits, 1'b1);
         for (int i = 0; i < 13; i++) begin
             rows[2 * i]     = left_rows[50 * i +: 50];
             rows[2 * i + 1] = right_rows[50 * i +: 50];

@@ -122,6 +122,169 @@ module angle_unit_tb;
         end
     endtask
 
+    // SCALED FORMS
+
+    // The unit brings every Givens pair and every reciprocal operand to
+    // exponent 127 before it computes, so inputs scaled by 2^k must leave c,
+    // s and skip alone and scale r and the pivot by 2^k, bit for bit, and a
+    // reciprocal by 2^-k. The cases reach exponent gaps and scalings that the
+    // vector file meets only at its own points.
+    typedef struct {
+        logic [31:0] c, s, r, pivot, reciprocal;
+        logic        skip;
+    } result_t;
+
+    int scaled_checked = 0;
+    int scaled_mismatches = 0;
+    int scaled_out_of_range = 0;
+
+    task automatic run_request(input logic [1:0] kind, input logic [31:0] x, input logic [31:0] y,
+                               input logic [31:0] p, input logic [31:0] q, output result_t result);
+        int cycles;
+
+        start <= 1'b1;
+        op    <= kind;
+        a     <= x;
+        b     <= y;
+        u     <= p;
+        v     <= q;
+        @(posedge clk);
+        start <= 1'b0;
+        a     <= $urandom;
+        b     <= $urandom;
+        u     <= $urandom;
+        v     <= $urandom;
+        cycles = 1;
+        while (done !== 1'b1 && cycles < TIMEOUT) begin
+            @(posedge clk);
+            cycles++;
+        end
+        if (done !== 1'b1) begin
+            errors++;
+            $display("scaled form: op %0d gave no done", kind);
+        end
+        result = '{c: c, s: s, r: r, pivot: pivot, reciprocal: reciprocal, skip: skip};
+        @(posedge clk);
+    endtask
+
+    function automatic logic [31:0] scaled(logic [31:0] x, int k);
+        if (x[30:23] == 8'd0) begin
+            return x;
+        end
+        return {x[31], 8'(int'(x[30:23]) + k), x[22:0]};
+    endfunction
+
+    function automatic bit scalable(logic [31:0] x, int k);
+        return x[30:23] == 8'd0 || (int'(x[30:23]) + k >= 1 && int'(x[30:23]) + k <= 254);
+    endfunction
+
+    // Exponent gaps around the flush of the smaller operand (127) are drawn
+    // on purpose, and a quarter of the fractions are all ones or zero.
+    function automatic logic [31:0] operand(int exponent);
+        logic [22:0] fraction;
+
+        case ($urandom_range(7))
+            0:       fraction = 23'h7FFFFF;
+            1:       fraction = 23'd0;
+            default: fraction = 23'($urandom);
+        endcase
+        return {1'($urandom), 8'(exponent), fraction};
+    endfunction
+
+    function automatic int gap();
+        case ($urandom_range(5))
+            0:       return $urandom_range(3);
+            1:       return 125 + $urandom_range(4);
+            2:       return $urandom_range(60);
+            default: return $urandom_range(24);
+        endcase
+    endfunction
+
+    function automatic void compare_scaled(input string name, input int k, input logic [31:0] base,
+                                           input logic [31:0] got, input logic [31:0] want);
+        if (got !== want) begin
+            scaled_mismatches++;
+            if (scaled_mismatches <= 20) begin
+                $display("scaled form %s, k = %0d: %08h gives %08h, expected %08h", name, k, base, got, want);
+            end
+        end
+    endfunction
+
+    task automatic check_scaled_forms(input int count);
+        for (int i = 0; i < count; i++) begin
+            result_t     plain, stretched, first, first_stretched;
+            logic [31:0] x, y, p, q, w;
+            int          low, high, k, kind;
+            bit          zero_second;
+
+            kind = i % 4;
+            low  = 10 + $urandom_range(100);
+            high = low + gap();
+            if (high > 244) begin
+                high = 244;
+            end
+            x = operand($urandom_range(1) ? low : high);
+            y = operand((x[30:23] == 8'(low)) ? high : low);
+            w = operand(int'(x[30:23]) + $urandom_range(4) - 2);
+            p = operand(low + $urandom_range(6));
+            q = operand(low + gap());
+            if (q[30:23] > 8'd244) begin
+                q[30:23] = 8'd244;
+            end
+            zero_second = $urandom_range(9) == 0;
+            if (zero_second) begin
+                y = {y[31], 31'd0};
+            end
+            k = $urandom_range(16) - 8;
+
+            case (kind)
+                0: begin
+                    run_request(2'd0, x, y, 32'd0, 32'd0, plain);
+                    run_request(2'd0, scaled(x, k), scaled(y, k), 32'd0, 32'd0, stretched);
+                end
+                1: begin
+                    run_request(2'd0, p, y, 32'd0, 32'd0, first);
+                    run_request(2'd1, x, 32'd0, 32'd0, 32'd0, plain);
+                    run_request(2'd0, scaled(p, k), scaled(y, k), 32'd0, 32'd0, first_stretched);
+                    run_request(2'd1, scaled(x, k), 32'd0, 32'd0, 32'd0, stretched);
+                end
+                2: begin
+                    run_request(2'd0, p, q, 32'd0, 32'd0, first);
+                    run_request(2'd2, 32'd0, y, x, w, plain);
+                    run_request(2'd0, p, q, 32'd0, 32'd0, first_stretched);
+                    run_request(2'd2, 32'd0, scaled(y, k), scaled(x, k), scaled(w, k), stretched);
+                end
+                default: begin
+                    run_request(2'd3, x, 32'd0, 32'd0, 32'd0, plain);
+                    run_request(2'd3, scaled(x, k), 32'd0, 32'd0, 32'd0, stretched);
+                end
+            endcase
+
+            if (kind == 3) begin
+                if (!scalable(plain.r, -k)) begin
+                    scaled_out_of_range++;
+                    continue;
+                end
+                compare_scaled("recip", k, x, stretched.r, scaled(plain.r, -k));
+                compare_scaled("reciprocal", k, x, stretched.reciprocal, scaled(plain.reciprocal, -k));
+            end else begin
+                if (!scalable(plain.r, k) || !scalable(plain.pivot, k) || plain.r[30:23] == 8'hFF) begin
+                    scaled_out_of_range++;
+                    continue;
+                end
+                compare_scaled("c", k, x, stretched.c, plain.c);
+                compare_scaled("s", k, x, stretched.s, plain.s);
+                compare_scaled("skip", k, x, 32'(stretched.skip), 32'(plain.skip));
+                compare_scaled("r", k, x, stretched.r, scaled(plain.r, k));
+                if (kind == 2) begin
+                    compare_scaled("pivot", k, x, stretched.pivot, scaled(plain.pivot, k));
+                    compare_scaled("drop reciprocal", k, x, stretched.reciprocal, plain.reciprocal);
+                end
+            end
+            scaled_checked++;
+        end
+    endtask
+
     // STIMULUS
 
     initial begin
@@ -235,12 +398,18 @@ module angle_unit_tb;
         end
         errors += folded_mismatches;
 
+        check_scaled_forms(8000);
+        errors += scaled_mismatches;
+
         $display("FIGURE pivot_loop_add_cycles %0d", add_worst);
         $display("FIGURE pivot_loop_drop_cycles %0d", drop_worst);
         $display("FIGURE recip_cycles %0d", recip_worst);
         $display("FIGURE angle_unit_requests %0d", checked);
         $display("FIGURE angle_unit_drop_reciprocals %0d", folded_operand.size());
         $display("FIGURE angle_unit_drop_odd_lengths %0d", drop_odd_lengths);
+        $display("FIGURE angle_unit_scaled_cases %0d", scaled_checked);
+        $display("FIGURE angle_unit_scaled_out_of_range %0d", scaled_out_of_range);
+        $display("FIGURE angle_unit_scaled_mismatches %0d", scaled_mismatches);
         $display("FIGURE angle_unit_mismatches %0d", errors);
         if (add_worst > ADD_LIMIT) begin
             errors++;
@@ -250,7 +419,7 @@ module angle_unit_tb;
             errors++;
             $display("drop chain takes %0d cycles, limit %0d", drop_worst, DROP_LIMIT);
         end
-        if (errors == 0 && checked == requests.size() && checked > 0) begin
+        if (errors == 0 && checked == requests.size() && checked > 0 && scaled_checked > 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL");

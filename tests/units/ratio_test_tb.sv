@@ -93,12 +93,34 @@ module ratio_test_tb;
     // RANDOM CANDIDATES
 
     logic [7:0] theme_exponent;
+    bit         digit_patterns = 1'b0;
+
+    // Significands whose radix-4 digits are all 2, all -2, all -1, long
+    // runs or alternations, so that every digit value meets every position
+    function automatic logic [22:0] pattern_fraction();
+        logic [22:0] run;
+
+        run = 23'((24'd1 << $urandom_range(1, 23)) - 24'd1) << $urandom_range(22);
+        case ($urandom_range(7))
+            0:       return 23'h7FFFFF;
+            1:       return 23'h555555;
+            2:       return 23'h2AAAAA;
+            3:       return 23'h000000;
+            4:       return run;
+            5:       return ~run;
+            6:       return run ^ 23'h555555;
+            default: return 23'h333333 << $urandom_range(1);
+        endcase
+    endfunction
 
     function automatic logic [31:0] random_word(int exponent_spread);
         int exponent;
 
         exponent = int'(theme_exponent) + $urandom_range(2 * exponent_spread) - exponent_spread;
         exponent = (exponent < 1) ? 1 : ((exponent > 254) ? 254 : exponent);
+        if (digit_patterns && $urandom_range(3) != 0) begin
+            return {1'b0, 8'(exponent), pattern_fraction()};
+        end
         if ($urandom_range(4) == 0) begin
             return {1'b0, 8'(exponent), 23'(1 << $urandom_range(22))};
         end
@@ -142,6 +164,7 @@ module ratio_test_tb;
     int tail_worst = 0;
     int random_errors = 0;
     int random_sets = 0;
+    int pattern_sets = 0;
 
     task automatic run_random_set(input int count);
         candidate_t   items [$];
@@ -336,12 +359,21 @@ module ratio_test_tb;
             run_random_set((i % 4 == 0) ? $urandom_range(70) : $urandom_range(6));
         end
 
+        // The same with the Booth digit patterns, which the significands of
+        // the vector file and of random words seldom form
+        digit_patterns = 1'b1;
+        for (int i = 0; i < 3000; i++) begin
+            run_random_set((i % 4 == 0) ? $urandom_range(70) : $urandom_range(6));
+            pattern_sets++;
+        end
+
         $display("FIGURE ratio_test_sets %0d", sets);
         $display("FIGURE ratio_test_tail_cycles %0d", tail_worst);
         $display("FIGURE ratio_test_mismatches %0d", errors);
         $display("FIGURE ratio_test_random_sets %0d", random_sets);
         $display("FIGURE ratio_test_random_mismatches %0d", random_errors);
-        if (errors == 0 && sets > 0 && random_errors == 0 && random_sets > 0) begin
+        $display("FIGURE ratio_test_pattern_sets %0d", pattern_sets);
+        if (errors == 0 && sets > 0 && random_errors == 0 && random_sets > 0 && pattern_sets > 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL");
