@@ -27,16 +27,18 @@ First review
        1,400. The gap carried about 480 north-south nets through 500 tracks,
        and the ratio test sat far from the lanes.
      - high
-     - Face-to-face pairs in the corners, J and R to the west, A to the east
-       (:doc:`plan`, Floorplan).
+     - Stacks in the corners, J and R to the west, A and the vector bank to
+       the east, every bank facing a channel of its own (:doc:`plan`,
+       Floorplan).
      - The width and track budget in :doc:`plan`,
        ``scripts/check_floorplan.py``, the congestion map of the trial
        placement and a global route without overflow.
      - ``scripts/check_floorplan.py`` passes on run r01. With the bounds bank
        on the south edge (r03) the placement estimate fell from 11,250 to
-       5,918, but global routing still ends with 4,005 (r04, constant nets split
-       by area) overflow over the J, R and vector banks, so this row stays
-       open.
+       5,918. Face-to-face pairs overflowed at their shared mouths, and with a
+       channel for each bank and the vector bank in the northeast stack global
+       routing ends at 372 after 60 iterations (r06), at two channel mouths, so
+       this row stays open.
    * - R2
      - The rotation loop left out the next pivot. The 30-cycle chain ran only
        to c and s, the next pivot came from a lane 2L = 10 cycles later, so

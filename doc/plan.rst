@@ -565,6 +565,10 @@ r06). A stack of two banks with their channels is
 
 The layout snaps these corners to the site and row grid. The stacks are
 anchored to the core corners and keep their places when the outline changes.
+Where a channel lies between a bank's pins and the back of the next bank,
+only the 20 um of rows along the pins hold cells (pin registers, hold delay
+cells and antenna cells). With the whole channel open, the placer filled it
+with address and angle-unit logic, whose nets crowded the mouth (run r07).
 Outside the pad ring the routing layers are closed: the global router had
 found free room in the seal-ring band and sent long nets round the west
 banks through it (run r06).

@@ -64,6 +64,8 @@ export MACRO_HALO = 10
 export MACRO_CHANNEL = 80
 export ISLAND_CHANNEL = 60
 export CHANNEL_MOUTH = 60
+# Rows kept open along the pins in a channel closed by another bank (um)
+export CHANNEL_PIN_ROWS = 20
 
 # SCAN
 export SCAN_CHAINS = 8

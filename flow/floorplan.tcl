@@ -211,4 +211,42 @@ foreach bottom [list [expr {$core_height - $single_port_height - $channel}] [exp
     channel_mouth $block [expr {$east_column - $mouth}] $bottom $east_column [expr {$bottom + $channel}]
 }
 
+# Where a channel lies between a bank's pins and the back of the next bank,
+# only the rows along the pins stay open, for the pin registers, hold delay
+# cells and antenna cells. The placer had filled the rest with address and
+# angle-unit logic, and 380 nets of it left through a mouth with about 260
+# tracks (run r07).
+set keep $::env(CHANNEL_PIN_ROWS)
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pins_down [expr {[$inst getOrient] eq "R0"}]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set across [$other getBBox]
+        set x1 [expr {max([$box xMin], [$across xMin])}]
+        set x2 [expr {min([$box xMax], [$across xMax])}]
+        if {$x2 <= $x1} continue
+        if {$pins_down} {
+            set gap [expr {[$box yMin] - [$across yMax]}]
+            set y1 [expr {[$across yMax] + round($halo * $dbu)}]
+            set y2 [expr {[$box yMin] - round(($halo + $keep) * $dbu)}]
+        } else {
+            set gap [expr {[$across yMin] - [$box yMax]}]
+            set y1 [expr {[$box yMax] + round(($halo + $keep) * $dbu)}]
+            set y2 [expr {[$across yMin] - round($halo * $dbu)}]
+        }
+        if {$gap <= 0 || $gap > round(($channel + 2 * $row_height) * $dbu) || $y2 <= $y1} continue
+        odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+        puts [format "channel of %s: rows blocked over %.0f x %.0f um" [$inst getName] \
+            [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+    }
+}
+
 write_db $::env(RESULTS_DIR)/2_floorplan.odb

@@ -53,18 +53,23 @@ foreach inst [$block getInsts] {
 }
 puts "antenna cells at the banks: $count"
 global_connect
+# With a site of padding on each side 25 cells found no place (run r07), so
+# the rows are legalized again without it. Where even that fails, the bank
+# antenna cells are dropped and the run says so, since the router's repair
+# still covers the cells' own pins.
 set_placement_padding -global -left 1 -right 1
-# Where the channels have no room left for them, the bank antenna cells are
-# dropped and the run says so, since the router's repair still covers the
-# cells' own pins.
 if {[catch {detailed_placement -max_displacement {300 100}} message]} {
-    puts "WARNING bank antenna cells do not fit ($message), removed"
-    foreach inst [$block getInsts] {
-        if {[string match antenna_macro_* [$inst getName]]} {
-            odb::dbInst_destroy $inst
+    puts "bank antenna cells do not fit with padding ($message), legalized without it"
+    set_placement_padding -global -left 0 -right 0
+    if {[catch {detailed_placement -max_displacement {300 100}} message]} {
+        puts "WARNING bank antenna cells do not fit ($message), removed"
+        foreach inst [$block getInsts] {
+            if {[string match antenna_macro_* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+            }
         }
+        detailed_placement
     }
-    detailed_placement
 }
 
 # GLOBAL ROUTE

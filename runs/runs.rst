@@ -64,7 +64,7 @@ global router's total, taken as an estimate where the design was not routed.
      - not routed
      - core 1,820 um, 57.3% of the free core at placement
    * - :doc:`r06_bank_stacks`
-     - this commit
+     - a03a67e
      - clock tree, hold repair, global route (failed)
      - -2.00 (placement); -1.47 with the rebuffer chains removed
      - -256 (placement); -122
@@ -72,3 +72,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 372 after 60 iterations
      - not routed
      - core 1,820 um, 57.0% of the free core at placement
+   * - :doc:`r07_channel_rows`
+     - 114bfff (RTL), flow of this record
+     - clock tree, hold repair, global route (failed)
+     - -0.55 (placement, ``clk``); -1.37 at ``tx_data`` with ideal clocks
+     - -70 (placement)
+     - 0.08 after repair
+     - 104 after 30 iterations
+     - not routed
+     - core 1,820 um, 57.3% of the free core at placement
