@@ -9,30 +9,31 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r05/placed.png" width="320" alt="placed chip, run r05">
+<img src="runs/r06/placed.png" width="320" alt="placed chip, run r06">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector. The flow has every stage from synthesis to the GDS. Synthesis,
 placement, the clock tree with hold repair and global routing have run;
-global routing still overflows over the banks, so the detailed-route, final
-and GDS stages (seal ring and metal fill) are written but have not run, and
-no full sign-off run has been made.
+global routing still ends with a little overflow (104 after 30 iterations),
+so detailed routing, the final views, the GDS (seal ring and metal fill) and
+the ECO stage have not run on the chip, and no full sign-off run has been
+made.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -1.70 ns at placement, ideal clocks (-1.44 ns with the RTL of 152d794) | r05, r04 |
-| hold, slow and fast | >= 0 with 50 ps | 0.08 ns after the clock tree and hold repair, placement parasitics | r05 |
-| longest iteration | <= 1,400 cycles | 2,329 (exchange at q = 16); drop at q = 16 1,718; every add within 1,400 (1,391) | bench at a3c771f |
-| clock insertion from the pad | <= 3.5 ns | 3.53 ns, placement parasitics | r05 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.900 ns, placement parasitics (0.544 ns on the r03 tree) | r05, r03 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.55 ns in the core clock at placement; -1.37 ns at `tx_data` with ideal clocks | r07 |
+| hold, slow and fast | >= 0 with 50 ps | 0.08 ns after the clock tree and hold repair, placement parasitics | r07 |
+| longest iteration | <= 1,400 cycles | 2,329 (exchange at q = 16); drop at q = 16 1,718; every add within 1,400 (1,391) | bench at 114bfff |
+| clock insertion from the pad | <= 3.5 ns | 2.973 ns, placement parasitics | r07 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.455 ns, placement parasitics | r07 |
 | static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | not run: no routed database | none |
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not run: no routed database | none |
 | MBIST on every macro, final netlist | passes | passes on the placed netlist through the TAP; no final netlist | netlist check on r03 |
 | scan shift through every chain | passes | passes on the placed netlist (eight chains, 1,074 or 1,075 flops) | netlist check on r03 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 57.3% at placement, 62.0% after the tree (core 1,820 um) | r05 |
-| global route | no overflow | 4,005 after 10 iterations with constant nets split by area (9,548 in r03), over the J, R and vector banks | r04 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 57.3% at placement, 61.7% after the tree (core 1,820 um) | r07 |
+| global route | no overflow | 104 after 30 iterations, in the middle of the core | r07 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -66,8 +67,9 @@ signoff/nowra_qp.toml --only lock,design,bench`, the flow through global
 placement with its own checks, `scripts/check_floorplan.py` and the early
 sign-off run on the placed database. Single stages are `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and
-`make final` (final views, GDS with seal ring and metal fill). A stage reruns
-when the content of its scripts or settings changes.
+`make final` (final views, GDS with seal ring and metal fill), and `make eco`
+repairs the routed database from the sign-off extraction before `make final`.
+A stage reruns when the content of its scripts or settings changes.
 
 `make signoff` builds the chip to the GDS and runs `signoff run
 signoff/nowra_qp.toml` and the project's own checks of what the command does
@@ -83,17 +85,23 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Global routing overflows by 4,005 after 10 iterations, nearly all of it in
-  gcells without capacity over the J, R and vector banks. Runs r03 and r04 give what
-  was tried. Detailed routing, the final views, the GDS and the whole
-  sign-off run wait for a route without overflow.
+- Global routing ends with 104 overflow after 30 iterations (r07). Runs r03
+  to r07 give what was found and changed: closed gaps behind the banks, a
+  channel for each bank, the vector bank in the northeast stack, rows kept
+  out of the channels' far side and routing closed outside the pad ring.
+  Detailed routing, the final views, the GDS and the whole sign-off run wait
+  for a route without overflow.
 - The longest iteration is above 1,400 cycles for drops at large q (1,718)
   and for exchanges (2,329). The triangular solves run in series with the dot
-  products, and the drop's R passes use lane 0 alone.
-- Setup at placement misses by 1.70 ns, in the angle unit's stage 3 and
-  multiplier exponent and the sequencer's read address.
-- The clock tree misses insertion (3.53 ns) and skew (0.900 ns) at the
-  vector bank's clock pins.
+  products, and the drop's R passes use lane 0 alone. Coverage and mutants
+  cannot run until every bench run passes.
+- The mutation check reads the RTL as Yosys writes it back, and Verilator
+  reads one of the written part-selects as zero (a `tool:` row in
+  `signoff/pending`). The synthesized netlist matches every result frame.
+- Setup at placement misses by 0.55 ns in the core clock (ratio test winner),
+  and the link outputs read -1.37 ns with ideal clocks, before the forwarded
+  clock's pad delay enters.
+- The bank antenna cells do not fit beside the bank pins and are dropped.
 - Standard cells fill 57.3% of the free core at placement, against 52%.
   The outline (die_area_um2) is set at RTL freeze, which has not been
   declared.
