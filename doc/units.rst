@@ -185,6 +185,11 @@ the same lane or port in a cycle. A lane operation's operands are selected
 four cycles after it issues, and its result lands nine cycles after it
 issues.
 
+The dot engine decodes its bank reads from its own next state and registers
+them, and the sweep chooses each period a cycle before it starts, so neither
+decode lies on the path into the issue register's read addresses. No cycle
+is lost by either.
+
 .. list-table::
    :header-rows: 1
 
@@ -192,11 +197,12 @@ issues.
      - work
      - lanes
    * - DG, D
-     - dg, then d = J' dg
+     - dg(0) to dg(2), then d = J' dg with dg(3) to dg(15) beside it
      - 0, then all
    * - FWD, BWD
-     - forward and backward solves with R, dual candidates
-     - 0 and 1
+     - forward and backward solves with R, dual candidates, the copies of
+       b_cur for the rows of W
+     - 0 and 1, the forward chains start on 2
    * - DX
      - dx = J y
      - all
@@ -213,23 +219,26 @@ issues.
      - R z = d, the exchange candidates, t and the multiplier update
      - 0 and 1
    * - DROP
-     - the drop sweep and the multiplier shift
+     - the drop sweep
      - all
 
 Drop sweep
 ~~~~~~~~~~
 
-The sweep is a chain of angle unit requests, one rotation each, with the R
-passes on lane 0 and the J passes on lanes 1 and 2. Each step's r and
+The sweep is a chain of angle unit requests, one rotation each, and a stream
+of eight-cycle periods on the three lanes. An R period rotates two columns of
+a row pair of R, a J period two rows of a column pair of J. Each step's r and
 reciprocal go to the R banks without a lane, before the next request's 17th
 cycle, in a cycle in which no lane result lands on the same port. The core
 checks them for overflow as a lane would, and a NaN is written as the lane's
 0x7FC00000.
 
-* The first rotation starts under the step updates, once the x updates no
-  longer read dx over port B, or under an exchange's multiplier update. Its
+* The first rotation starts under the step updates, once x and the reached g
+  no longer read port B, or under an exchange's multiplier update. Its
   operands come over port B of the R banks, and its results are held until
   the drop phase begins.
+* The step updates, or the exchange's multiplier update, write the
+  multipliers above p one place down, so the drop needs no shift of its own.
 * A drop request that does not exit ends exactly 30 cycles after its start,
   and one that exits ends within 28. The sequencer counts the cycles and
   issues the next request to start in the cycle of ``done``, so the pivot
@@ -240,19 +249,30 @@ checks them for overflow as a lane would, and a NaN is written as the lane's
   reads row k of the two columns that periods i and i + 1 of pass k - 1
   write, so it may issue 15 cycles after the first and 11 after the second.
   The latest pass issues first.
-* Lane 0 has a coefficient set for each context, and the other lanes one
-  each. A coefficient goes from the u_vec read register straight into its
-  set, beside whatever lane 0 issues in that cycle, and never into the set of
-  a running period.
-* The second half of a period reads no R bank, so the next step's operand
-  reads go there. Only a read that finds the lane between periods takes a
-  cycle of its own.
-* The multipliers above p move down on lane 2 once the first rotation's c and
-  s are stored, so that their writes fall before the second rotation's.
+* Lanes 0 and 1 take an R period when one is ready and a J period otherwise,
+  and lane 2 takes J periods only. A lane starts periods only at its own
+  phase of a free-running three-bit clock, 0 for lanes 0 and 2 and 4 for
+  lane 1, so lanes 0 and 1 never read or write one bank in the same cycle.
+* Lanes 0 and 2 run J periods side by side. When both rotate column pairs of
+  one parity, lane 2 reads u before v and writes v' before u', which keeps
+  the two lanes on different Q banks in every cycle. An assertion checks that
+  no two lanes of the sweep read one port in a cycle.
+* J is split into eight blocks of two rows. Block b of pass k may start 14
+  cycles after block b of pass k - 1, the oldest pass first. A lane reserves
+  its next block two or three cycles ahead and loads that pass's s and c
+  into its own set then, so a change of pass costs no lane cycle.
+* The four context sets are shared by lanes 0 and 1. A coefficient goes from
+  the u_vec read register straight into its set, beside whatever lane 0
+  issues in that cycle, and never into the set of a running period.
+* The next step's operand reads take an R bank that no period reads in that
+  cycle. Which bank a period reads follows from the parity of its pass.
 
-The sweep is bound by lane 0. A step needs one more period from every pass
-still open, which at q = 16 is up to seven periods, 56 cycles, against the
-pivot loop's 30.
+The R work comes early. A step needs one more period from every pass still
+open, up to seven periods at q = 16, so early in the sweep lanes 0 and 1 run
+mostly R periods and the J blocks fall behind, and late in the sweep all
+three lanes catch up on J. A drop at q = 16 and p = 0 issues about 1,400
+operations, about 470 cycles of three lanes, against 450 cycles of the pivot
+loop.
 
 Arithmetic units
 ----------------

@@ -340,7 +340,7 @@ module nowra_core #(
     logic [2:0]         op_late_c [LANES];
     logic [LANES-1:0]   op_hold_load;
     logic [1:0]         op_hold_index [LANES];
-    logic [3:0]         op_coef_load [LANES];   // bit 0 cosine, bit 1 sine, from u_vec port A; bits 3:2 the set
+    logic [4:0]         op_coef_load [LANES];   // bit 0 cosine, bit 1 sine, from u_vec port A; bit 4 a context set, bits 3:2 its number
     logic [TAG_WIDTH-1:0] op_tag [LANES];
 
     logic               copy_bound;         // RATIO copies of s and b_cur from the bounds read register
@@ -400,7 +400,7 @@ module nowra_core #(
 
     // PIPELINE OF OPERATION DESCRIPTORS
 
-    localparam int EARLY_WIDTH = 7 * 3 + 4 * 3 + 1 + 2 + 4;
+    localparam int EARLY_WIDTH = 7 * 3 + 4 * 3 + 1 + 2 + 5;
     localparam int LATE_WIDTH  = 1 + 9 + TAG_WIDTH;
 
     logic [EARLY_WIDTH-1:0] early_stage [3][LANES];
@@ -459,8 +459,8 @@ module nowra_core #(
     logic [31:0] hold       [LANES][4];
     logic [31:0] coef_c     [LANES];
     logic [31:0] coef_s     [LANES];
-    logic [31:0] coef_c_more [1:3];   // lane 0, for the further R passes in flight
-    logic [31:0] coef_s_more [1:3];
+    logic [31:0] coef_c_context [4];  // R passes in flight, shared by lanes 0 and 1
+    logic [31:0] coef_s_context [4];
     logic [31:0] tau;
     logic [31:0] multiplier;
     logic [31:0] acc_first;
@@ -508,7 +508,7 @@ module nowra_core #(
             logic [3:0]  select_a, select_b, select_c;
             logic        hold_load;
             logic [1:0]  hold_index;
-            logic [3:0]  coef_load;
+            logic [4:0]  coef_load;
             logic [31:0] mux_a, mux_b, mux_c;
 
             assign {field_a, field_b, field_c, select_a, select_b, select_c, hold_load, hold_index, coef_load}
@@ -528,8 +528,8 @@ module nowra_core #(
                     SOURCE_BOUND_HI:   value = bound_hi_data;
                     SOURCE_AMAT:       value = read_data[PORT_A0 + int'(select[1:0])];
                     SOURCE_HOLD:       value = hold[g][select[1:0]];
-                    SOURCE_COEF_C:     value = (g == 0 && select[1:0] != 2'd0) ? coef_c_more[select[1:0]] : coef_c[g];
-                    SOURCE_COEF_S:     value = (g == 0 && select[1:0] != 2'd0) ? coef_s_more[select[1:0]] : coef_s[g];
+                    SOURCE_COEF_C:     value = (g <= 1 && select[2]) ? coef_c_context[select[1:0]] : coef_c[g];
+                    SOURCE_COEF_S:     value = (g <= 1 && select[2]) ? coef_s_context[select[1:0]] : coef_s[g];
                     SOURCE_TAU:        value = tau;
                     SOURCE_ANGLE_R:    value = angle_r;
                     SOURCE_WIN_NUM:    value = ratio_win_num;
@@ -566,21 +566,25 @@ module nowra_core #(
                 end
                 // A coefficient comes straight from the u_vec read register, so
                 // that lane 0 can load one beside an operation of its own.
-                if (coef_load[0] && !(g == 0 && coef_load[3:2] != 2'd0)) begin
+                if (coef_load[0] && !coef_load[4]) begin
                     coef_c[g] <= read_data[PORT_VA];
                 end
-                if (coef_load[1] && !(g == 0 && coef_load[3:2] != 2'd0)) begin
+                if (coef_load[1] && !coef_load[4]) begin
                     coef_s[g] <= read_data[PORT_VA];
-                end
-                if (g == 0 && coef_load[0] && coef_load[3:2] != 2'd0) begin
-                    coef_c_more[coef_load[3:2]] <= read_data[PORT_VA];
-                end
-                if (g == 0 && coef_load[1] && coef_load[3:2] != 2'd0) begin
-                    coef_s_more[coef_load[3:2]] <= read_data[PORT_VA];
                 end
             end
         end
     endgenerate
+
+    // The context sets take their loads from lane 0's descriptor only.
+    always_ff @(posedge clk) begin
+        if (early_stage[2][0][4] && early_stage[2][0][0]) begin
+            coef_c_context[early_stage[2][0][3:2]] <= read_data[PORT_VA];
+        end
+        if (early_stage[2][0][4] && early_stage[2][0][1]) begin
+            coef_s_context[early_stage[2][0][3:2]] <= read_data[PORT_VA];
+        end
+    end
 
     // LANES
 

@@ -28,7 +28,7 @@ module sequencer #(
     output logic [2:0]  op_late_c [LANES],
     output logic [LANES-1:0] op_hold_load,
     output logic [1:0]  op_hold_index [LANES],
-    output logic [3:0]  op_coef_load [LANES],
+    output logic [4:0]  op_coef_load [LANES],
     output logic [15:0] op_tag [LANES],
 
     output logic        copy_bound,
@@ -98,7 +98,7 @@ module sequencer #(
     logic [2:0]         op_late_c_issue [LANES];
     logic [LANES-1:0]   op_hold_load_issue;
     logic [1:0]         op_hold_index_issue [LANES];
-    logic [3:0]         op_coef_load_issue [LANES];
+    logic [4:0]         op_coef_load_issue [LANES];
     logic [15:0]        op_tag_issue [LANES];
     logic               copy_bound_issue;
     logic               store_angle_issue;
@@ -205,7 +205,7 @@ module sequencer #(
     localparam logic [7:0] AREA_COS    = 8'd208;   // u_vec
     localparam logic [7:0] AREA_SIN    = 8'd224;   // u_vec
     localparam logic [7:0] AREA_ROOT   = 8'd250;   // u_vec, r of the add chain's last rotation
-    localparam logic [7:0] AREA_DG     = 8'd128;   // QO upper
+    localparam logic [7:0] AREA_DG     = 8'd208;   // RO upper
     localparam logic [7:0] AREA_ACC    = 8'd144;   // QO upper
     localparam logic [7:0] AREA_DL     = 8'd160;   // QO upper
     localparam logic [7:0] AREA_COPY   = 8'd192;   // QE upper residual, QO upper bound
@@ -231,7 +231,7 @@ module sequencer #(
         logic [2:0]  late_c;
         logic        hold_load;
         logic [1:0]  hold_index;
-        logic [3:0]  coef_load;        // {set, sine, cosine}
+        logic [4:0]  coef_load;        // {context, set, sine, cosine}
         logic [15:0] tag;
     } lane_op_t;
 
@@ -245,9 +245,9 @@ module sequencer #(
         return {SOURCE_PORT, 2'b00, 4'(port)};
     endfunction
 
-    // c or s of a coefficient set; lane 0 has four, the others one
+    // c or s of a context set, which lanes 0 and 1 share
     function automatic logic [10:0] coefficient(logic [4:0] source, logic [1:0] set);
-        return {source, 2'b00, 2'd0, set};
+        return {source, 2'b00, 2'b01, set};
     endfunction
 
     function automatic logic [10:0] held(int index);
@@ -400,7 +400,6 @@ module sequencer #(
     logic [3:0]  drop_position;
     logic        angle_busy;
     logic        add_recip_issued;  // recip of the chain's last r, under the passes' tail
-    logic        shift_issued;      // the drop's multiplier shift has started
 
     // ENGINE STARTS AND FLAGS
 
@@ -423,8 +422,6 @@ module sequencer #(
     logic        chain_stop;
     logic [4:0]  chain_count;      // rotations whose c and s are stored
     logic        passes_start;
-    logic        passes_drop;
-    logic        passes_drop_request;
     logic        passes_busy;
     logic        drop_start;
     logic        drop_busy;
@@ -448,7 +445,6 @@ module sequencer #(
     localparam logic [3:0] JOB_CANDIDATES    = 4'd6;
     localparam logic [3:0] JOB_T             = 4'd7;
     localparam logic [3:0] JOB_LAMBDA_UPDATE = 4'd8;
-    localparam logic [3:0] JOB_LAMBDA_SHIFT  = 4'd9;
 
     // ISSUE BUNDLES OF THE ENGINES
 
@@ -464,6 +460,7 @@ module sequencer #(
     lane_op_t job_ops [LANES];
     lane_op_t pass_ops [LANES];
     lane_op_t drop_ops [LANES];
+    lane_op_t merged [LANES];
     reads_t   dot_reads, tri_reads, ratio_reads, step_reads, job_reads, pass_reads, drop_reads, angle_reads;
 
     function automatic reads_t add_read(reads_t reads, int port, logic [7:0] address);
@@ -521,7 +518,6 @@ module sequencer #(
     always_comb begin
         logic [1:0]  bank_a_used;
 
-        dot_reads = '0;
         bank_a_used = '0;
         for (int l = 0; l < LANES; l++) begin
             logic signed [7:0] local_time;
@@ -530,7 +526,6 @@ module sequencer #(
             logic [2:0]        slot;
             logic [3:0]        chain;
             logic [3:0]        column;
-            logic [3:0]        row;
             logic              bank;
             int                port;
             logic [11:0]       broadcast;
@@ -543,13 +538,7 @@ module sequencer #(
             slot = split[2:0];
             chain = 4'(3 * slot + 3'(l));
             if (dot_busy && local_time >= 0 && local_time < 8'sd96 && (3 * slot + l) < 16) begin
-                if (dot_mode == 2'(DOT_DX)) begin
-                    column = round;
-                    row = chain;
-                end else begin
-                    column = chain;
-                    row = round;
-                end
+                column = (dot_mode == 2'(DOT_DX)) ? round : chain;
                 bank = column[0];
                 // the first lane on a bank takes port A, the second port B
                 if (!bank_a_used[bank]) begin
@@ -558,7 +547,6 @@ module sequencer #(
                 end else begin
                     port = bank ? PORT_QOB : PORT_QEB;
                 end
-                dot_reads = add_read(dot_reads, port, column_address(column, row));
 
                 op = fma_op(at_port(port), held(0),
                             (round == 4'd0) ? constant(SOURCE_NEG_ZERO) : constant(SOURCE_POS_ZERO),
@@ -571,8 +559,8 @@ module sequencer #(
                     op.hold_index = 2'd0;
                     case (dot_mode)
                         2'(DOT_D): begin
-                            broadcast = {4'(PORT_QOB), AREA_DG + 8'(round)};
-                            op.b = at_port(PORT_QOB);
+                            broadcast = {4'(PORT_ROA), AREA_DG + 8'(round)};
+                            op.b = at_port(PORT_ROA);
                         end
                         2'(DOT_DADD): begin
                             broadcast = {4'(PORT_A0) + 4'(round[3:2]), {add_row, round[1:0]}};
@@ -589,7 +577,6 @@ module sequencer #(
                             end
                         end
                     endcase
-                    dot_reads = add_read(dot_reads, int'(broadcast[11:8]), broadcast[7:0]);
                 end
                 if (round == 4'd15) begin
                     if (dot_mode == 2'(DOT_DX)) begin
@@ -602,6 +589,115 @@ module sequencer #(
                 end
                 dot_ops[l] = op;
             end
+            // dg(3) to dg(15) go in lane 2's free slot of rounds 0 to 12, each
+            // written four cycles before its round reads it
+            if (dot_busy && dot_mode == 2'(DOT_D) && l == 2 && local_time < 8'sd96 && slot == 3'd5 && round <= 4'd12) begin
+                dot_ops[l] = fma_op(at_port(PORT_VB), negated(constant(SOURCE_ONE)), at_port(PORT_VA),
+                                    tag_of(KIND_RBANK, {2'b01, AREA_DG + 8'(round) + 8'd3}, 1'b0, 1'b0));
+            end
+        end
+    end
+
+    // The reads are decoded from the engine's next state and registered,
+    // which keeps the decode out of the path into the issue register.
+    logic        dot_busy_next;
+    logic [6:0]  dot_time_next;
+    logic [1:0]  dot_mode_next;
+
+    // A start is decoded apart, at time 0, so that the phase logic behind
+    // dot_start only selects.
+    reads_t      dot_reads_later;
+    reads_t      dot_reads_first;
+
+    always_comb begin
+        dot_busy_next = dot_busy && dot_time != ((dot_mode == 2'(DOT_DX)) ? 7'd109 : 7'd95);
+        dot_time_next = dot_time + 7'd1;
+        dot_mode_next = dot_mode;
+    end
+
+    // time 0: columns 0 to 2 of round 0, and the round's term
+    always_comb begin
+        logic [11:0] broadcast;
+
+        dot_reads_first = '0;
+        if (dot_mode_request == 2'(DOT_DX)) begin
+            dot_reads_first = add_read(dot_reads_first, PORT_QEA, column_address(4'd0, 4'd0));
+            broadcast = (q != 5'd0) ? {4'(PORT_REA), AREA_Y} : home_read(VECTOR_D, 4'd0, 1'b0);
+        end else begin
+            dot_reads_first = add_read(dot_reads_first, PORT_QEA, column_address(4'd0, 4'd0));
+            dot_reads_first = add_read(dot_reads_first, PORT_QOA, column_address(4'd1, 4'd0));
+            dot_reads_first = add_read(dot_reads_first, PORT_QEB, column_address(4'd2, 4'd0));
+            broadcast = (dot_mode_request == 2'(DOT_D)) ? {4'(PORT_ROA), AREA_DG}
+                                                        : {4'(PORT_A0), {add_row, 2'd0}};
+        end
+        dot_reads_first = add_read(dot_reads_first, int'(broadcast[11:8]), broadcast[7:0]);
+    end
+
+    always_comb begin
+        logic [1:0]  bank_a_used;
+
+        dot_reads_later = '0;
+        bank_a_used = '0;
+        for (int l = 0; l < LANES; l++) begin
+            logic signed [7:0] local_time;
+            logic [6:0]        split;
+            logic [3:0]        round;
+            logic [2:0]        slot;
+            logic [3:0]        chain;
+            logic [3:0]        column;
+            logic [3:0]        row;
+            logic              bank;
+            int                port;
+            logic [11:0]       broadcast;
+
+            local_time = $signed({1'b0, dot_time_next}) - ((dot_mode_next == 2'(DOT_DX)) ? 8'(7 * l) : 8'sd0);
+            split = split_six(local_time[6:0]);
+            round = split[6:3];
+            slot = split[2:0];
+            chain = 4'(3 * slot + 3'(l));
+            if (dot_busy_next && local_time >= 0 && local_time < 8'sd96 && (3 * slot + l) < 16) begin
+                if (dot_mode_next == 2'(DOT_DX)) begin
+                    column = round;
+                    row = chain;
+                end else begin
+                    column = chain;
+                    row = round;
+                end
+                bank = column[0];
+                if (!bank_a_used[bank]) begin
+                    port = bank ? PORT_QOA : PORT_QEA;
+                    bank_a_used[bank] = 1'b1;
+                end else begin
+                    port = bank ? PORT_QOB : PORT_QEB;
+                end
+                dot_reads_later = add_read(dot_reads_later, port, column_address(column, row));
+                if (slot == 3'd0) begin
+                    case (dot_mode_next)
+                        2'(DOT_D):    broadcast = {4'(PORT_ROA), AREA_DG + 8'(round)};
+                        2'(DOT_DADD): broadcast = {4'(PORT_A0) + 4'(round[3:2]), {add_row, round[1:0]}};
+                        default:      broadcast = ({1'b0, round} < q) ? {4'(PORT_REA), AREA_Y + 8'(round)}
+                                                                      : home_read(VECTOR_D, round, 1'b0);
+                    endcase
+                    dot_reads_later = add_read(dot_reads_later, int'(broadcast[11:8]), broadcast[7:0]);
+                end
+            end
+            if (dot_busy_next && dot_mode_next == 2'(DOT_D) && l == 2 && local_time < 8'sd96 && slot == 3'd5
+                && round <= 4'd12) begin
+                dot_reads_later = add_read(dot_reads_later, PORT_VB, AREA_GCUR + 8'(round) + 8'd3);
+                dot_reads_later = add_read(dot_reads_later, PORT_VA, stage + STAGE_G + 8'(round) + 8'd3);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dot_reads <= '0;
+        end else if (solve_abort) begin
+            dot_reads <= '0;
+        end else if (dot_start) begin
+            dot_reads <= dot_reads_first;
+        end else begin
+            dot_reads <= dot_reads_later;
         end
     end
 
@@ -620,10 +716,19 @@ module sequencer #(
     logic [4:0]  tri_updates;      // updates in the current step
     logic [8:0]  tri_step_length;
 
+    // The forward solve starts its chains one a cycle on lane 2, and step 0
+    // reads the sum of chain c nine cycles after its start; its first product
+    // waits for the first sum to be captured.
     assign tri_first_step = (tri_mode_request == TRI_FORWARD)
-                          ? ((q >= 5'd6) ? {3'd0, q, 1'b0} : 9'(q) + 9'd6)
+                          ? ((q >= 5'd6) ? 9'(q) + 9'd4 - 9'((q - 5'd1) >> 1) : 9'd7)
                           : ((q >= 5'd8) ? 9'(q) : 9'd8);
     assign tri_updates = q - 5'd1 - tri_step;
+
+    // cycles since the last step's product with rinv issued, 15 before it
+    logic [3:0]  tri_last_pivot;
+
+    assign tri_last_pivot = (tri_busy && tri_step == q - 5'd1 && tri_clock >= tri_step_time)
+                          ? 4'(tri_clock - tri_step_time) : 4'd15;
     // two updates a cycle, one on lane 0 and one on lane 1
     assign tri_step_length = (tri_updates >= 5'd9) ? 9'(tri_updates[4:1]) + 9'(tri_updates[0]) + 9'd5 : 9'd10;
 
@@ -670,22 +775,18 @@ module sequencer #(
         op = NO_OP;
         if (tri_busy) begin
             // initial sums
-            init_index = (tri_mode_issue == TRI_FORWARD) ? tri_clock[5:1] : tri_clock[4:0];
-            if (tri_clock < 9'((tri_mode_issue == TRI_FORWARD) ? {q, 1'b0} : {1'b0, q})) begin
+            init_index = tri_clock[4:0];
+            if (tri_clock < 9'(q)) begin
                 chain = (tri_mode_issue == TRI_FORWARD) ? init_index[3:0] : 4'(q - 5'd1 - init_index);
                 row = working[chain];
                 case (tri_mode_issue)
                     TRI_FORWARD: begin
-                        if (!tri_clock[0]) begin
-                            // db(W(k)) starts the chain and fills the step's db for that row
-                            tri_reads = add_read(tri_reads, PORT_BND, {2'b00, row});
-                            tri_reads = add_read(tri_reads, PORT_VA, stage + STAGE_B + {2'b00, row});
-                            op = fma_op(constant(SOURCE_BOUND_HI), negated(constant(SOURCE_ONE)), at_port(PORT_VA),
-                                        tag_of(KIND_FWD_INIT, {row, chain}, 1'b0, 1'b0));
-                        end else begin
-                            op = copy_op(constant(SOURCE_BOUND_HI),
-                                         tag_of(KIND_QBANK, {2'b01, AREA_COPY + {2'b00, row}}, 1'b0, 1'b0));
-                        end
+                        // db(W(k)) starts the chain and fills the step's db for that
+                        // row, on lane 2 so that the first steps may overlap the starts
+                        tri_reads = add_read(tri_reads, PORT_BND, {2'b00, row});
+                        tri_reads = add_read(tri_reads, PORT_VA, stage + STAGE_B + {2'b00, row});
+                        tri_ops[2] = fma_op(constant(SOURCE_BOUND_HI), negated(constant(SOURCE_ONE)), at_port(PORT_VA),
+                                            tag_of(KIND_FWD_INIT, {row, chain}, 1'b0, 1'b0));
                     end
                     TRI_BACKWARD: begin
                         home = home_read(VECTOR_D, chain, 1'b0);
@@ -933,10 +1034,13 @@ module sequencer #(
         end
     end
 
+    logic       ratio_copy;
+    logic [5:0] ratio_copy_row;
+
     always_comb begin
         ratio_reads = '0;
-        copy_bound_issue = 1'b0;
-        copy_bound_row_issue = '0;
+        ratio_copy = 1'b0;
+        ratio_copy_row = '0;
         for (int l = 0; l < LANES; l++) begin
             lane_op_t   op;
             logic [6:0] tau;
@@ -959,8 +1063,8 @@ module sequencer #(
 
                     slot = 2'(tau - 7'd3);
                     if (lane_row_valid[l][slot]) begin
-                        copy_bound_issue = 1'b1;
-                        copy_bound_row_issue = lane_row[l][slot];
+                        ratio_copy = 1'b1;
+                        ratio_copy_row = lane_row[l][slot];
                     end
                 end
                 if (tau >= 7'd4 && tau < 7'd68) begin
@@ -1039,6 +1143,72 @@ module sequencer #(
             end
             ratio_ops[l] = op;
         end
+    end
+
+    // COPIES OF THE REACHED BOUND
+    // The step updates read b_cur of every row from the Q banks, because they
+    // write the bounds bank in every cycle. The ratio engine copies the rows
+    // outside W; the rows of W are copied under the backward solve, which
+    // reads no bounds bank. A copy writes both Q banks three cycles after its
+    // read, so it goes only where no lane result lands on port B of a Q bank.
+    logic [4:0]  qbank_write_issued;    // a Q bank port B write issued that many cycles ago, plus one
+    logic [4:0]  copy_position;
+    logic [1:0]  copy_wait;
+    logic [5:0]  copy_wait_row;
+    logic        working_copy;
+    reads_t      copy_reads;
+
+    logic        qbank_write_now;
+
+    always_comb begin
+        qbank_write_now = 1'b0;
+        for (int l = 0; l < LANES; l++) begin
+            if (merged[l].valid && (merged[l].tag[13:10] == KIND_QBANK || merged[l].tag[13:10] == KIND_TRI_ACC
+                                    || merged[l].tag[13:10] == KIND_FWD_INIT || merged[l].tag[13:10] == KIND_TRI_FINAL
+                                    || merged[l].tag[13:10] == KIND_HOME_DX)) begin
+                qbank_write_now = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            qbank_write_issued <= '0;
+            copy_position <= '0;
+            copy_wait <= '0;
+            copy_wait_row <= '0;
+        end else begin
+            qbank_write_issued <= {qbank_write_issued[3:0], qbank_write_now};
+            if (phase != PHASE_BWD) begin
+                copy_position <= '0;
+                copy_wait <= '0;
+            end else if (copy_wait != 2'd0) begin
+                copy_wait <= copy_wait - 2'd1;
+            end else if (working_copy) begin
+                copy_wait <= 2'd3;
+                copy_wait_row <= working[copy_position[3:0]];
+                copy_position <= copy_position + 5'd1;
+            end
+        end
+    end
+
+    // every row of W is copied before dx starts
+    always_ff @(posedge clk) begin
+        if (rst_n && phase == PHASE_DX && phase_entry) begin
+            assert (copy_position == q && copy_wait == 2'd0);
+        end
+    end
+
+    // the copy issues at read + 3 and writes at read + 4, where an operation issued at read - 5 lands
+    assign working_copy = phase == PHASE_BWD && copy_wait == 2'd0 && copy_position < q && !qbank_write_issued[4];
+
+    always_comb begin
+        copy_reads = '0;
+        if (working_copy) begin
+            copy_reads = add_read(copy_reads, PORT_BND, {2'b00, working[copy_position[3:0]]});
+        end
+        copy_bound_issue = ratio_copy || (phase == PHASE_BWD && copy_wait == 2'd1);
+        copy_bound_row_issue = ratio_copy ? ratio_copy_row : copy_wait_row;
     end
 
     // STEP ENGINE
@@ -1135,9 +1305,9 @@ module sequencer #(
                     step_reads = add_read(step_reads, PORT_VA, stage + STAGE_G + 8'(m));
                     op = copy_op(at_port(PORT_VA), tag_of(KIND_VB, {2'b00, AREA_GCUR + 8'(m)}, 1'b1, 1'b0));
                 end else begin
-                    step_reads = add_read(step_reads, PORT_QOB, AREA_DG + 8'(m));
+                    step_reads = add_read(step_reads, PORT_ROB, AREA_DG + 8'(m));
                     step_reads = add_read(step_reads, PORT_VA, AREA_GCUR + 8'(m));
-                    op = fma_op(constant(SOURCE_TAU), at_port(PORT_QOB), at_port(PORT_VA),
+                    op = fma_op(constant(SOURCE_TAU), at_port(PORT_ROB), at_port(PORT_VA),
                                 tag_of(KIND_VB, {2'b00, AREA_GCUR + 8'(m)}, 1'b1, 1'b0));
                 end
             end else begin
@@ -1146,6 +1316,12 @@ module sequencer #(
                 p = 4'(item - 7'd32);
                 step_reads = add_read(step_reads, PORT_QOB, AREA_DL + 8'(p));
                 step_reads = add_read(step_reads, PORT_VA, AREA_LAMBDA + 8'(p));
+                // A dual winner's multipliers above it land one place down, which
+                // is the drop's shift. The winner's own write is still checked and
+                // is overwritten by the next one in the following cycle.
+                if (!converged && winner[6] && p > winner[3:0]) begin
+                    p = p - 4'd1;
+                end
                 op = fma_op(constant(SOURCE_TAU), at_port(PORT_QOB), at_port(PORT_VA),
                             tag_of(KIND_VB, {2'b00, AREA_LAMBDA + 8'(p)}, 1'b1, 1'b0));
             end
@@ -1162,15 +1338,14 @@ module sequencer #(
     always_comb begin
         case (job_program)
             JOB_COLD:          job_last = 9'd255;
-            JOB_DG:            job_last = 9'd15;
+            JOB_DG:            job_last = 9'd2;
             JOB_NZND:          job_last = 9'd64;
             JOB_TAU:           job_last = 9'd0;
             JOB_COLUMN:        job_last = 9'(q);
             JOB_FINISH:        job_last = 9'd1;
             JOB_CANDIDATES:    job_last = 9'd15;
             JOB_T:             job_last = 9'd0;
-            JOB_LAMBDA_UPDATE: job_last = 9'(q) - 9'd1;
-            default:           job_last = 9'(q) - 9'd2 - 9'(drop_position);
+            default:           job_last = 9'(q) - 9'd1;
         endcase
     end
 
@@ -1263,7 +1438,7 @@ module sequencer #(
                     job_reads = add_read(job_reads, PORT_VA, AREA_GCUR + job_count[7:0]);
                     job_reads = add_read(job_reads, PORT_VB, stage + STAGE_G + job_count[7:0]);
                     op = fma_op(at_port(PORT_VA), negated(constant(SOURCE_ONE)), at_port(PORT_VB),
-                                tag_of(KIND_QBANK, {2'b01, AREA_DG + job_count[7:0]}, 1'b0, 1'b0));
+                                tag_of(KIND_RBANK, {2'b01, AREA_DG + job_count[7:0]}, 1'b0, 1'b0));
                 end
                 JOB_NZND: begin
                     // nd = d.d at 4 j, nz = tail.tail at 4 (j - q) + 2, then nd 2^-20
@@ -1350,30 +1525,21 @@ module sequencer #(
                 JOB_LAMBDA_UPDATE: begin
                     logic [3:0] position;
 
+                    // the multipliers above the dropped position land one place down
                     position = job_count[3:0];
                     if (position != drop_position) begin
                         job_reads = add_read(job_reads, PORT_QEA, AREA_Z + 8'(position));
                         job_reads = add_read(job_reads, PORT_VA, AREA_LAMBDA + 8'(position));
                         op = fma_op(negated(constant(SOURCE_MULTIPLIER)), at_port(PORT_QEA), at_port(PORT_VA),
-                                    tag_of(KIND_VB, {2'b00, AREA_LAMBDA + 8'(position)}, 1'b1, 1'b0));
+                                    tag_of(KIND_VB, {2'b00, AREA_LAMBDA + 8'(position) - ((position > drop_position) ? 8'd1 : 8'd0)},
+                                           1'b1, 1'b0));
                     end
                 end
                 default: begin
-                    // multipliers above the dropped position move down by one
-                    logic [3:0] position;
-
-                    position = drop_position + job_count[3:0];
-                    job_reads = add_read(job_reads, PORT_VA, AREA_LAMBDA + 8'(position) + 8'd1);
-                    op = copy_op(at_port(PORT_VA), tag_of(KIND_VB, {2'b00, AREA_LAMBDA + 8'(position)}, 1'b0, 1'b0));
                 end
             endcase
         end
-        // the shift runs under the drop sweep, whose lane 0 is busy
-        if (job_program == JOB_LAMBDA_SHIFT) begin
-            job_ops[2] = op;
-        end else begin
-            job_ops[0] = op;
-        end
+        job_ops[0] = op;
     end
 
     // SINGLE RECIPROCAL
@@ -1546,17 +1712,8 @@ module sequencer #(
         CONTEXT_RUN
     } context_state_t;
 
-    typedef enum logic [2:0] {
-        OWNER_NONE,
-        OWNER_LOAD_VB,
-        OWNER_LOAD_U,
-        OWNER_PERIOD,
-        OWNER_COPY
-    } owner_t;
-
     drop_state_t    drop_state;
     context_state_t context_state [4];
-    owner_t         owner;
 
     logic [4:0]  drop_k;
     logic [4:0]  drop_wait;         // cycles since the request started
@@ -1581,25 +1738,40 @@ module sequencer #(
     logic [3:0]  rinv_copy_index;
     logic        rinv_copy_folded;  // from the drop request's reciprocal, not from r
 
-    // Up to four R passes share lane 0, each in a context with its own
+    // Up to four R passes are open at once, each in a context with its own
     // coefficient set, so that pass k + 1 can follow pass k two columns behind
     // instead of waiting for its end. Passes take the contexts in turn.
     logic [4:0]  context_pass [4];
     logic [3:0]  context_issued [4];    // periods started
-    logic [4:0]  context_age [4];       // cycles since the context's last period started
+    logic [4:0]  context_age [4][3];    // cycles since the context's last three periods started
     logic [1:0]  context_next;          // context of the next pass
     logic [4:0]  rpass_next;            // next pass to take a context
     logic [3:0]  finished_issued;       // periods of the pass that finished last
-    logic [4:0]  finished_age;          // cycles since that pass's last period started
-    logic        period_busy;           // slots 1 to 7 of a period are still to issue
-    logic [1:0]  period_context;
-    logic [4:0]  period_pass;
-    logic [3:0]  period_index;
-    logic [2:0]  period_slot;
-    logic [3:0]  head_count;
+    logic [4:0]  finished_age [3];      // cycles since that pass's last three periods started
+    logic [7:0]  head_delay;
     logic [4:0]  heads_written;         // passes below this one have their first period written
-    logic [3:0]  period_ready;
-    logic [1:0]  period_choice;
+
+    // SWEEP PERIODS
+    // Every lane runs eight-cycle periods of two pairs: s v and -s u into the
+    // pipe with u and v kept in hold registers, then c u + s v and c v - s u
+    // from the feedback. An R period rotates two columns of a row pair of R,
+    // a J period two rows m of a column pair of J. Lanes 0 and 1 take R
+    // periods first and J periods otherwise, lane 2 J periods only. A lane
+    // starts a period only at its own phase of the sweep clock, 0, 4 and 0,
+    // so that lanes 0 and 1 never read or write one bank in the same cycle.
+    // Lanes 0 and 2 share a phase and run J periods side by side: when both
+    // rotate columns of one parity, lane 2 reads u before v, which puts the
+    // two lanes on different Q banks in every cycle.
+    logic [2:0]  sweep_clock;
+    logic [LANES-1:0] sweep_live;        // slots 1 to 7 of a period are still to issue
+    logic [LANES-1:0] sweep_rotates_r;
+    logic [LANES-1:0] sweep_swap;
+    logic [1:0]  sweep_context [LANES];
+    logic [4:0]  sweep_pass [LANES];
+    logic [3:0]  sweep_index [LANES];    // R period or J block
+    logic [LANES-1:0] r_decide;         // the lane's next period, chosen in its slot 7
+    logic [LANES-1:0] j_decide;
+    logic        r_any_live;
     logic        rpass_start;
     logic        rpass_finished;
     logic        coef_want;
@@ -1608,9 +1780,19 @@ module sequencer #(
     logic        load_vb;
     logic        load_u;
     logic        coef_port_free;
+    logic [LANES-1:0] set_load_sine;    // a lane's J set takes s or c of its next pass
+    logic [LANES-1:0] set_load_cosine;
 
     assign drop_last = q - 5'd2;
-    assign coef_port_free = !pass_reads.read_enable_issue[PORT_VA] && !job_reads.read_enable_issue[PORT_VA];
+    assign coef_port_free = set_load_sine == '0 && set_load_cosine == '0 && !job_reads.read_enable_issue[PORT_VA];
+
+    function automatic logic [2:0] phase_of(int lane);
+        return (lane == 1) ? 3'd4 : 3'd0;
+    endfunction
+
+    function automatic logic [2:0] slot_of(logic [2:0] clock, int lane);
+        return clock - phase_of(lane);
+    endfunction
 
     function automatic logic [3:0] periods_of(logic [4:0] pass);
         logic [4:0] columns;
@@ -1645,7 +1827,7 @@ module sequencer #(
                       && (rpass_next + 5'd1 > drop_last || (u_secured > rpass_next && vb_secured > rpass_next));
 
     always_comb begin
-        rpass_finished = rpass_next > drop_last && !period_busy;
+        rpass_finished = rpass_next > drop_last && !r_any_live;
         coef_want = 1'b0;
         coef_context = 2'd0;
         for (int c = 3; c >= 0; c--) begin
@@ -1661,32 +1843,41 @@ module sequencer #(
 
     // Period i of pass k reads row k of the two columns that periods i and
     // i + 1 of pass k - 1 write, and may issue 15 cycles after the first and
-    // 11 after the second. The choice is registered to keep it off the issue
-    // path. It is never stale at a period boundary, because readiness only
-    // grows while the lane runs a period, and a context that has left RUN is
-    // masked.
+    // 11 after the second. Two periods of one pass start at least four cycles
+    // apart, so the last three start times of the earlier pass are enough.
+    // A lane chooses its next period in the last slot of the one before, so
+    // that the period's decode starts from flops, and the choice itself is
+    // registered a cycle before that. It is never stale, because the other
+    // lane chooses four cycles away, readiness only grows meanwhile, and a
+    // context that has left RUN is masked.
     logic [3:0]  ready_next;
     logic [1:0]  choice_next;
     logic [3:0]  ready_registered;
+    logic [1:0]  period_choice;
+    logic        choice_ready;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
             logic [1:0] earlier;
             logic       earlier_live;
             logic [3:0] earlier_issued;
-            logic [4:0] earlier_age;
+            logic [4:0] earlier_age [3];
             logic [3:0] index;
 
             earlier = 2'(c) - 2'd1;
             index = context_issued[c];
             earlier_live = context_state[earlier] != CONTEXT_FREE && context_pass[earlier] + 5'd1 == context_pass[c];
             earlier_issued = earlier_live ? context_issued[earlier] : finished_issued;
-            earlier_age = earlier_live ? context_age[earlier] : finished_age;
+            for (int a = 0; a < 3; a++) begin
+                earlier_age[a] = earlier_live ? context_age[earlier][a] : finished_age[a];
+            end
             ready_next[c] = context_state[c] == CONTEXT_RUN
                            && (context_pass[c] == 5'(drop_position)
-                               || earlier_issued >= index + 4'd3
-                               || (earlier_issued == index + 4'd2 && earlier_age >= 5'd11)
-                               || (!earlier_live && earlier_issued == index + 4'd1 && earlier_age >= 5'd15));
+                               || earlier_issued >= index + 4'd5
+                               || (earlier_issued == index + 4'd4 && earlier_age[2] >= 5'd11)
+                               || (earlier_issued == index + 4'd3 && earlier_age[1] >= 5'd11)
+                               || (earlier_issued == index + 4'd2 && earlier_age[0] >= 5'd11)
+                               || (!earlier_live && earlier_issued == index + 4'd1 && earlier_age[0] >= 5'd15));
         end
         // the latest pass first, since the chain waits for its first columns
         choice_next = context_next;
@@ -1707,43 +1898,61 @@ module sequencer #(
         end
     end
 
-    always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            period_ready[c] = ready_registered[c] && context_state[c] == CONTEXT_RUN;
-        end
-    end
+    assign choice_ready = ready_registered[period_choice] && context_state[period_choice] == CONTEXT_RUN;
 
-    // one user of lane 0 and the R ports a cycle
-    always_comb begin
-        owner = OWNER_NONE;
-        if (drop_state == DROP_COPY) begin
-            owner = drop_released ? OWNER_COPY : OWNER_NONE;
-        end else if (period_busy) begin
-            owner = OWNER_PERIOD;
-        end else if (vb_phase) begin
-            owner = OWNER_LOAD_VB;
-        end else if (period_ready[period_choice]) begin
-            owner = OWNER_PERIOD;
-        end else if (want_vb) begin
-            owner = OWNER_LOAD_VB;
-        end else if (want_u) begin
-            owner = OWNER_LOAD_U;
-        end
+    // Lane 0 copies the rows above p alone; R periods start at the lanes'
+    // phases, and the next step's operand reads take an R bank that no
+    // period reads in that cycle.
+    logic       copy_owns;
+    logic [1:0] r_bank_read;            // {odd, even} R bank read by a period this cycle
 
-        // The second half of a period reads no R bank, so the next step's
-        // operands may be read there.
-        load_vb = owner == OWNER_LOAD_VB;
-        load_u = owner == OWNER_LOAD_U;
-        if (period_busy && period_slot >= 3'd4) begin
-            if (vb_phase || (want_vb && period_slot != 3'd7)) begin
-                load_vb = 1'b1;
-            end else if (want_u) begin
-                load_u = 1'b1;
+    assign copy_owns = drop_state == DROP_COPY && drop_released;
+
+    always_comb begin
+        logic [3:0] next;
+        logic       vb_bank;
+        logic       u_bank;
+
+        for (int l = 0; l < 2; l++) begin
+            r_decide[l] = drop_released && slot_of(sweep_clock, l) == 3'd7 && choice_ready
+                        && !(l == 0 && drop_state == DROP_COPY);
+        end
+        r_decide[2] = 1'b0;
+        r_any_live = (sweep_live[0] && sweep_rotates_r[0]) || (sweep_live[1] && sweep_rotates_r[1]);
+
+        // The bank a period reads follows from the parity of its pass alone,
+        // because its columns are pass + 1 + 2i and pass + 2 + 2i. A pair
+        // beyond the last column is taken as read.
+        r_bank_read = '0;
+        for (int l = 0; l < 2; l++) begin
+            logic [2:0] slot;
+            logic [4:0] pass;
+            logic       column_odd;
+            logic       first;
+
+            slot = slot_of(sweep_clock, l);
+            pass = sweep_pass[l];
+            column_odd = !pass[0] ^ slot[1];
+            first = pass == 5'(drop_position);
+            if (sweep_live[l] && sweep_rotates_r[l] && slot < 3'd4) begin
+                if (!slot[0] || first) begin
+                    r_bank_read[!column_odd] = 1'b1;
+                end else begin
+                    r_bank_read[column_odd] = 1'b1;
+                end
             end
         end
 
-        // a coefficient load rides on whatever lane 0 does, but not under a period still using that set
-        coef_now = coef_want && coef_port_free && !(period_busy && period_context == coef_context);
+        next = drop_k[3:0] + 4'd1;
+        vb_bank = next[0] ^ 1'b1;
+        u_bank = (next == drop_position + 4'd1) ? vb_bank : next[0];
+        load_vb = !copy_owns && (vb_phase || want_vb) && !r_bank_read[vb_bank];
+        load_u = !copy_owns && !load_vb && !vb_phase && want_u && !r_bank_read[u_bank];
+
+        // a context load rides on whatever lane 0 does, but not under a period still using that set
+        coef_now = coef_want && coef_port_free && !(r_decide != '0 && period_choice == coef_context)
+                && !(sweep_live[0] && sweep_rotates_r[0] && sweep_context[0] == coef_context)
+                && !(sweep_live[1] && sweep_rotates_r[1] && sweep_context[1] == coef_context);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1773,25 +1982,23 @@ module sequencer #(
             for (int c = 0; c < 4; c++) begin
                 context_pass[c] <= '0;
                 context_issued[c] <= '0;
-                context_age[c] <= '0;
+                for (int a = 0; a < 3; a++) begin
+                    context_age[c][a] <= '0;
+                end
             end
             context_next <= '0;
             rpass_next <= '0;
             finished_issued <= '0;
-            finished_age <= '0;
-            period_busy <= 1'b0;
-            period_context <= '0;
-            period_pass <= '0;
-            period_index <= '0;
-            period_slot <= '0;
-            head_count <= '0;
+            for (int a = 0; a < 3; a++) begin
+                finished_age[a] <= '0;
+            end
+            head_delay <= '0;
             heads_written <= '0;
         end else if (solve_abort) begin
             drop_state <= DROP_IDLE;
             for (int c = 0; c < 4; c++) begin
                 context_state[c] <= CONTEXT_FREE;
             end
-            period_busy <= 1'b0;
             vb_phase <= 1'b0;
             r_copy_pending <= 1'b0;
             rinv_copy_pending <= 1'b0;
@@ -1821,8 +2028,10 @@ module sequencer #(
                         rpass_next <= 5'(drop_position);
                         heads_written <= 5'(drop_position);
                         finished_issued <= '0;
-                        finished_age <= 5'd31;
-                        head_count <= '0;
+                        for (int a = 0; a < 3; a++) begin
+                            finished_age[a] <= 5'd31;
+                        end
+                        head_delay <= '0;
                         drop_done_held <= 1'b0;
                         drop_state <= DROP_FIRST_LOAD;
                     end
@@ -1943,24 +2152,26 @@ module sequencer #(
                 load_settle <= '0;
             end
 
-            // A read may issue nine cycles after the write it needs, so
-            // the next step's u can be read from the third period on.
-            if (period_busy && period_index == 4'd0 && period_slot == 3'd7) begin
-                head_count <= 4'd1;
-            end else if (head_count == 4'd8) begin
-                head_count <= '0;
+            // A read may issue nine cycles after the write it needs, so the
+            // next step's u can be read nine cycles after the last slot of a
+            // pass's first period.
+            head_delay <= {head_delay[6:0], (sweep_live[0] && sweep_rotates_r[0] && sweep_index[0] == 4'd0
+                                             && slot_of(sweep_clock, 0) == 3'd7)
+                                            || (sweep_live[1] && sweep_rotates_r[1] && sweep_index[1] == 4'd0
+                                                && slot_of(sweep_clock, 1) == 3'd7)};
+            if (head_delay[7]) begin
                 heads_written <= heads_written + 5'd1;
-            end else if (head_count != 4'd0) begin
-                head_count <= head_count + 4'd1;
             end
 
-            // R passes on lane 0
-            if (finished_age != 5'd31) begin
-                finished_age <= finished_age + 5'd1;
-            end
-            for (int c = 0; c < 4; c++) begin
-                if (context_age[c] != 5'd31) begin
-                    context_age[c] <= context_age[c] + 5'd1;
+            // R passes on lanes 0 and 1
+            for (int a = 0; a < 3; a++) begin
+                if (finished_age[a] != 5'd31) begin
+                    finished_age[a] <= finished_age[a] + 5'd1;
+                end
+                for (int c = 0; c < 4; c++) begin
+                    if (context_age[c][a] != 5'd31) begin
+                        context_age[c][a] <= context_age[c][a] + 5'd1;
+                    end
                 end
             end
             if (rpass_start) begin
@@ -1977,23 +2188,225 @@ module sequencer #(
                 context_state[coef_context] <= (context_state[coef_context] == CONTEXT_COEF_C) ? CONTEXT_COEF_S
                                                                                                 : CONTEXT_RUN;
             end
-            if (owner == OWNER_PERIOD && !period_busy) begin
-                period_busy <= 1'b1;
-                period_context <= period_choice;
-                period_pass <= context_pass[period_choice];
-                period_index <= context_issued[period_choice];
-                period_slot <= 3'd1;
+            // the ages count from the period's slot 0, the cycle after its choice
+            if (r_decide != '0) begin
                 context_issued[period_choice] <= context_issued[period_choice] + 4'd1;
-                context_age[period_choice] <= 5'd1;
+                context_age[period_choice][0] <= 5'd0;
+                context_age[period_choice][1] <= context_age[period_choice][0] + 5'd1;
+                context_age[period_choice][2] <= context_age[period_choice][1] + 5'd1;
                 if (context_issued[period_choice] + 4'd1 == periods_of(context_pass[period_choice])) begin
                     context_state[period_choice] <= CONTEXT_FREE;
                     finished_issued <= context_issued[period_choice] + 4'd1;
-                    finished_age <= 5'd1;
+                    finished_age[0] <= 5'd0;
+                    finished_age[1] <= context_age[period_choice][0] + 5'd1;
+                    finished_age[2] <= context_age[period_choice][1] + 5'd1;
                 end
-            end else if (period_busy) begin
-                period_slot <= period_slot + 3'd1;
-                if (period_slot == 3'd7) begin
-                    period_busy <= 1'b0;
+            end
+        end
+    end
+
+    // J BLOCKS
+    // Block b holds rows 2b and 2b + 1 of J. Its period of pass k reads column
+    // k, which its period of pass k - 1 writes, and may start 14 cycles after
+    // that one in either read order. A lane reserves its next block two or
+    // three cycles ahead, the oldest pass first, and loads s of that pass into
+    // its own set then and c a little later: s no earlier than the last
+    // s product of its running period, c no earlier than its last c product.
+    // Lanes 0, 1 and 2 load in different cycles of the sweep clock.
+    logic [4:0]  block_pass [8];        // next pass of the block
+    logic [3:0]  block_age [8];         // cycles since the block's last period started
+    logic [LANES-1:0] reserve_live;
+    logic [2:0]  reserve_block [LANES];
+    logic [4:0]  reserve_pass [LANES];
+    logic [4:0]  set_pass [LANES];      // pass whose c and s the lane's set holds
+    logic [LANES-1:0] set_valid;
+    logic [LANES-1:0] cosine_pending;
+    logic [LANES-1:0] reserve_now;
+    logic        block_found;         // the candidate, chosen a cycle ahead
+    logic [2:0]  block_best;
+    logic [4:0]  block_best_pass;
+    logic [4:0]  oldest_pass;         // lowest pass of any block
+    logic [4:0]  stored_limit;        // passes below this have c and s stored
+    logic        j_work_left;
+    logic        sweep_busy;
+
+    function automatic logic [2:0] reserve_slot(int lane);
+        return (lane == 2) ? 3'd6 : 3'd5;
+    endfunction
+
+    function automatic logic [2:0] cosine_slot(int lane);
+        return (lane == 2) ? 3'd0 : 3'd7;
+    endfunction
+
+    // The candidate is chosen a cycle ahead and registered: the first free
+    // block of the oldest pass, or else the first free block. It never goes
+    // stale, because blocks only leave it by a reservation, which it excludes,
+    // and a free block stays free.
+    logic [7:0] available;
+    logic       any_reserve;
+
+    assign any_reserve = reserve_now != '0;
+
+    always_comb begin
+        j_work_left = 1'b0;
+        for (int b = 0; b < 8; b++) begin
+            available[b] = block_pass[b] + 5'd1 < q && block_pass[b] < stored_limit
+                         && !skip_flags[block_pass[b][3:0]]
+                         && (block_pass[b] == 5'(drop_position) || block_age[b] >= 4'd11);
+            for (int l = 0; l < LANES; l++) begin
+                if (reserve_live[l] && reserve_block[l] == 3'(b)) begin
+                    available[b] = 1'b0;
+                end
+            end
+            if (any_reserve && block_best == 3'(b)) begin
+                available[b] = 1'b0;
+            end
+            if (block_pass[b] + 5'd1 < q) begin
+                j_work_left = 1'b1;
+            end
+        end
+        for (int l = 0; l < LANES; l++) begin
+            reserve_now[l] = block_found && drop_released && slot_of(sweep_clock, l) == reserve_slot(l)
+                           && !reserve_live[l] && !(l == 0 && drop_state == DROP_COPY);
+            set_load_sine[l] = reserve_now[l] && !(set_valid[l] && set_pass[l] == block_best_pass);
+            set_load_cosine[l] = cosine_pending[l] && slot_of(sweep_clock, l) == cosine_slot(l);
+            j_decide[l] = drop_released && slot_of(sweep_clock, l) == 3'd7 && reserve_live[l] && !r_decide[l]
+                        && !(l == 0 && drop_state == DROP_COPY);
+        end
+        sweep_busy = j_work_left || sweep_live != '0 || reserve_live != '0;
+    end
+
+    logic       found_next;
+    logic [2:0] best_next;
+    logic       at_oldest;
+
+    always_comb begin
+        logic [7:0] oldest;
+
+        for (int b = 0; b < 8; b++) begin
+            oldest[b] = available[b] && block_pass[b] == oldest_pass;
+        end
+        found_next = 1'b0;
+        best_next = 3'd0;
+        for (int b = 7; b >= 0; b--) begin
+            if (available[b]) begin
+                found_next = 1'b1;
+                best_next = 3'(b);
+            end
+        end
+        for (int b = 7; b >= 0; b--) begin
+            if (oldest[b]) begin
+                best_next = 3'(b);
+            end
+        end
+        at_oldest = 1'b0;
+        for (int b = 0; b < 8; b++) begin
+            if (block_pass[b] == oldest_pass) begin
+                at_oldest = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_found <= 1'b0;
+            block_best <= '0;
+            block_best_pass <= '0;
+            oldest_pass <= '0;
+            stored_limit <= '0;
+        end else begin
+            block_found <= found_next;
+            block_best <= best_next;
+            block_best_pass <= block_pass[best_next];
+            stored_limit <= 5'(drop_position) + drop_stored;
+            // blocks advance one pass at a time, so the lowest pass grows by one at most
+            if (drop_start) begin
+                oldest_pass <= 5'(drop_position);
+            end else if (!at_oldest && oldest_pass + 5'd1 < q) begin
+                oldest_pass <= oldest_pass + 5'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_clock <= '0;
+            sweep_live <= '0;
+            sweep_rotates_r <= '0;
+            sweep_swap <= '0;
+            reserve_live <= '0;
+            set_valid <= '0;
+            cosine_pending <= '0;
+            for (int l = 0; l < LANES; l++) begin
+                sweep_context[l] <= '0;
+                sweep_pass[l] <= '0;
+                sweep_index[l] <= '0;
+                reserve_block[l] <= '0;
+                reserve_pass[l] <= '0;
+                set_pass[l] <= '0;
+            end
+            for (int b = 0; b < 8; b++) begin
+                block_pass[b] <= '0;
+                block_age[b] <= '0;
+            end
+        end else if (solve_abort) begin
+            sweep_live <= '0;
+            reserve_live <= '0;
+            set_valid <= '0;
+            cosine_pending <= '0;
+        end else begin
+            sweep_clock <= sweep_clock + 3'd1;
+            for (int b = 0; b < 8; b++) begin
+                if (block_age[b] != 4'd15) begin
+                    block_age[b] <= block_age[b] + 4'd1;
+                end
+                // a skipped rotation leaves J alone
+                if (block_pass[b] + 5'd1 < q && block_pass[b] < stored_limit && skip_flags[block_pass[b][3:0]]) begin
+                    block_pass[b] <= block_pass[b] + 5'd1;
+                end
+            end
+            if (drop_start) begin
+                set_valid <= '0;
+                for (int b = 0; b < 8; b++) begin
+                    block_pass[b] <= 5'(drop_position);
+                    block_age[b] <= 4'd15;
+                end
+            end
+            for (int l = 0; l < LANES; l++) begin
+                if (slot_of(sweep_clock, l) == 3'd7) begin
+                    sweep_live[l] <= 1'b0;
+                end
+                if (set_load_cosine[l]) begin
+                    cosine_pending[l] <= 1'b0;
+                end
+                if (reserve_now[l]) begin
+                    reserve_live[l] <= 1'b1;
+                    reserve_block[l] <= block_best;
+                    reserve_pass[l] <= block_best_pass;
+                    if (set_load_sine[l]) begin
+                        set_valid[l] <= 1'b1;
+                        set_pass[l] <= block_best_pass;
+                        cosine_pending[l] <= 1'b1;
+                    end
+                end
+                if (r_decide[l]) begin
+                    // a reservation under an R period goes back; the set stays loaded
+                    reserve_live[l] <= 1'b0;
+                    sweep_live[l] <= 1'b1;
+                    sweep_rotates_r[l] <= 1'b1;
+                    sweep_context[l] <= period_choice;
+                    sweep_pass[l] <= context_pass[period_choice];
+                    sweep_index[l] <= context_issued[period_choice];
+                end
+                if (j_decide[l]) begin
+                    reserve_live[l] <= 1'b0;
+                    sweep_live[l] <= 1'b1;
+                    sweep_rotates_r[l] <= 1'b0;
+                    sweep_swap[l] <= l == 2 && j_decide[0] && reserve_pass[0][0] == reserve_pass[2][0];
+                    sweep_pass[l] <= reserve_pass[l];
+                    sweep_index[l] <= {1'b0, reserve_block[l]};
+                    block_pass[reserve_block[l]] <= reserve_pass[l] + 5'd1;
+                    block_age[reserve_block[l]] <= 4'd0;
                 end
             end
         end
@@ -2004,10 +2417,10 @@ module sequencer #(
     // R AND RINV STORES
     // A step's r and reciprocal go to the R banks without a lane, and must
     // leave before the next request replaces them, at its cycle 17 at the
-    // earliest. Lane 0's R writes land nine cycles after they issue, a store
-    // one cycle after, so a store waits only while the R write issued eight
-    // cycles earlier targets its port.
-    logic [1:0] rbank_issued [8];      // {odd, even} R bank written by lane 0's operation of that cycle
+    // earliest. R writes of lanes 0 and 1 land nine cycles after they issue,
+    // never two in one cycle, and a store one cycle after, so a store waits
+    // only while the R write issued eight cycles earlier targets its port.
+    logic [1:0] rbank_issued [8];      // {odd, even} R bank written by lane 0's or lane 1's operation of that cycle
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -2015,8 +2428,12 @@ module sequencer #(
                 rbank_issued[i] <= '0;
             end
         end else begin
-            rbank_issued[0] <= {drop_ops[0].valid && drop_ops[0].tag[13:10] == KIND_RBANK && drop_ops[0].tag[8],
-                                drop_ops[0].valid && drop_ops[0].tag[13:10] == KIND_RBANK && !drop_ops[0].tag[8]};
+            rbank_issued[0] <= '0;
+            for (int l = 0; l < 2; l++) begin
+                if (drop_ops[l].valid && drop_ops[l].tag[13:10] == KIND_RBANK) begin
+                    rbank_issued[0][drop_ops[l].tag[8]] <= 1'b1;
+                end
+            end
             for (int i = 1; i < 8; i++) begin
                 rbank_issued[i] <= rbank_issued[i - 1];
             end
@@ -2033,135 +2450,213 @@ module sequencer #(
         end
     end
 
-    always_comb begin
-        lane_op_t op;
+    // An R period of pass k: pairs j and j + 1 of rows k and k + 1.
+    function automatic lane_op_t r_period_op(logic [4:0] pass_wide, logic [3:0] index, logic [2:0] slot,
+                                             logic [1:0] set, output logic [12:0] read);
+        logic [3:0] pass;
+        logic [4:0] pair_column;
+        logic [3:0] column;
+        logic [3:0] old_column;
+        logic       pair;
+        logic       copy_mode;
+        logic [7:0] u_address;
+        logic       u_bank;
+        int         u_port;
+        int         v_port;
+        logic [7:0] write_u;
+        logic [7:0] write_v;
+        logic       pivot_column;
+        lane_op_t   op;
 
+        op = NO_OP;
+        read = '0;
+        pass = pass_wide[3:0];
+        pair = slot[1];
+        pair_column = pass_wide + 5'd1 + 5'({index, 1'b0}) + 5'(pair);
+        column = pair_column[3:0];
+        old_column = column + 4'd1;
+        copy_mode = skip_flags[pass];
+        if (pass == drop_position) begin
+            u_bank = old_column[0];
+            u_address = column_address(old_column, pass);
+        end else begin
+            u_bank = column[0];
+            u_address = column_address(column, pass);
+        end
+        u_port = u_bank ? PORT_ROA : PORT_REA;
+        v_port = old_column[0] ? PORT_ROA : PORT_REA;
+        write_u = column_address(column, pass);
+        write_v = column_address(column, pass + 4'd1);
+        pivot_column = (column == pass + 4'd1);
+        if (pair_column <= drop_last) begin
+            case (slot)
+                3'd0, 3'd2: begin
+                    read = {1'b1, 4'(v_port), column_address(old_column, pass + 4'd1)};
+                    op = fma_op(coefficient(SOURCE_COEF_S, set), at_port(v_port), constant(SOURCE_NEG_ZERO),
+                                tag_of(KIND_NONE, 10'd0, 1'b0, 1'b0));
+                    op.valid = !copy_mode;
+                    op.hold_load = 1'b1;
+                    op.hold_index = {pair, 1'b0};
+                end
+                3'd1, 3'd3: begin
+                    read = {1'b1, 4'(u_port), u_address};
+                    op = fma_op(negated(coefficient(SOURCE_COEF_S, set)), at_port(u_port), constant(SOURCE_NEG_ZERO),
+                                tag_of(KIND_NONE, 10'd0, 1'b0, 1'b0));
+                    op.valid = !copy_mode;
+                    op.hold_load = 1'b1;
+                    op.hold_index = {pair, 1'b1};
+                end
+                3'd4, 3'd6: begin
+                    // A skipped rotation moves u only on the first pass, where it
+                    // changes column. A lane takes a held value on operand b only,
+                    // and a skipped rotation has c = 1 exactly, so c times the held
+                    // value and -0 is an exact copy.
+                    if (copy_mode) begin
+                        op = fma_op(coefficient(SOURCE_COEF_C, set), held(int'({pair, 1'b1})), constant(SOURCE_NEG_ZERO),
+                                    tag_of((pass == drop_position) ? KIND_RBANK : KIND_NONE,
+                                           {1'b0, column[0], write_u}, 1'b0, 1'b0));
+                    end else begin
+                        op = fma_op(coefficient(SOURCE_COEF_C, set), held(int'({pair, 1'b1})), constant(SOURCE_NEG_ZERO),
+                                    tag_of(KIND_RBANK, {1'b0, column[0], write_u}, 1'b1, 1'b0));
+                        op.late_c = LATE_FB;
+                    end
+                end
+                default: begin
+                    // v' of the next pivot's column is the pivot, replaced by that step's r
+                    if (copy_mode) begin
+                        op = fma_op(coefficient(SOURCE_COEF_C, set), held(int'({pair, 1'b0})), constant(SOURCE_NEG_ZERO),
+                                    tag_of(pivot_column ? KIND_NONE : KIND_RBANK,
+                                           {1'b0, column[0], write_v}, 1'b0, 1'b0));
+                    end else begin
+                        op = fma_op(coefficient(SOURCE_COEF_C, set), held(int'({pair, 1'b0})), constant(SOURCE_NEG_ZERO),
+                                    tag_of(pivot_column ? KIND_NONE : KIND_RBANK,
+                                           {1'b0, column[0], write_v}, 1'b1, 1'b0));
+                        op.late_c = LATE_FB;
+                    end
+                end
+            endcase
+        end
+        return op;
+    endfunction
+
+    // A J period of pass k: rows 2b and 2b + 1 of columns k and k + 1, with u
+    // read first when swapped.
+    function automatic lane_op_t j_period_op(logic [4:0] pass_wide, logic [2:0] block, logic [2:0] slot,
+                                             logic swap, output logic [12:0] read);
+        logic [3:0] k;
+        logic [3:0] k_next;
+        logic [3:0] m;
+        logic       pair;
+        logic       takes_u;
+        int         u_port;
+        int         v_port;
+        lane_op_t   op;
+
+        read = '0;
+        k = pass_wide[3:0];
+        k_next = k + 4'd1;
+        pair = slot[1];
+        m = {block, pair};
+        u_port = k[0] ? PORT_QOA : PORT_QEA;
+        v_port = k_next[0] ? PORT_QOA : PORT_QEA;
+        takes_u = slot[0] ^ swap;
+        if (slot < 3'd4) begin
+            if (takes_u) begin
+                read = {1'b1, 4'(u_port), column_address(k, m)};
+                op = fma_op(negated(constant(SOURCE_COEF_S)), at_port(u_port), constant(SOURCE_NEG_ZERO),
+                            tag_of(KIND_NONE, 10'd0, 1'b0, 1'b0));
+                op.hold_index = {pair, 1'b1};
+            end else begin
+                read = {1'b1, 4'(v_port), column_address(k_next, m)};
+                op = fma_op(constant(SOURCE_COEF_S), at_port(v_port), constant(SOURCE_NEG_ZERO),
+                            tag_of(KIND_NONE, 10'd0, 1'b0, 1'b0));
+                op.hold_index = {pair, 1'b0};
+            end
+            op.hold_load = 1'b1;
+        end else if (!takes_u) begin
+            // the feedback is s v from four cycles before, so this is u'
+            op = fma_op(constant(SOURCE_COEF_C), held(int'({pair, 1'b1})), constant(SOURCE_NEG_ZERO),
+                        tag_of(KIND_QBANK, {1'b0, k[0], column_address(k, m)}, 1'b1, 1'b0));
+            op.late_c = LATE_FB;
+        end else begin
+            op = fma_op(constant(SOURCE_COEF_C), held(int'({pair, 1'b0})), constant(SOURCE_NEG_ZERO),
+                        tag_of(KIND_QBANK, {1'b0, k_next[0], column_address(k_next, m)}, 1'b1, 1'b0));
+            op.late_c = LATE_FB;
+        end
+        return op;
+    endfunction
+
+    // The lanes of the sweep share one read bundle, so a clash would merge
+    // two addresses; an assertion checks that none happens.
+    logic sweep_clash;
+
+    always_comb begin
         drop_reads = '0;
+        sweep_clash = 1'b0;
         for (int l = 0; l < LANES; l++) begin
             drop_ops[l] = NO_OP;
         end
-        op = NO_OP;
+        for (int l = 0; l < LANES; l++) begin
+            lane_op_t    op;
+            logic [12:0] read;
+            logic [2:0]  slot;
+            logic        swap;
+            logic [4:0]  pass;
+            logic [3:0]  index;
+            logic [1:0]  set;
 
-        case (owner)
-            OWNER_COPY: begin
+            op = NO_OP;
+            read = '0;
+            slot = slot_of(sweep_clock, l);
+            pass = sweep_pass[l];
+            index = sweep_index[l];
+            set = sweep_context[l];
+            swap = sweep_swap[l];
+            if (l == 0 && copy_owns) begin
                 logic [3:0] source_column;
 
                 source_column = copy_column + 4'd1;
-                drop_reads = add_read(drop_reads, source_column[0] ? PORT_ROA : PORT_REA,
-                                      column_address(source_column, copy_row));
+                read = {1'b1, 4'(source_column[0] ? PORT_ROA : PORT_REA), column_address(source_column, copy_row)};
                 op = copy_op(at_port(source_column[0] ? PORT_ROA : PORT_REA),
                              tag_of(KIND_RBANK, {1'b0, copy_column[0], column_address(copy_column, copy_row)},
                                     1'b0, 1'b0));
+            end else if (l < 2 && sweep_live[l] && sweep_rotates_r[l]) begin
+                op = r_period_op(pass, index, slot, set, read);
+            end else if (sweep_live[l]) begin
+                op = j_period_op(pass, index[2:0], slot, swap, read);
             end
-            OWNER_PERIOD: begin
-                // pairs j and j + 1 of pass k, in the pattern of the J passes
-                logic [3:0] pass;
-                logic [4:0] pair_column;
-                logic [3:0] column;
-                logic [3:0] old_column;
-                logic       pair;
-                logic       copy_mode;
-                logic [7:0] u_address;
-                logic       u_bank;
-                int         u_port;
-                int         v_port;
-                logic [7:0] write_u;
-                logic [7:0] write_v;
-                logic       pivot_column;
-                logic [4:0] pass_wide;
-                logic [3:0] index;
-                logic [2:0] slot;
-                logic [1:0] set;
+            if (read[12]) begin
+                sweep_clash = sweep_clash | drop_reads.read_enable_issue[read[11:8]];
+                drop_reads = add_read(drop_reads, int'(read[11:8]), read[7:0]);
+            end
 
-                if (period_busy) begin
-                    pass_wide = period_pass;
-                    index = period_index;
-                    slot = period_slot;
-                    set = period_context;
-                end else begin
-                    pass_wide = context_pass[period_choice];
-                    index = context_issued[period_choice];
-                    slot = 3'd0;
-                    set = period_choice;
-                end
-                pass = pass_wide[3:0];
-                pair = slot[1];
-                pair_column = pass_wide + 5'd1 + 5'({index, 1'b0}) + 5'(pair);
-                column = pair_column[3:0];
-                old_column = column + 4'd1;
-                copy_mode = skip_flags[pass];
-                if (pass == drop_position) begin
-                    u_bank = old_column[0];
-                    u_address = column_address(old_column, pass);
-                end else begin
-                    u_bank = column[0];
-                    u_address = column_address(column, pass);
-                end
-                u_port = u_bank ? PORT_ROA : PORT_REA;
-                v_port = old_column[0] ? PORT_ROA : PORT_REA;
-                write_u = column_address(column, pass);
-                write_v = column_address(column, pass + 4'd1);
-                pivot_column = (column == pass + 4'd1);
-                if (pair_column <= drop_last) begin
-                    case (slot)
-                        3'd0, 3'd2: begin
-                            drop_reads = add_read(drop_reads, v_port, column_address(old_column, pass + 4'd1));
-                            op = fma_op(coefficient(SOURCE_COEF_S, set), at_port(v_port), constant(SOURCE_NEG_ZERO),
-                                        tag_of(KIND_NONE, 10'd0, 1'b0, 1'b0));
-                            op.valid = !copy_mode;
-                            op.hold_load = 1'b1;
-                            op.hold_index = {pair, 1'b0};
-                        end
-                        3'd1, 3'd3: begin
-                            drop_reads = add_read(drop_reads, u_port, u_address);
-                            op = fma_op(negated(coefficient(SOURCE_COEF_S, set)), at_port(u_port), constant(SOURCE_NEG_ZERO),
-                                        tag_of(KIND_NONE, 10'd0, 1'b0, 1'b0));
-                            op.valid = !copy_mode;
-                            op.hold_load = 1'b1;
-                            op.hold_index = {pair, 1'b1};
-                        end
-                        3'd4, 3'd6: begin
-                            // A skipped rotation moves u only on the first pass, where it
-                            // changes column. Lane 0 takes a held value on operand b only,
-                            // and a skipped rotation has c = 1 exactly, so c times the held
-                            // value and -0 is an exact copy.
-                            if (copy_mode) begin
-                                op = fma_op(coefficient(SOURCE_COEF_C, set), held(int'({pair, 1'b1})), constant(SOURCE_NEG_ZERO),
-                                            tag_of((pass == drop_position) ? KIND_RBANK : KIND_NONE,
-                                                   {1'b0, column[0], write_u}, 1'b0, 1'b0));
-                            end else begin
-                                op = fma_op(coefficient(SOURCE_COEF_C, set), held(int'({pair, 1'b1})), constant(SOURCE_NEG_ZERO),
-                                            tag_of(KIND_RBANK, {1'b0, column[0], write_u}, 1'b1, 1'b0));
-                                op.late_c = LATE_FB;
-                            end
-                        end
-                        default: begin
-                            // v' of the next pivot's column is the pivot, replaced by that step's r
-                            if (copy_mode) begin
-                                op = fma_op(coefficient(SOURCE_COEF_C, set), held(int'({pair, 1'b0})), constant(SOURCE_NEG_ZERO),
-                                            tag_of(pivot_column ? KIND_NONE : KIND_RBANK,
-                                                   {1'b0, column[0], write_v}, 1'b0, 1'b0));
-                            end else begin
-                                op = fma_op(coefficient(SOURCE_COEF_C, set), held(int'({pair, 1'b0})), constant(SOURCE_NEG_ZERO),
-                                            tag_of(pivot_column ? KIND_NONE : KIND_RBANK,
-                                                   {1'b0, column[0], write_v}, 1'b1, 1'b0));
-                                op.late_c = LATE_FB;
-                            end
-                        end
-                    endcase
-                end
+            // set loads ride on whatever the lane issues
+            if (set_load_sine[l]) begin
+                sweep_clash = sweep_clash | drop_reads.read_enable_issue[PORT_VA];
+                drop_reads = add_read(drop_reads, PORT_VA, AREA_SIN + 8'(block_best_pass));
+                op.coef_load = 5'b00010;
             end
-            default: begin
+            if (set_load_cosine[l]) begin
+                sweep_clash = sweep_clash | drop_reads.read_enable_issue[PORT_VA];
+                drop_reads = add_read(drop_reads, PORT_VA, AREA_COS + 8'(set_pass[l]));
+                op.coef_load = 5'b00001;
             end
-        endcase
-        if (coef_now) begin
-            logic cosine;
+            if (l == 0 && coef_now) begin
+                logic cosine;
 
-            cosine = context_state[coef_context] == CONTEXT_COEF_C;
-            drop_reads = add_read(drop_reads, PORT_VA, (cosine ? AREA_COS : AREA_SIN) + 8'(context_pass[coef_context]));
-            op.coef_load = {coef_context, !cosine, cosine};
+                cosine = context_state[coef_context] == CONTEXT_COEF_C;
+                sweep_clash = sweep_clash | drop_reads.read_enable_issue[PORT_VA];
+                drop_reads = add_read(drop_reads, PORT_VA, (cosine ? AREA_COS : AREA_SIN) + 8'(context_pass[coef_context]));
+                op.coef_load = {1'b1, coef_context, !cosine, cosine};
+            end
+            drop_ops[l] = op;
         end
-        drop_ops[0] = op;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!sweep_clash);
+        end
     end
 
     // skip flags of the rotations, from the add chain or the drop chain
@@ -2208,15 +2703,13 @@ module sequencer #(
     end
 
     // ROTATION PASSES OF J
-    // Each lane runs eight-cycle periods of two pairs: s v and -s u into the
-    // pipe with u and v kept in hold registers, then c u + s v and c v - s u
-    // from the feedback. Lane offsets 0, 4 and 9 keep every bank to one read
-    // on port A and one write on port B a cycle. An add uses all three lanes,
-    // a drop leaves lane 0 to the R passes.
+    // The add's passes run the periods of the sweep on all three lanes at
+    // once, three periods each. Lane offsets 0, 4 and 9 keep every bank to one
+    // read on port A and one write on port B a cycle.
 
     logic [4:0]  pass_next;            // next pass to start
     logic [4:0]  pass_total;           // passes started so far
-    logic [4:0]  pass_target;          // passes in this add or drop
+    logic [4:0]  pass_target;          // passes in this add
     logic [5:0]  pass_spacing;
     logic [LANES-1:0] pass_pending;
     logic [3:0]  pass_pending_delay [LANES];
@@ -2230,10 +2723,10 @@ module sequencer #(
     logic [3:0]  pass_offset [LANES];
     logic        passes_lane_free;     // every pass has started and lane 0 has issued its last
 
-    assign pass_periods = passes_drop ? 3'd4 : 3'd3;
+    assign pass_periods = 3'd3;
     assign passes_lane_free = !passes_busy
                            || (pass_total == pass_target && !pass_pending[0] && !pass_lane_live[0]);
-    assign passes_available = passes_drop ? drop_stored : chain_count;
+    assign passes_available = chain_count;
 
     always_comb begin
         pass_offset[0] = 4'd0;
@@ -2241,14 +2734,9 @@ module sequencer #(
         pass_offset[2] = 4'd9;
     end
 
-    function automatic logic [4:0] pass_index(logic drop, logic [4:0] first, logic [4:0] count);
-        return drop ? first + count : first - count;
-    endfunction
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             passes_busy <= 1'b0;
-            passes_drop <= 1'b0;
             pass_next <= '0;
             pass_total <= '0;
             pass_target <= '0;
@@ -2267,11 +2755,10 @@ module sequencer #(
             pass_lane_live <= '0;
         end else if (passes_start) begin
             passes_busy <= 1'b1;
-            passes_drop <= passes_drop_request;
             pass_total <= '0;
             pass_spacing <= '0;
-            pass_next <= passes_drop_request ? 5'(drop_position) : 5'd14;
-            pass_target <= passes_drop_request ? q - 5'd1 - 5'(drop_position) : 5'd15 - q;
+            pass_next <= 5'd14;
+            pass_target <= 5'd15 - q;
         end else if (passes_busy) begin
             if (pass_spacing != 6'd0) begin
                 pass_spacing <= pass_spacing - 6'd1;
@@ -2299,16 +2786,14 @@ module sequencer #(
                 // a skipped rotation leaves J alone
                 if (!skip_flags[pass_next[3:0]]) begin
                     for (int l = 0; l < LANES; l++) begin
-                        if (!(passes_drop && l == 0)) begin
-                            pass_pending[l] <= 1'b1;
-                            pass_pending_delay[l] <= pass_offset[l];
-                            pass_pending_k[l] <= pass_next;
-                        end
+                        pass_pending[l] <= 1'b1;
+                        pass_pending_delay[l] <= pass_offset[l];
+                        pass_pending_k[l] <= pass_next;
                     end
                     pass_spacing <= 6'({pass_periods, 3'd0}) + 6'd1;
                 end
                 pass_total <= pass_total + 5'd1;
-                pass_next <= pass_index(passes_drop, pass_next, 5'd1);
+                pass_next <= pass_next - 5'd1;
             end
             if (pass_total == pass_target && pass_pending == '0 && pass_lane_live == '0) begin
                 passes_busy <= 1'b0;
@@ -2332,7 +2817,7 @@ module sequencer #(
                 if (clock < 6'd2) begin
                     pass_reads = add_read(pass_reads, PORT_VA, (clock == 6'd0 ? AREA_COS : AREA_SIN) + 8'(k));
                     op.b = at_port(PORT_VA);
-                    op.coef_load = (clock == 6'd0) ? 4'b0001 : 4'b0010;
+                    op.coef_load = (clock == 6'd0) ? 5'b00001 : 5'b00010;
                 end else begin
                     logic [5:0] e;
                     logic [2:0] slot;
@@ -2341,17 +2826,15 @@ module sequencer #(
                     logic       pair;
                     logic [4:0] m_wide;
                     logic [3:0] m;
-                    int         lane_slot;
                     int         u_port;
                     int         v_port;
 
                     e = clock - 6'd2;
                     slot = e[2:0];
                     period = e[5:3];
-                    lane_slot = passes_drop ? l - 1 : l;
                     pair = slot[1];
-                    pair_base = passes_drop ? 5'({period, 2'b00}) : 5'(period) * 5'd6;
-                    m_wide = pair_base + 5'(2 * lane_slot) + 5'(pair);
+                    pair_base = 5'(period) * 5'd6;
+                    m_wide = pair_base + 5'(2 * l) + 5'(pair);
                     m = m_wide[3:0];
                     u_port = k[0] ? PORT_QOA : PORT_QEA;
                     v_port = k_next[0] ? PORT_QOA : PORT_QEA;
@@ -2592,7 +3075,6 @@ module sequencer #(
             drop_position <= '0;
             angle_busy <= 1'b0;
             add_recip_issued <= 1'b0;
-            shift_issued <= 1'b0;
             result_request <= 1'b0;
             result_zero_x <= 1'b0;
             for (int i = 0; i < 16; i++) begin
@@ -2670,15 +3152,15 @@ module sequencer #(
                             phase_entry <= 1'b1;
                         end
                     end
-                    // The dot product of d reads u_qodd port B from its first
-                    // cycle, and the last dg is written there nine cycles after
-                    // its subtraction issues.
+                    // The dot product of d reads dg(0) over u_qodd port B in its
+                    // first cycle, nine cycles after its subtraction issues; the
+                    // dot engine forms the later dg itself.
                     PHASE_DG: begin
                         if (phase_entry) begin
                             phase_step <= '0;
-                        end else if (!job_busy && phase_step != 4'd7) begin
+                        end else if (phase_step != 4'd7) begin
                             phase_step <= phase_step + 4'd1;
-                        end else if (!job_busy) begin
+                        end else begin
                             phase <= PHASE_D;
                             phase_entry <= 1'b1;
                         end
@@ -2695,14 +3177,19 @@ module sequencer #(
                             phase_entry <= 1'b1;
                         end
                     end
+                    // The backward solve reads y(q-1) nine cycles after the last
+                    // forward product issues, and the mode of the write-back
+                    // changes a cycle after that product lands.
                     PHASE_FWD: begin
-                        if (!phase_entry && !tri_busy && drained) begin
+                        if (!phase_entry && tri_last_pivot == 4'd7) begin
                             phase <= PHASE_BWD;
                             phase_entry <= 1'b1;
                         end
                     end
+                    // dx reads port B of a Q bank from its twelfth cycle on, after
+                    // the last multiplier and accumulator writes of the solve.
                     PHASE_BWD: begin
-                        if (!phase_entry && !tri_busy && drained) begin
+                        if (!phase_entry && tri_last_pivot == 4'd1) begin
                             phase <= PHASE_DX;
                             phase_entry <= 1'b1;
                         end
@@ -2746,11 +3233,20 @@ module sequencer #(
                                         phase_step <= 4'd3;
                                     end
                                 end
-                                default: begin
-                                    if (!dot_busy && drained) begin
+                                // A drop runs no dot product here. Its first update
+                                // issues six cycles after tau's product and picks tau
+                                // four cycles later, the cycle after tau lands.
+                                4'd3, 4'd4: begin
+                                    if (!converged && winner[6]) begin
+                                        phase_step <= phase_step + 4'd1;
+                                    end else if (!dot_busy && drained) begin
                                         phase <= PHASE_STEP;
                                         phase_entry <= 1'b1;
                                     end
+                                end
+                                default: begin
+                                    phase <= PHASE_STEP;
+                                    phase_entry <= 1'b1;
                                 end
                             endcase
                         end
@@ -2758,7 +3254,9 @@ module sequencer #(
                     PHASE_STEP: begin
                         // The dependence test reads only d and the chain only d over
                         // port B, so an add need not wait for the updates to land.
-                        if (!phase_entry && !step_busy && (drained || (!converged && !winner[6] && q != 5'd16))) begin
+                        // A drop touches nothing that the last updates still write.
+                        if (!phase_entry && !step_busy
+                            && (drained || (!converged && !winner[6] && q != 5'd16) || (!converged && winner[6]))) begin
                             if (converged) begin
                                 status <= special_seen ? STATUS_OVERFLOW : STATUS_CONVERGED;
                                 phase <= PHASE_RESULT;
@@ -2912,15 +3410,8 @@ module sequencer #(
                             endcase
                         end
                     end
-                    // The multipliers above p move down on lane 2 while the
-                    // sweep starts, so the drop ends with its last write.
                     PHASE_DROP: begin
-                        if (phase_entry) begin
-                            shift_issued <= 1'b0;
-                        end else if (job_start) begin
-                            shift_issued <= 1'b1;
-                        end
-                        if (!phase_entry && !drop_busy && !passes_busy && !angle_busy && !job_busy && !job_start && drained) begin
+                        if (!phase_entry && !drop_busy && !sweep_busy && !angle_busy && drained) begin
                             active[working[drop_position]] <= 1'b0;
                             for (int i = 0; i < 15; i++) begin
                                 if (4'(i) >= drop_position) begin
@@ -2990,7 +3481,6 @@ module sequencer #(
         chain_start = 1'b0;
         chain_stop = 1'b0;
         passes_start = 1'b0;
-        passes_drop_request = 1'b0;
         passes_open = 1'b0;
         drop_start = 1'b0;
         recip_start = 1'b0;
@@ -3049,9 +3539,9 @@ module sequencer #(
                 job_start = !phase_entry && phase_step == 4'd1 && !recip_busy && !dot_busy;
             end
             PHASE_STEP: begin
-                // a drop's first rotation, once x no longer reads its dx over port B
+                // a drop's first rotation, once x and the reached g no longer read port B
                 step_start = phase_entry;
-                drop_start = !converged && winner[6] && step_busy && step_other == 7'd20;
+                drop_start = !converged && winner[6] && step_busy && step_other == 7'd32;
             end
             PHASE_ADD_DOT: begin
                 dot_mode_request = 2'(DOT_DADD);
@@ -3109,40 +3599,24 @@ module sequencer #(
             end
             PHASE_DROP: begin
                 drop_start = phase_entry;
-                passes_start = phase_entry;
-                passes_drop_request = 1'b1;
-                // The shift's writes must land between the c and s stores of
-                // the first and second rotation, and its u_vec reads keep the
-                // J passes' coefficient reads back.
-                job_program_request = JOB_LAMBDA_SHIFT;
-                job_start = !phase_entry && !shift_issued && 5'(drop_position) + 5'd1 < q
-                         && drop_stored != 5'd0 && store_phase == 2'd0;
-                passes_open = !job_busy && !job_start;
             end
             default: begin
             end
         endcase
-        if (phase == PHASE_ADD_TEST || phase == PHASE_ADD_ROTATE) begin
-            passes_drop_request = 1'b0;
-            passes_open = (phase == PHASE_ADD_ROTATE);
-        end
-        if (phase == PHASE_DROP) begin
-            passes_drop_request = 1'b1;
-        end
     end
 
     // ISSUE MERGE
 
-    lane_op_t merged [LANES];
     reads_t   all_reads;
 
     always_comb begin
         all_reads.read_enable_issue = dot_reads.read_enable_issue | tri_reads.read_enable_issue | ratio_reads.read_enable_issue
                               | step_reads.read_enable_issue | job_reads.read_enable_issue | pass_reads.read_enable_issue
-                              | drop_reads.read_enable_issue | angle_reads.read_enable_issue;
+                              | drop_reads.read_enable_issue | angle_reads.read_enable_issue | copy_reads.read_enable_issue;
         all_reads.read_address_issue = dot_reads.read_address_issue | tri_reads.read_address_issue | ratio_reads.read_address_issue
                                | step_reads.read_address_issue | job_reads.read_address_issue | pass_reads.read_address_issue
-                               | drop_reads.read_address_issue | angle_reads.read_address_issue;
+                               | drop_reads.read_address_issue | angle_reads.read_address_issue
+                               | copy_reads.read_address_issue;
         for (int l = 0; l < LANES; l++) begin
             merged[l] = dot_ops[l] | tri_ops[l] | ratio_ops[l] | step_ops[l] | job_ops[l] | pass_ops[l]
                       | drop_ops[l];
@@ -3182,7 +3656,8 @@ module sequencer #(
             for (int p = 0; p < 16; p++) begin
                 assert (($countones({dot_reads.read_enable_issue[p], tri_reads.read_enable_issue[p], ratio_reads.read_enable_issue[p],
                                      step_reads.read_enable_issue[p], job_reads.read_enable_issue[p], pass_reads.read_enable_issue[p],
-                                     drop_reads.read_enable_issue[p], angle_reads.read_enable_issue[p]})) <= 1);
+                                     drop_reads.read_enable_issue[p], angle_reads.read_enable_issue[p],
+                                     copy_reads.read_enable_issue[p]})) <= 1);
             end
         end
     end
