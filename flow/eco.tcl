@@ -79,12 +79,10 @@ global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_1.log]} {
     repair_antennas $::env(DIODE_CELL) -iterations 3
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -78,7 +78,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+# The last overflow of run r07 lay on Metal5 in the middle of the core.
+set_global_routing_layer_adjustment Metal5 0.10
 
 # The banks' abstracts block Metal2 to Metal4 only in strips, so the router
 # took gaps between them as room and sent nets straight across the banks,

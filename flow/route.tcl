@@ -5,7 +5,6 @@ read_db $::env(RESULTS_DIR)/8_grt.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
@@ -14,7 +13,6 @@ foreach round {1 2} {
     if {![check_antennas -report_file $::env(REPORTS_DIR)/antennas_$round.log]} break
     repair_antennas $::env(DIODE_CELL) -iterations 3
     detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/antennas.log

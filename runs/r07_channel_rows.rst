@@ -79,6 +79,29 @@ Results
 The 104 that remain lie in gcells with capacity in the middle of the core,
 one track over in each, 84 of them on Metal5.
 
+Global route without overflow
+-----------------------------
+
+The 104 lay on Metal5, so a second run from the same clock-tree database
+took Metal5's adjustment from 0.15 to 0.10 (run l3). Global routing then
+ended with no overflow after 25 iterations::
+
+    Metal2          248739        169003           67.94%             0 /  0 /  0
+    Metal3          437097        290986           66.57%             0 /  0 /  0
+    Metal4          619497        302987           48.91%             0 /  0 /  0
+    Metal5          803457        312404           38.88%             0 /  0 /  0
+    Total          2108790       1075380           51.00%             0 /  0 /  0
+
+With global-route parasitics the setup repair of that stage took 860 s and
+removed 198 rebuffer chain cells; the stage then read TNS -331 ns and hold
+-0.18 ns over all constraint groups of the flow's merged SDC (its WNS, -22.8
+ns, is the scan outputs on ``tx_data`` timed against ``tx_clk``, which only
+the flow's merged constraints relate), and 2,299,939 um2 of cells. Its first
+detailed-route attempt stopped at once on a deprecated option of
+``detailed_route``, since removed; detailed routing was started again and had
+not finished when this record was written, so it gives no DRC, final view,
+GDS or sign-off figure.
+
 The bank antenna cells did not fit in the narrower channel rows, with or
 without padding, and were removed with a warning; the routers' own antenna
 repair still covers every net, but the bank pins carry no antenna values.

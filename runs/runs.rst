@@ -74,10 +74,10 @@ global router's total, taken as an estimate where the design was not routed.
      - core 1,820 um, 57.0% of the free core at placement
    * - :doc:`r07_channel_rows`
      - 114bfff (RTL), flow of this record
-     - clock tree, hold repair, global route (failed)
+     - global route and its repair
      - -0.55 (placement, ``clk``); -1.37 at ``tx_data`` with ideal clocks
      - -70 (placement)
      - 0.08 after repair
-     - 104 after 30 iterations
-     - not routed
+     - 104 after 30 iterations; 0 after 25 with Metal5 at 0.10
+     - detailed route running, no figure
      - core 1,820 um, 57.3% of the free core at placement

@@ -14,10 +14,10 @@ JTAG port runs memory BIST.
 The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector. The flow has every stage from synthesis to the GDS. Synthesis,
 placement, the clock tree with hold repair and global routing have run;
-global routing still ends with a little overflow (104 after 30 iterations),
-so detailed routing, the final views, the GDS (seal ring and metal fill) and
-the ECO stage have not run on the chip, and no full sign-off run has been
-made.
+global routing ends without overflow (r07). Detailed routing was started on
+that database but has not finished, so the final views, the GDS (seal ring
+and metal fill) and the ECO stage have not run on the chip, and no full
+sign-off run has been made.
 
 ## Targets
 
@@ -25,7 +25,7 @@ made.
 |---|---|---|---|
 | setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.55 ns in the core clock at placement; -1.37 ns at `tx_data` with ideal clocks | r07 |
 | hold, slow and fast | >= 0 with 50 ps | 0.08 ns after the clock tree and hold repair, placement parasitics | r07 |
-| longest iteration | <= 1,400 cycles | 2,329 (exchange at q = 16); drop at q = 16 1,718; every add within 1,400 (1,391) | bench at 114bfff |
+| longest iteration | <= 1,400 cycles | 2,179 (exchange at q = 16); drop at q = 16 1,531; every add within 1,400 (1,354) | bench, this commit |
 | clock insertion from the pad | <= 3.5 ns | 2.973 ns, placement parasitics | r07 |
 | clock skew, SRAM pins included | <= 0.7 ns | 0.455 ns, placement parasitics | r07 |
 | static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | not run: no routed database | none |
@@ -33,7 +33,7 @@ made.
 | MBIST on every macro, final netlist | passes | passes on the placed netlist through the TAP; no final netlist | netlist check on r03 |
 | scan shift through every chain | passes | passes on the placed netlist (eight chains, 1,074 or 1,075 flops) | netlist check on r03 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 57.3% at placement, 61.7% after the tree (core 1,820 um) | r07 |
-| global route | no overflow | 104 after 30 iterations, in the middle of the core | r07 |
+| global route | no overflow | 0 after 25 iterations (Metal5 adjustment 0.10) | r07 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -85,15 +85,15 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Global routing ends with 104 overflow after 30 iterations (r07). Runs r03
-  to r07 give what was found and changed: closed gaps behind the banks, a
-  channel for each bank, the vector bank in the northeast stack, rows kept
-  out of the channels' far side and routing closed outside the pad ring.
-  Detailed routing, the final views, the GDS and the whole sign-off run wait
-  for a route without overflow.
-- The longest iteration is above 1,400 cycles for drops at large q (1,718)
-  and for exchanges (2,329). The triangular solves run in series with the dot
-  products, and the drop's R passes use lane 0 alone. Coverage and mutants
+- Global routing is clean (r07). Runs r03 to r07 give what was found and
+  changed: closed gaps behind the banks, a channel for each bank, the vector
+  bank in the northeast stack, rows kept out of the channels' far side,
+  routing closed outside the pad ring and Metal5 derated less. Detailed
+  routing, the final views, the GDS and the whole sign-off run have not
+  finished yet.
+- The longest iteration is above 1,400 cycles for drops at large q (1,531)
+  and for exchanges (2,179). D, the triangular solves and the dot products
+  still run in series. Coverage and mutants
   cannot run until every bench run passes.
 - The mutation check reads the RTL as Yosys writes it back, and Verilator
   reads one of the written part-selects as zero (a `tool:` row in
