@@ -11,7 +11,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -output_maze $::env
 # Each repair reroutes the nets it touched, so it runs at most twice.
 foreach round {1 2} {
     if {![check_antennas -report_file $::env(REPORTS_DIR)/antennas_$round.log]} break
+    # The fill of the global-route stage takes every free site, so it is
+    # lifted while diodes go in (DPL-0036 in run r07) and laid again after.
+    remove_fillers
     repair_antennas $::env(DIODE_CELL) -iterations 3
+    filler_placement $::env(FILL_CELLS)
     detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }

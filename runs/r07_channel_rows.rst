@@ -98,9 +98,17 @@ removed 198 rebuffer chain cells; the stage then read TNS -331 ns and hold
 ns, is the scan outputs on ``tx_data`` timed against ``tx_clk``, which only
 the flow's merged constraints relate), and 2,299,939 um2 of cells. Its first
 detailed-route attempt stopped at once on a deprecated option of
-``detailed_route``, since removed; detailed routing was started again and had
-not finished when this record was written, so it gives no DRC, final view,
-GDS or sign-off figure.
+``detailed_route``, since removed. The second ran in 20 minutes on 10
+threads and ended with no DRC violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 26 net violations.
+
+Antenna repair then failed to place its diodes (DPL-0036), because the fill
+of the global-route stage held every free site, so no ``9_route.odb`` was
+written. The route stage now lifts the fill around the repair. That run,
+the final views, the GDS and sign-off had not finished when this record was
+written, so it gives no figure for them.
 
 The bank antenna cells did not fit in the narrower channel rows, with or
 without padding, and were removed with a warning; the routers' own antenna

@@ -79,5 +79,5 @@ global router's total, taken as an estimate where the design was not routed.
      - -70 (placement)
      - 0.08 after repair
      - 104 after 30 iterations; 0 after 25 with Metal5 at 0.10
-     - detailed route running, no figure
+     - 0 after detailed route; antenna repair failed (DPL-0036)
      - core 1,820 um, 57.3% of the free core at placement

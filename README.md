@@ -14,8 +14,9 @@ JTAG port runs memory BIST.
 The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector. The flow has every stage from synthesis to the GDS. Synthesis,
 placement, the clock tree with hold repair and global routing have run;
-global routing ends without overflow (r07). Detailed routing was started on
-that database but has not finished, so the final views, the GDS (seal ring
+global routing ends without overflow and detailed routing with no DRC
+violation (r07), but antenna repair on the routed database failed to place
+its diodes, so no routed database was written, and the final views, the GDS (seal ring
 and metal fill) and the ECO stage have not run on the chip, and no full
 sign-off run has been made.
 
