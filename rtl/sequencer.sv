@@ -468,7 +468,13 @@ module sequencer #(
 
         updated = reads;
         updated.read_enable_issue[port] = 1'b1;
-        updated.read_address_issue[port * 8 +: 8] = address;
+        // Loop form, because Yosys writes a variable part-select back as an
+        // oversized shift that Verilator reads as zero.
+        for (int index = 0; index < 16; index++) begin
+            if (index == port) begin
+                updated.read_address_issue[index * 8 +: 8] = address;
+            end
+        end
         return updated;
     endfunction
 
