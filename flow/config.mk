@@ -52,6 +52,9 @@ export ABC_AREA = 1
 # FLOORPLAN
 export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION_TARGET = 52
+# The clock tree, tie cells and timing repair grew the synthesized cells
+# with scan by 24% to the routed design (run r08).
+export CELL_AREA_GROWTH = 1.24
 export CORE_PAD_GAP = 355
 export PLACE_SITE = CoreSite
 export IO_LENGTH = 180

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 
 # CORE SIDE
 set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set cell_area [expr {$logic_area + $scan_growth}]
+set cell_area [expr {($logic_area + $scan_growth) * $::env(CELL_AREA_GROWTH)}]
 set exact_side [expr {sqrt($macro_halo_area + $cell_area / $target)}]
 
 # The west column stacks the four factor banks, the L^-1 bank and their
@@ -61,6 +61,7 @@ puts [format "standard cells without ABC buffers  %12.0f um2" $logic_area]
 puts [format "extra for scan, %6d flops           %12.0f um2" $flops $scan_growth]
 puts [format "macros                              %12.0f um2" $macro_area]
 puts [format "macros with %2d um halos              %12.0f um2" $halo $macro_halo_area]
+puts [format "routed cells, %.2f times the above  %12.0f um2" $::env(CELL_AREA_GROWTH) $cell_area]
 puts [format "core side for %.0f%% = sqrt(%.0f + %.0f / %.2f) = %.1f um" \
     $::env(CORE_UTILIZATION_TARGET) $macro_halo_area $cell_area $target $exact_side]
 puts [format "core side for the macro plan = max(%.1f, %.1f) = %.1f um" $column $band $floor_side]
