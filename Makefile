@@ -32,7 +32,7 @@ STAGE_INPUTS_scan = flow/scan_replace.tcl flow/queries.tcl flow/config.mk
 STAGE_INPUTS_pdn = flow/pdn.tcl flow/config.mk
 STAGE_INPUTS_place = flow/place.tcl flow/config.mk
 STAGE_INPUTS_stitch = flow/stitch.tcl flow/check_layout.tcl flow/queries.tcl flow/config.mk
-STAGE_INPUTS_cts = flow/cts.tcl flow/constraints.tcl flow/libraries.tcl $(wildcard flow/constraints/*.sdc)
+STAGE_INPUTS_cts = flow/cts.tcl flow/shift_hold.tcl flow/constraints.tcl flow/libraries.tcl $(wildcard flow/constraints/*.sdc)
 STAGE_SETTINGS_cts = CLOCK_GATE_CELL CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_BANK_TAP_REACH HOLD_REPAIR_MARGIN SETUP_REPAIR_MARGIN SETUP_REPAIR_SECONDS
 STAGE_INPUTS_grt = flow/global_route.tcl flow/queries.tcl flow/constraints.tcl
 STAGE_SETTINGS_grt = MACRO_PIN_ACCESS GLOBAL_ROUTE_ARGS GLOBAL_ROUTE_ITERATIONS MIN_CLOCK_ROUTING_LAYER DIODE_CELL FILL_CELLS HOLD_REPAIR_MARGIN SETUP_REPAIR_MARGIN
@@ -101,6 +101,7 @@ final: $(FINAL_DIR)/nowra_qp.gds
 
 $(RESULTS_DIR)/7_cts.odb: $(PLACED) $(STAMPS)/cts.md5
 	CORNERS="slow fast" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log; exit $${PIPESTATUS[0]}
+	CORNERS="slow fast" $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/7_shift_hold.log; exit $${PIPESTATUS[0]}
 
 $(RESULTS_DIR)/8_grt.odb: $(RESULTS_DIR)/7_cts.odb $(STAMPS)/grt.md5
 	CORNERS="slow fast" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/8_grt.log; exit $${PIPESTATUS[0]}

@@ -137,7 +137,10 @@ estimate_parasitics -global_routing
 set repair_start [clock seconds]
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100
 puts "setup repair done after [expr {[clock seconds] - $repair_start}] s"
+# Removing the chains leaves their drivers on the whole wire, which without
+# repair_design reached 900 fF and 7 ns of slew at sign-off (run r08).
 remove_rebuffer_chains $block
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

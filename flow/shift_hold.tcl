@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(RESULTS_DIR)/7_cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SHIFT MODE HOLD
+# In shift mode clock_mux puts the link flops on clk, so the chains hop
+# between the core tree and the link tree. The functional constraints keep
+# those clocks apart, and 74 such hops missed hold by up to 0.5 ns at
+# sign-off (run r08). They are mended here under the shift constraints.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -max_buffer_percent 5
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 10 -format end
+write_db $::env(RESULTS_DIR)/7_cts.odb
