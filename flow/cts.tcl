@@ -203,9 +203,7 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 write_db $::env(RESULTS_DIR)/7_cts_tree.odb
 
-# PORT BUDGETS
-# Port delays count from the mean clock arrival at the registers, which
-# only exists once the tree is built, so the constraints are read again.
+# CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
@@ -221,7 +219,14 @@ report_worst_slack -min
 # the SRAM inputs and the link outputs carrying most of the misses.
 # Shift paths get their hold mended too, since the enable is left free.
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -allow_setup_violations -max_buffer_percent 20
-detailed_placement
+# On the core of 2,010 um five hold buffers at a bank's pins found no site
+# with a site of padding on each side (run r09), so the rows are legalized
+# again without it where that happens.
+if {[catch {detailed_placement} message]} {
+    puts "hold buffers do not fit with padding ($message), legalized without it"
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -15,7 +15,11 @@ estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -max_buffer_percent 5
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+if {[catch {detailed_placement} message]} {
+    puts "hold buffers do not fit with padding ($message), legalized without it"
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -14,14 +14,14 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
-source /opt/signoff/sdc.tcl
-
 # JTAG INTERFACE
-set test_clock [at_mean_arrival tck]
-set_input_delay {*}$test_clock -max 20.0 [get_ports {tms tdi}]
-set_input_delay {*}$test_clock -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$test_clock -max 15.0 [get_ports tdo]
-set_output_delay {*}$test_clock -min 0.0 [get_ports tdo]
+# Every port budget counts from the clock's edge at its pin, as the tester
+# and the link partner see them, and not from the tree's mean arrival, which
+# the pads would hide (run r08).
+set_input_delay -clock tck -max 20.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 15.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # RESETS
 # rst_n is released two edges after it rises in each domain, and trst_n may

@@ -20,9 +20,8 @@ set_disable_timing -from A1 -to X [get_cells u_link_clock_mux/u_cell]
 source [file join [file dirname [info script]] common.sdc]
 
 # LINK INTERFACE
-set link_clock [at_mean_arrival rx_clk]
-set_input_delay {*}$link_clock -max 4.0 [get_ports {rx_data[*] rx_valid}]
-set_input_delay {*}$link_clock -min 1.0 [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock rx_clk -max 4.0 [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock rx_clk -min 1.0 [get_ports {rx_data[*] rx_valid}]
 set_output_delay -clock tx_clk -max 5.0 [get_ports {tx_data[*] tx_valid}]
 set_output_delay -clock tx_clk -min 0.0 [get_ports {tx_data[*] tx_valid}]
 

@@ -14,8 +14,7 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] common.sdc]
 
 # SCAN INTERFACE
-set tester_clock [at_mean_arrival clk]
-set_input_delay {*}$tester_clock -max 10.0 [get_ports {rx_data[*] rx_valid scan_en}]
-set_input_delay {*}$tester_clock -min 0.0 [get_ports {rx_data[*] rx_valid scan_en}]
-set_output_delay {*}$tester_clock -max 10.0 [get_ports {tx_data[*] tx_valid tx_clk}]
-set_output_delay {*}$tester_clock -min 0.0 [get_ports {tx_data[*] tx_valid tx_clk}]
+set_input_delay -clock clk -max 10.0 [get_ports {rx_data[*] rx_valid scan_en}]
+set_input_delay -clock clk -min 0.0 [get_ports {rx_data[*] rx_valid scan_en}]
+set_output_delay -clock clk -max 10.0 [get_ports {tx_data[*] tx_valid tx_clk}]
+set_output_delay -clock clk -min 0.0 [get_ports {tx_data[*] tx_valid tx_clk}]
