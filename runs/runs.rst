@@ -81,3 +81,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 104 after 30 iterations; 0 after 25 with Metal5 at 0.10
      - 0 after detailed route; antenna repair failed (DPL-0036)
      - core 1,820 um, 57.3% of the free core at placement
+   * - :doc:`r08_first_routed_chip`
+     - 114bfff (RTL), flow of 4de82d2
+     - final views, sealed and filled GDS, full sign-off
+     - -5.14 (sign-off, slow; typical -0.23)
+     - -2,273 (sign-off, slow)
+     - -0.08 (func, slow); -0.51 (shift)
+     - 0
+     - 0 (router); kit deck not finished at writing
+     - core 1,820 um, 63.12% of the free core, 1,520,837 um2 of cells

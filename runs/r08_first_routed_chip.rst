@@ -1,0 +1,138 @@
+r08 First routed chip and first full sign-off
+=============================================
+
+This run finishes run l3 of r07 (RTL 114bfff, core 1,820 um): detailed
+routing, antenna repair, the final views, the sealed and filled GDS, and the
+first sign-off run with every check. The route stage ran again from
+``8_grt.odb`` with the fill lifted around antenna repair (commit 4de82d2).
+Sign-off ran as ``signoff run signoff/nowra_qp.toml -j 7`` from a tree of
+the same commit, so the lock was not compared in this run. The own checks ran
+as ``make own-checks`` on the same final database.
+
+Routing and GDS
+---------------
+
+Detailed routing ended with no violation in three rounds, and antenna
+repair needed three rounds as well::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 26 net violations.      (first round)
+    [INFO ANT-0002] Found 1 net violations.       (second round)
+    [INFO ANT-0002] Found 0 net violations.       (third round)
+
+The GDS was streamed, sealed and filled in about 4 minutes
+(``flow/gds.sh``, metal fill without the Activ and poly step).
+
+.. image:: r08/layout.png
+   :width: 450
+
+Sign-off
+--------
+
+The check lines are in ``r08/signoff_checks.txt`` and the failing items in
+``r08/signoff_failures.txt``. size, structure, placement, antenna, crossings,
+grid, equiv, parasitics, corners, macros, exceptions and constrained passed.
+The bench, coverage, gatesim and mutants items are the iteration budget of
+issue rows already in ``signoff/pending``. The rest failed for these causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+     - change for the next run
+   * - slack, electrical
+     - setup -5.14 ns at slow (2,743 endpoints, -2,273 ns), typical -0.23 ns;
+       706 pins over the slew limit, 160 over capacitance (worst 7.5 ns,
+       917 fF)
+     - the global-route stage removes rebuffer chains after setup repair and
+       then ran no ``repair_design``, so a driver such as an ``o21ai_1`` was
+       left on a 790 um wire (``r08/worst_paths.txt``)
+     - ``repair_design`` after the chain removal (8c4fbc8)
+   * - slack
+     - ``tx_data`` output setup -10.6 ns at slow, -1.75 ns at fast
+     - hold repair with both corners loaded gave ``tx_clk`` the slow corner's
+       latency at the fast one, saw the link outputs about 10 ns short of
+       hold and strung 20 delay cells on each
+     - the flow leaves the link outputs out of hold repair (8c4fbc8); the
+       registers' deeper tree holds them one corner at a time
+   * - slack
+     - shift-mode hold -0.51 ns on 74 endpoints
+     - in shift mode the link flops run on ``clk``, so the chains hop between
+       the core tree and the link tree, which the functional constraints
+       keep apart
+     - a shift-mode hold stage after the tree (``flow/shift_hold.tcl``);
+       on this run's clock-tree database it took hold from -0.77 to
+       +0.08 ns with 211 buffers
+   * - slack
+     - ``status_busy`` -1.31 ns
+     - the 7.14 ns bound counted the tree's latency and the 10 pF pad
+     - bounded from the register (8c4fbc8)
+   * - sdc
+     - ``rx_data`` input window 4.2 to 7.2 ns against the pin edge, where
+       the limit asks for 1 to 4; the same shift for JTAG and scan ports
+     - port delays counted from the tree's mean arrival, which sign-off
+       reads against the pin edge at pads
+     - every port budget from the clock's pin edge (1d00d74)
+   * - clocks
+     - clock-pin slew 207 ps at typical on two ``u_addr_gen/port_din``
+       registers (limit 150 ps)
+     - two leaves of the tree
+     - not yet changed
+   * - routing
+     - 31 signal nets above Metal5
+     - the ports of the 31 signal pads are their bond pads on TopMetal2;
+       routed signal wires stay on Metal2 to Metal5
+     - none; listed in ``signoff/pending`` as a limit that counts the pads
+   * - rtl
+     - 444 of 8,903 registers' next states differ, 1,159 unmatched
+     - not diagnosed; the RTL of 114bfff still writes
+       ``read_address_issue`` with a variable part-select, which the Yosys
+       write-back renders wrongly (see the mutants row), and the registers
+       that differ lie behind the read addresses; this is a likely cause,
+       not a proven one
+     - RTL e99d998 uses the loop form; the next run shows whether it was
+       the cause
+   * - power, ir
+     - not measured
+     - the workload run fails on ``iteration_cycles`` before it writes the
+       activity
+     - the iteration budget
+
+DRC and LVS had not finished when this record was written.
+
+Own checks
+----------
+
+From ``r08/own_checks.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree, ``clk`` at slow with sign-off parasitics
+     - insertion 3.201 ns (limit 3.5), skew 0.855 ns (limit 0.7): the bank
+       clock pins arrive at 3.20 ns and the earliest registers at 2.35 ns.
+       FAIL
+   * - utilization outside macros and halos
+     - 63.12% of 2,409,369 um2 (1,519,090 um2 of logic, 1,747 um2 of
+       antenna cells), limit 52%. FAIL
+   * - current density
+     - no ``ir`` results, so it cannot run. FAIL
+   * - scan shift on the final netlist
+     - 8 chains of 1,135 to 1,136 flops, every bit checked. PASS
+   * - four-state reset on the final netlist
+     - every control output known after reset. PASS
+   * - MBIST on the final netlist
+     - 11 of 11 banks pass, the planted fault is reported on bank 8. PASS
+
+Core size
+---------
+
+Synthesis with scan flops gave 1,227,325 um2 for the 52% rule, and the
+routed design holds 1,520,837 um2 of logic and antenna cells, 1.24 times
+as much (tree, hold and setup repair, tie cells). The core is now sized
+from the synthesized area times 1.24 (``CELL_AREA_GROWTH``), which gives
+2,010 um for the RTL of e99d998 (run r09).
