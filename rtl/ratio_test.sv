@@ -27,6 +27,7 @@ module ratio_test (
     } entry_t;
 
     localparam entry_t END_ENTRY = '{num: 32'h3F800000, den: 32'h3F800000, key: 7'd0, is_end: 1'b1};
+    localparam entry_t END_SHOWN = '{num: 32'd0, den: 32'd0, key: 7'd0, is_end: 1'b1};
 
     // Booth rows of both products, added up modulo 2^50, leave the
     // difference of the products plus this constant, which takes back the
@@ -147,8 +148,17 @@ module ratio_test (
 
     // RUNNING WINNERS
 
+    // A slot's new winner waits one cycle in the pending register before it
+    // is written into best, so readers take the pending entry while its flag
+    // is set.
     entry_t best [2];
+    entry_t pending;
+    logic   pending_for [2];
+    entry_t current [2];
     logic   in_slot;
+
+    assign current[0] = pending_for[0] ? pending : best[0];
+    assign current[1] = pending_for[1] ? pending : best[1];
 
     // INPUT STAGE
 
@@ -168,27 +178,33 @@ module ratio_test (
     logic   candidate_wins;
     logic   take_fresh;
 
-    // The slot selects are worked out a cycle ahead, so that the
-    // multiplexers in front of the order logic start from flops.
+    // The selects are worked out a cycle ahead, one-hot over the two slots
+    // and the pending entry, so that the multiplexers in front of the order
+    // logic start from flops.
     logic held_slot;
+    logic held_from_pending;
+    logic held_from_best [2];
     logic merge_pick [2];
+    logic merge_from_pending;
+    logic merge_from_best [2];
     logic in_slot_next;
+    logic held_slot_next;
+    logic merge_pick_next [2];
 
     assign merge_load = merge_pick[0] | merge_pick[1];
     assign load_valid = in_valid | merge_load;
     assign load_slot  = ~clear & held_slot;
-    assign load_entry = ({$bits(entry_t){merge_pick[0]}} & best[0])
-                      | ({$bits(entry_t){merge_pick[1]}} & best[1])
+    assign load_entry = ({$bits(entry_t){merge_from_pending}} & pending)
+                      | ({$bits(entry_t){merge_from_best[0]}} & best[0])
+                      | ({$bits(entry_t){merge_from_best[1]}} & best[1])
                       | ({$bits(entry_t){~merge_load}} & {num, den, key, 1'b0});
-    assign held       = clear ? END_ENTRY : best[held_slot];
+    assign held       = clear ? END_ENTRY
+                      : (({$bits(entry_t){held_from_pending}} & pending)
+                         | ({$bits(entry_t){held_from_best[0]}} & best[0])
+                         | ({$bits(entry_t){held_from_best[1]}} & best[1]));
 
     assign order_held  = order_against(load_entry, held);
     assign order_fresh = order_against(load_entry, compare_entry);
-
-    // The incumbent is the slot's winner after the decision now in stage B.
-    assign take_fresh = compare_valid & ~compare_merge & ~clear & (compare_slot == load_slot) & candidate_wins;
-
-    assign in_slot_next = clear ? in_valid : (in_slot ^ in_valid);
 
     logic        input_valid;
     logic        input_merge;
@@ -198,6 +214,11 @@ module ratio_test (
     order_t      input_order;
     logic [38:0] input_num_digits;    // Booth digits of the candidate's significands,
     logic [38:0] input_den_digits;    // encoded here to keep stage A short
+
+    assign in_slot_next       = clear ? in_valid : (in_slot ^ in_valid);
+    assign held_slot_next     = input_last ? ~in_slot_next : in_slot_next;
+    assign merge_pick_next[0] = input_last & ~in_slot_next;
+    assign merge_pick_next[1] = input_last & in_slot_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -209,8 +230,8 @@ module ratio_test (
             input_last  <= 1'b0;
         end else begin
             in_slot     <= in_slot_next;
-            held_slot   <= input_last ? ~in_slot_next : in_slot_next;
-            merge_pick  <= '{input_last & ~in_slot_next, input_last & in_slot_next};
+            held_slot   <= held_slot_next;
+            merge_pick  <= merge_pick_next;
             input_valid <= load_valid;
             input_merge <= merge_load;
             input_last  <= last;
@@ -334,6 +355,8 @@ module ratio_test (
 
     // STAGE B DECISION
 
+    // The decision reaches only flops and the select of the input stage.
+    // Every other use waits a cycle for the pending flags.
     logic ratio_less, ratio_equal;
 
     assign ratio_less  = compare_less
@@ -342,46 +365,81 @@ module ratio_test (
                        | (~compare_less & ~compare_greater & difference_zero);
     assign candidate_wins = ratio_less | (ratio_equal & compare_tie_wins);
 
+    // The incumbent is the slot's winner after the decision now in stage B.
+    logic write_allowed;
+    logic fresh_allowed;
+
+    assign write_allowed = compare_valid & ~compare_merge & ~clear;
+    assign fresh_allowed = write_allowed & (compare_slot == load_slot);
+    assign take_fresh    = fresh_allowed & candidate_wins;
+
+    logic pending_next [2];
+    logic held_pending_next;
+
+    assign pending_next[0]   = write_allowed & candidate_wins & ~compare_slot;
+    assign pending_next[1]   = write_allowed & candidate_wins & compare_slot;
+    assign held_pending_next = held_slot_next ? pending_next[1] : pending_next[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_for        <= '{1'b0, 1'b0};
+            held_from_pending  <= 1'b0;
+            held_from_best     <= '{1'b1, 1'b0};
+            merge_from_pending <= 1'b0;
+            merge_from_best    <= '{1'b0, 1'b0};
+        end else begin
+            pending_for        <= pending_next;
+            held_from_pending  <= held_pending_next;
+            held_from_best     <= '{~held_slot_next & ~held_pending_next, held_slot_next & ~held_pending_next};
+            merge_from_pending <= (merge_pick_next[0] & pending_next[0]) | (merge_pick_next[1] & pending_next[1]);
+            merge_from_best    <= '{merge_pick_next[0] & ~pending_next[0], merge_pick_next[1] & ~pending_next[1]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pending <= compare_entry;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best[0] <= END_ENTRY;
             best[1] <= END_ENTRY;
-        end else if (clear) begin
-            best[0] <= END_ENTRY;
-            best[1] <= END_ENTRY;
-        end else if (compare_valid && !compare_merge && candidate_wins) begin
-            best[compare_slot] <= compare_entry;
+        end else begin
+            for (int s = 0; s < 2; s++) begin
+                if (clear) begin
+                    best[s] <= END_ENTRY;
+                end else if (pending_for[s]) begin
+                    best[s] <= pending;
+                end
+            end
         end
     end
 
     // RESULT
 
-    entry_t winner;
-
-    assign winner = candidate_wins ? compare_entry : best[compare_slot];
+    // Both finalists are registered and the ports select between them, so
+    // the decision loads one flop instead of every result bit. The ports
+    // therefore have a multiplexer behind their flops, which their consumers
+    // have slack for. END is reported with zero fields.
+    entry_t result_challenger, result_incumbent;
+    logic   result_pick;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            done    <= 1'b0;
-            is_end  <= 1'b1;
-            win_key <= 7'd0;
-            win_num <= 32'd0;
-            win_den <= 32'd0;
+            done              <= 1'b0;
+            result_pick       <= 1'b0;
+            result_challenger <= END_SHOWN;
+            result_incumbent  <= END_SHOWN;
         end else begin
             done <= compare_merge;
             if (compare_merge) begin
-                is_end <= winner.is_end;
-                if (winner.is_end) begin
-                    win_key <= 7'd0;
-                    win_num <= 32'd0;
-                    win_den <= 32'd0;
-                end else begin
-                    win_key <= winner.key;
-                    win_num <= winner.num;
-                    win_den <= winner.den;
-                end
+                result_pick       <= candidate_wins;
+                result_challenger <= compare_entry.is_end ? END_SHOWN : compare_entry;
+                result_incumbent  <= current[compare_slot].is_end ? END_SHOWN : current[compare_slot];
             end
         end
     end
+
+    assign {win_num, win_den, win_key, is_end} = result_pick ? result_challenger : result_incumbent;
 
 endmodule

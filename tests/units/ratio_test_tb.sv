@@ -157,6 +157,30 @@ module ratio_test_tb;
         return item;
     endfunction
 
+    // HELD RESULT
+
+    // Between done pulses the result must not move, also while the next set
+    // is being compared. Before the first done it shows the reset value.
+    logic [71:0] shown = {1'b1, 7'd0, 32'd0, 32'd0};
+    int          hold_errors = 0;
+    int          hold_cycles = 0;
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            if (done === 1'b1) begin
+                shown = {is_end, win_key, win_num, win_den};
+            end else begin
+                hold_cycles++;
+                if ({is_end, win_key, win_num, win_den} !== shown) begin
+                    hold_errors++;
+                    if (hold_errors <= 5) begin
+                        $display("result moved without done: end %0d key %0d num %08h den %08h", is_end, win_key, win_num, win_den);
+                    end
+                end
+            end
+        end
+    end
+
     // STIMULUS AND CHECKS
 
     int errors = 0;
@@ -373,7 +397,10 @@ module ratio_test_tb;
         $display("FIGURE ratio_test_random_sets %0d", random_sets);
         $display("FIGURE ratio_test_random_mismatches %0d", random_errors);
         $display("FIGURE ratio_test_pattern_sets %0d", pattern_sets);
-        if (errors == 0 && sets > 0 && random_errors == 0 && random_sets > 0 && pattern_sets > 0) begin
+        $display("FIGURE ratio_test_hold_cycles %0d", hold_cycles);
+        $display("FIGURE ratio_test_hold_mismatches %0d", hold_errors);
+        if (errors == 0 && sets > 0 && random_errors == 0 && random_sets > 0 && pattern_sets > 0
+            && hold_errors == 0 && hold_cycles > 0) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL");
