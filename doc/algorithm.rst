@@ -127,10 +127,15 @@ Solve
 -----
 
 A solve runs on the committed g_new and b_new. Each pass through the loop
-below is one iteration.
+below is one iteration, and so is the re-add that follows an exchange (see
+Add).
 
 1. If ``iteration_limit`` iterations have been taken, stop with status
-   iteration limit.
+   iteration limit. This check is not made before a re-add, so a solve whose
+   last allowed iteration is an exchange takes ``iteration_limit`` + 1
+   iterations. A stop between the exchange and its re-add would leave
+   multipliers that belong to a working set containing the exchanged row,
+   which the next solve could not start from.
 2. Directions:
 
    * dg(m) = sub(g_new(m), g_cur(m)) and db(i) = sub(b_new(i), b_cur(i)).
@@ -163,7 +168,9 @@ below is one iteration.
    with status overflow. Every write counts: x, lambda, s (also that of a
    winner before it is set to +0), g_cur, b_cur, J, R and rinv. The check
    also applies to the END iteration, where overflow replaces converged. An
-   iteration that stops infeasible in step 6 ends before this check.
+   exchange iteration checks the writes up to the end of its drop, and the
+   re-add checks its own. An iteration that stops infeasible in step 6 ends
+   before this check.
 
 After a stop with status infeasible or overflow, the result carries x and the
 working set as they stand at the stop, before the state is made cold. x may
@@ -188,9 +195,12 @@ Adding row w with multiplier l:
    position p with z(p) > 0 is a candidate with num = pos(lambda(p)),
    den = z(p), compared as in the ratio test, lowest p among equals. With no
    candidate, stop with status infeasible. Otherwise t = mul(num, recip(den)),
-   lambda(j) = fma(neg(t), z(j), lambda(j)) for j other than p, position p is
-   dropped, and row w is added again from step 1 with multiplier t. A second
-   dependence in the same iteration stops with status infeasible.
+   lambda(j) = fma(neg(t), z(j), lambda(j)) for j other than p, and position
+   p is dropped. This exchange ends the iteration with step 7 of Solve.
+5. The next iteration is the re-add. Row w is added from step 1 with
+   multiplier t. It runs no new directions, ratio test or step, and ends with
+   step 7 for its own writes. A dependence found in the re-add stops with
+   status infeasible, before that check.
 
 Drop
 ~~~~

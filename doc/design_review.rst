@@ -253,19 +253,23 @@ These cases came out of deriving the budgets in :doc:`plan`.
        chain, or the budget must change.
      - ``+test=workload``, which drops at p = 0 with q = 16, through
        ``bench_max_iteration_cycles``.
-     - Open. The drop at q = 16 takes 2,033 cycles in ``+test=workload``, 880
-       of them in the sweep.
+     - Open. The drop at q = 16 takes 1,504 cycles in ``+test=workload``, 505
+       of them in the sweep. What remains lies ahead of the sweep: the
+       triangular solves keep their accumulators in the J banks that D and dx
+       read, so they cannot overlap without a new memory map.
    * - P2
      - An exchange at q = 16 runs a drop sweep and a second add inside one
        iteration, about 1,700 cycles. The interface promises at most 1,400
        for every problem.
      - high
-     - None yet. Either the second add counts as a new iteration or the
-       bound excludes exchange iterations, and the period budget is checked
-       again.
-     - No test yet. ``+test=dependent`` exchanges only at small q.
-     - Open. ``+test=dependent`` reaches an exchange at q = 16, which takes
-       2,617 cycles.
+     - The re-add counts as the next iteration (:doc:`algorithm`, sections
+       Solve and Add). It always follows its exchange, so a solve may take
+       ``iteration_limit`` + 1 iterations, and the count saturates at 255.
+     - ``+test=dependent`` and ``+test=trajectory`` through
+       ``bench_max_iteration_cycles``, ``core_tb`` (exchange breakdown) and
+       ``model/check_model.py`` (an exchange at the iteration limit).
+     - Open. The exchange iteration at q = 16 still takes 1,904 cycles in
+       ``+test=dependent`` (its drop sweep alone 482) and its re-add 251.
    * - P3
      - The step-update line of 35 cycles holds 96 products, but a step needs
        160. The 64 updates of b_cur have no line of their own.

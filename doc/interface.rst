@@ -264,7 +264,7 @@ Result payload
      - active set, bit i for row i (bit 0 of byte 64 is row 0)
    * - 72
      - 1
-     - iterations taken by this solve
+     - iterations taken by this solve, saturating at 255
    * - 73
      - 1
      - status: bits 2:0 the outcome code, bit 7 ``rejected``, bits 6:3 zero
@@ -312,8 +312,8 @@ aborted packet the iteration count is free as well, and a packet with status
 rest of the packet is fixed by the numerical specification, bit for bit.
 ``iteration_cycles`` is at most 1,400 for every problem with 16 variables and
 64 rows. An iteration's cycles count from the start of its first step (the
-new direction) to the start of the next iteration or, for the last one, to
-the start of the result.
+new direction, or step 1 of Add for the re-add after an exchange) to the
+start of the next iteration or, for the last one, to the start of the result.
 
 Requests that meet
 ------------------

@@ -222,6 +222,23 @@ is lost by either.
      - the drop sweep
      - all
 
+RATIO starts under the last rounds of dx, at dot time 93, which saves 17
+cycles in every iteration. The first group then reads each dx(t) after it
+lands, and its residual copies reach the Q banks between lane 2's last dx
+writes. Both hold for a start at dot time 91 to 94 only, and the core's
+write-collision assertion fires outside that window. At its end the ratio
+engine sends ``last`` to the ratio test one cycle after the last row's
+candidate, and core_tb fails on any candidate that comes after ``last``.
+
+An iteration opens at ITERATION, which compares the count with the limit,
+and ends at CHECK, which stops the solve on overflow. An exchange ends its
+iteration there, once its drop is done. READD then opens the re-add as an
+iteration of its own. It restarts the cycle count, clears the overflow flag
+and counts the iteration without a limit check, and the add goes on at
+ADD_DOT. Because a re-add can take the count one past the limit, ITERATION
+stops when the count is at or above the limit, and the count saturates at
+255.
+
 Drop sweep
 ~~~~~~~~~~
 
@@ -359,4 +376,13 @@ passing one of them through the pipeline as a candidate against the other.
   radix-4 Booth digits in the same stage.
 * Stage A forms num1*den2 - num2*den1 as one carry-save tree of 26 Booth rows,
   starting from the registered digits.
-* Stage B reads the sign and zero of the difference and updates the winner.
+* Stage B reads the sign and zero of the difference. The decision loads only
+  a few flops and the select of the order registers in the input stage, so
+  that the slots and the result take it a cycle later. A new winner waits one
+  cycle in a pending register before it is written into its slot, and the
+  input stage and the merge take the pending entry while its flag is set.
+  Their selects are one-hot flops loaded a cycle ahead.
+* At the merge both finalists are registered with the decision, and
+  ``win_key``, ``win_num``, ``win_den`` and ``is_end`` are selected between
+  them behind the flops. A consumer of these ports must allow for that
+  multiplexer. The result holds until the next ``done``.

@@ -380,6 +380,7 @@ module sequencer #(
         PHASE_EXCHANGE,
         PHASE_DROP,
         PHASE_CHECK,
+        PHASE_READD,
         PHASE_RESULT,
         PHASE_ABORT
     } phase_t;
@@ -396,6 +397,7 @@ module sequencer #(
     logic        converged;        // the ratio test ended at END
     logic [6:0]  winner;           // ratio winner key
     logic        exchanged;
+    logic        readd_pending;    // the exchange's drop is done, its row goes in next
     logic [5:0]  add_row;
     logic [3:0]  drop_position;
     logic        angle_busy;
@@ -1004,7 +1006,7 @@ module sequencer #(
                 end
                 if (lane_tail[l] && !(lane_live[l] && lane_tau[l] == 7'd71)) begin
                     tail_tau[l] <= tail_tau[l] + 7'd1;
-                    if (tail_tau[l] == 7'd79) begin
+                    if (tail_tau[l] == 7'd76) begin
                         lane_tail[l] <= 1'b0;
                     end
                 end
@@ -1030,9 +1032,11 @@ module sequencer #(
                 ratio_finishing <= 1'b1;
                 ratio_finish_count <= '0;
             end
+            // The tail ends with its last residual read, and last then
+            // reaches the ratio test one cycle after the last row's candidate.
             if (ratio_finishing) begin
                 ratio_finish_count <= ratio_finish_count + 4'd1;
-                if (ratio_finish_count == 4'd2) begin
+                if (ratio_finish_count == 4'd1) begin
                     ratio_busy <= 1'b0;
                     ratio_finishing <= 1'b0;
                 end
@@ -3061,6 +3065,8 @@ module sequencer #(
 
     assign drained = !pipeline_busy;
 
+    localparam logic [6:0] RATIO_LEAD = 7'd93;      // dot time of the ratio start
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= PHASE_IDLE;
@@ -3077,6 +3083,7 @@ module sequencer #(
             converged <= 1'b0;
             winner <= '0;
             exchanged <= 1'b0;
+            readd_pending <= 1'b0;
             add_row <= '0;
             drop_position <= '0;
             angle_busy <= 1'b0;
@@ -3122,6 +3129,7 @@ module sequencer #(
                             iteration_cycles <= '0;
                             longest_iteration <= '0;
                             iterations <= '0;
+                            readd_pending <= 1'b0;
                             phase_entry <= 1'b1;
                             phase_step <= '0;
                             if (cold || go_cold) begin
@@ -3147,7 +3155,7 @@ module sequencer #(
                             longest_iteration <= iteration_cycles;
                         end
                         iteration_cycles <= 16'd1;
-                        if (iterations == ((iteration_limit == 8'd0) ? 8'd1 : iteration_limit)) begin
+                        if (iterations >= ((iteration_limit == 8'd0) ? 8'd1 : iteration_limit)) begin
                             status <= STATUS_LIMIT;
                             phase <= PHASE_RESULT;
                             phase_entry <= 1'b1;
@@ -3200,11 +3208,12 @@ module sequencer #(
                             phase_entry <= 1'b1;
                         end
                     end
-                    // The ratio engine's first group reads dx(2) twenty cycles
-                    // in and copies residuals from its fourteenth cycle on,
-                    // both after the last dx lands.
+                    // The ratio engine starts under the last rounds of dx. Its
+                    // first group reads dx(t) in time, and its residual copies
+                    // land on the Q banks between lane 2's last dx writes,
+                    // for a start at dot time 91 to 94 only.
                     PHASE_DX: begin
-                        if (!phase_entry && !dot_busy) begin
+                        if (!phase_entry && dot_busy && dot_time == RATIO_LEAD) begin
                             phase <= PHASE_RATIO;
                             phase_entry <= 1'b1;
                         end
@@ -3425,11 +3434,8 @@ module sequencer #(
                                 end
                             end
                             q <= q - 5'd1;
-                            if (exchanged) begin
-                                phase <= PHASE_ADD_DOT;
-                            end else begin
-                                phase <= PHASE_CHECK;
-                            end
+                            readd_pending <= exchanged;
+                            phase <= PHASE_CHECK;
                             phase_entry <= 1'b1;
                         end
                     end
@@ -3437,9 +3443,25 @@ module sequencer #(
                         if (special_seen) begin
                             status <= STATUS_OVERFLOW;
                             phase <= PHASE_RESULT;
+                        end else if (readd_pending) begin
+                            phase <= PHASE_READD;
                         end else begin
                             phase <= PHASE_ITERATION;
                         end
+                        phase_entry <= 1'b1;
+                    end
+                    // The re-add after an exchange is an iteration of its own.
+                    // It may exceed the limit by one, so the count saturates.
+                    PHASE_READD: begin
+                        if (iteration_cycles > longest_iteration) begin
+                            longest_iteration <= iteration_cycles;
+                        end
+                        iteration_cycles <= 16'd1;
+                        if (iterations != 8'hFF) begin
+                            iterations <= iterations + 8'd1;
+                        end
+                        readd_pending <= 1'b0;
+                        phase <= PHASE_ADD_DOT;
                         phase_entry <= 1'b1;
                     end
                     PHASE_RESULT: begin
@@ -3505,7 +3527,7 @@ module sequencer #(
                 job_program_request = JOB_COLD;
                 job_start = phase_entry;
             end
-            PHASE_ITERATION: begin
+            PHASE_ITERATION, PHASE_READD: begin
                 special_clear_issue = 1'b1;
             end
             PHASE_DG: begin

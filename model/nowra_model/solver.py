@@ -9,6 +9,7 @@ from .packets import (ABORTED, CONFIGURATION, CONFIGURATION_INVALID, CONVERGED,
 ZERO = fp32.POS_ZERO
 ONE = fp32.ONE
 DEPENDENCE_SCALE = 0x35800000  # 2^-20
+ITERATION_COUNT_LIMIT = 255  # the result field saturates
 
 
 @dataclass
@@ -240,17 +241,23 @@ class Chip:
         largest_q = self.q
         iteration_operations = []
         status = None
+        self._readd = None
         while status is None:
-            if iterations == self.configuration.iteration_limit:
+            # The re-add of an exchange runs even past the limit, because the
+            # multipliers already belong to a working set that holds its row.
+            if self._readd is None and iterations >= self.configuration.iteration_limit:
                 status = ITERATION_LIMIT
                 break
             iterations += 1
             before = Counter(self.operations)
-            status = self._iterate()
+            if self._readd is None:
+                status = self._iterate()
+            else:
+                status = self._readd_iteration()
             iteration_operations.append(self.operations - before)
             largest_q = max(largest_q, self.q)
 
-        result = Solve(list(self.x), active_mask(self.W), iterations, status,
+        result = Solve(list(self.x), active_mask(self.W), min(iterations, ITERATION_COUNT_LIMIT), status,
                        list(self.g_new), list(self.b_new), self.operations,
                        iteration_operations, self.steps, largest_q, cold_start)
         if status in (INFEASIBLE, OVERFLOW):
@@ -332,65 +339,73 @@ class Chip:
             status = OVERFLOW
         return status
 
-    def _add_row(self, w, multiplier):
+    def _readd_iteration(self):
+        """The iteration after an exchange: row w is added with multiplier t, from step 1 of Add."""
+        w, multiplier = self._readd
+        self._readd = None
+        self._special = False
+        status = self._add_row(w, multiplier, exchanged=True)
+        if status != INFEASIBLE and self._special:
+            status = OVERFLOW
+        return status
+
+    def _add_row(self, w, multiplier, exchanged=False):
         constraints = self.configuration.constraints
-        exchanged = False
-        while True:
-            q = self.q
-            d = [self._dot(_column(self.J, j), constraints[w]) for j in range(VARIABLES)]
-            if q == VARIABLES:
-                dependent = True
-            else:
-                tail = d[q:]
-                nz = self._dot(tail, tail)
-                nd = self._dot(d, d)
-                dependent = fp32.le(nz, self._mul(nd, DEPENDENCE_SCALE))
+        q = self.q
+        d = [self._dot(_column(self.J, j), constraints[w]) for j in range(VARIABLES)]
+        if q == VARIABLES:
+            dependent = True
+        else:
+            tail = d[q:]
+            nz = self._dot(tail, tail)
+            nd = self._dot(d, d)
+            dependent = fp32.le(nz, self._mul(nd, DEPENDENCE_SCALE))
 
-            if not dependent:
-                for k in range(VARIABLES - 2, q - 1, -1):
-                    c, s, r, skip = self._givens(d[k], d[k + 1])
-                    d[k] = r
-                    d[k + 1] = ZERO
-                    if not skip:
-                        self._rotate_columns(k, c, s)
-                for k in range(q + 1):
-                    self.R[k][q] = self._state(d[k])
-                self.rinv[q] = self._state(self._recip(d[q]))
-                self.W.append(w)
-                self.multipliers.append(self._state(multiplier))
-                self.q = q + 1
-                self.steps.append(('add', q, w))
-                return None
+        if not dependent:
+            for k in range(VARIABLES - 2, q - 1, -1):
+                c, s, r, skip = self._givens(d[k], d[k + 1])
+                d[k] = r
+                d[k + 1] = ZERO
+                if not skip:
+                    self._rotate_columns(k, c, s)
+            for k in range(q + 1):
+                self.R[k][q] = self._state(d[k])
+            self.rinv[q] = self._state(self._recip(d[q]))
+            self.W.append(w)
+            self.multipliers.append(self._state(multiplier))
+            self.q = q + 1
+            self.steps.append(('add', q, w))
+            return None
 
-            if exchanged:
-                self.steps.append(('infeasible', q, w))
-                return INFEASIBLE
+        if exchanged:
+            self.steps.append(('infeasible', q, w))
+            return INFEASIBLE
 
-            # exchange with the working set
-            z = [ZERO] * q
-            for k in range(q - 1, -1, -1):
-                acc = d[k]
-                for j in range(q - 1, k, -1):
-                    acc = self._fma(fp32.neg(self.R[k][j]), z[j], acc)
-                z[k] = self._mul(acc, self.rinv[k])
-            best = None
-            for p in range(q):
-                if fp32.lt(ZERO, z[p]):
-                    best = self._better(best, (fp32.pos(self.multipliers[p]), z[p], p))
-            if best is None:
-                self.steps.append(('infeasible', q, w))
-                return INFEASIBLE
+        # exchange with the working set
+        z = [ZERO] * q
+        for k in range(q - 1, -1, -1):
+            acc = d[k]
+            for j in range(q - 1, k, -1):
+                acc = self._fma(fp32.neg(self.R[k][j]), z[j], acc)
+            z[k] = self._mul(acc, self.rinv[k])
+        best = None
+        for p in range(q):
+            if fp32.lt(ZERO, z[p]):
+                best = self._better(best, (fp32.pos(self.multipliers[p]), z[p], p))
+        if best is None:
+            self.steps.append(('infeasible', q, w))
+            return INFEASIBLE
 
-            t = self._mul(best[0], self._recip(best[1]))
-            p = best[2]
-            for j in range(q):
-                if j != p:
-                    self.multipliers[j] = self._state(
-                        self._fma(fp32.neg(t), z[j], self.multipliers[j]))
-            self.steps.append(('exchange', q, p))
-            self._drop(p)
-            multiplier = t
-            exchanged = True
+        t = self._mul(best[0], self._recip(best[1]))
+        p = best[2]
+        for j in range(q):
+            if j != p:
+                self.multipliers[j] = self._state(
+                    self._fma(fp32.neg(t), z[j], self.multipliers[j]))
+        self.steps.append(('exchange', q, p))
+        self._drop(p)
+        self._readd = (w, t)
+        return None
 
     def _drop(self, p):
         q = self.q

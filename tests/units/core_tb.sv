@@ -492,13 +492,14 @@ module core_tb;
 
     // ITERATION BREAKDOWN
     // Cycles of every phase of an iteration, from one entry into
-    // PHASE_ITERATION to the next or to the result, which is how the
-    // sequencer counts iteration_cycles. +breakdown prints each iteration,
-    // and the longest add, drop and exchange are figures.
+    // PHASE_ITERATION or PHASE_READD to the next or to the result, which is
+    // how the sequencer counts iteration_cycles. +breakdown prints each
+    // iteration, and the longest add, drop, exchange and re-add are figures.
 
     int longest_add = 0;
     int longest_drop = 0;
     int longest_exchange = 0;
+    int longest_readd = 0;
 
     initial begin
         automatic int    last_phase = -1;
@@ -524,6 +525,7 @@ module core_tb;
                     end
                 end
                 if (open_iteration && (dut.u_sequencer.phase == dut.u_sequencer.PHASE_ITERATION
+                                       || dut.u_sequencer.phase == dut.u_sequencer.PHASE_READD
                                        || dut.u_sequencer.phase == dut.u_sequencer.PHASE_RESULT
                                        || dut.u_sequencer.phase == dut.u_sequencer.PHASE_IDLE)) begin
                     automatic int total = int'(cycle - iteration_start);
@@ -537,21 +539,46 @@ module core_tb;
                     if (kind == "exchange" && total > longest_exchange) begin
                         longest_exchange = total;
                     end
+                    if (kind == "re-add" && total > longest_readd) begin
+                        longest_readd = total;
+                    end
                     if ($test$plusargs("breakdown")) begin
                         $display("BREAKDOWN %s q %0d cycles %0d:%s", (kind == "") ? "end" : kind, iteration_q, total, phases);
                     end
                     open_iteration = 1'b0;
                 end
-                if (dut.u_sequencer.phase == dut.u_sequencer.PHASE_ITERATION) begin
+                if (dut.u_sequencer.phase == dut.u_sequencer.PHASE_ITERATION
+                    || dut.u_sequencer.phase == dut.u_sequencer.PHASE_READD) begin
                     open_iteration = 1'b1;
                     iteration_start = cycle;
                     iteration_q = int'(dut.u_sequencer.q);
                     phases = "";
-                    kind = "";
+                    kind = (dut.u_sequencer.phase == dut.u_sequencer.PHASE_READD) ? "re-add" : "";
                 end
                 phase_start = cycle;
                 last_phase = int'(dut.u_sequencer.phase);
                 last_name = dut.u_sequencer.phase.name();
+            end
+        end
+    end
+
+    // RATIO TEST INPUT
+    // A candidate that reaches the ratio test after last of its set, and
+    // before the result, would be left out of the comparison.
+
+    initial begin
+        automatic bit closed = 1'b0;
+
+        forever begin
+            @(posedge clk);
+            if (dut.ratio_in_valid && closed && !dut.ratio_in_clear) begin
+                fail($sformatf("ratio test candidate with key %0d after last", dut.ratio_in_key));
+            end
+            if (dut.ratio_in_clear || dut.ratio_done) begin
+                closed = 1'b0;
+            end
+            if (dut.ratio_in_last) begin
+                closed = 1'b1;
             end
         end
     end
@@ -590,6 +617,7 @@ module core_tb;
         $display("FIGURE core_longest_add_cycles %0d", longest_add);
         $display("FIGURE core_longest_drop_cycles %0d", longest_drop);
         $display("FIGURE core_longest_exchange_cycles %0d", longest_exchange);
+        $display("FIGURE core_longest_readd_cycles %0d", longest_readd);
         if (longest_iteration_all > ITERATION_CYCLES_MAX) begin
             $display("longest iteration %0d cycles is above the %0d-cycle budget", longest_iteration_all,
                      ITERATION_CYCLES_MAX);
