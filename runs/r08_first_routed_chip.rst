@@ -100,7 +100,18 @@ issue rows already in ``signoff/pending``. The rest failed for these causes.
        activity
      - the iteration budget
 
-DRC and LVS had not finished when this record was written.
+LVS passed (25 of 25 items, the kit's cells and the SRAMs as black boxes).
+The kit's DRC deck took 95 minutes and failed only on density: global Activ
+(AFil.g), GatPoly (GFil.g) and Metal2 (M2.j) density, and Metal2 to Metal5
+fill coverage in 10, 9, 5 and 2 windows of 800 x 800 um over the middle of
+the core (M2Fil.h to M5Fil.h). The kit's filler script ran without its Activ
+and poly step, which does not end on a die of this size, and its metal step
+left the middle of the core short. The record check failed because
+``runs/signoff.csv`` had no row yet. The verdict::
+
+    SIGNOFF FAIL nowra_qp (not signed off): 15 passed; failed: rtl, routing,
+    power, ir, drc, slack, clocks, electrical, sdc, record; open: bench,
+    coverage, mutants, gatesim
 
 Own checks
 ----------

@@ -88,5 +88,5 @@ global router's total, taken as an estimate where the design was not routed.
      - -2,273 (sign-off, slow)
      - -0.08 (func, slow); -0.51 (shift)
      - 0
-     - 0 (router); kit deck not finished at writing
+     - 0 (router); kit deck: density only (7 rules)
      - core 1,820 um, 63.12% of the free core, 1,520,837 um2 of cells
