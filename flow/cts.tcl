@@ -191,7 +191,7 @@ foreach net [$block getNets] {
         }
         set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
         insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [$net getName]] -load_pins $pins \
-            -location $location -buffer_name fanout_[$net getName]_$split -net_name fanout_[$net getName]_$split
+            -location $location -buffer_name fanout_[$net getName]_$split -net_name fanout_net_[$net getName]_$split
         incr split
     }
     puts "[$net getName]: [llength $loads] loads split into $split groups"

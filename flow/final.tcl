@@ -7,6 +7,17 @@ file mkdir $final
 # The database and DEF are written before any extraction, which would drop
 # the router's patches.
 global_connect
+
+# A net named like a cell stops every Verilog reader, and insert_buffer
+# gave the clock splits of run r09 such names, so those nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "net $name renamed ${name}_net, the name of a cell"
+    }
+}
 write_db $final/nowra_qp.odb
 write_def $final/nowra_qp.def
 # Fill, antenna cells, corners, I/O fillers and bond pads carry no logic.
