@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS_DIR)/6_stitched.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 
 set mode $::env(MODE)
 set failures {}

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS_DIR)/6_stitched.odb
 source $::env(FLOW_DIR)/constraints.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # MACRO CLOCK GATES

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/queries.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/queries.tcl
 read_db $::env(RESULTS_DIR)/7_cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -126,7 +126,7 @@ report_wns
 report_worst_slack -min
 
 # ELECTRICAL AND TIMING REPAIR
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -140,7 +140,7 @@ puts "setup repair done after [expr {[clock seconds] - $repair_start}] s"
 # Removing the chains leaves their drivers on the whole wire, which without
 # repair_design reached 900 fF and 7 ns of slew at sign-off (run r08).
 remove_rebuffer_chains $block
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

@@ -5,7 +5,7 @@ read_sdc $::env(SDC_FILE)
 # them, so that the scan enable gets buffered and shift paths get repaired.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS_DIR)/7_cts.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # SHIFT MODE HOLD

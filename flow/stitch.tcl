@@ -6,7 +6,7 @@ read_sdc $::env(SDC_FILE)
 # them, so that the scan enable gets buffered and shift paths get repaired.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set db [ord::get_db]
@@ -131,9 +131,11 @@ for {set i 0} {$i < $chains} {incr i} {
 # ELECTRICAL REPAIR
 # The fanout limit of 8 makes repair_design buffer most nets. With buf_1
 # allowed it strung chains of them at 0.6 ns a stage, on the core reset too.
+# Wires are cut at MAX_WIRE_LENGTH, since small gates left on 450 to 690 um
+# nets took up to 2.9 ns each at sign-off (run r09).
 estimate_parasitics -placement
 set_dont_use sg13g2_buf_1
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 report_tns
 report_wns
 
@@ -159,7 +161,7 @@ foreach share {10 100} {
 # 4 ns on the worst (run r06). The chains are taken out, and setup is
 # repaired again without new buffers.
 remove_rebuffer_chains $block
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100 -skip_buffering
 report_tns
 report_wns
