@@ -127,13 +127,15 @@ Solve
 -----
 
 A solve runs on the committed g_new and b_new. Each pass through the loop
-below is one iteration, and so is the re-add that follows an exchange (see
+below is one iteration. A pass whose primal winner depends on the working
+set is followed by two more iterations, the exchange drop and the re-add (see
 Add).
 
 1. If ``iteration_limit`` iterations have been taken, stop with status
-   iteration limit. This check is not made before a re-add, so a solve whose
-   last allowed iteration is an exchange takes ``iteration_limit`` + 1
-   iterations. A stop between the exchange and its re-add would leave
+   iteration limit. This check is not made before an exchange drop or a
+   re-add, so a solve whose last allowed pass finds a dependent row takes
+   ``iteration_limit`` + 2 iterations. Once the dependence is found, the
+   exchange runs to its end, because a stop before the re-add would leave
    multipliers that belong to a working set containing the exchanged row,
    which the next solve could not start from.
 2. Directions:
@@ -167,10 +169,10 @@ Add).
 7. If any value written to the state in this iteration is infinite or NaN, stop
    with status overflow. Every write counts: x, lambda, s (also that of a
    winner before it is set to +0), g_cur, b_cur, J, R and rinv. The check
-   also applies to the END iteration, where overflow replaces converged. An
-   exchange iteration checks the writes up to the end of its drop, and the
-   re-add checks its own. An iteration that stops infeasible in step 6 ends
-   before this check.
+   also applies to the END iteration, where overflow replaces converged. A
+   pass whose winner is dependent checks the writes of steps 4 to 6, and the
+   exchange drop and the re-add check their own. An exchange drop or a re-add
+   that stops with status infeasible ends before this check.
 
 After a stop with status infeasible or overflow, the result carries x and the
 working set as they stand at the stop, before the state is made cold. x may
@@ -189,18 +191,23 @@ Adding row w with multiplier l:
    givens(d(k), d(k+1)); d(k) = r, d(k+1) = +0, and unless skip, columns k and
    k+1 of J are rotated, as (u, v), for m = 0..15. Then column q of R is
    d(0..q), rinv(q) = recip(d(q)), W(q) = w, lambda(q) = l, and q grows by one.
-4. If it depends on the working set: solve R z = d(0..q-1) backward (for
-   k = q-1 down to 0: acc = d(k); for j = q-1 down to k+1,
+4. If it depends on the working set, the iteration ends after the test with
+   step 7 of Solve, and d is kept for the exchange.
+5. The next iteration is the exchange drop. Solve R z = d(0..q-1) backward
+   (for k = q-1 down to 0: acc = d(k); for j = q-1 down to k+1,
    acc = fma(neg(R(k, j)), z(j), acc); z(k) = mul(acc, rinv(k))). Every
    position p with z(p) > 0 is a candidate with num = pos(lambda(p)),
    den = z(p), compared as in the ratio test, lowest p among equals. With no
    candidate, stop with status infeasible. Otherwise t = mul(num, recip(den)),
    lambda(j) = fma(neg(t), z(j), lambda(j)) for j other than p, and position
-   p is dropped. This exchange ends the iteration with step 7 of Solve.
-5. The next iteration is the re-add. Row w is added from step 1 with
-   multiplier t. It runs no new directions, ratio test or step, and ends with
-   step 7 for its own writes. A dependence found in the re-add stops with
-   status infeasible, before that check.
+   p is dropped. The iteration ends with step 7 of Solve for these writes.
+6. The iteration after that is the re-add. Row w is added from step 1 with
+   multiplier t, and the iteration ends with step 7 for its own writes. A
+   dependence found in the re-add stops with status infeasible, before that
+   check.
+
+Neither the exchange drop nor the re-add runs new directions, a ratio test or
+a step.
 
 Drop
 ~~~~

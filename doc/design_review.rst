@@ -262,14 +262,19 @@ These cases came out of deriving the budgets in :doc:`plan`.
        iteration, about 1,700 cycles. The interface promises at most 1,400
        for every problem.
      - high
-     - The re-add counts as the next iteration (:doc:`algorithm`, sections
-       Solve and Add). It always follows its exchange, so a solve may take
-       ``iteration_limit`` + 1 iterations, and the count saturates at 255.
+     - An exchange takes three iterations (:doc:`algorithm`, sections Solve
+       and Add): the pass that finds the row dependent, the exchange drop and
+       the re-add. Once the dependence is found the exchange runs to its end,
+       so a solve may take ``iteration_limit`` + 2 iterations, and the count
+       saturates at 255. An overflow in the dependent pass now stops that
+       pass before the exchange drop.
      - ``+test=dependent`` and ``+test=trajectory`` through
        ``bench_max_iteration_cycles``, ``core_tb`` (exchange breakdown) and
-       ``model/check_model.py`` (an exchange at the iteration limit).
-     - Open. The exchange iteration at q = 16 still takes 1,904 cycles in
-       ``+test=dependent`` (its drop sweep alone 482) and its re-add 251.
+       ``model/check_model.py`` (limits that fall inside an exchange).
+     - At q = 16 the three parts take 1,098, 813 and 251 cycles in
+       ``core_tb``; ``+test=trajectory`` passes (1,333), and
+       ``+test=dependent`` fails only on its drop at q = 16 (1,509, row P1).
+       No committed case has an iteration limit inside an exchange.
    * - P3
      - The step-update line of 35 cycles holds 96 products, but a step needs
        160. The 64 updates of b_cur have no line of their own.

@@ -205,8 +205,9 @@ Configuration payload
      - field
    * - 0
      - 1
-     - ``iteration_limit``, the largest number of iterations in one solve
-       (0 is taken as 1)
+     - ``iteration_limit``, the number of iterations after which a solve
+       stops (0 is taken as 1). An exchange under way at the limit still
+       takes its two further iterations.
    * - 1
      - 3
      - reserved, sent as 0 and ignored
@@ -312,8 +313,9 @@ aborted packet the iteration count is free as well, and a packet with status
 rest of the packet is fixed by the numerical specification, bit for bit.
 ``iteration_cycles`` is at most 1,400 for every problem with 16 variables and
 64 rows. An iteration's cycles count from the start of its first step (the
-new direction, or step 1 of Add for the re-add after an exchange) to the
-start of the next iteration or, for the last one, to the start of the result.
+new direction, R z = d for the drop of an exchange, or step 1 of Add for its
+re-add) to the start of the next iteration or, for the last one, to the start
+of the result.
 
 Requests that meet
 ------------------

@@ -231,13 +231,24 @@ engine sends ``last`` to the ratio test one cycle after the last row's
 candidate, and core_tb fails on any candidate that comes after ``last``.
 
 An iteration opens at ITERATION, which compares the count with the limit,
-and ends at CHECK, which stops the solve on overflow. An exchange ends its
-iteration there, once its drop is done. READD then opens the re-add as an
-iteration of its own. It restarts the cycle count, clears the overflow flag
-and counts the iteration without a limit check, and the add goes on at
-ADD_DOT. Because a re-add can take the count one past the limit, ITERATION
-stops when the count is at or above the limit, and the count saturates at
-255.
+and ends at CHECK, which stops the solve on overflow. An exchange takes three
+iterations that way:
+
+* The add that finds its row dependent goes to CHECK right after the test,
+  or from STEP at q = 16, with d left in place for Z.
+* EXCHANGE_OPEN opens the exchange drop, which runs Z, SELECT, EXCHANGE and
+  DROP and ends at CHECK. A SELECT with no candidate stops the solve as
+  infeasible.
+* READD opens the re-add, which goes on at ADD_DOT.
+
+EXCHANGE_OPEN and READD restart the cycle count, clear the overflow flag and
+count the iteration without a limit check. Because an exchange can take the
+count two past the limit, ITERATION stops when the count is at or above the
+limit, and the count saturates at 255.
+
+The drop sweep starts its periods at fixed phases of a free-running clock
+(see Drop sweep), so its length depends a little on the cycle in which it
+starts. In the exchange drop at q = 16 it takes 488 cycles.
 
 Drop sweep
 ~~~~~~~~~~

@@ -122,23 +122,27 @@ def check_problems():
     x = reference64.from_bits(solve.x)
     expect(solve.status == CONVERGED and solve.active == 0b100 and np.allclose(x[:2], 0.75, atol=1e-6),
            f'the exchange gives {x[:2]} and active {solve.active:#x}, not (0.75, 0.75) on row 2')
-    expect(solve.iterations == 4 and [step[0] for step in solve.steps] == ['exchange', 'add', 'drop', 'end'],
-           f'the exchange solve takes {solve.iterations} iterations, not 4 with the re-add counted')
+    expect(solve.iterations == 5 and [step[0] for step in solve.steps] == ['exchange', 'add', 'drop', 'end'],
+           f'the exchange solve takes {solve.iterations} iterations, not 5 with its drop and re-add counted')
+    expect([counts['givens'] for counts in solve.iteration_operations[:3]] == [0, 1, 14]
+           and [counts['candidate'] for counts in solve.iteration_operations[:3]] == [1, 2, 0],
+           'the first three iterations of the exchange are not the dependence, the drop and the re-add')
     converged_x = solve.x
 
-    # a limit of one lets the re-add follow its exchange, and the path then goes on
-    chip.configure(1, gen_cases.matrix_words(np.eye(VARIABLES)), gen_cases.matrix_words(rows))
-    bounds[2] = 3.0
-    while run_solve(chip, linear, bounds).status != CONVERGED:
-        pass
-    bounds[2] = 1.5
-    solve = run_solve(chip, linear, bounds)
-    expect(solve.status == ITERATION_LIMIT and solve.iterations == 2 and solve.active == 0b110,
-           f'a limit of one stops the exchange with {solve.iterations} iterations, status {solve.status} '
-           f'and active {solve.active:#x}, not 2, iteration limit and rows 1 and 2')
-    solves = [run_solve(chip, linear, bounds) for _ in range(2)]
-    expect([s.status for s in solves] == [ITERATION_LIMIT, CONVERGED] and solves[-1].x == converged_x,
-           'the path after a limited exchange does not reach the bits of the unlimited solve')
+    # limits of one and two fall inside the exchange, which still ends with its re-add
+    for limit in (1, 2):
+        chip.configure(limit, gen_cases.matrix_words(np.eye(VARIABLES)), gen_cases.matrix_words(rows))
+        bounds[2] = 3.0
+        while run_solve(chip, linear, bounds).status != CONVERGED:
+            pass
+        bounds[2] = 1.5
+        solve = run_solve(chip, linear, bounds)
+        expect(solve.status == ITERATION_LIMIT and solve.iterations == 3 and solve.active == 0b110,
+               f'a limit of {limit} stops the exchange with {solve.iterations} iterations, status {solve.status} '
+               f'and active {solve.active:#x}, not 3, iteration limit and rows 1 and 2')
+        solves = [run_solve(chip, linear, bounds) for _ in range(3 - limit)]
+        expect([s.status for s in solves][-1] == CONVERGED and solves[-1].x == converged_x,
+               f'the path after an exchange limited to {limit} does not reach the bits of the unlimited solve')
 
     # random problems, cold and warm, against float64
     worst = 0.0

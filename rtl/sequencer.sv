@@ -382,7 +382,8 @@ module sequencer #(
         PHASE_CHECK,
         PHASE_READD,
         PHASE_RESULT,
-        PHASE_ABORT
+        PHASE_ABORT,
+        PHASE_EXCHANGE_OPEN
     } phase_t;
 
     phase_t      phase;
@@ -397,6 +398,7 @@ module sequencer #(
     logic        converged;        // the ratio test ended at END
     logic [6:0]  winner;           // ratio winner key
     logic        exchanged;
+    logic        exchange_pending; // the added row is dependent, its exchange goes on next
     logic        readd_pending;    // the exchange's drop is done, its row goes in next
     logic [5:0]  add_row;
     logic [3:0]  drop_position;
@@ -3083,6 +3085,7 @@ module sequencer #(
             converged <= 1'b0;
             winner <= '0;
             exchanged <= 1'b0;
+            exchange_pending <= 1'b0;
             readd_pending <= 1'b0;
             add_row <= '0;
             drop_position <= '0;
@@ -3129,6 +3132,7 @@ module sequencer #(
                             iteration_cycles <= '0;
                             longest_iteration <= '0;
                             iterations <= '0;
+                            exchange_pending <= 1'b0;
                             readd_pending <= 1'b0;
                             phase_entry <= 1'b1;
                             phase_step <= '0;
@@ -3282,7 +3286,8 @@ module sequencer #(
                                 phase_entry <= 1'b1;
                             end else begin
                                 // d of the new row was formed under the reciprocal of den
-                                phase <= (q == 5'd16) ? PHASE_Z : PHASE_ADD_TEST;
+                                exchange_pending <= (q == 5'd16);
+                                phase <= (q == 5'd16) ? PHASE_CHECK : PHASE_ADD_TEST;
                                 phase_entry <= 1'b1;
                             end
                         end
@@ -3308,7 +3313,8 @@ module sequencer #(
                                 status <= STATUS_INFEASIBLE;
                                 phase <= PHASE_RESULT;
                             end else begin
-                                phase <= PHASE_Z;
+                                exchange_pending <= 1'b1;
+                                phase <= PHASE_CHECK;
                             end
                             phase_entry <= 1'b1;
                         end else if (phase_step == 4'd2) begin
@@ -3443,6 +3449,8 @@ module sequencer #(
                         if (special_seen) begin
                             status <= STATUS_OVERFLOW;
                             phase <= PHASE_RESULT;
+                        end else if (exchange_pending) begin
+                            phase <= PHASE_EXCHANGE_OPEN;
                         end else if (readd_pending) begin
                             phase <= PHASE_READD;
                         end else begin
@@ -3450,9 +3458,10 @@ module sequencer #(
                         end
                         phase_entry <= 1'b1;
                     end
-                    // The re-add after an exchange is an iteration of its own.
-                    // It may exceed the limit by one, so the count saturates.
-                    PHASE_READD: begin
+                    // The exchange's drop and its re-add are iterations of their
+                    // own. Neither checks the limit, which a solve can then pass
+                    // by two, so the count saturates.
+                    PHASE_EXCHANGE_OPEN, PHASE_READD: begin
                         if (iteration_cycles > longest_iteration) begin
                             longest_iteration <= iteration_cycles;
                         end
@@ -3460,8 +3469,9 @@ module sequencer #(
                         if (iterations != 8'hFF) begin
                             iterations <= iterations + 8'd1;
                         end
+                        exchange_pending <= 1'b0;
                         readd_pending <= 1'b0;
-                        phase <= PHASE_ADD_DOT;
+                        phase <= (phase == PHASE_READD) ? PHASE_ADD_DOT : PHASE_Z;
                         phase_entry <= 1'b1;
                     end
                     PHASE_RESULT: begin
@@ -3527,7 +3537,7 @@ module sequencer #(
                 job_program_request = JOB_COLD;
                 job_start = phase_entry;
             end
-            PHASE_ITERATION, PHASE_READD: begin
+            PHASE_ITERATION, PHASE_EXCHANGE_OPEN, PHASE_READD: begin
                 special_clear_issue = 1'b1;
             end
             PHASE_DG: begin

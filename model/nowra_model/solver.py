@@ -241,19 +241,24 @@ class Chip:
         largest_q = self.q
         iteration_operations = []
         status = None
+        self._exchange = None
         self._readd = None
         while status is None:
-            # The re-add of an exchange runs even past the limit, because the
-            # multipliers already belong to a working set that holds its row.
-            if self._readd is None and iterations >= self.configuration.iteration_limit:
+            # The drop and the re-add of an exchange run even past the limit,
+            # because a stop before the re-add leaves multipliers that belong
+            # to a working set holding its row.
+            inside_exchange = self._exchange is not None or self._readd is not None
+            if not inside_exchange and iterations >= self.configuration.iteration_limit:
                 status = ITERATION_LIMIT
                 break
             iterations += 1
             before = Counter(self.operations)
-            if self._readd is None:
-                status = self._iterate()
-            else:
+            if self._exchange is not None:
+                status = self._exchange_iteration()
+            elif self._readd is not None:
                 status = self._readd_iteration()
+            else:
+                status = self._iterate()
             iteration_operations.append(self.operations - before)
             largest_q = max(largest_q, self.q)
 
@@ -334,10 +339,42 @@ class Chip:
                 self.s[key] = ZERO
                 status = self._add_row(key, ZERO)
 
-        # An infeasible exchange stops in step 6, before the overflow check.
-        if status != INFEASIBLE and self._special:
+        if self._special:
             status = OVERFLOW
         return status
+
+    def _exchange_iteration(self):
+        """The iteration after a dependence: R z = d, the candidate choice and the drop of position p."""
+        w, d = self._exchange
+        self._exchange = None
+        self._special = False
+        q = self.q
+        z = [ZERO] * q
+        for k in range(q - 1, -1, -1):
+            acc = d[k]
+            for j in range(q - 1, k, -1):
+                acc = self._fma(fp32.neg(self.R[k][j]), z[j], acc)
+            z[k] = self._mul(acc, self.rinv[k])
+        best = None
+        for p in range(q):
+            if fp32.lt(ZERO, z[p]):
+                best = self._better(best, (fp32.pos(self.multipliers[p]), z[p], p))
+        if best is None:
+            self.steps.append(('infeasible', q, w))
+            return INFEASIBLE
+
+        t = self._mul(best[0], self._recip(best[1]))
+        p = best[2]
+        for j in range(q):
+            if j != p:
+                self.multipliers[j] = self._state(
+                    self._fma(fp32.neg(t), z[j], self.multipliers[j]))
+        self.steps.append(('exchange', q, p))
+        self._drop(p)
+        self._readd = (w, t)
+        if self._special:
+            return OVERFLOW
+        return None
 
     def _readd_iteration(self):
         """The iteration after an exchange: row w is added with multiplier t, from step 1 of Add."""
@@ -381,30 +418,8 @@ class Chip:
             self.steps.append(('infeasible', q, w))
             return INFEASIBLE
 
-        # exchange with the working set
-        z = [ZERO] * q
-        for k in range(q - 1, -1, -1):
-            acc = d[k]
-            for j in range(q - 1, k, -1):
-                acc = self._fma(fp32.neg(self.R[k][j]), z[j], acc)
-            z[k] = self._mul(acc, self.rinv[k])
-        best = None
-        for p in range(q):
-            if fp32.lt(ZERO, z[p]):
-                best = self._better(best, (fp32.pos(self.multipliers[p]), z[p], p))
-        if best is None:
-            self.steps.append(('infeasible', q, w))
-            return INFEASIBLE
-
-        t = self._mul(best[0], self._recip(best[1]))
-        p = best[2]
-        for j in range(q):
-            if j != p:
-                self.multipliers[j] = self._state(
-                    self._fma(fp32.neg(t), z[j], self.multipliers[j]))
-        self.steps.append(('exchange', q, p))
-        self._drop(p)
-        self._readd = (w, t)
+        # the exchange goes on in the next iteration, from this d
+        self._exchange = (w, d)
         return None
 
     def _drop(self, p):

@@ -492,12 +492,14 @@ module core_tb;
 
     // ITERATION BREAKDOWN
     // Cycles of every phase of an iteration, from one entry into
-    // PHASE_ITERATION or PHASE_READD to the next or to the result, which is
-    // how the sequencer counts iteration_cycles. +breakdown prints each
-    // iteration, and the longest add, drop, exchange and re-add are figures.
+    // PHASE_ITERATION, PHASE_EXCHANGE_OPEN or PHASE_READD to the next or to
+    // the result, which is how the sequencer counts iteration_cycles.
+    // +breakdown prints each iteration, and the longest add, drop, dependent
+    // add, exchange and re-add are figures.
 
     int longest_add = 0;
     int longest_drop = 0;
+    int longest_dependent = 0;
     int longest_exchange = 0;
     int longest_readd = 0;
 
@@ -524,7 +526,11 @@ module core_tb;
                         kind = "add";
                     end
                 end
+                if (open_iteration && dut.u_sequencer.phase == dut.u_sequencer.PHASE_EXCHANGE_OPEN) begin
+                    kind = "dependent";
+                end
                 if (open_iteration && (dut.u_sequencer.phase == dut.u_sequencer.PHASE_ITERATION
+                                       || dut.u_sequencer.phase == dut.u_sequencer.PHASE_EXCHANGE_OPEN
                                        || dut.u_sequencer.phase == dut.u_sequencer.PHASE_READD
                                        || dut.u_sequencer.phase == dut.u_sequencer.PHASE_RESULT
                                        || dut.u_sequencer.phase == dut.u_sequencer.PHASE_IDLE)) begin
@@ -535,6 +541,9 @@ module core_tb;
                     end
                     if (kind == "drop" && total > longest_drop) begin
                         longest_drop = total;
+                    end
+                    if (kind == "dependent" && total > longest_dependent) begin
+                        longest_dependent = total;
                     end
                     if (kind == "exchange" && total > longest_exchange) begin
                         longest_exchange = total;
@@ -548,12 +557,17 @@ module core_tb;
                     open_iteration = 1'b0;
                 end
                 if (dut.u_sequencer.phase == dut.u_sequencer.PHASE_ITERATION
+                    || dut.u_sequencer.phase == dut.u_sequencer.PHASE_EXCHANGE_OPEN
                     || dut.u_sequencer.phase == dut.u_sequencer.PHASE_READD) begin
                     open_iteration = 1'b1;
                     iteration_start = cycle;
                     iteration_q = int'(dut.u_sequencer.q);
                     phases = "";
-                    kind = (dut.u_sequencer.phase == dut.u_sequencer.PHASE_READD) ? "re-add" : "";
+                    case (dut.u_sequencer.phase)
+                        dut.u_sequencer.PHASE_EXCHANGE_OPEN: kind = "exchange";
+                        dut.u_sequencer.PHASE_READD: kind = "re-add";
+                        default: kind = "";
+                    endcase
                 end
                 phase_start = cycle;
                 last_phase = int'(dut.u_sequencer.phase);
@@ -616,6 +630,7 @@ module core_tb;
         $display("FIGURE core_longest_iteration_cycles %0d", longest_iteration_all);
         $display("FIGURE core_longest_add_cycles %0d", longest_add);
         $display("FIGURE core_longest_drop_cycles %0d", longest_drop);
+        $display("FIGURE core_longest_dependent_cycles %0d", longest_dependent);
         $display("FIGURE core_longest_exchange_cycles %0d", longest_exchange);
         $display("FIGURE core_longest_readd_cycles %0d", longest_readd);
         if (longest_iteration_all > ITERATION_CYCLES_MAX) begin
