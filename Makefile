@@ -38,7 +38,7 @@ STAGE_INPUTS_grt = flow/wire_rc.tcl flow/global_route.tcl flow/queries.tcl flow/
 STAGE_SETTINGS_grt = WIRE_CAP_SCALE MAX_WIRE_LENGTH MACRO_PIN_ACCESS GLOBAL_ROUTE_ARGS GLOBAL_ROUTE_ITERATIONS MIN_CLOCK_ROUTING_LAYER DIODE_CELL FILL_CELLS HOLD_REPAIR_MARGIN SETUP_REPAIR_MARGIN
 STAGE_INPUTS_route = flow/route.tcl
 STAGE_SETTINGS_route = GLOBAL_ROUTE_ARGS MIN_CLOCK_ROUTING_LAYER DIODE_CELL ROUTE_ITERATIONS
-STAGE_INPUTS_final = flow/final.tcl flow/gds.sh
+STAGE_INPUTS_final = flow/final.tcl flow/gds.sh flow/fill.py
 STAGE_SETTINGS_final = FILL_OPTIONS GDS_ALLOW_EMPTY
 
 .PHONY: synth floorplan place early check-floorplan ci-flow
@@ -141,7 +141,7 @@ units:
 	bash scripts/run_units.sh
 
 bench:
-	signoff run signoff/nowra_qp.toml --only lock,design,bench --out build/signoff/ci-bench -j 4
+	signoff run signoff/nowra_qp.toml --only lock,design,bench,coverage --out build/signoff/ci-bench -j 4
 
 ci: model-check units bench ci-flow
 

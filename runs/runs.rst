@@ -90,3 +90,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - 0 (router); kit deck: density only (7 rules)
      - core 1,820 um, 63.12% of the free core, 1,520,837 um2 of cells
+   * - :doc:`r09_core_2010`
+     - e99d998 (RTL), flow of 1d00d74 and 6b573e5
+     - final views, GDS, sign-off without DRC, LVS and the bench
+     - -5.57 (sign-off, slow; typical -0.20)
+     - -1,994 (sign-off, slow)
+     - -0.21 (link outputs, fast); -1.63 (shift, scan inputs)
+     - 0
+     - 0 (router); kit deck not run
+     - core 2,010 um, 51.36% of the free core, 1,610,164 um2 of cells
