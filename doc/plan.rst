@@ -495,8 +495,20 @@ macros with their halos take 938,164 um\ :sup:`2` (779,265 of macro and
      - 23.8
 
 The first outline of 1,500 um assumes a mean cell of 21.3 um\ :sup:`2`. The
-synthesized cell area A, delay cells included, fixes the side at
-sqrt(938,164 + A / 0.52) um, which we expect between 1,400 and 1,550 um.
+routed cell area fixes the side at sqrt(938,164 + A / 0.52) um. The flow
+sizes the core before the routed area exists, so A is the synthesized area
+with scan flops times the growth that the tree, tie cells and timing repair
+gave in run r08 (1.24).
+
+At RTL freeze (commit a950166) synthesis gives 1,157,890 um\ :sup:`2` of
+cells without ABC buffers and 141,247 um\ :sup:`2` more for 9,717 scan
+flops, so A = 1.24 x 1,299,137 = 1,610,931 um\ :sup:`2` and the side is
+sqrt(938,164 + 1,610,931 / 0.52) = 2,009.0 um, rounded up to 2,010 um. The
+die is 2,010 + 2 x 355 = 2,720 um square (7,398,400 um\ :sup:`2`). Run r09
+(RTL e99d998, the same outline) routed 1,610,164 um\ :sup:`2` of cells, or
+51.36% of the free core. The core is larger than the first outline because
+the synthesized netlist holds 96,493 cells (the sign-off figure
+``synth_cells`` of run r09) in place of the estimated 32,000.
 
 Macro placement
 ~~~~~~~~~~~~~~~

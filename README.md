@@ -9,32 +9,35 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r06/placed.png" width="320" alt="placed chip, run r06">
+<img src="runs/r09/layout.png" width="320" alt="routed and filled chip, run r09">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
-vector. The flow has every stage from synthesis to the GDS. Synthesis,
-placement, the clock tree with hold repair and global routing have run;
-global routing ends without overflow and detailed routing with no DRC
-violation (r07), but antenna repair on the routed database failed to place
-its diodes, so no routed database was written, and the final views, the GDS (seal ring
-and metal fill) and the ECO stage have not run on the chip, and no full
-sign-off run has been made.
+vector and is frozen at commit a950166 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)):
+the core is 2,010 um and the die 2,720 um square (7,398,400 um2). Every
+stage from synthesis to the sealed and filled GDS has run on the full chip
+(runs r08 and r09), with detailed routing and antenna repair clean. The full
+sign-off run (r08) failed on setup, electrical limits, clocks, the RTL
+comparison, density and IR; r09 fixed the port budgets and the link outputs
+and traced the remaining setup miss to the flow's wire capacitance, which is
+corrected for the next run.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.55 ns in the core clock at placement; -1.37 ns at `tx_data` with ideal clocks | r07 |
-| hold, slow and fast | >= 0 with 50 ps | 0.08 ns after the clock tree and hold repair, placement parasitics | r07 |
-| longest iteration | <= 1,400 cycles | 2,179 (exchange at q = 16); drop at q = 16 1,531; every add within 1,400 (1,354) | bench, this commit |
-| clock insertion from the pad | <= 3.5 ns | 2.973 ns, placement parasitics | r07 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.455 ns, placement parasitics | r07 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | not run: no routed database | none |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not run: no routed database | none |
-| MBIST on every macro, final netlist | passes | passes on the placed netlist through the TAP; no final netlist | netlist check on r03 |
-| scan shift through every chain | passes | passes on the placed netlist (eight chains, 1,074 or 1,075 flops) | netlist check on r03 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 57.3% at placement, 61.7% after the tree (core 1,820 um) | r07 |
-| global route | no overflow | 0 after 25 iterations (Metal5 adjustment 0.10) | r07 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -5.57 ns at sign-off (ratio test; typical -0.20 ns); link outputs pass | r09 |
+| hold, slow and fast | >= 0 with 50 ps | -0.21 ns on the link outputs at fast, -0.06 ns on four bank inputs, -1.63 ns on six scan inputs in shift | r09 |
+| longest iteration | <= 1,400 cycles | 1,509 (drop at q = 16); every add 1,333 or less, exchanges in three iterations of 1,098, 813 and 251 | bench, a950166 |
+| clock insertion from the pad | <= 3.5 ns | 3.465 ns, sign-off extraction | r09 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.904 ns (`u_amat0` clock pins 0.3 ns after the latest register) | r09 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | not measured: the workload run fails on the iteration budget | r09 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not measured, as above | r09 |
+| MBIST on every macro, final netlist | passes | passes, and the planted fault is reported | r08 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,184 or 1,185 flops) | r09 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 51.36% (core 2,010 um) | r09 |
+| global route | no overflow | 0 | r09 |
+| DRC | kit deck clean | density rules only (Activ, GatPoly, Metal2 to Metal5 fill) | r08 |
+| LVS | clean | passes | r08 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -64,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-checks, the unit benches, `signoff run
-signoff/nowra_qp.toml --only lock,design,bench`, the flow through global
+signoff/nowra_qp.toml --only lock,design,bench,coverage`, the flow through global
 placement with its own checks, `scripts/check_floorplan.py` and the early
 sign-off run on the placed database. Single stages are `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and
@@ -86,24 +89,24 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Global routing is clean (r07). Runs r03 to r07 give what was found and
-  changed: closed gaps behind the banks, a channel for each bank, the vector
-  bank in the northeast stack, rows kept out of the channels' far side,
-  routing closed outside the pad ring and Metal5 derated less. Detailed
-  routing, the final views, the GDS and the whole sign-off run have not
-  finished yet.
-- The longest iteration is above 1,400 cycles for drops at large q (1,531)
-  and for exchanges (2,179). D, the triangular solves and the dot products
-  still run in series. Coverage and mutants
-  cannot run until every bench run passes.
-- The mutation check reads the RTL as Yosys writes it back, and Verilator
-  reads one of the written part-selects as zero (a `tool:` row in
-  `signoff/pending`). The synthesized netlist matches every result frame.
-- Setup at placement misses by 0.55 ns in the core clock (ratio test winner),
-  and the link outputs read -1.37 ns with ideal clocks, before the forwarded
-  clock's pad delay enters.
+- Setup at the slow corner misses by 5.57 ns at sign-off (r09). The
+  extraction holds 1.30 times the wire capacitance that the flow's layer
+  values give, so repair left small gates on long nets. The flow now scales
+  them and cuts wires at 400 um; that run had not reached sign-off.
+- Drops at q = 16 take 1,504 to 1,509 cycles against 1,400. The triangular
+  solves keep their accumulators in the J banks that D and dx read, so the
+  remaining overlap needs a new memory map. Coverage and mutants cannot
+  pass until every bench run does.
+- The RTL comparison of sign-off (check `rtl`) finds 458 registers and 16
+  macro inputs that differ; the cause is not found. The final netlist is
+  proved equal to the synthesized one, and both match every bench frame in
+  gate-level simulation.
+- The kit's filler script leaves the density rules short; an own fill is
+  being written.
+- Hold on the link outputs at fast (the planned 0.2 ns of delay) and on six
+  scan inputs in shift mode, recovery from the core reset into the link
+  FIFOs (-1.31 ns), clock skew 0.904 ns and clock-pin slew on three leaves.
+- The locked `top_layer` limit counts the 31 signal ports, whose bond pads
+  lie on TopMetal2, as signal routing above Metal5.
 - The bank antenna cells do not fit beside the bank pins and are dropped.
-- Standard cells fill 57.3% of the free core at placement, against 52%.
-  The outline (die_area_um2) is set at RTL freeze, which has not been
-  declared.
 - The periodic rebuild of the factors (design review S2) is not built.
