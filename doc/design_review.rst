@@ -102,9 +102,10 @@ First review
        ``+test=mbist`` (start in mid-solve, ``trst_n`` during March C-) and
        the scan shift simulation.
      - The wrapper assertions hold in every bench run, and ``+test=mbist``
-       passes its MBIST checks. ``scripts/netlist_scan_shift.py`` and
-       ``scripts/netlist_mbist.sh`` pass on the placed netlist; the final
-       netlist is not built yet.
+       passes its MBIST checks. ``scripts/netlist_mbist.sh`` passes on the
+       final netlist of r08 (11 of 11 banks, the planted fault reported), and
+       ``scripts/netlist_scan_shift.py`` on those of r08 and r09 (eight
+       chains, every bit checked).
    * - R7
      - The via current limit was read per cut. 0.4 was taken as mA a cut,
        28 times the limit of a minimum cut.
@@ -134,17 +135,20 @@ First review
      - Channels sized for the delay cells, unused byte masks tied.
      - Sign-off hold at slow and fast in every mode, and the channels'
        utilization at placement.
-     - Hold is repaired at slow and fast after the clock tree: 0.08 ns worst
-       after 1,300 buffers (r03, placement parasitics). Sign-off hold on
-       extracted parasitics is not run yet.
+     - Hold is repaired at slow and fast after the clock tree (977 buffers
+       in r09). At sign-off (r09) four bank inputs still miss by up to
+       0.06 ns. Open.
    * - R10
      - The link output hold at the fast corner is about 0.15 ns short.
      - low
      - About 0.2 ns of added delay on ``tx_data`` and ``tx_valid``.
      - Sign-off output hold on the tx ports at fast in func and mbist.
-     - The clock-tree stage repairs the tx outputs' hold with the rest (worst
-       hold 0.08 ns over every group in r03, placement parasitics). Sign-off
-       output hold is not run yet.
+     - Hold repair with both corners loaded gave the forwarded clock the
+       slow corner's latency at the fast one and put 20 delay cells on each
+       output, which failed setup by 10.6 ns (r08). The flow now leaves the
+       outputs out of hold repair; at sign-off (r09) setup passes and output
+       hold misses by 0.21 ns at fast on 9 of 10 outputs, so the planned
+       delay is still to be placed. Open.
    * - R11
      - The kit's fast SRAM view is characterized at -55 C, the cells and pads
        at -40 C.
