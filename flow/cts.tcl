@@ -219,6 +219,25 @@ report_worst_slack -min
 # the SRAM inputs and the link outputs carrying most of the misses.
 # Shift paths get their hold mended too, since the enable is left free.
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -allow_setup_violations -max_buffer_percent 20
+
+# LINK OUTPUT DELAY
+# The link outputs are left out of hold repair (flow/constraints.tcl), and
+# at sign-off they missed hold at fast by up to 0.21 ns (run r09), as the
+# plan's 0.2 ns of added delay foresaw. One delay cell goes in front of each
+# pad, next to its register, and is kept from later repair. Setup had 2.28 ns
+# to spare at slow.
+set block [ord::get_db_block]
+foreach pad [concat [lmap bit {0 1 2 3 4 5 6 7} {string cat u_pad_tx_data $bit}] u_pad_tx_valid] {
+    set pin [[$block findInst $pad] findITerm c2p]
+    set net [$pin getNet]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(LINK_OUTPUT_DELAY_CELL) -load_pins [get_pins $pad/c2p] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name link_delay_$pad -net_name link_delay_net_$pad
+    set delay [[[$pin getNet] getFirstOutput] getInst]
+    $delay setDoNotTouch 1
+    puts "[$delay getName] ([[$delay getMaster] getName]) in front of $pad"
+}
 # On the core of 2,010 um five hold buffers at a bank's pins found no site
 # with a site of padding on each side (run r09), so the rows are legalized
 # again without it where that happens.

@@ -13,7 +13,19 @@ read_sdc $::env(FLOW_DIR)/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -max_buffer_percent 5
+# Setup repair in application mode later took out some of these buffers on
+# the scan inputs, which then missed hold by 1.6 ns (run r09), so they are
+# kept from repair.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 set_placement_padding -global -left 1 -right 1
 if {[catch {detailed_placement} message]} {
     puts "hold buffers do not fit with padding ($message), legalized without it"
