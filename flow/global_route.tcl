@@ -128,7 +128,7 @@ report_worst_slack -min
 # ELECTRICAL AND TIMING REPAIR
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 global_route -start_incremental
-detailed_placement
+legalize_rows
 global_route -end_incremental
 
 set_case_analysis 0 [get_ports scan_en]
@@ -147,7 +147,7 @@ unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -allow_setup_violations -max_buffer_percent 20
 
 global_route -start_incremental
-detailed_placement
+legalize_rows
 global_route -end_incremental
 
 # ANTENNAS

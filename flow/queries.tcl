@@ -81,3 +81,13 @@ proc remove_rebuffer_chains {block} {
 proc is_rebuffer {inst} {
     return [string match rebuffer* [lindex [split [$inst getName] /] end]]
 }
+
+# Legalizes with the padding in force and, where a cell then finds no site
+# (a bank's channel rows, runs r09 and p), again without it.
+proc legalize_rows {} {
+    if {[catch {detailed_placement} message]} {
+        puts "cells do not fit with padding ($message), legalized without it"
+        set_placement_padding -global -left 0 -right 0
+        detailed_placement
+    }
+}
