@@ -111,3 +111,7 @@ equiv, parasitics, corners, macros, exceptions, constrained and sdc (31 of
 The own clock check fails on skew: ``u_amat0``'s clock pins arrive at
 3.465 ns, 0.3 ns after the latest register (3.169 ns) and 0.9 ns after the
 earliest (2.561 ns); insertion is within 3.5 ns by 35 ps.
+
+On the final netlist the scan shift (eight chains of 1,184 or 1,185 flops),
+the four-state reset check and MBIST on all eleven banks pass
+(``r09/own_checks.txt``).

@@ -32,8 +32,8 @@ corrected for the next run.
 | clock skew, SRAM pins included | <= 0.7 ns | 0.904 ns (`u_amat0` clock pins 0.3 ns after the latest register) | r09 |
 | static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | not measured: the workload run fails on the iteration budget | r09 |
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not measured, as above | r09 |
-| MBIST on every macro, final netlist | passes | passes, and the planted fault is reported | r08 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,184 or 1,185 flops) | r09 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r09 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,184 or 1,185 flops); four-state reset check passes | r09 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 51.36% (core 2,010 um) | r09 |
 | global route | no overflow | 0 | r09 |
 | DRC | kit deck clean | density rules only (Activ, GatPoly, Metal2 to Metal5 fill) | r08 |
