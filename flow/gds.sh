@@ -31,5 +31,5 @@ export PDK=ihp-sg13g2 KLAYOUT_PATH=$klayout_tech
 klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$die" -rd height="$die" \
     -rd input="$work/streamed.gds" -rd output="$work/sealed.gds"
 
-# METAL FILL
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$final/nowra_qp.gds" $FILL_OPTIONS "$work/sealed.gds"
+# FILL
+klayout -n sg13g2 -zz -r "$(dirname "$0")/fill.py" -rd input="$work/sealed.gds" -rd output="$final/nowra_qp.gds" $FILL_OPTIONS

@@ -18,8 +18,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ROUTE_ITERATIONS ?= 40
 
 # GDS
-# Activ and poly fill is left out of the first pass, and the density check
-# judges what the metal fill leaves.
-export FILL_OPTIONS = -rd no_activ
+export FILL_OPTIONS = -rd threads=4
 # The SRAM views hold empty bit-cell frames, which the stream may leave empty.
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
