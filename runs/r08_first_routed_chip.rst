@@ -147,3 +147,62 @@ routed design holds 1,520,837 um2 of logic and antenna cells, 1.24 times
 as much (tree, hold and setup repair, tie cells). The core is now sized
 from the synthesized area times 1.24 (``CELL_AREA_GROWTH``), which gives
 2,010 um for the RTL of e99d998 (run r09).
+
+Fill
+----
+
+The kit's filler script is replaced by ``flow/fill.py`` (5ad1fd1), which
+fills Activ and GatPoly outside every cell outline, Metal1 to Metal5 with
+tiles and with polygons between the routes, and TopMetal1 and TopMetal2 with
+tiles, all inside the seal ring and outside the pads and banks. On the sealed
+GDS of this run it took 2 minutes and 1.6 GB, and the kit's density rules
+then passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density before
+     - after
+     - 800 um windows below 25%, before / after
+   * - Activ
+     - 33.36%
+     - 36.71%
+     - 0 / 0
+   * - GatPoly
+     - 9.30%
+     - 16.49%
+     - no window rule
+   * - Metal1
+     - 31.43%
+     - 41.77%
+     - 0 / 0
+   * - Metal2
+     - 16.32%
+     - 37.02%
+     - 36 / 0
+   * - Metal3
+     - 35.40%
+     - 50.61%
+     - 9 / 0
+   * - Metal4
+     - 35.74%
+     - 51.69%
+     - 7 / 0
+   * - Metal5
+     - 35.19%
+     - 53.22%
+     - 6 / 0
+   * - TopMetal1
+     - 26.91%
+     - 46.01%
+     - no window rule
+   * - TopMetal2
+     - 22.59%
+     - 39.01%
+     - no window rule
+
+The fill's own rules (the kit's AFil, GFil, MnFil and TMnFil) gave no marker
+on its output. The full deck has not run on a GDS filled this way; the
+global Activ, GatPoly and Metal2 figures stand within 0.3 to 1.6 points of
+their limits.

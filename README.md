@@ -36,7 +36,7 @@ corrected for the next run.
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,184 or 1,185 flops); four-state reset check passes | r09 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 51.36% (core 2,010 um) | r09 |
 | global route | no overflow | 0 | r09 |
-| DRC | kit deck clean | density rules only (Activ, GatPoly, Metal2 to Metal5 fill) | r08 |
+| DRC | kit deck clean | density rules only (Activ, GatPoly, Metal2 to Metal5 fill) with the kit's filler; the own fill passes the density rules on the same GDS, full deck not yet run on it | r08 |
 | LVS | clean | passes | r08 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
@@ -101,8 +101,9 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   macro inputs that differ; the cause is not found. The final netlist is
   proved equal to the synthesized one, and both match every bench frame in
   gate-level simulation.
-- The kit's filler script leaves the density rules short; an own fill is
-  being written.
+- The kit's filler script left the density rules short (r08). The own fill
+  (`flow/fill.py`) passes them on the same GDS in 2 minutes; sign-off DRC has
+  not yet run on a GDS that it filled.
 - Hold on the link outputs at fast (the planned 0.2 ns of delay) and on six
   scan inputs in shift mode, recovery from the core reset into the link
   FIFOs (-1.31 ns), clock skew 0.904 ns and clock-pin slew on three leaves.
