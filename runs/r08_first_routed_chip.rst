@@ -203,6 +203,7 @@ then passed:
      - no window rule
 
 The fill's own rules (the kit's AFil, GFil, MnFil and TMnFil) gave no marker
-on its output. The full deck has not run on a GDS filled this way; the
-global Activ, GatPoly and Metal2 figures stand within 0.3 to 1.6 points of
-their limits.
+on its output. The full deck has not run on a GDS filled this way. The deck
+appears to count overlapping drawn shapes twice; merged, the fill's own
+checker reads 36.10% Activ, 15.36% GatPoly and 35.57% Metal2, within 0.4 to
+1.1 points of their limits.
