@@ -115,3 +115,7 @@ earliest (2.561 ns); insertion is within 3.5 ns by 35 ps.
 On the final netlist the scan shift (eight chains of 1,184 or 1,185 flops),
 the four-state reset check and MBIST on all eleven banks pass
 (``r09/own_checks.txt``).
+
+The final views were written once more with the own fill (5ad1fd1), which
+took 161 s on this die of 2,720 um. The sign-off DRC and LVS of that GDS had
+not finished when this record was written.
