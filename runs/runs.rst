@@ -99,3 +99,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - 0 (router); kit deck not run
      - core 2,010 um, 51.36% of the free core, 1,610,164 um2 of cells
+   * - :doc:`r10_wire_capacitance`
+     - fceaf06 with ca370e2 (RTL), flow of 93ea5d6 to e204958
+     - global route; repair stopped in legalization (DPL-0036)
+     - -12.84 (global-route estimate, merged constraints, before repair)
+     - -3,058 (same)
+     - 0.07 after the tree
+     - 0
+     - not routed
+     - core 2,010 um

@@ -92,7 +92,8 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 - Setup at the slow corner misses by 5.57 ns at sign-off (r09). The
   extraction holds 1.30 times the wire capacitance that the flow's layer
   values give, so repair left small gates on long nets. The flow now scales
-  them and cuts wires at 400 um; that run had not reached sign-off.
+  them and cuts wires at 400 um; the first such run (r10) stopped in
+  legalization at the `u_amat0` channel, which needs more room.
 - Drops at q = 16 take 1,504 to 1,509 cycles against 1,400. The triangular
   solves keep their accumulators in the J banks that D and dx read, so the
   remaining overlap needs a new memory map. Coverage and mutants cannot
