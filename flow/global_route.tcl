@@ -114,12 +114,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {[$die xMin] + $ring}] [$die yMax]
     odb::dbObstruction_create $block $layer [expr {[$die xMax] - $ring}] [$die yMin] [$die xMax] [$die yMax]
 }
+# The repairs below reroute their nets incrementally, and with the scaled
+# wire capacitance repair_design stopped there on congestion (GRT-0232, run
+# q). Congestion is allowed until the whole design is routed again after
+# the repairs, and that last route must end without overflow.
 pin_access
-if {[catch {global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -verbose {*}$::env(GLOBAL_ROUTE_ARGS) \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_grt.rpt} message]} {
-    write_db $::env(RESULTS_DIR)/8_grt_failed.odb
-    error $message
-}
+global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -verbose {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 estimate_parasitics -global_routing
 report_tns
 report_wns
@@ -146,9 +146,12 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -allow_setup_violations -max_buffer_percent 20
 
-global_route -start_incremental
 legalize_rows
-global_route -end_incremental
+if {[catch {global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -verbose {*}$::env(GLOBAL_ROUTE_ARGS) \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_grt.rpt} message]} {
+    write_db $::env(RESULTS_DIR)/8_grt_failed.odb
+    error $message
+}
 
 # ANTENNAS
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30

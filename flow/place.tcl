@@ -67,4 +67,36 @@ foreach inst [$block getInsts] {
 }
 puts "constant nets split into $split more tie cells"
 
+# CHANNEL ROWS
+# The blockages over a channel's far rows (floorplan.tcl) kept the global
+# placer from filling the channel with unrelated logic. Legalization keeps
+# them no longer: at the u_amat0 channel the write registers, their hold
+# buffers and the wire buffers of timing repair found no free site within
+# reach of the pins (DPL-0036, run r10). A soft blockage binds the global
+# placer only, so later buffers may use these rows. The mouths stay hard.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+set softened 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach bank $macros {
+        foreach other $macros {
+            if {$other eq $bank} continue
+            set x1 [expr {max([$bank xMin], [$other xMin])}]
+            set x2 [expr {min([$bank xMax], [$other xMax])}]
+            if {[$box xMin] != $x1 || [$box xMax] != $x2} continue
+            if {[$box yMin] < min([$bank yMax], [$other yMax]) || [$box yMax] > max([$bank yMin], [$other yMin])} continue
+            if {![$blockage isSoft]} {
+                $blockage setSoft
+                incr softened
+            }
+        }
+    }
+}
+puts "channel blockages made soft after global placement: $softened"
+
 write_db $::env(RESULTS_DIR)/5_place.odb

@@ -32,3 +32,10 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]
 set_max_delay 7.14 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk]
+
+# SCAN INPUTS
+# rx_data also reaches the scan data inputs of the eight chain heads, which
+# capture only in shift, and their shift-mode hold delay of about 3 ns does
+# not fit the link's budget (run r11). With scan_en held low no such path
+# carries data here, so it keeps a bound of two core periods.
+set_max_delay 14.28 -ignore_clock_latency -from [get_ports {rx_data[*]}] -to [get_clocks clk]
