@@ -253,14 +253,22 @@ These cases came out of deriving the budgets in :doc:`plan`.
        needs 15 of them. As separate requests to an angle unit that takes one
        at a time, they push the drop iteration past 1,400 cycles.
      - high
-     - None yet. The angle unit must return each reciprocal alongside the
-       chain, or the budget must change.
-     - ``+test=workload``, which drops at p = 0 with q = 16, through
-       ``bench_max_iteration_cycles``.
-     - Open. The drop at q = 16 takes 1,504 cycles in ``+test=workload``, 505
-       of them in the sweep. What remains lies ahead of the sweep: the
-       triangular solves keep their accumulators in the J banks that D and dx
-       read, so they cannot overlap without a new memory map.
+     - Each drop request returns the reciprocal of the previous step's r
+       (angle unit op 2). Ahead of the sweep, the triangular solves keep
+       their sums in a register file of the core and run eight-cycle steps,
+       the backward sums are formed under the forward solve, and from q = 12
+       on dx runs on lane 2 beside the solves (:doc:`units`, sections
+       Triangular solves and dx beside the solves).
+     - ``+test=workload`` and ``+test=dependent``, which drop at p = 0 with
+       q = 16, through ``bench_max_iteration_cycles``, and ``core_tb`` with
+       its assertions on the solve's look-ahead, the running sums and the
+       port use.
+     - Passes. In the sign-off bench run (``--only lock,design,bench``)
+       every run passes, with ``iteration_cycles`` of 1,354 in
+       ``+test=workload``, 1,349 in ``+test=dependent`` and 1,331 in every
+       other run that solves. In ``core_tb`` the drop at q = 16 takes 1,354
+       cycles (1,510 before), with FWD 156, BWD 146, RATIO 342 and the sweep
+       505.
    * - P2
      - An exchange at q = 16 runs a drop sweep and a second add inside one
        iteration, about 1,700 cycles. The interface promises at most 1,400
@@ -275,9 +283,9 @@ These cases came out of deriving the budgets in :doc:`plan`.
      - ``+test=dependent`` and ``+test=trajectory`` through
        ``bench_max_iteration_cycles``, ``core_tb`` (exchange breakdown) and
        ``model/check_model.py`` (limits that fall inside an exchange).
-     - At q = 16 the three parts take 1,098, 813 and 251 cycles in
-       ``core_tb``; ``+test=trajectory`` passes (1,333), and
-       ``+test=dependent`` fails only on its drop at q = 16 (1,509, row P1).
+     - At q = 16 the three parts take 942, 793 and 251 cycles in
+       ``core_tb``. ``+test=trajectory`` passes (1,331), and so does
+       ``+test=dependent`` (1,349, row P1).
        No committed case has an iteration limit inside an exchange.
    * - P3
      - The step-update line of 35 cycles holds 96 products, but a step needs

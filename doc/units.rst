@@ -201,10 +201,11 @@ is lost by either.
      - 0, then all
    * - FWD, BWD
      - forward and backward solves with R, dual candidates, the copies of
-       b_cur for the rows of W
-     - 0 and 1, the forward chains start on 2
+       b_cur for the rows of W, and from q = 12 on dx = J y beside them
+     - 0 and 1, dx on 2
    * - DX
-     - dx = J y
+     - dx = J y below q = 12, from q = 12 on the wait for the last word of
+       dx
      - all
    * - RATIO
      - db, ds and primal candidates, four rows a group
@@ -222,13 +223,16 @@ is lost by either.
      - the drop sweep
      - all
 
-RATIO starts under the last rounds of dx, at dot time 93, which saves 17
-cycles in every iteration. The first group then reads each dx(t) after it
-lands, and its residual copies reach the Q banks between lane 2's last dx
-writes. Both hold for a start at dot time 91 to 94 only, and the core's
-write-collision assertion fires outside that window. At its end the ratio
-engine sends ``last`` to the ratio test one cycle after the last row's
-candidate, and core_tb fails on any candidate that comes after ``last``.
+Below q = 12, RATIO starts under the last rounds of dx, at dot time 93,
+which saves 17 cycles in every iteration. The first group then reads each
+dx(t) after it lands, and its residual copies reach the Q banks between lane
+2's last dx writes. Both hold for a start at dot time 91 to 94 only, and the
+core's write-collision assertion fires outside that window. From q = 12 on,
+RATIO starts once the backward solve has ended and the last word of dx is
+stored, and it deals its first group four cycles after its start instead of
+eight. At its end the ratio engine sends ``last`` to the ratio test one cycle
+after the last row's candidate, and core_tb fails on any candidate that
+comes after ``last``.
 
 An iteration opens at ITERATION, which compares the count with the limit,
 and ends at CHECK, which stops the solve on overflow. An exchange takes three
@@ -248,7 +252,90 @@ limit, and the count saturates at 255.
 
 The drop sweep starts its periods at fixed phases of a free-running clock
 (see Drop sweep), so its length depends a little on the cycle in which it
-starts. In the exchange drop at q = 16 it takes 488 cycles.
+starts. In the exchange drop at q = 16 it takes 487 cycles.
+
+Triangular solves
+~~~~~~~~~~~~~~~~~
+
+A step issues the pivot's product with rinv on lane 0, and four cycles later
+the nearest chain's update on lane 0, which takes the new pivot from lane 0's
+result. The other updates follow two a cycle on lanes 0 and 1 from the fifth
+cycle, the nearest first. A step with U updates lasts eight cycles while U is
+at most seven, and 5 + floor(U/2) cycles above that. After an eight-cycle
+step the next pivot takes the nearest chain's sum from lane 0's result,
+after a longer one from ACC1.
+
+Every chain keeps its running sum in a register file of 16 words in the core
+rather than in the Q banks. The forward chains start one a cycle on lane 1,
+which step 0 needs only from its fifth cycle. A sum is read into a flop a
+cycle before the operand select, so an update may read its chain seven cycles
+after the chain's last update issued. An assertion in the core checks that
+no sum is read while an earlier update of it is still in a lane.
+
+The backward sums acc = neg(add(d(k), y(k))) are formed on lane 0 under the
+forward solve. Chain k starts in the third cycle of forward step k + 1, when
+y(k) can be read, and chain q - 1 in the fourth cycle of the last step, with
+y(q-1) taken from lane 0's result. The backward solve starts four cycles
+after the last forward pivot, and its first pivot follows the last sum by
+four cycles. Lane 0's result is that sum before its negation, so the first
+backward pivot multiplies by neg(rinv) instead, which gives the same bits.
+Each pivot carries its solve in the tag, because the last forward result
+lands after the backward solve has started.
+
+dx beside the solves
+~~~~~~~~~~~~~~~~~~~~
+
+From q = 12 on, dx = J y runs on lane 2 under the two solves. Term j of row m
+is fma(J(m, j), y(j), s(m)), and the sum s(m) waits in a second register file
+of 16 words. The products go one a cycle, term by term, and every row takes
+its terms in ascending j, so dx is the dot engine's, bit for bit. Term j
+starts once y(j) can be read, and its first product loads y(j) into hold
+register 0.
+
+Every choice is made a cycle ahead and registered. The sequencer decodes the
+solve's reads from the solve's next state, and an assertion checks that
+decode against what the solve then issues.
+
+* J(m, j) is read on port A of bank j mod 2, which the solves no longer read.
+* y(j) comes over REA, or over REB when the solve reads REA.
+* The finished dx(m) go to their homes in row order by ``store_dx``, without
+  a lane. The core takes the word and its home from ``store_dx_index`` of the
+  cycle before. A store uses a cycle in which its port is neither read nor
+  written by anything else, ten cycles or more after the row's last product.
+
+Below q = 12 the solves are too short to hide the 256 products, and the DX
+phase on three lanes takes over. At q = 16 the last store comes before the
+backward solve ends, and at q = 15 RATIO waits 15 cycles for it.
+
+The solves and dx keep their working values as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - working area
+     - place
+     - written by
+     - read by
+   * - sums of the solves' chains
+     - core register file, 16 words
+     - lanes 0 and 1, initial sums and updates
+     - lanes 0 and 1, operand c, source 15
+   * - sums of dx
+     - core register file, 16 words
+     - lane 2
+     - lane 2, operand c, source 15, and ``store_dx``
+   * - dx(m)
+     - RE 198, RO 197 or QO 176, plus m div 3, by m mod 3
+     - the DX phase below q = 12, ``store_dx`` from q = 12 on
+     - RATIO, STEP
+   * - y(j)
+     - RE 210 + j
+     - forward pivots, over REB
+     - backward sums, dx
+   * - addresses 144 to 159 of QE and QO
+     - unused
+     -
+     -
 
 Drop sweep
 ~~~~~~~~~~

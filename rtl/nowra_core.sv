@@ -56,11 +56,11 @@ module nowra_core #(
     localparam logic [4:0] SOURCE_WIN_NUM    = 5'd12;
     localparam logic [4:0] SOURCE_MULTIPLIER = 5'd13;
     localparam logic [4:0] SOURCE_RECIPROCAL = 5'd14;   // the angle unit's reciprocal of a drop step
+    localparam logic [4:0] SOURCE_SUM        = 5'd15;   // the lane's own running sum, number in the select field
 
     localparam logic [2:0] LATE_FB    = 3'd1;
     localparam logic [2:0] LATE_FB2   = 3'd2;
     localparam logic [2:0] LATE_ACC1  = 3'd3;
-    localparam logic [2:0] LATE_ACC2  = 3'd4;
     localparam logic [2:0] LATE_PIVOT = 3'd5;
 
     // WRITE-BACK KINDS
@@ -78,6 +78,7 @@ module nowra_core #(
     localparam logic [3:0] KIND_CAND_PRIMAL  = 4'd12;
     localparam logic [3:0] KIND_CAND_Z       = 4'd13;
     localparam logic [3:0] KIND_CAPTURE      = 4'd14;
+    localparam logic [3:0] KIND_DX_SUM       = 4'd15;  // lane 2 only, index[3:0] row of dx
 
     localparam logic [1:0] CAPTURE_TAU        = 2'd0;
     localparam logic [1:0] CAPTURE_MULTIPLIER = 2'd1;
@@ -89,7 +90,6 @@ module nowra_core #(
     localparam int TAG_WIDTH = 16;   // {negate, check, kind, index[9:0]}
 
     // Vector areas the write-back addresses on its own.
-    localparam logic [7:0] AREA_ACC   = 8'd144;   // QO upper for even chains, QE upper for odd
     localparam logic [7:0] AREA_DL    = 8'd160;   // QO upper
     localparam logic [7:0] AREA_Y     = 8'd210;   // RE upper
     localparam logic [7:0] AREA_Z     = 8'd176;   // QE upper
@@ -376,7 +376,9 @@ module nowra_core #(
     logic [31:0]        ratio_win_den;
     logic               ratio_shift;        // exchange pass that places every ratio below one
 
-    logic [1:0]         tri_mode;
+    logic               store_dx;           // a finished dx word into its home
+    logic [3:0]         store_dx_index;     // the word for the next store_dx
+
     logic               tau_is_one;
     logic               special_clear;
     logic               special_seen;
@@ -405,18 +407,17 @@ module nowra_core #(
 
     logic [EARLY_WIDTH-1:0] early_stage [3][LANES];
     logic [LATE_WIDTH-1:0]  late_stage  [4][LANES];
-    logic [5:0]             late_choice [3][LANES];   // one-hot late selects of a, b and c
+    logic [4:0]             late_choice [3][LANES];   // one-hot late selects of a, b and c
 
     // The late selects are decoded a stage ahead, so that the operand
     // multiplexers in front of the lanes see one flop a source.
-    function automatic logic [5:0] late_decode(logic [2:0] late);
+    function automatic logic [4:0] late_decode(logic [2:0] late);
         case (late)
-            LATE_FB:    return 6'b000010;
-            LATE_FB2:   return 6'b000100;
-            LATE_ACC1:  return 6'b001000;
-            LATE_ACC2:  return 6'b010000;
-            LATE_PIVOT: return 6'b100000;
-            default:    return 6'b000001;
+            LATE_FB:    return 5'b00010;
+            LATE_FB2:   return 5'b00100;
+            LATE_ACC1:  return 5'b01000;
+            LATE_PIVOT: return 5'b10000;
+            default:    return 5'b00001;
         endcase
     endfunction
 
@@ -434,7 +435,7 @@ module nowra_core #(
             end
             for (int o = 0; o < 3; o++) begin
                 for (int l = 0; l < LANES; l++) begin
-                    late_choice[o][l] <= 6'b000001;
+                    late_choice[o][l] <= 5'b00001;
                 end
             end
         end else begin
@@ -464,8 +465,10 @@ module nowra_core #(
     logic [31:0] tau;
     logic [31:0] multiplier;
     logic [31:0] acc_first;
-    logic [31:0] acc_second;
     logic [31:0] pivot_value;
+    logic [31:0] chain_sum [16];        // triangular solves, by chain
+    logic [31:0] dx_sum [16];           // dx on lane 2, by row
+    logic [31:0] sum_operand [LANES];
 
     logic [31:0] operand_a [LANES];
     logic [31:0] operand_b [LANES];
@@ -485,7 +488,8 @@ module nowra_core #(
         // bits: 0 QEA, 1 QEB, 2 QOA, 3 QOB, 4 REA, 5 REB, 6 ROA, 7 ROB, 8 VA, 9 VB, 10 BND, 11-14 A, 15 LI
         case (operand)
             0:       return (lane == 0) ? 16'b1111_1001_0101_0101 : 16'b0111_1011_1111_1111;
-            1:       return (lane == 0) ? 16'b0111_1001_1111_1101 : 16'b0111_1001_0101_1101;
+            1:       return (lane == 0) ? 16'b0111_1001_1111_1101 : (lane == 1) ? 16'b0111_1001_0101_1101
+                                                                   : 16'b0111_1001_0111_1101;
             default: return (lane == 0) ? 16'b0000_0011_0111_0101 : 16'b0000_0001_0100_0101;
         endcase
     endfunction
@@ -494,7 +498,7 @@ module nowra_core #(
         case (operand)
             0:       return (lane == 0) ? 16'b0111_1111_0011_0011 : 16'b0000_0111_0011_0011;
             1:       return (lane == 0) ? 16'b0000_1000_1001_1111 : 16'b0000_0000_1001_0111;
-            default: return 16'b0000_0000_0001_0011;
+            default: return 16'b1000_0000_0001_0011;
         endcase
     endfunction
 
@@ -535,6 +539,7 @@ module nowra_core #(
                     SOURCE_WIN_NUM:    value = ratio_win_num;
                     SOURCE_MULTIPLIER: value = multiplier;
                     SOURCE_RECIPROCAL: value = angle_reciprocal;
+                    SOURCE_SUM:        value = sum_operand[g];
                     default:           value = 32'd0;
                 endcase
                 if (field[0] && pos_allowed(g, operand)) begin
@@ -595,14 +600,13 @@ module nowra_core #(
     logic [31:0]          lane_result_late1 [LANES];
     logic [31:0]          lane_result_late2 [LANES];
 
-    function automatic logic [31:0] late_pick(logic [5:0] choice, logic [31:0] flop, logic [31:0] feedback,
+    function automatic logic [31:0] late_pick(logic [4:0] choice, logic [31:0] flop, logic [31:0] feedback,
                                               logic [31:0] feedback2);
         return ({32{choice[0]}} & flop)
              | ({32{choice[1]}} & feedback)
              | ({32{choice[2]}} & feedback2)
              | ({32{choice[3]}} & acc_first)
-             | ({32{choice[4]}} & acc_second)
-             | ({32{choice[5]}} & pivot_value);
+             | ({32{choice[4]}} & pivot_value);
     endfunction
 
     generate
@@ -634,6 +638,103 @@ module nowra_core #(
         end
     endgenerate
 
+    // RUNNING SUMS
+    // Lanes 0 and 1 take the chains of the triangular solves, lane 2 the rows
+    // of dx. A sum is read into a flop a cycle before the operand select, by
+    // the number in the select field of c, so that the register files stay
+    // off the operand path.
+    logic [31:0] dx_store_word;
+    logic [3:0]  dx_store_port;
+    logic [7:0]  dx_store_address;
+
+    // dx(m) lives in RE, RO or QO by m mod 3, where the dot engine's lanes write it
+    function automatic logic [11:0] dx_home(logic [3:0] m);
+        case (m)
+            4'd0:    return {4'(PORT_REB), 8'd198};
+            4'd1:    return {4'(PORT_ROB), 8'd197};
+            4'd2:    return {4'(PORT_QOB), 8'd176};
+            4'd3:    return {4'(PORT_REB), 8'd199};
+            4'd4:    return {4'(PORT_ROB), 8'd198};
+            4'd5:    return {4'(PORT_QOB), 8'd177};
+            4'd6:    return {4'(PORT_REB), 8'd200};
+            4'd7:    return {4'(PORT_ROB), 8'd199};
+            4'd8:    return {4'(PORT_QOB), 8'd178};
+            4'd9:    return {4'(PORT_REB), 8'd201};
+            4'd10:   return {4'(PORT_ROB), 8'd200};
+            4'd11:   return {4'(PORT_QOB), 8'd179};
+            4'd12:   return {4'(PORT_REB), 8'd202};
+            4'd13:   return {4'(PORT_ROB), 8'd201};
+            4'd14:   return {4'(PORT_QOB), 8'd180};
+            default: return {4'(PORT_REB), 8'd203};
+        endcase
+    endfunction
+
+    always_ff @(posedge clk) begin
+        sum_operand[0] <= chain_sum[early_stage[1][0][11:8]];
+        sum_operand[1] <= chain_sum[early_stage[1][1][11:8]];
+        sum_operand[2] <= dx_sum[early_stage[1][2][11:8]];
+        for (int l = 0; l < 2; l++) begin
+            if (lane_valid[l] && (lane_tag[l][13:10] == KIND_TRI_ACC || lane_tag[l][13:10] == KIND_FWD_INIT)) begin
+                chain_sum[lane_tag[l][3:0]] <= {lane_result[l][31] ^ lane_tag[l][15], lane_result[l][30:0]};
+            end
+        end
+        if (lane_valid[2] && lane_tag[2][13:10] == KIND_DX_SUM) begin
+            dx_sum[lane_tag[2][3:0]] <= lane_result[2];
+        end
+    end
+
+    // A sum is read only after every earlier update of it has landed. Each
+    // entry counts its updates in the lanes, the reader's own included.
+    logic [2:0] sum_flight [2][16];
+    logic       sum_issued [2][16];
+    logic       sum_landed [2][16];
+
+    always_comb begin
+        for (int e = 0; e < 16; e++) begin
+            sum_issued[0][e] = 1'b0;
+            sum_issued[1][e] = 1'b0;
+            sum_landed[0][e] = 1'b0;
+            sum_landed[1][e] = 1'b0;
+            for (int l = 0; l < LANES; l++) begin
+                if (op_valid[l] && op_tag[l][3:0] == 4'(e)) begin
+                    sum_issued[0][e] = sum_issued[0][e] | (op_tag[l][13:10] == KIND_TRI_ACC) | (op_tag[l][13:10] == KIND_FWD_INIT);
+                    sum_issued[1][e] = sum_issued[1][e] | (op_tag[l][13:10] == KIND_DX_SUM);
+                end
+                if (lane_valid[l] && lane_tag[l][3:0] == 4'(e)) begin
+                    sum_landed[0][e] = sum_landed[0][e] | (lane_tag[l][13:10] == KIND_TRI_ACC) | (lane_tag[l][13:10] == KIND_FWD_INIT);
+                    sum_landed[1][e] = sum_landed[1][e] | (lane_tag[l][13:10] == KIND_DX_SUM);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int f = 0; f < 2; f++) begin
+                for (int e = 0; e < 16; e++) begin
+                    sum_flight[f][e] <= '0;
+                end
+            end
+        end else begin
+            for (int f = 0; f < 2; f++) begin
+                for (int e = 0; e < 16; e++) begin
+                    sum_flight[f][e] <= sum_flight[f][e] + 3'(sum_issued[f][e]) - 3'(sum_landed[f][e]);
+                end
+            end
+            for (int l = 0; l < LANES; l++) begin
+                if (late_stage[1][l][LATE_WIDTH - 1] && early_stage[1][l][26:22] == SOURCE_SUM) begin
+                    assert (sum_flight[(l == 2) ? 1 : 0][early_stage[1][l][11:8]] <= 3'd1);
+                end
+            end
+        end
+    end
+
+    // A store of dx takes its word and home from store_dx_index of the cycle before.
+    always_ff @(posedge clk) begin
+        dx_store_word <= dx_sum[store_dx_index];
+        {dx_store_port, dx_store_address} <= dx_home(store_dx_index);
+    end
+
     // WRITE-BACK
 
     logic [PORTS-1:0] write_enable;
@@ -650,8 +751,8 @@ module nowra_core #(
     logic [31:0]      candidate_den;
     logic [6:0]       candidate_key;
 
-    logic             capture_first, capture_second, capture_pivot;
-    logic [31:0]      capture_first_value, capture_second_value, capture_pivot_value;
+    logic             capture_first, capture_pivot;
+    logic [31:0]      capture_first_value, capture_pivot_value;
     logic             capture_tau, capture_multiplier, capture_nz, capture_nds;
     logic [31:0]      capture_value;
     logic [15:0]      z_positive_set;
@@ -707,10 +808,8 @@ module nowra_core #(
         candidate_den = 32'd0;
         candidate_key = 7'd0;
         capture_first = 1'b0;
-        capture_second = 1'b0;
         capture_pivot = 1'b0;
         capture_first_value = 32'd0;
-        capture_second_value = 32'd0;
         capture_pivot_value = 32'd0;
         capture_tau = 1'b0;
         capture_multiplier = 1'b0;
@@ -785,25 +884,12 @@ module nowra_core #(
                         bound_lo_written = 1'b1;
                     end
                     KIND_TRI_ACC: begin
-                        // odd chains keep their sums in QE, even ones in QO
-                        home = index[0] ? PORT_QEB : PORT_QOB;
-                        write_enable[home] = 1'b1;
-                        write_address[home] = AREA_ACC + 8'(index[3:0]);
-                        write_data[home] = value;
                         if (index[5:4] == 2'd1) begin
                             capture_first = 1'b1;
                             capture_first_value = value;
                         end
-                        if (index[5:4] == 2'd2) begin
-                            capture_second = 1'b1;
-                            capture_second_value = value;
-                        end
                     end
                     KIND_FWD_INIT: begin
-                        home = index[0] ? PORT_QEB : PORT_QOB;
-                        write_enable[home] = 1'b1;
-                        write_address[home] = AREA_ACC + 8'(index[3:0]);
-                        write_data[home] = value;
                         write_enable[PORT_ROB] = 1'b1;
                         write_address[PORT_ROB] = AREA_DB + 8'(index[9:4]);
                         write_data[PORT_ROB] = value;
@@ -811,15 +897,11 @@ module nowra_core #(
                             capture_first = 1'b1;
                             capture_first_value = value;
                         end
-                        if (index[3:0] == 4'd1) begin
-                            capture_second = 1'b1;
-                            capture_second_value = value;
-                        end
                     end
                     KIND_TRI_FINAL: begin
                         capture_pivot = 1'b1;
                         capture_pivot_value = value;
-                        case (tri_mode)
+                        case (index[5:4])
                             TRI_FORWARD: begin
                                 write_enable[PORT_REB] = 1'b1;
                                 write_address[PORT_REB] = AREA_Y + 8'(index[3:0]);
@@ -880,6 +962,13 @@ module nowra_core #(
         if (bound_write) begin
             write_enable[PORT_BND] = 1'b1;
             write_address[PORT_BND] = {2'b00, bound_row};
+        end
+
+        if (store_dx) begin
+            write_collision = write_collision | write_enable[dx_store_port];
+            write_enable[dx_store_port] = 1'b1;
+            write_address[dx_store_port] = dx_store_address;
+            write_data[dx_store_port] = dx_store_word;
         end
 
         // copies that do not pass a lane
@@ -983,9 +1072,6 @@ module nowra_core #(
     always_ff @(posedge clk) begin
         if (capture_first) begin
             acc_first <= capture_first_value;
-        end
-        if (capture_second) begin
-            acc_second <= capture_second_value;
         end
         if (capture_pivot) begin
             pivot_value <= capture_pivot_value;
@@ -1160,6 +1246,8 @@ module nowra_core #(
         .store_rinv              (store_rinv),
         .store_rinv_index        (store_rinv_index),
         .store_rinv_folded       (store_rinv_folded),
+        .store_dx                (store_dx),
+        .store_dx_index          (store_dx_index),
         .angle_start             (angle_start),
         .angle_op                (angle_op),
         .angle_capture           (angle_capture),
@@ -1175,7 +1263,6 @@ module nowra_core #(
         .ratio_done              (ratio_done),
         .ratio_is_end            (ratio_is_end),
         .ratio_win_key           (ratio_win_key),
-        .tri_mode                (tri_mode),
         .tau_is_one              (tau_is_one),
         .special_clear           (special_clear),
         .special_seen            (special_seen),
@@ -1198,7 +1285,7 @@ module nowra_core #(
     logic       issue_now;
     logic [9:0] issue_history;
 
-    assign issue_now = (|op_valid) | (|read_enable) | store_angle | copy_bound | store_pivot | store_rinv;
+    assign issue_now = (|op_valid) | (|read_enable) | store_angle | copy_bound | store_pivot | store_rinv | store_dx;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -42,6 +42,8 @@ module sequencer #(
     output logic        store_rinv,
     output logic [3:0]  store_rinv_index,
     output logic        store_rinv_folded,
+    output logic        store_dx,
+    output logic [3:0]  store_dx_index,
 
     output logic        angle_start,
     output logic [1:0]  angle_op,
@@ -60,7 +62,6 @@ module sequencer #(
     input  logic        ratio_is_end,
     input  logic [6:0]  ratio_win_key,
 
-    output logic [1:0]  tri_mode,
     output logic        tau_is_one,
     output logic        special_clear,
     input  logic        special_seen,
@@ -106,6 +107,8 @@ module sequencer #(
     logic               store_angle_root_issue;
     logic               store_pivot_issue;
     logic               store_rinv_issue;
+    logic               store_dx_issue;
+    logic [3:0]         store_dx_index_issue;
     logic               angle_start_issue;
     logic               angle_take_r_issue;
     logic               angle_take_den_issue;
@@ -151,11 +154,11 @@ module sequencer #(
     localparam logic [4:0] SOURCE_WIN_NUM    = 5'd12;
     localparam logic [4:0] SOURCE_MULTIPLIER = 5'd13;
     localparam logic [4:0] SOURCE_RECIPROCAL = 5'd14;
+    localparam logic [4:0] SOURCE_SUM        = 5'd15;
 
     localparam logic [2:0] LATE_FB    = 3'd1;
     localparam logic [2:0] LATE_FB2   = 3'd2;
     localparam logic [2:0] LATE_ACC1  = 3'd3;
-    localparam logic [2:0] LATE_ACC2  = 3'd4;
     localparam logic [2:0] LATE_PIVOT = 3'd5;
 
     localparam logic [3:0] KIND_NONE        = 4'd0;
@@ -173,6 +176,7 @@ module sequencer #(
     localparam logic [3:0] KIND_CAND_PRIMAL = 4'd12;
     localparam logic [3:0] KIND_CAND_Z      = 4'd13;
     localparam logic [3:0] KIND_CAPTURE     = 4'd14;
+    localparam logic [3:0] KIND_DX_SUM      = 4'd15;
 
     localparam logic [1:0] CAPTURE_TAU        = 2'd0;
     localparam logic [1:0] CAPTURE_MULTIPLIER = 2'd1;
@@ -206,7 +210,6 @@ module sequencer #(
     localparam logic [7:0] AREA_SIN    = 8'd224;   // u_vec
     localparam logic [7:0] AREA_ROOT   = 8'd250;   // u_vec, r of the add chain's last rotation
     localparam logic [7:0] AREA_DG     = 8'd208;   // RO upper
-    localparam logic [7:0] AREA_ACC    = 8'd144;   // QO upper
     localparam logic [7:0] AREA_DL     = 8'd160;   // QO upper
     localparam logic [7:0] AREA_COPY   = 8'd192;   // QE upper residual, QO upper bound
     localparam logic [7:0] AREA_Z      = 8'd176;   // QE upper
@@ -435,6 +438,13 @@ module sequencer #(
     logic [7:0]  recip_address;
     logic        recip_busy;
     logic [15:0] skip_flags;
+
+    // from this q on dx runs on lane 2 under the triangular solves
+    localparam logic [4:0] DX_CHAIN_MIN_Q = 5'd12;
+
+    logic        dx_on_chain;
+
+    assign dx_on_chain = q >= DX_CHAIN_MIN_Q;
 
     localparam int DOT_D    = 0;
     localparam int DOT_DX   = 1;
@@ -713,11 +723,13 @@ module sequencer #(
 
     // TRIANGULAR SOLVE ENGINE
     // Forward solve with R', backward solve with R and the exchange's R z = d.
-    // A step issues the pivot's product with rinv on lane 0, then the updates
-    // of the chains still open, two a cycle on lanes 0 and 1, the nearest
-    // first. The nearest chain's sum and the next one's travel in ACC1 and
-    // ACC2; the others go through the accumulator area, which needs ten
-    // cycles a step.
+    // A step issues the pivot's product with rinv on lane 0, the nearest
+    // chain's update on lane 0 four cycles later, and the other updates two a
+    // cycle on lanes 0 and 1 from the fifth cycle, the nearest first. Every
+    // chain keeps its sum in a register file of the core, which an update may
+    // read seven cycles after the chain's last update issued. A step lasts
+    // eight cycles while it has at most seven updates, and the next pivot
+    // then takes the nearest chain's sum from lane 0's result, else from ACC1.
 
     logic [8:0]  tri_clock;
     logic [8:0]  tri_step_time;    // issue time of the current step's pivot product
@@ -726,12 +738,14 @@ module sequencer #(
     logic [4:0]  tri_updates;      // updates in the current step
     logic [8:0]  tri_step_length;
 
-    // The forward solve starts its chains one a cycle on lane 2, and step 0
-    // reads the sum of chain c nine cycles after its start; its first product
-    // waits for the first sum to be captured.
+    // The forward solve starts its chains one a cycle on lane 1, and step 0
+    // reads the sum of chain c seven cycles after its start; its first product
+    // waits for the first sum to be captured. The backward solve starts four
+    // cycles after the last forward pivot with its sums already formed, and
+    // its first pivot issues four cycles after the last chain's sum.
     assign tri_first_step = (tri_mode_request == TRI_FORWARD)
-                          ? ((q >= 5'd6) ? 9'(q) + 9'd4 - 9'((q - 5'd1) >> 1) : 9'd7)
-                          : ((q >= 5'd8) ? 9'(q) : 9'd8);
+                          ? ((q >= 5'd4) ? 9'd4 + 9'((q - 5'd2) >> 1) : 9'd5)
+                          : (tri_mode_request == TRI_BACKWARD) ? 9'd3 : ((q >= 5'd8) ? 9'(q) : 9'd8);
     assign tri_updates = q - 5'd1 - tri_step;
 
     // cycles since the last step's product with rinv issued, 15 before it
@@ -739,8 +753,41 @@ module sequencer #(
 
     assign tri_last_pivot = (tri_busy && tri_step == q - 5'd1 && tri_clock >= tri_step_time)
                           ? 4'(tri_clock - tri_step_time) : 4'd15;
-    // two updates a cycle, one on lane 0 and one on lane 1
-    assign tri_step_length = (tri_updates >= 5'd9) ? 9'(tri_updates[4:1]) + 9'(tri_updates[0]) + 9'd5 : 9'd10;
+    // two updates a cycle from the fifth, one on lane 0 and one on lane 1
+    assign tri_step_length = (tri_updates >= 5'd8) ? 9'(tri_updates[4:1]) + 9'd5 : 9'd8;
+
+    // next state, which the dx chain also decodes a cycle ahead
+    logic        tri_busy_next;
+    logic [8:0]  tri_clock_next;
+    logic [4:0]  tri_step_next;
+    logic [8:0]  tri_step_time_next;
+    logic [1:0]  tri_mode_next;
+
+    always_comb begin
+        tri_busy_next = tri_busy;
+        tri_clock_next = tri_clock;
+        tri_step_next = tri_step;
+        tri_step_time_next = tri_step_time;
+        tri_mode_next = tri_mode_issue;
+        if (solve_abort) begin
+            tri_busy_next = 1'b0;
+        end else if (tri_start) begin
+            tri_mode_next = tri_mode_request;
+            tri_busy_next = (q != 5'd0);
+            tri_clock_next = '0;
+            tri_step_next = '0;
+            tri_step_time_next = tri_first_step;
+        end else if (tri_busy) begin
+            tri_clock_next = tri_clock + 9'd1;
+            if (tri_clock == tri_step_time + tri_step_length - 9'd1) begin
+                tri_step_next = tri_step + 5'd1;
+                tri_step_time_next = tri_clock + 9'd1;
+                if (tri_step == q - 5'd1) begin
+                    tri_busy_next = 1'b0;
+                end
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -749,28 +796,29 @@ module sequencer #(
             tri_step <= '0;
             tri_step_time <= '0;
             tri_mode_issue <= TRI_FORWARD;
-        end else if (solve_abort) begin
-            tri_busy <= 1'b0;
-        end else if (tri_start) begin
-            tri_mode_issue <= tri_mode_request;
-            tri_busy <= (q != 5'd0);
-            tri_clock <= '0;
-            tri_step <= '0;
-            tri_step_time <= tri_first_step;
-        end else if (tri_busy) begin
-            tri_clock <= tri_clock + 9'd1;
-            if (tri_clock == tri_step_time + tri_step_length - 9'd1) begin
-                tri_step <= tri_step + 5'd1;
-                tri_step_time <= tri_clock + 9'd1;
-                if (tri_step == q - 5'd1) begin
-                    tri_busy <= 1'b0;
-                end
-            end
+        end else begin
+            tri_busy <= tri_busy_next;
+            tri_clock <= tri_clock_next;
+            tri_step <= tri_step_next;
+            tri_step_time <= tri_step_time_next;
+            tri_mode_issue <= tri_mode_next;
         end
     end
 
-    always_comb begin
+    // decoded from the current state for the issue, and from the next for the dx chain
+    typedef struct packed {
+        reads_t   reads;
+        lane_op_t op_1;
+        lane_op_t op_0;
+    } tri_issue_t;
+
+    function automatic tri_issue_t tri_decode(logic busy, logic [8:0] clock, logic [4:0] step, logic [8:0] step_time,
+                                              logic [1:0] mode);
+        tri_issue_t  issue;
+        reads_t      reads;
+        lane_op_t    ops [LANES];
         lane_op_t    op;
+        logic [4:0]  updates;
         logic [3:0]  chain;
         logic [3:0]  pivot;
         logic [8:0]  relative;
@@ -778,72 +826,91 @@ module sequencer #(
         logic [5:0]  row;
         logic [11:0] home;
 
-        tri_reads = '0;
+        updates = q - 5'd1 - step;
+        reads = '0;
         for (int l = 0; l < LANES; l++) begin
-            tri_ops[l] = NO_OP;
+            ops[l] = NO_OP;
         end
         op = NO_OP;
-        if (tri_busy) begin
+        if (busy) begin
             // initial sums
-            init_index = tri_clock[4:0];
-            if (tri_clock < 9'(q)) begin
-                chain = (tri_mode_issue == TRI_FORWARD) ? init_index[3:0] : 4'(q - 5'd1 - init_index);
+            init_index = clock[4:0];
+            if (clock < 9'(q) && mode != TRI_BACKWARD) begin
+                chain = (mode == TRI_FORWARD) ? init_index[3:0] : 4'(q - 5'd1 - init_index);
                 row = working[chain];
-                case (tri_mode_issue)
+                case (mode)
                     TRI_FORWARD: begin
                         // db(W(k)) starts the chain and fills the step's db for that
-                        // row, on lane 2 so that the first steps may overlap the starts
-                        tri_reads = add_read(tri_reads, PORT_BND, {2'b00, row});
-                        tri_reads = add_read(tri_reads, PORT_VA, stage + STAGE_B + {2'b00, row});
-                        tri_ops[2] = fma_op(constant(SOURCE_BOUND_HI), negated(constant(SOURCE_ONE)), at_port(PORT_VA),
-                                            tag_of(KIND_FWD_INIT, {row, chain}, 1'b0, 1'b0));
-                    end
-                    TRI_BACKWARD: begin
-                        home = home_read(VECTOR_D, chain, 1'b0);
-                        tri_reads = add_read(tri_reads, int'(home[11:8]), home[7:0]);
-                        tri_reads = add_read(tri_reads, PORT_REB, AREA_Y + 8'(chain));
-                        op = fma_op(at_port(int'(home[11:8])), constant(SOURCE_ONE), at_port(PORT_REB),
-                                    tag_of(KIND_TRI_ACC, {4'd0, (init_index == 5'd0) ? 2'd1 : (init_index == 5'd1) ? 2'd2 : 2'd0, chain},
-                                           1'b0, 1'b1));
+                        // row, on lane 1, which step 0 needs only from its fifth cycle
+                        reads = add_read(reads, PORT_BND, {2'b00, row});
+                        reads = add_read(reads, PORT_VA, stage + STAGE_B + {2'b00, row});
+                        ops[1] = fma_op(constant(SOURCE_BOUND_HI), negated(constant(SOURCE_ONE)), at_port(PORT_VA),
+                                        tag_of(KIND_FWD_INIT, {row, chain}, 1'b0, 1'b0));
                     end
                     default: begin
                         home = home_read(VECTOR_DADD, chain, 1'b0);
-                        tri_reads = add_read(tri_reads, int'(home[11:8]), home[7:0]);
+                        reads = add_read(reads, int'(home[11:8]), home[7:0]);
                         op = copy_op(at_port(int'(home[11:8])),
-                                     tag_of(KIND_TRI_ACC, {4'd0, (init_index == 5'd0) ? 2'd1 : (init_index == 5'd1) ? 2'd2 : 2'd0, chain},
+                                     tag_of(KIND_TRI_ACC, {4'd0, (init_index == 5'd0) ? 2'd1 : 2'd0, chain},
                                             1'b0, 1'b0));
                     end
                 endcase
             end
 
             // steps
-            pivot = (tri_mode_issue == TRI_FORWARD) ? tri_step[3:0] : 4'(q - 5'd1 - tri_step);
-            relative = tri_clock - tri_step_time;
-            if (tri_clock >= tri_step_time) begin
+            pivot = (mode == TRI_FORWARD) ? step[3:0] : 4'(q - 5'd1 - step);
+            relative = clock - step_time;
+            if (clock >= step_time) begin
                 if (relative == 9'd0) begin
-                    tri_reads = add_read(tri_reads, PORT_REA, AREA_RINV + 8'(pivot));
+                    reads = add_read(reads, PORT_REA, AREA_RINV + 8'(pivot));
                     op = fma_op(constant(SOURCE_POS_ZERO), at_port(PORT_REA), constant(SOURCE_NEG_ZERO),
-                                tag_of(KIND_TRI_FINAL, {6'd0, pivot}, 1'b0, 1'b0));
-                    op.late_a = LATE_ACC1;
+                                tag_of(KIND_TRI_FINAL, {4'd0, mode, pivot}, 1'b0, 1'b0));
+                    // The chain's last update or initial sum issued four cycles ago on
+                    // this lane after an eight-cycle step and at the backward start.
+                    op.late_a = ((step != 5'd0 && updates <= 5'd6) || (step == 5'd0 && mode == TRI_BACKWARD)) ? LATE_FB
+                                                                                                                : LATE_ACC1;
+                    // Lane 0's result is the initial sum before its negation, so the
+                    // first backward pivot negates rinv instead, which gives the same bits.
+                    if (step == 5'd0 && mode == TRI_BACKWARD) begin
+                        op.b = negated(at_port(PORT_REA));
+                    end
                 end
-                if (relative == 9'd5 && tri_mode_issue == TRI_BACKWARD) begin
+
+                // Backward sums: acc = neg(add(d(k), y(k))). Chain k starts in the
+                // third cycle of forward step k + 1, once y(k) can be read, and the
+                // last chain takes y(q-1) from lane 0's result in the fourth cycle
+                // of the last step, four cycles before the first backward pivot.
+                if (mode == TRI_FORWARD && relative == 9'd2 && step != 5'd0) begin
+                    home = home_read(VECTOR_D, step[3:0] - 4'd1, 1'b0);
+                    reads = add_read(reads, int'(home[11:8]), home[7:0]);
+                    reads = add_read(reads, PORT_REB, AREA_Y + 8'(step[3:0] - 4'd1));
+                    op = fma_op(at_port(int'(home[11:8])), constant(SOURCE_ONE), at_port(PORT_REB),
+                                tag_of(KIND_TRI_ACC, {6'd0, step[3:0] - 4'd1}, 1'b0, 1'b1));
+                end
+                if (mode == TRI_FORWARD && relative == 9'd4 && updates == 5'd0) begin
+                    home = home_read(VECTOR_D, pivot, 1'b0);
+                    reads = add_read(reads, int'(home[11:8]), home[7:0]);
+                    op = fma_op(at_port(int'(home[11:8])), constant(SOURCE_ONE), constant(SOURCE_NEG_ZERO),
+                                tag_of(KIND_TRI_ACC, {6'd0, pivot}, 1'b0, 1'b1));
+                    op.late_c = LATE_FB;
+                end
+                if (relative == 9'd5 && mode == TRI_BACKWARD) begin
                     // multiplier for the dual candidate formed at the pivot's result
-                    tri_reads = add_read(tri_reads, PORT_VA, AREA_LAMBDA + 8'(pivot));
+                    reads = add_read(reads, PORT_VA, AREA_LAMBDA + 8'(pivot));
                 end
                 for (int lane_index = 0; lane_index < 2; lane_index++) begin
-                    // lane 0 takes the even updates, lane 1 the odd ones; the
-                    // accumulators of odd chains live in QE, of even chains in QO
+                    // lane 0 takes the even updates, lane 1 the odd ones
                     logic [4:0] update;
                     logic [3:0] column;
                     logic [3:0] element_row;
                     logic [3:0] update_chain;
                     int         r_port;
-                    int         acc_port;
                     lane_op_t   update_op;
 
-                    update = 5'({relative - 9'd5, 1'b0}) + 5'(lane_index);
-                    if (relative >= 9'd5 && update < tri_updates && relative < 9'd5 + 9'd16) begin
-                        if (tri_mode_issue == TRI_FORWARD) begin
+                    update = (relative == 9'd4) ? 5'd0 : 5'({relative - 9'd4, 1'b0}) - 5'(lane_index);
+                    if ((relative == 9'd4 && lane_index == 0 || relative >= 9'd5 && relative < 9'd5 + 9'd8)
+                        && update < updates) begin
+                        if (mode == TRI_FORWARD) begin
                             update_chain = pivot + 4'd1 + update[3:0];
                             column = update_chain;
                             element_row = pivot;
@@ -855,28 +922,38 @@ module sequencer #(
                             r_port = (lane_index == 0) ? (column[0] ? PORT_ROA : PORT_REA)
                                                        : (column[0] ? PORT_ROB : PORT_REB);
                         end
-                        acc_port = update_chain[0] ? PORT_QEA : PORT_QOA;
-                        tri_reads = add_read(tri_reads, r_port, column_address(column, element_row));
-                        update_op = fma_op(negated(at_port(r_port)), constant(SOURCE_POS_ZERO), at_port(acc_port),
-                                           tag_of(KIND_TRI_ACC,
-                                                  {4'd0, (update == 5'd0) ? 2'd1 : (update == 5'd1) ? 2'd2 : 2'd0,
-                                                   update_chain}, 1'b0, 1'b0));
-                        update_op.late_b = LATE_PIVOT;
-                        if (update == 5'd0) begin
-                            update_op.late_c = LATE_ACC2;
-                        end else begin
-                            tri_reads = add_read(tri_reads, acc_port, AREA_ACC + 8'(update_chain));
-                        end
+                        reads = add_read(reads, r_port, column_address(column, element_row));
+                        update_op = fma_op(negated(at_port(r_port)), constant(SOURCE_POS_ZERO),
+                                           {SOURCE_SUM, 2'b00, update_chain},
+                                           tag_of(KIND_TRI_ACC, {4'd0, (update == 5'd0) ? 2'd1 : 2'd0, update_chain},
+                                                  1'b0, 1'b0));
+                        update_op.late_b = (update == 5'd0) ? LATE_FB : LATE_PIVOT;
                         if (lane_index == 0) begin
                             op = update_op;
                         end else begin
-                            tri_ops[1] = update_op;
+                            ops[1] = update_op;
                         end
                     end
                 end
             end
         end
-        tri_ops[0] = op;
+        ops[0] = op;
+        issue.reads = reads;
+        issue.op_0 = ops[0];
+        issue.op_1 = ops[1];
+        return issue;
+    endfunction
+
+    tri_issue_t tri_now;
+    tri_issue_t tri_ahead;
+
+    always_comb begin
+        tri_now = tri_decode(tri_busy, tri_clock, tri_step, tri_step_time, tri_mode_issue);
+        tri_ahead = tri_decode(tri_busy_next, tri_clock_next, tri_step_next, tri_step_time_next, tri_mode_next);
+        tri_reads = tri_now.reads;
+        tri_ops[0] = tri_now.op_0;
+        tri_ops[1] = tri_now.op_1;
+        tri_ops[2] = NO_OP;
     end
 
     // RATIO ENGINE
@@ -972,7 +1049,8 @@ module sequencer #(
             staged_valid <= '0;
             ratio_group <= '0;
             ratio_groups <= 5'((free_rows + 7'd3) >> 2);
-            ratio_next_start <= 9'd8;
+            // Under the dot engine's dx the first group waits for its dx reads, on the chain only for the scanner.
+            ratio_next_start <= dx_on_chain ? 9'd4 : 9'd8;
             ratio_next_lane <= '0;
             lane_live <= '0;
             lane_tail <= '0;
@@ -1175,8 +1253,7 @@ module sequencer #(
     always_comb begin
         qbank_write_now = 1'b0;
         for (int l = 0; l < LANES; l++) begin
-            if (merged[l].valid && (merged[l].tag[13:10] == KIND_QBANK || merged[l].tag[13:10] == KIND_TRI_ACC
-                                    || merged[l].tag[13:10] == KIND_FWD_INIT || merged[l].tag[13:10] == KIND_TRI_FINAL
+            if (merged[l].valid && (merged[l].tag[13:10] == KIND_QBANK || merged[l].tag[13:10] == KIND_TRI_FINAL
                                     || merged[l].tag[13:10] == KIND_HOME_DX)) begin
                 qbank_write_now = 1'b1;
             end
@@ -1204,9 +1281,12 @@ module sequencer #(
         end
     end
 
-    // every row of W is copied before dx starts
+    // every row of W is copied by the end of the backward solve
+    logic after_backward;
+
     always_ff @(posedge clk) begin
-        if (rst_n && phase == PHASE_DX && phase_entry) begin
+        after_backward <= phase == PHASE_BWD;
+        if (rst_n && after_backward && (phase == PHASE_DX || phase == PHASE_RATIO)) begin
             assert (copy_position == q && copy_wait == 2'd0);
         end
     end
@@ -1221,6 +1301,217 @@ module sequencer #(
         end
         copy_bound_issue = ratio_copy || (phase == PHASE_BWD && copy_wait == 2'd1);
         copy_bound_row_issue = ratio_copy ? ratio_copy_row : copy_wait_row;
+    end
+
+    // DX CHAIN
+    // From DX_CHAIN_MIN_Q on, dx = J y runs on lane 2 under the two solves
+    // instead of in a phase of its own. Term j of every row follows term j - 1
+    // by sixteen products, one a cycle, and the running sums wait in the
+    // core's register file. Term j starts once y(j) can be read, and J goes
+    // over port A of its Q bank, which the solves do not read. Every choice is
+    // made a cycle ahead from the solve's next state and registered. The sums
+    // reach their homes by store_dx, in row order, in cycles that leave their
+    // port free.
+
+    logic        chain_dx_busy;        // products still to issue
+    logic [3:0]  chain_dx_term;
+    logic [3:0]  chain_dx_row;
+    logic [4:0]  chain_dx_stores;      // rows stored or decided
+    logic [4:0]  y_readable;           // forward results that a read now sees
+    logic [7:0]  pivot_history;
+    logic [4:0]  sums_final;           // rows whose last sum a store now reads
+    logic [7:0]  final_history;
+    logic        chain_dx_last;        // the merged product is one of term 15
+    logic [3:0]  written_history [7];  // port B writes of the merged lane ops, {ROB, REB, QOB, QEB}
+    lane_op_t    chain_dx_op;
+    reads_t      chain_dx_reads;
+    logic        chain_dx_store;
+
+    function automatic logic [3:0] written_ports(lane_op_t op, int lane);
+        logic [3:0] ports;
+
+        ports = '0;
+        if (op.valid) begin
+            case (op.tag[13:10])
+                KIND_QBANK:       ports = op.tag[8] ? 4'b0010 : 4'b0001;
+                KIND_RBANK:       ports = op.tag[8] ? 4'b1000 : 4'b0100;
+                KIND_HOME,
+                KIND_HOME_DX:     ports = (lane == 0) ? 4'b0100 : (lane == 1) ? 4'b1000
+                                        : (op.tag[13:10] == KIND_HOME_DX) ? 4'b0010 : 4'b0000;
+                KIND_FWD_INIT:    ports = 4'b1000;
+                KIND_TRI_FINAL:   ports = (op.tag[5:4] == TRI_FORWARD) ? 4'b0100
+                                        : (op.tag[5:4] == TRI_BACKWARD) ? 4'b0010 : 4'b0001;
+                KIND_CAND_PRIMAL: ports = 4'b0100;
+                default:          ports = '0;
+            endcase
+        end
+        return ports;
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 7; i++) begin
+                written_history[i] <= '0;
+            end
+        end else begin
+            written_history[0] <= written_ports(merged[0], 0) | written_ports(merged[1], 1)
+                                | written_ports(merged[2], 2);
+            for (int i = 1; i < 7; i++) begin
+                written_history[i] <= written_history[i - 1];
+            end
+        end
+    end
+
+    // Decisions for the next cycle. written_history[6] holds the ops that
+    // land then, and a copy of the reached bound writes both Q banks one
+    // cycle after copy_wait reads 2.
+    logic        chain_issue;
+    logic        chain_y_read;         // the product also reads y(j)
+    int          chain_y_port;
+    logic        chain_store;
+    lane_op_t    chain_op_next;
+    reads_t      chain_reads_next;
+
+    always_comb begin
+        logic [15:0] ahead;
+        logic        copy_ahead;
+        int          j_port;
+        logic        first;
+        logic [11:0] y_home;
+        logic        y_negate;
+        logic        y_ready;
+        logic        y_free;
+        lane_op_t    op;
+
+        ahead = tri_ahead.reads.read_enable_issue;
+        j_port = chain_dx_term[0] ? PORT_QOA : PORT_QEA;
+        first = chain_dx_row == 4'd0;
+
+        // y(j) of the forward solve, or -d(j) above q
+        if ({1'b0, chain_dx_term} < q) begin
+            y_home = {4'(PORT_REA), AREA_Y + 8'(chain_dx_term)};
+            y_negate = 1'b0;
+            y_ready = y_readable > {1'b0, chain_dx_term};
+        end else begin
+            y_home = home_read(VECTOR_D, chain_dx_term, 1'b0);
+            y_negate = 1'b1;
+            y_ready = 1'b1;
+        end
+        // a word of the RE bank comes over port B while the solve reads port A
+        y_free = !ahead[int'(y_home[11:8])];
+        if (!y_free && int'(y_home[11:8]) == PORT_REA && !ahead[PORT_REB] && !written_history[6][2]) begin
+            y_home[11:8] = 4'(PORT_REB);
+            y_free = 1'b1;
+        end
+
+        chain_issue = chain_dx_busy && !ahead[j_port] && (!first || (y_ready && y_free));
+        chain_y_port = int'(y_home[11:8]);
+        chain_y_read = chain_issue && first;
+        chain_op_next = NO_OP;
+        chain_reads_next = '0;
+        op = NO_OP;
+        if (chain_issue) begin
+            chain_reads_next = add_read(chain_reads_next, j_port, column_address(chain_dx_term, chain_dx_row));
+            op = fma_op(at_port(j_port), held(0),
+                        (chain_dx_term == 4'd0) ? constant(SOURCE_NEG_ZERO) : {SOURCE_SUM, 2'b00, chain_dx_row},
+                        tag_of(KIND_DX_SUM, {6'd0, chain_dx_row}, 1'b0, 1'b0));
+            if (first) begin
+                chain_reads_next = add_read(chain_reads_next, int'(y_home[11:8]), y_home[7:0]);
+                op.b = y_negate ? negated(at_port(int'(y_home[11:8]))) : at_port(int'(y_home[11:8]));
+                op.hold_load = 1'b1;
+                op.hold_index = 2'd0;
+            end
+            chain_op_next = op;
+        end
+    end
+
+    // stores on port B of dx(m)'s home, which give way to the product's y read
+    always_comb begin
+        logic [11:0] store_home;
+        int          store_port;
+        int          store_slot;
+        logic        copy_ahead;
+
+        copy_ahead = phase == PHASE_BWD && copy_wait == 2'd2;
+        store_home = home_read(VECTOR_DX, chain_dx_stores[3:0], 1'b0);
+        store_port = (int'(store_home[11:8]) == PORT_REA) ? PORT_REB
+                   : (int'(store_home[11:8]) == PORT_ROA) ? PORT_ROB : PORT_QOB;
+        store_slot = (store_port == PORT_REB) ? 2 : (store_port == PORT_ROB) ? 3 : 1;
+        chain_store = !chain_dx_stores[4] && sums_final > chain_dx_stores && !tri_ahead.reads.read_enable_issue[store_port]
+                    && !written_history[6][store_slot] && !(store_port == PORT_QOB && copy_ahead)
+                    && !(chain_y_read && chain_y_port == store_port);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chain_dx_busy <= 1'b0;
+            chain_dx_term <= '0;
+            chain_dx_row <= '0;
+            chain_dx_stores <= 5'd16;
+            y_readable <= '0;
+            pivot_history <= '0;
+            sums_final <= '0;
+            final_history <= '0;
+            chain_dx_last <= 1'b0;
+            chain_dx_op <= NO_OP;
+            chain_dx_reads <= '0;
+            chain_dx_store <= 1'b0;
+        end else if (solve_abort) begin
+            chain_dx_busy <= 1'b0;
+            chain_dx_stores <= 5'd16;
+            chain_dx_op <= NO_OP;
+            chain_dx_reads <= '0;
+            chain_dx_store <= 1'b0;
+        end else begin
+            chain_dx_op <= chain_op_next;
+            chain_dx_reads <= chain_reads_next;
+            chain_dx_store <= chain_store;
+
+            // A forward result is read nine cycles after its product issues.
+            pivot_history <= {pivot_history[6:0],
+                              tri_ops[0].valid && tri_ops[0].tag[13:10] == KIND_TRI_FINAL && tri_ops[0].tag[5:4] == TRI_FORWARD};
+            y_readable <= y_readable + 5'(pivot_history[6]);
+
+            // A last sum is read for its store ten cycles after its product issues.
+            chain_dx_last <= chain_issue && chain_dx_term == 4'd15;
+            final_history <= {final_history[6:0], chain_dx_last};
+            sums_final <= sums_final + 5'(final_history[7]);
+
+            if (chain_issue) begin
+                chain_dx_row <= chain_dx_row + 4'd1;
+                if (chain_dx_row == 4'd15) begin
+                    chain_dx_term <= chain_dx_term + 4'd1;
+                    if (chain_dx_term == 4'd15) begin
+                        chain_dx_busy <= 1'b0;
+                    end
+                end
+            end
+            if (chain_store) begin
+                chain_dx_stores <= chain_dx_stores + 5'd1;
+            end
+
+            if (phase == PHASE_FWD && phase_entry && dx_on_chain) begin
+                chain_dx_busy <= 1'b1;
+                chain_dx_term <= '0;
+                chain_dx_row <= '0;
+                chain_dx_stores <= '0;
+                y_readable <= '0;
+                sums_final <= '0;
+            end
+        end
+    end
+
+    assign store_dx_issue = chain_dx_store;
+    assign store_dx_index_issue = chain_dx_stores[3:0];
+
+    // The look-ahead of the solve's reads matches what it issues.
+    logic [15:0] tri_ahead_reads;
+
+    always_ff @(posedge clk) begin
+        tri_ahead_reads <= tri_ahead.reads.read_enable_issue;
+        if (rst_n && !solve_abort) begin
+            assert (tri_ahead_reads == tri_reads.read_enable_issue);
+        end
     end
 
     // STEP ENGINE
@@ -3195,20 +3486,20 @@ module sequencer #(
                             phase_entry <= 1'b1;
                         end
                     end
-                    // The backward solve reads y(q-1) nine cycles after the last
-                    // forward product issues, and the mode of the write-back
-                    // changes a cycle after that product lands.
+                    // The forward solve's last step forms the last backward sum in
+                    // its fourth cycle, so the backward solve starts right after it.
                     PHASE_FWD: begin
-                        if (!phase_entry && tri_last_pivot == 4'd7) begin
+                        if (!phase_entry && tri_last_pivot == 4'd3) begin
                             phase <= PHASE_BWD;
                             phase_entry <= 1'b1;
                         end
                     end
                     // dx reads port B of a Q bank from its twelfth cycle on, after
-                    // the last multiplier and accumulator writes of the solve.
+                    // the last multiplier write of the solve. On the chain, the
+                    // ratio engine waits for the last store of dx.
                     PHASE_BWD: begin
                         if (!phase_entry && tri_last_pivot == 4'd1) begin
-                            phase <= PHASE_DX;
+                            phase <= (dx_on_chain && chain_dx_stores[4]) ? PHASE_RATIO : PHASE_DX;
                             phase_entry <= 1'b1;
                         end
                     end
@@ -3217,7 +3508,7 @@ module sequencer #(
                     // land on the Q banks between lane 2's last dx writes,
                     // for a start at dot time 91 to 94 only.
                     PHASE_DX: begin
-                        if (!phase_entry && dot_busy && dot_time == RATIO_LEAD) begin
+                        if (!phase_entry && (dx_on_chain ? chain_dx_stores[4] : (dot_busy && dot_time == RATIO_LEAD))) begin
                             phase <= PHASE_RATIO;
                             phase_entry <= 1'b1;
                         end
@@ -3559,7 +3850,7 @@ module sequencer #(
             end
             PHASE_DX: begin
                 dot_mode_request = 2'(DOT_DX);
-                dot_start = phase_entry;
+                dot_start = phase_entry && !dx_on_chain;
                 ratio_clear_issue = phase_entry && q == 5'd0;
             end
             PHASE_RATIO: begin
@@ -3650,15 +3941,17 @@ module sequencer #(
     always_comb begin
         all_reads.read_enable_issue = dot_reads.read_enable_issue | tri_reads.read_enable_issue | ratio_reads.read_enable_issue
                               | step_reads.read_enable_issue | job_reads.read_enable_issue | pass_reads.read_enable_issue
-                              | drop_reads.read_enable_issue | angle_reads.read_enable_issue | copy_reads.read_enable_issue;
+                              | drop_reads.read_enable_issue | angle_reads.read_enable_issue | copy_reads.read_enable_issue
+                              | chain_dx_reads.read_enable_issue;
         all_reads.read_address_issue = dot_reads.read_address_issue | tri_reads.read_address_issue | ratio_reads.read_address_issue
                                | step_reads.read_address_issue | job_reads.read_address_issue | pass_reads.read_address_issue
                                | drop_reads.read_address_issue | angle_reads.read_address_issue
-                               | copy_reads.read_address_issue;
+                               | copy_reads.read_address_issue | chain_dx_reads.read_address_issue;
         for (int l = 0; l < LANES; l++) begin
             merged[l] = dot_ops[l] | tri_ops[l] | ratio_ops[l] | step_ops[l] | job_ops[l] | pass_ops[l]
                       | drop_ops[l];
         end
+        merged[2] = merged[2] | chain_dx_op;
     end
 
     always_comb begin
@@ -3689,13 +3982,14 @@ module sequencer #(
         if (rst_n) begin
             for (int l = 0; l < LANES; l++) begin
                 assert (($countones({dot_ops[l].valid, tri_ops[l].valid, ratio_ops[l].valid, step_ops[l].valid,
-                                     job_ops[l].valid, pass_ops[l].valid, drop_ops[l].valid})) <= 1);
+                                     job_ops[l].valid, pass_ops[l].valid, drop_ops[l].valid,
+                                     (l == 2) && chain_dx_op.valid})) <= 1);
             end
             for (int p = 0; p < 16; p++) begin
                 assert (($countones({dot_reads.read_enable_issue[p], tri_reads.read_enable_issue[p], ratio_reads.read_enable_issue[p],
                                      step_reads.read_enable_issue[p], job_reads.read_enable_issue[p], pass_reads.read_enable_issue[p],
                                      drop_reads.read_enable_issue[p], angle_reads.read_enable_issue[p],
-                                     copy_reads.read_enable_issue[p]})) <= 1);
+                                     copy_reads.read_enable_issue[p], chain_dx_reads.read_enable_issue[p]})) <= 1);
             end
         end
     end
@@ -3724,6 +4018,8 @@ module sequencer #(
             store_rinv <= 1'b0;
             store_rinv_index <= '0;
             store_rinv_folded <= 1'b0;
+            store_dx <= 1'b0;
+            store_dx_index <= '0;
             angle_start <= 1'b0;
             angle_take_r <= 1'b0;
             angle_take_den <= 1'b0;
@@ -3736,7 +4032,6 @@ module sequencer #(
             copy_bound_row <= '0;
             store_angle_index <= '0;
             angle_op <= '0;
-            tri_mode <= '0;
             for (int p = 0; p < 16; p++) begin
                 read_address[p] <= '0;
             end
@@ -3767,6 +4062,8 @@ module sequencer #(
             store_rinv <= store_rinv_issue;
             store_rinv_index <= rinv_copy_index;
             store_rinv_folded <= rinv_copy_folded;
+            store_dx <= store_dx_issue;
+            store_dx_index <= store_dx_index_issue;
             angle_start <= angle_start_issue;
             angle_take_r <= angle_take_r_issue;
             angle_take_den <= angle_take_den_issue;
@@ -3779,7 +4076,6 @@ module sequencer #(
             copy_bound_row <= copy_bound_row_issue;
             store_angle_index <= store_angle_index_issue;
             angle_op <= angle_op_issue;
-            tri_mode <= tri_mode_issue;
             for (int p = 0; p < 16; p++) begin
                 read_address[p] <= read_address_issue[p];
             end
