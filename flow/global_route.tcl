@@ -72,6 +72,14 @@ if {[catch {detailed_placement -max_displacement {300 100}} message]} {
     }
 }
 
+# ELECTRICAL REPAIR
+# Long wires, slews and loads are mended on the placement estimate. With
+# the global routes each repair reroutes its nets, and repair_design took
+# 35 minutes there for 2,544 buffers (run r11).
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+legalize_rows
+
 # GLOBAL ROUTE
 # Pin access crowds Metal2 and Metal3, so they keep more of their room.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -116,7 +124,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 # The repairs below reroute their nets incrementally, and with the scaled
 # wire capacitance repair_design stopped there on congestion (GRT-0232, run
-# q). Congestion is allowed until the whole design is routed again after
+# r11). Congestion is allowed until the whole design is routed again after
 # the repairs, and that last route must end without overflow.
 pin_access
 global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -verbose {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
@@ -125,23 +133,23 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# ELECTRICAL AND TIMING REPAIR
+# TIMING REPAIR
+# On the global routes gates are sized, swapped and cloned, but no buffer
+# goes in. Taking out the rebuffer chains that setup repair strings there
+# crashed the router (run r11), and the long nets are cut already.
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-global_route -start_incremental
-legalize_rows
-global_route -end_incremental
-
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -global_routing
 set repair_start [clock seconds]
-repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100
-puts "setup repair done after [expr {[clock seconds] - $repair_start}] s"
-# Removing the chains leaves their drivers on the whole wire, which without
-# repair_design reached 900 fF and 7 ns of slew at sign-off (run r08).
-remove_rebuffer_chains $block
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns 100 -skip_buffering
+foreach share {10 100} {
+    repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns $share -skip_buffering
+    set elapsed [expr {[clock seconds] - $repair_start}]
+    puts "setup repair on the worst $share% of endpoints done after $elapsed s"
+    if {$elapsed >= $::env(ROUTED_SETUP_REPAIR_SECONDS)} break
+}
+report_tns
+report_wns
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -allow_setup_violations -max_buffer_percent 20
