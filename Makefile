@@ -141,7 +141,7 @@ units:
 	bash scripts/run_units.sh
 
 bench:
-	signoff run signoff/nowra_qp.toml --only lock,design,bench,coverage --out build/signoff/ci-bench -j 4
+	signoff run signoff/nowra_qp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench -j 4
 
 ci: model-check units bench ci-flow
 

@@ -41,13 +41,44 @@ After the freeze
 ----------------
 
 Coverage joins CI (``make bench``). An RTL change after the freeze needs a
-reason from a report, a review or a failing test. Two such reasons are open
-at the freeze:
+reason from a report, a review or a failing test.
 
-- ``+test=workload`` and ``+test=dependent`` fail on their drops at q = 16
-  (1,504 and 1,509 cycles against 1,400). The triangular solves keep their
-  accumulators in the J banks that D and dx read, so closing this needs a
-  new memory map.
-- Setup at the slow corner (r09, -5.57 ns in the ratio test) has not been
-  judged with the corrected wire capacitance yet; RTL changes follow only
-  if that run still misses.
+Change at b3cfd83
+-----------------
+
+``+test=workload`` and ``+test=dependent`` failed on their drops at q = 16
+(1,504 and 1,509 cycles against 1,400, design review row P1). The triangular
+solves now keep their running sums in a register file of the core, and dx
+runs on lane 2 beside them from a second one, so the drop takes 1,354
+cycles and every bench run passes (``make bench`` at b3cfd83, coverage 97.7%
+of lines and 96.2% of branches). The two register files and their read
+ports add 1,243 flops, and the outline grows with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - a950166
+     - b3cfd83
+   * - standard cells after synthesis, without ABC buffers
+     - 1,157,890 um2
+     - 1,278,107 um2
+   * - added by scan flops
+     - 141,247 um2 (9,717)
+     - 159,290 um2 (10,960)
+   * - cell area for the 52% rule, times 1.24
+     - 1,610,931 um2
+     - 1,782,372 um2
+   * - core side
+     - 2,010 um
+     - 2,090 um (2,089.5)
+   * - die side
+     - 2,720 um
+     - 2,800 um
+   * - die area (``die_area_um2``)
+     - 7,398,400 um2
+     - 7,840,000 um2
+
+The figures for b3cfd83 come from the synthesis and core-size steps of the
+flow on that commit. Runs r09 to r11 were made on the earlier outline and
+RTL. Setup at the slow corner has not been judged on the new RTL yet.

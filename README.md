@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-checks, the unit benches, `signoff run
-signoff/nowra_qp.toml --only lock,design,bench,coverage`, the flow through global
+signoff/nowra_qp.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its own checks, `scripts/check_floorplan.py` and the early
 sign-off run on the placed database. Single stages are `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and
