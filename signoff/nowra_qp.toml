@@ -100,6 +100,58 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops, chain muxes and the shift enable gate are added after synthesis"
 
+# RETIMED
+[[retimed]]
+registers = ["u_core.u_mbist.state", "u_core.u_mbist.element", "u_core.park", "u_core.bist_men", "u_core.u_mbist.bist_men"]
+reason = "Yosys recodes the MBIST state one-hot and merges park into running and element[0] into write_value. The bist_men flops keep their names but follow the recoded state, and pairing them by behaviour showed false differences at every BIST_MEN pin and bank clock gate."
+
+[[retimed]]
+registers = ["u_core.u_angle.core_at", "u_core.u_angle.pivot_at", "u_core.u_angle.recip_at", "u_core.u_angle.pick_a",
+             "u_core.u_angle.pick_b", "u_core.u_angle.pick_c", "u_core.u_angle.operand_raw"]
+reason = "Each operand select loads the same next state as a step flop (pick_a[0] and pivot_at[1], pick_b[3] and core_at[2], pick_a[10] and core_at[21]), and Yosys keeps one flop of each pair under either name. Listing only the lost bits left the rest of these vectors to a state coding that clashed."
+
+[[retimed]]
+registers = ["u_core.u_angle.s1_product_rows[0][48]", "u_core.u_angle.s1_product_rows[1]", "u_core.u_angle.s1_product_rows[2]",
+             "u_core.u_sequencer.candidate_position"]
+reason = "Yosys maps these arrays as memories and names every flop after word 0, so s1_product_rows[r][b] becomes s1_product_rows[0][51r+b] and candidate_position[r][b] becomes candidate_position[0][4r+b]. Row 0 bit 48 has no flop of its own."
+
+[[retimed]]
+registers = ["u_core.u_angle.seed_slope[26]", "u_core.u_angle.seed_slope[27]", "u_core.u_angle.seed_slope[28]",
+             "u_core.u_angle.seed_slope[29]", "u_core.u_angle.seed_slope[31]", "u_core.u_angle.mul_exponent_plain[10]"]
+reason = "These seed_slope bits are the same in all 64 seed table entries, so their unreset flops become constants. The sign bit of mul_exponent_plain always equals bit 9 and shares its flop."
+
+[[retimed]]
+registers = ["u_core.u_sequencer.dot_reads"]
+reason = "Some enable and address bits of dot_reads always equal others, and Yosys keeps one flop for each set (dot_reads[39] also drives dot_reads[132]). Listing only the ten lost bits left the rest of the vector to a state coding that showed false differences at read_address and read_enable."
+
+[[retimed]]
+registers = ["u_core.u_sequencer.pass_pending_k[5]", "u_core.u_sequencer.pass_pending_k[6]", "u_core.u_sequencer.pass_pending_k[7]",
+             "u_core.u_sequencer.pass_pending_k[8]", "u_core.u_sequencer.pass_pending_k[10]", "u_core.u_sequencer.pass_pending_k[11]",
+             "u_core.u_sequencer.pass_pending_k[12]", "u_core.u_sequencer.pass_pending_k[13]",
+             "u_core.op_a[1]", "u_core.op_c[16]", "u_core.op_late_a[0]", "u_core.op_late_a[3]", "u_core.op_late_b[5]",
+             "u_core.op_late_b[8]", "u_core.op_late_c[4]", "u_core.op_select_c[1]"]
+reason = "Yosys merges flops that load the same value in the same cycle and keeps one name. The three lanes load pass_pending_k from pass_next together, and operand fields share flops (op_a[1] with op_hold_index[0], op_late_c[4] with op_c[9])."
+
+[[retimed]]
+registers = ["u_core.u_ratio.input_num_digits[0]", "u_core.u_ratio.input_num_digits[2]", "u_core.u_ratio.input_num_digits[3]",
+             "u_core.u_ratio.input_num_digits[6]", "u_core.u_ratio.input_num_digits[9]", "u_core.u_ratio.input_num_digits[12]",
+             "u_core.u_ratio.input_num_digits[15]", "u_core.u_ratio.input_num_digits[18]", "u_core.u_ratio.input_num_digits[21]",
+             "u_core.u_ratio.input_num_digits[24]", "u_core.u_ratio.input_num_digits[27]", "u_core.u_ratio.input_num_digits[30]",
+             "u_core.u_ratio.input_den_digits[0]", "u_core.u_ratio.input_den_digits[2]", "u_core.u_ratio.input_den_digits[3]",
+             "u_core.u_ratio.input_den_digits[6]", "u_core.u_ratio.input_den_digits[9]", "u_core.u_ratio.input_den_digits[12]",
+             "u_core.u_ratio.input_den_digits[15]", "u_core.u_ratio.input_den_digits[18]", "u_core.u_ratio.input_den_digits[21]",
+             "u_core.u_ratio.input_den_digits[24]", "u_core.u_ratio.input_den_digits[27]", "u_core.u_ratio.input_den_digits[30]"]
+reason = "These Booth digit bits are plain copies of significand bits that input_entry loads in the same cycle, and Yosys merges each with the flop that holds that bit."
+
+[[retimed]]
+registers = ["u_core.lane[*].u_fma.product_row[48]"]
+reason = "Bit 48 of s1_product_sum, named product_row[48] here, always loads the same value as s1_product_carry[48], and Yosys keeps only the carry flop in each lane."
+
+[[retimed]]
+registers = ["u_rx_fifo.read_gray[4]", "u_tx_fifo.read_gray[4]", "u_rx_fifo.u_write_pointer_first.async_in[4]",
+             "u_tx_fifo.u_write_pointer_first.async_in[4]"]
+reason = "The top bit of a Gray pointer equals the top bit of its binary count, and Yosys keeps only the binary flop."
+
 # CROSSINGS
 # In test_mode the reset synchronizers are bypassed, and the tester drives
 # rst_n with the scan clock stopped, so rst_n reaches every scanned flop
