@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/queries.tcl
 read_db $::env(RESULTS_DIR)/6_stitched.odb
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/wire_rc.tcl
@@ -79,6 +80,9 @@ foreach entry $gates {
     [$inst findITerm CLK] connect $best
 }
 
+# BANK CLOCK BUFFERS
+buffer_bank_clocks $block
+
 # BANK CLOCK TAPS
 # On the nearest leaf a bank was clocked a gate delay and a long wire after
 # the registers, and set both the insertion delay and the skew (run r05).
@@ -97,8 +101,14 @@ proc late_arrival {pin} {
 
 proc bank_arrival {inst} {
     set worst -1e30
-    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[$sink getInst] getMaster] ne "" && [[[$sink getInst] getMaster] isBlock]} {
+    set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+    foreach sink $sinks {
+        if {[string match bank_clock_* [[$sink getInst] getName]] && ![$sink isOutputSignal]} {
+            lappend sinks {*}[[[[$sink getInst] findITerm X] getNet] getITerms]
+        }
+    }
+    foreach sink $sinks {
+        if {[[[$sink getInst] getMaster] isBlock]} {
             set worst [expr {max($worst, [late_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]])}]
         }
     }

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/queries.tcl
 read_db $::env(RESULTS_DIR)/9_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
@@ -30,6 +31,8 @@ foreach inst [$block getInsts] {
 # while the rows are legalized.
 remove_fillers
 global_route -start_incremental
+buffer_bank_clocks $block
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5

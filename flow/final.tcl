@@ -5,12 +5,25 @@ file mkdir $final
 
 # FINAL VIEWS
 # The database and DEF are written before any extraction, which would drop
-# the router's patches.
+# the router's patches. global_connect passes over cells kept from repair,
+# and the supply pins of the link delay cells and shift-hold buffers stayed
+# on no net (run r11), so their flag is lifted while it runs.
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+puts "cells kept from repair, supplies connected: [llength $kept]"
 
 # A net named like a cell stops every Verilog reader, and insert_buffer
 # gave the clock splits of run r09 such names, so those nets are renamed.
-set block [ord::get_db_block]
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$block findInst $name] ne "NULL"} {

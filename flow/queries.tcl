@@ -91,3 +91,36 @@ proc legalize_rows {} {
         detailed_placement
     }
 }
+
+# A bank clock gate alone drove the clock pins of both ports, their BIST
+# clocks and antenna cells, about 200 fF, and its 1.7 ns slew raised the
+# bank's hold time to 2.3 ns at slow (run r11). Each gate output gets a
+# buffer next to its loads, unless it drives one already.
+proc buffer_bank_clocks {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+        set net [[$inst findITerm GCLK] getNet]
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[string match bank_clock_* [[$iterm getInst] getName]]} {
+                set buffered 1
+            }
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set box [$iterm getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$buffered} continue
+        set location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]]
+        insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [$net getName]] -load_pins $pins \
+            -location $location -buffer_name bank_clock_$count -net_name bank_clock_net_$count
+        incr count
+    }
+    puts "bank clock buffers: $count"
+}
