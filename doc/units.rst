@@ -292,9 +292,17 @@ its terms in ascending j, so dx is the dot engine's, bit for bit. Term j
 starts once y(j) can be read, and its first product loads y(j) into hold
 register 0.
 
-Every choice is made a cycle ahead and registered. The sequencer decodes the
-solve's reads from the solve's next state, and an assertion checks that
-decode against what the solve then issues.
+Every choice is made a cycle ahead and registered. The solve's reads of the
+next cycle come from a register, so that neither the solve's next-state logic
+nor arithmetic on q lies in front of the choice. A copy of the solve's state
+runs two cycles ahead, with the step's cycle counted up and its remaining
+updates counted down, and its decoded reads are registered. The values that
+the copy takes from q at a start (q - 1, the first step's issue time and
+length) are registered every cycle, which is safe because q never changes in
+the cycle before a start. In the cycle of a start or an abort the reads are
+decoded from the start state instead. Assertions check the registered reads
+against a decode of the solve's next state, and that decode against what the
+solve then issues.
 
 * J(m, j) is read on port A of bank j mod 2, which the solves no longer read.
 * y(j) comes over REA, or over REB when the solve reads REA.

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/queries.tcl
 read_db $::env(RESULTS_DIR)/9_route.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

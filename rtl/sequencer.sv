@@ -743,9 +743,17 @@ module sequencer #(
     // waits for the first sum to be captured. The backward solve starts four
     // cycles after the last forward pivot with its sums already formed, and
     // its first pivot issues four cycles after the last chain's sum.
-    assign tri_first_step = (tri_mode_request == TRI_FORWARD)
-                          ? ((q >= 5'd4) ? 9'd4 + 9'((q - 5'd2) >> 1) : 9'd5)
-                          : (tri_mode_request == TRI_BACKWARD) ? 9'd3 : ((q >= 5'd8) ? 9'(q) : 9'd8);
+    function automatic logic [8:0] first_step(logic [1:0] mode, logic [4:0] size);
+        return (mode == TRI_FORWARD) ? ((size >= 5'd4) ? 9'd4 + 9'((size - 5'd2) >> 1) : 9'd5)
+             : (mode == TRI_BACKWARD) ? 9'd3 : ((size >= 5'd8) ? 9'(size) : 9'd8);
+    endfunction
+
+    // two updates a cycle from the fifth, one on lane 0 and one on lane 1
+    function automatic logic [8:0] step_length(logic [4:0] updates);
+        return (updates >= 5'd8) ? 9'(updates[4:1]) + 9'd5 : 9'd8;
+    endfunction
+
+    assign tri_first_step = first_step(tri_mode_request, q);
     assign tri_updates = q - 5'd1 - tri_step;
 
     // cycles since the last step's product with rinv issued, 15 before it
@@ -753,10 +761,9 @@ module sequencer #(
 
     assign tri_last_pivot = (tri_busy && tri_step == q - 5'd1 && tri_clock >= tri_step_time)
                           ? 4'(tri_clock - tri_step_time) : 4'd15;
-    // two updates a cycle from the fifth, one on lane 0 and one on lane 1
-    assign tri_step_length = (tri_updates >= 5'd8) ? 9'(tri_updates[4:1]) + 9'd5 : 9'd8;
+    assign tri_step_length = step_length(tri_updates);
 
-    // next state, which the dx chain also decodes a cycle ahead
+    // next state, whose decode checks the solve lead below
     logic        tri_busy_next;
     logic [8:0]  tri_clock_next;
     logic [4:0]  tri_step_next;
@@ -805,28 +812,27 @@ module sequencer #(
         end
     end
 
-    // decoded from the current state for the issue, and from the next for the dx chain
+    // decoded from the current state for the issue, and from the next for a check
     typedef struct packed {
         reads_t   reads;
         lane_op_t op_1;
         lane_op_t op_0;
     } tri_issue_t;
 
-    function automatic tri_issue_t tri_decode(logic busy, logic [8:0] clock, logic [4:0] step, logic [8:0] step_time,
-                                              logic [1:0] mode);
+    // relative is the clock less the step's issue time, started tells that
+    // step 0 has begun, and updates is q - 1 - step
+    function automatic tri_issue_t tri_decode(logic busy, logic [8:0] clock, logic [4:0] step, logic [8:0] relative,
+                                              logic started, logic [1:0] mode, logic [4:0] updates);
         tri_issue_t  issue;
         reads_t      reads;
         lane_op_t    ops [LANES];
         lane_op_t    op;
-        logic [4:0]  updates;
         logic [3:0]  chain;
         logic [3:0]  pivot;
-        logic [8:0]  relative;
         logic [4:0]  init_index;
         logic [5:0]  row;
         logic [11:0] home;
 
-        updates = q - 5'd1 - step;
         reads = '0;
         for (int l = 0; l < LANES; l++) begin
             ops[l] = NO_OP;
@@ -858,9 +864,8 @@ module sequencer #(
             end
 
             // steps
-            pivot = (mode == TRI_FORWARD) ? step[3:0] : 4'(q - 5'd1 - step);
-            relative = clock - step_time;
-            if (clock >= step_time) begin
+            pivot = (mode == TRI_FORWARD) ? step[3:0] : updates[3:0];
+            if (started) begin
                 if (relative == 9'd0) begin
                     reads = add_read(reads, PORT_REA, AREA_RINV + 8'(pivot));
                     op = fma_op(constant(SOURCE_POS_ZERO), at_port(PORT_REA), constant(SOURCE_NEG_ZERO),
@@ -948,12 +953,132 @@ module sequencer #(
     tri_issue_t tri_ahead;
 
     always_comb begin
-        tri_now = tri_decode(tri_busy, tri_clock, tri_step, tri_step_time, tri_mode_issue);
-        tri_ahead = tri_decode(tri_busy_next, tri_clock_next, tri_step_next, tri_step_time_next, tri_mode_next);
+        tri_now = tri_decode(tri_busy, tri_clock, tri_step, tri_clock - tri_step_time, tri_clock >= tri_step_time,
+                             tri_mode_issue, tri_updates);
+        tri_ahead = tri_decode(tri_busy_next, tri_clock_next, tri_step_next, tri_clock_next - tri_step_time_next,
+                               tri_clock_next >= tri_step_time_next, tri_mode_next, q - 5'd1 - tri_step_next);
         tri_reads = tri_now.reads;
         tri_ops[0] = tri_now.op_0;
         tri_ops[1] = tri_now.op_1;
         tri_ops[2] = NO_OP;
+    end
+
+    // SOLVE LEAD
+    // The dx chain needs the solve's reads of the next cycle early in the
+    // cycle. A copy of the solve's state runs two cycles ahead of it and its
+    // reads are registered, so the chain sees no next-state logic. The limits
+    // that come from q are registered every cycle, which holds because q
+    // never changes in the cycle before a start. A start or an abort takes
+    // the reads from the start state instead.
+
+    typedef struct packed {
+        logic        busy;
+        logic [8:0]  clock;
+        logic [4:0]  step;
+        logic [8:0]  relative;
+        logic        started;
+        logic [1:0]  mode;
+        logic [4:0]  updates;
+        logic [8:0]  step_last;        // step length less one
+    } tri_state_t;
+
+    logic [4:0]  q_last;
+    logic [8:0]  first_forward;
+    logic [8:0]  first_z;
+    logic [8:0]  first_step_last;
+    logic [4:0]  limits_q;         // q that the limits come from
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            q_last <= '0;
+            first_forward <= '0;
+            first_z <= '0;
+            first_step_last <= '0;
+            limits_q <= '0;
+        end else begin
+            q_last <= q - 5'd1;
+            first_forward <= first_step(TRI_FORWARD, q);
+            first_z <= first_step(TRI_Z, q);
+            first_step_last <= step_length(q - 5'd1) - 9'd1;
+            limits_q <= q;
+        end
+    end
+
+    // state at clock 0, 1 or 2 after a start, which is before the first step
+    function automatic tri_state_t tri_initial(logic [1:0] mode, logic [8:0] clock);
+        tri_state_t state;
+        logic [8:0] first;
+
+        first = (mode == TRI_FORWARD) ? first_forward : (mode == TRI_BACKWARD) ? first_step(TRI_BACKWARD, q) : first_z;
+        state.busy = q != 5'd0;
+        state.clock = clock;
+        state.step = '0;
+        state.relative = clock - first;
+        state.started = 1'b0;
+        state.mode = mode;
+        state.updates = q_last;
+        state.step_last = first_step_last;
+        return state;
+    endfunction
+
+    function automatic tri_state_t tri_advance(tri_state_t state);
+        tri_state_t next;
+
+        next = state;
+        if (state.busy) begin
+            next.clock = state.clock + 9'd1;
+            next.relative = state.relative + 9'd1;
+            next.started = state.started || state.relative == '1;
+            if (state.relative == state.step_last) begin
+                next.step = state.step + 5'd1;
+                next.relative = '0;
+                next.started = 1'b1;
+                next.updates = state.updates - 5'd1;
+                next.step_last = step_length(state.updates - 5'd1) - 9'd1;
+                next.busy = state.updates != 5'd0;
+            end
+        end
+        return next;
+    endfunction
+
+    function automatic logic [15:0] tri_reads_of(tri_state_t state);
+        tri_issue_t issue;
+
+        issue = tri_decode(state.busy, state.clock, state.step, state.relative, state.started, state.mode,
+                           state.updates);
+        return issue.reads.read_enable_issue;
+    endfunction
+
+    tri_state_t  tri_lead;             // the solve two cycles on
+    logic [15:0] tri_lead_reads;       // its reads one cycle on
+    logic [15:0] tri_next_reads;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tri_lead <= '0;
+            tri_lead_reads <= '0;
+        end else if (solve_abort) begin
+            tri_lead.busy <= 1'b0;
+            tri_lead_reads <= '0;
+        end else if (tri_start) begin
+            tri_lead <= tri_initial(tri_mode_request, 9'd2);
+            tri_lead_reads <= tri_reads_of(tri_initial(tri_mode_request, 9'd1));
+        end else begin
+            tri_lead <= tri_advance(tri_lead);
+            tri_lead_reads <= tri_reads_of(tri_lead);
+        end
+    end
+
+    assign tri_next_reads = solve_abort ? '0
+                          : tri_start ? tri_reads_of(tri_initial(tri_mode_request, 9'd0)) : tri_lead_reads;
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (tri_next_reads == tri_ahead.reads.read_enable_issue);
+            if (tri_start) begin
+                assert (limits_q == q && tri_first_step >= 9'd3);
+            end
+        end
     end
 
     // RATIO ENGINE
@@ -1309,7 +1434,7 @@ module sequencer #(
     // by sixteen products, one a cycle, and the running sums wait in the
     // core's register file. Term j starts once y(j) can be read, and J goes
     // over port A of its Q bank, which the solves do not read. Every choice is
-    // made a cycle ahead from the solve's next state and registered. The sums
+    // made a cycle ahead from the solve lead's reads and registered. The sums
     // reach their homes by store_dx, in row order, in cycles that leave their
     // port free.
 
@@ -1383,7 +1508,7 @@ module sequencer #(
         logic        y_free;
         lane_op_t    op;
 
-        ahead = tri_ahead.reads.read_enable_issue;
+        ahead = tri_next_reads;
         j_port = chain_dx_term[0] ? PORT_QOA : PORT_QEA;
         first = chain_dx_row == 4'd0;
 
@@ -1437,7 +1562,7 @@ module sequencer #(
         store_port = (int'(store_home[11:8]) == PORT_REA) ? PORT_REB
                    : (int'(store_home[11:8]) == PORT_ROA) ? PORT_ROB : PORT_QOB;
         store_slot = (store_port == PORT_REB) ? 2 : (store_port == PORT_ROB) ? 3 : 1;
-        chain_store = !chain_dx_stores[4] && sums_final > chain_dx_stores && !tri_ahead.reads.read_enable_issue[store_port]
+        chain_store = !chain_dx_stores[4] && sums_final > chain_dx_stores && !tri_next_reads[store_port]
                     && !written_history[6][store_slot] && !(store_port == PORT_QOB && copy_ahead)
                     && !(chain_y_read && chain_y_port == store_port);
     end
