@@ -1243,8 +1243,102 @@ module nowra_qp_tb;
         send_frame(base_period, base_period.size());
         mbist_wait_done("run after trst_n");
         mbist_request(1'b0);
+        mbist_status(status);
+        if (status[1:0] != 2'b01) begin
+            fail($sformatf("MBIST_STATUS %013b once the request of a complete run is withdrawn", status));
+        end
         check_error_pin(1'b1, "after the run that followed trst_n");
         answer_invalid(1'b1, "period frame after one sent during MBIST");
+
+        // The request is cut by trst_n about 10 ns after Update-DR, which is longer than a
+        // clk period, so the engine sees it but is withdrawn before March C- starts.
+        section("request cut by trst_n right after a complete run");
+        mbist_request(1'b1);
+        #9.0;
+        apply_resets(1'b0, 1'b1, 1'b0);
+        tap_to_idle();
+        quiet(2.0);
+        mbist_status(status);
+        if (status[1:0] != 2'b00) begin
+            fail($sformatf("MBIST_STATUS %013b after a request cut by trst_n, done is left from the run before", status));
+        end
+        check_busy_pin(1'b0, "after a request cut by trst_n");
+        answer_invalid(1'b0, "period frame after a request cut by trst_n");
+    endtask
+
+    // RATIO TEST ORDER
+    // With H = I, g = -e0 and every b positive, the first direction is dx = e0, so row i
+    // is a candidate with num = b(i) and den = A(i, 0). Two rows are set 2^-21 apart in
+    // ratio, with den words whose low fraction bits differ, and an iteration limit of one
+    // reports the winner alone in the active set.
+    localparam logic [31:0] FLOAT_ONE = 32'h3F800000;
+    localparam logic [31:0] FLOAT_MINUS_ONE = 32'hBF800000;
+    localparam int          NEAR_ROW = 9;
+    localparam logic [31:0] NEAR_NUM = 32'h3F000000;   // 0.5
+    localparam logic [31:0] NEAR_DEN = 32'h3F800300;   // 1 + 3 * 2^-15
+    localparam int          FAR_ROW = 4;
+    localparam logic [31:0] FAR_NUM = 32'h3EFFFE08;    // 0.5 - 2^-16 + 2^-22
+    localparam logic [31:0] FAR_DEN = 32'h3F800200;    // 1 + 2^-14
+
+    function automatic void push_word(ref byte unsigned frame[$], input logic [31:0] value);
+        for (int i = 0; i < 4; i++) begin
+            frame.push_back(value[8 * i +: 8]);
+        end
+    endfunction
+
+    function automatic void push_crc(ref byte unsigned frame[$]);
+        logic [15:0] crc = crc16(frame, frame.size());
+        frame.push_back(crc[15:8]);
+        frame.push_back(crc[7:0]);
+    endfunction
+
+    task automatic test_ratio_order();
+        byte unsigned configuration[$];
+        byte unsigned period[$];
+        byte unsigned value[$];
+        bit           care[$];
+        logic [31:0]  column;
+
+        section("ratio test between two rows 2^-21 apart");
+        configuration.push_back(CONFIG_TYPE);
+        configuration.push_back(8'd1);
+        repeat (3) configuration.push_back(8'h00);
+        for (int i = 0; i < 16; i++) begin
+            for (int j = 0; j < 16; j++) begin
+                push_word(configuration, i == j ? FLOAT_ONE : 32'h0);
+            end
+        end
+        for (int i = 0; i < 64; i++) begin
+            column = i == NEAR_ROW ? NEAR_DEN : i == FAR_ROW ? FAR_DEN : 32'h0;
+            for (int j = 0; j < 16; j++) begin
+                push_word(configuration, j == 0 ? column : 32'h0);
+            end
+        end
+        push_crc(configuration);
+
+        period.push_back(PERIOD_TYPE);
+        for (int m = 0; m < 16; m++) begin
+            push_word(period, m == 0 ? FLOAT_MINUS_ONE : 32'h0);
+        end
+        for (int i = 0; i < 64; i++) begin
+            push_word(period, i == NEAR_ROW ? NEAR_NUM : i == FAR_ROW ? FAR_NUM : FLOAT_ONE);
+        end
+        push_crc(period);
+
+        for (int i = 0; i < RESULT_LENGTH; i++) begin
+            value.push_back(8'h00);
+            care.push_back(i == 0 || (i >= ACTIVE_AT && i <= STATUS_AT));
+        end
+        value[0] = RESULT_TYPE;
+        value[ACTIVE_AT + NEAR_ROW / 8] = 8'(1 << (NEAR_ROW % 8));
+        value[ITERATIONS_AT] = 8'd1;
+        value[STATUS_AT] = 8'(ITERATION_LIMIT);
+
+        send_frame(configuration, configuration.size());
+        wait_until_idle("configuration of the ratio test");
+        expect_pattern(value, care, "ratio test, row 9 ahead of row 4");
+        send_frame(period, period.size());
+        wait_for_expects("ratio test");
     endtask
 
     // RESET RUN
@@ -1510,7 +1604,10 @@ module nowra_qp_tb;
             "workload":   run_case("workload.vec");
             "trajectory": run_case("trajectory.vec");
             "random":     run_case("random.vec");
-            "extreme":    run_case("extreme.vec");
+            "extreme": begin
+                run_case("extreme.vec");
+                test_ratio_order();
+            end
             "packets":    run_case("packets.vec");
             // Each file is played from reset, as the model wrote it.
             "dependent": begin
