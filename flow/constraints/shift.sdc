@@ -18,3 +18,10 @@ set_input_delay -clock clk -max 10.0 [get_ports {rx_data[*] rx_valid scan_en}]
 set_input_delay -clock clk -min 0.0 [get_ports {rx_data[*] rx_valid scan_en}]
 set_output_delay -clock clk -max 10.0 [get_ports {tx_data[*] tx_valid tx_clk}]
 set_output_delay -clock clk -min 0.0 [get_ports {tx_data[*] tx_valid tx_clk}]
+
+# RESET IN TEST MODE
+# With the reset synchronizers bypassed, rst_n reaches data inputs straight
+# from the pin, through the reset tree, and missed the core period by
+# 2.36 ns (run r11). The tester changes it only between scan clocks, so it is
+# bounded by their period here.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n]
