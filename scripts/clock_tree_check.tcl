@@ -233,7 +233,7 @@ foreach instance [$block getInsts] {
     if {![$master isBlock]} continue
     foreach term [$master getMTerms] {
         if {[$term getName] in {A_CLK B_CLK}} {
-            lappend macro_pins [$instance getName]/[$term getName]
+            lappend macro_pins [$instance getName]|[$term getName]
         }
     }
 }
