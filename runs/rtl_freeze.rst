@@ -60,25 +60,35 @@ ports add 1,243 flops, and the outline grows with them:
    * - figure
      - a950166
      - b3cfd83
+     - 4c0af12
    * - standard cells after synthesis, without ABC buffers
      - 1,157,890 um2
      - 1,278,107 um2
+     - 1,283,340 um2
    * - added by scan flops
      - 141,247 um2 (9,717)
      - 159,290 um2 (10,960)
+     - 160,175 um2 (11,021)
    * - cell area for the 52% rule, times 1.24
      - 1,610,931 um2
      - 1,782,372 um2
+     - 1,789,958 um2
    * - core side
      - 2,010 um
      - 2,090 um (2,089.5)
+     - 2,100 um (2,092.9)
    * - die side
      - 2,720 um
      - 2,800 um
+     - 2,810 um
    * - die area (``die_area_um2``)
      - 7,398,400 um2
      - 7,840,000 um2
+     - 7,896,100 um2
 
-The figures for b3cfd83 come from the synthesis and core-size steps of the
-flow on that commit. Runs r09 to r11 were made on the earlier outline and
-RTL. Setup at the slow corner has not been judged on the new RTL yet.
+Placement of b3cfd83 then missed by 4.47 ns on the new dx chain (run r12),
+and 4c0af12 registers a copy of the solve two cycles ahead for it, with
+the same cycle counts. The figures for b3cfd83 and 4c0af12 come from the
+synthesis and core-size steps of the flow on those commits. The core size
+step rounds up to 10 um. Runs r09 to r11 were made on the earlier outline and
+RTL. The new RTL has been placed (r12) but not routed.

@@ -108,3 +108,21 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - not routed
      - core 2,010 um
+   * - :doc:`r11_routed_repair`
+     - a950166 (RTL), flow of ebdfe78 (q2: trial global-route stage), ECO of 4c0af12
+     - final views, GDS with own fill, sign-off (LVS passes), ECO and a sign-off subset
+     - -5.16 (sign-off, slow; typical +0.06); -4.18 after the ECO
+     - -1,693 (sign-off, slow); -1,156 after the ECO
+     - -1.58 (bank address, slow); -0.10 after the ECO
+     - 0
+     - 0 (router, and after the ECO)
+     - core 2,010 um, 55.28% of the free core after the ECO
+   * - :doc:`r12_new_rtl_placement`
+     - b3cfd83 and 4c0af12 (RTL), flow of e5c1142
+     - placement; global-route stage tried on b3cfd83
+     - -4.47 (b3cfd83); -1.89 (4c0af12), placement, slow
+     - -1,304; -676
+     - not repaired
+     - 499 (estimate at placement, 4c0af12)
+     - not routed
+     - core 2,090 um; 2,100 um
