@@ -135,9 +135,11 @@ First review
      - Channels sized for the delay cells, unused byte masks tied.
      - Sign-off hold at slow and fast in every mode, and the channels'
        utilization at placement.
-     - Hold is repaired at slow and fast after the clock tree (977 buffers
-       in r09). At sign-off (r09) four bank inputs still miss by up to
-       0.06 ns. Open.
+     - Hold is repaired at slow and fast after the clock tree (916 buffers
+       in r11). In r11 the bank clock gates drove their banks' clock pins
+       alone, and the slew raised the banks' hold time to 2.3 ns (-1.58 ns
+       at slow); a buffer now follows each gate. After the ECO of r11 seven
+       bank data inputs miss by up to 0.10 ns at slow. Open.
    * - R10
      - The link output hold at the fast corner is about 0.15 ns short.
      - low
@@ -146,9 +148,9 @@ First review
      - Hold repair with both corners loaded gave the forwarded clock the
        slow corner's latency at the fast one and put 20 delay cells on each
        output, which failed setup by 10.6 ns (r08). The flow now leaves the
-       outputs out of hold repair; at sign-off (r09) setup passes and output
-       hold misses by 0.21 ns at fast on 9 of 10 outputs, so the planned
-       delay is still to be placed. Open.
+       outputs out of hold repair, and since r10 a kept delay cell stands
+       in front of each link output pad. At sign-off (r11) output hold passes
+       at every corner (+0.15 ns at fast) and output setup passes. Closed.
    * - R11
      - The kit's fast SRAM view is characterized at -55 C, the cells and pads
        at -40 C.

@@ -9,35 +9,38 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r09/layout.png" width="320" alt="routed and filled chip, run r09">
+<img src="runs/r11/layout.png" width="320" alt="routed and filled chip, run r11">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
-vector and is frozen at commit a950166 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)):
-the core is 2,010 um and the die 2,720 um square (7,398,400 um2). Every
-stage from synthesis to the sealed and filled GDS has run on the full chip
-(runs r08 and r09), with detailed routing and antenna repair clean. The full
-sign-off run (r08) failed on setup, electrical limits, clocks, the RTL
-comparison, density and IR; r09 fixed the port budgets and the link outputs
-and traced the remaining setup miss to the flow's wire capacitance, which is
-corrected for the next run.
+vector, and since b3cfd83 and 4c0af12 every bench run meets the iteration
+budget (longest 1,354 cycles). That change came after the RTL freeze of
+a950166 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and grows the outline
+to a core of 2,100 um and a die of 2,810 um square (7,896,100 um2). The new
+RTL has been placed (r12) but not yet routed. Every stage from synthesis to
+the sealed and filled GDS, an ECO and sign-off have run on the full chip at
+the RTL of a950166 (runs r08 to r11); the figures below marked r11 come
+from that RTL on the core of 2,010 um.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -5.57 ns at sign-off (ratio test; typical -0.20 ns); link outputs pass | r09 |
-| hold, slow and fast | >= 0 with 50 ps | -0.21 ns on the link outputs at fast, -0.06 ns on four bank inputs, -1.63 ns on six scan inputs in shift | r09 |
-| longest iteration | <= 1,400 cycles | 1,509 (drop at q = 16); every add 1,333 or less, exchanges in three iterations of 1,098, 813 and 251 | bench, a950166 |
-| clock insertion from the pad | <= 3.5 ns | 3.465 ns, sign-off extraction | r09 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.904 ns (`u_amat0` clock pins 0.3 ns after the latest register) | r09 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | not measured: the workload run fails on the iteration budget | r09 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not measured, as above | r09 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r09 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,184 or 1,185 flops); four-state reset check passes | r09 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 51.36% (core 2,010 um) | r09 |
-| global route | no overflow | 0 | r09 |
-| DRC | kit deck clean | density rules only (Activ, GatPoly, Metal2 to Metal5 fill) with the kit's filler; the own fill passes the density rules on the same GDS, full deck not yet run on it | r08 |
-| LVS | clean | passes | r08 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -4.18 ns at sign-off after the ECO (1,391 endpoints; typical and fast pass); placement of 4c0af12 -1.89 ns | r11, r12 |
+| hold, slow and fast | >= 0 with 50 ps | -0.10 ns on seven bank data inputs at slow after the ECO; link outputs and shift mode pass | r11 |
+| recovery and removal | >= 0 | pass | r11 |
+| longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
+| clock insertion from the pad | <= 3.5 ns | 3.882 ns (`u_amat0` A_CLK, after the ECO's bank clock buffers) | r11 |
+| clock skew, SRAM pins included | <= 0.7 ns | 1.309 ns, as above | r11 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | not measured: no layout yet of an RTL whose workload run passes | r11 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not measured, as above | r11 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r11 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,204 or 1,205 flops); four-state reset check passes | r11 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 55.28% after the ECO on the core of 2,010 um; the core of 2,100 um is sized for 52% with the new RTL | r11, r12 |
+| global route | no overflow | 0 | r11 |
+| DRC | kit deck clean | density rules only with the kit's filler (r08); on the GDS of the own fill the run had not ended | r08, r11 |
+| LVS | clean | passes | r11 |
+| coverage | 90% of lines and branches | 97.7% and 96.3% | bench, 57b9b03 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | ddd99fc with the bench of 57b9b03 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -89,26 +92,23 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Setup at the slow corner misses by 5.57 ns at sign-off (r09). The
-  extraction holds 1.30 times the wire capacitance that the flow's layer
-  values give, so repair left small gates on long nets. The flow now scales
-  them and cuts wires at 400 um; the first such run (r10) stopped in
-  legalization at the `u_amat0` channel, which needs more room.
-- Drops at q = 16 take 1,504 to 1,509 cycles against 1,400. The triangular
-  solves keep their accumulators in the J banks that D and dx read, so the
-  remaining overlap needs a new memory map. Coverage and mutants cannot
-  pass until every bench run does.
-- The RTL comparison of sign-off (check `rtl`) finds 458 registers and 16
-  macro inputs that differ; the cause is not found. The final netlist is
-  proved equal to the synthesized one, and both match every bench frame in
-  gate-level simulation.
-- The kit's filler script left the density rules short (r08). The own fill
-  (`flow/fill.py`) passes them on the same GDS in 2 minutes; sign-off DRC has
-  not yet run on a GDS that it filled.
-- Hold on the link outputs at fast (the planned 0.2 ns of delay) and on six
-  scan inputs in shift mode, recovery from the core reset into the link
-  FIFOs (-1.31 ns), clock skew 0.904 ns and clock-pin slew on three leaves.
+- Setup at the slow corner misses by 4.18 ns after the ECO (r11). Routed
+  nets run far longer than the placement estimate's trees, so small gates
+  stay on them. The flow now scales the placement estimate too, mends long
+  wires before routing and repairs by sizing on the global routes within a
+  time bound (e5c1142), not yet used for a full run.
+- The new RTL (4c0af12) is placed on its outline (r12, WNS -1.89 ns) and
+  has not been routed, so power, IR drop, current density and gate-level
+  simulation of its final netlist are not measured.
+- Clock insertion 3.882 ns and skew 1.309 ns after the ECO, which buffered
+  the bank clock gates after the taps were chosen; the tree stage now does
+  it before. Clock-pin slew on seven leaves at typical (177 ps).
+- Sign-off DRC on a GDS filled by `flow/fill.py` had not ended at this
+  landing.
+- The rtl check passes with the registers that synthesis merged or recoded
+  listed under `[[retimed]]`; 1,209 of its points rest on random cycles.
+- Eight mutants survive, each with its reason in the plan's verification
+  section.
 - The locked `top_layer` limit counts the 31 signal ports, whose bond pads
   lie on TopMetal2, as signal routing above Metal5.
-- The bank antenna cells do not fit beside the bank pins and are dropped.
 - The periodic rebuild of the factors (design review S2) is not built.
