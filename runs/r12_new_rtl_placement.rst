@@ -56,8 +56,11 @@ Global-route stage of e5c1142 (build r)
 route, and the route ended without overflow (43.6% of resources used). On
 the routes ``repair_design`` still put 2,534 buffers on 1,585 nets, so the
 routed nets run much longer than the placement estimate's trees. Setup
-repair by sizing on the worst 10% of endpoints took 620 s. The stage had
-not ended when this record was written, and its result is not used.
+repair by sizing took 620 s on the worst 10% of endpoints and 2,980 s in
+all, past the bound of 1,800 s, which is read only between the shares. It
+ended at WNS -5.81 ns and TNS -1,820 ns in the application mode, with the
+dx chain of b3cfd83 still worst. The stage was stopped after that, and its
+result is not used. The bound needs a finer share than the whole remainder.
 
 Not run
 -------
