@@ -141,8 +141,10 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -global_routing
+# The bound is read between shares, and the last share alone ran 40
+# minutes past it (run r12), so the shares grow in smaller steps.
 set repair_start [clock seconds]
-foreach share {10 100} {
+foreach share {5 10 20 40 70 100} {
     repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 -repair_tns $share -skip_buffering
     set elapsed [expr {[clock seconds] - $repair_start}]
     puts "setup repair on the worst $share% of endpoints done after $elapsed s"
