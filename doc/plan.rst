@@ -377,22 +377,23 @@ The bench reports the largest ``iteration_cycles`` of a run as the figure
 ``bench_max_iteration_cycles``, which must stay at or below 1,400. The units
 have benches of their own in ``tests/units``.
 
-The mutation check of sign-off passes on the RTL of ddd99fc (27 of 30
-mutants caught over all modules, 15 of 20 in control logic). Eight
-survivors stay, and we list them as known weaknesses of the bench:
+The mutation check of sign-off passes on the RTL of 57b9b03 (27 of 30
+mutants caught over all modules, 15 of 20 in control logic, in ``make
+bench``). Eight survive, and we list them as known weaknesses of the bench:
 
-* Four change nothing that a port can show: the lane 2 case of the
-  triangular-solve write-back (lane 2 never takes a solve), the reset of
-  ``late_choice`` (reloaded from reset-held stages on every edge of a reset
-  that lasts at least 28 periods), the tail flag of a ratio lane (its groups
-  lie 72 cycles apart), and the condition that loads ``readd_pending`` in
-  the drop phase (it is loaded again with the same value before it is read).
+* Three change nothing that a port can show: the reset of ``late_choice``
+  (reloaded from reset-held stages on every edge of a reset that lasts at
+  least 28 periods), the condition that loads ``readd_pending`` in the drop
+  phase (loaded again with the same value before it is read), and the
+  inverted first-product test of the dx chain's y read, which moves only the
+  cycle in which a dx store gives way and which no run reached.
 * Three act only where the specification gives no outcome: the transmit
   state after a result frame runs dry (it never does at the specified
   clocks) and two in the receive FIFO when it is full (the link has no
   back-pressure).
-* One moves only the cycle in which a dx store gives way to a first
-  product, which no run reached.
+* Two are not analyzed yet: ``drop_state[1]`` inverted in the load of the
+  next v and b during a drop, and the bank enable of the address generator
+  stuck at 0.
 
 Memories
 --------
