@@ -40,7 +40,7 @@ from that RTL on the core of 2,010 um.
 | DRC | kit deck clean | density rules only with the kit's filler (r08); on the GDS of the own fill the run had not ended | r08, r11 |
 | LVS | clean | passes | r11 |
 | coverage | 90% of lines and branches | 97.7% and 96.3% | bench, 57b9b03 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | ddd99fc with the bench of 57b9b03 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | bench, 57b9b03 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -107,8 +107,8 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   landing.
 - The rtl check passes with the registers that synthesis merged or recoded
   listed under `[[retimed]]`; 1,209 of its points rest on random cycles.
-- Eight mutants survive, each with its reason in the plan's verification
-  section.
+- Eight mutants survive; six have their reason in the plan's verification
+  section, and two are not analyzed yet.
 - The locked `top_layer` limit counts the 31 signal ports, whose bond pads
   lie on TopMetal2, as signal routing above Metal5.
 - The periodic rebuild of the factors (design review S2) is not built.
