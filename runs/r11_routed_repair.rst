@@ -197,7 +197,11 @@ What was not run
 ----------------
 
 - DRC on the GDS of q2 ran beside the rest; LVS passed (26 of 26 items,
-  52 minutes). DRC had not ended when this record was written.
+  52 minutes). DRC had not ended when this record was written. Its
+  finished parts had no marker in density (the own fill), front, wells and
+  five of six extra decks; the back-end deck gave only Pad.fR markers (656,
+  the recommended 7 um metal exit at the bond pads, which the command notes
+  and does not count). One extra deck was still running after 2 hours.
 - Lock, bench, coverage, mutants, gatesim, power, IR and rtl were not run
   on q3, and DRC and LVS not on its GDS.
 - Current density was not measured (no workload activity at a950166).
