@@ -82,13 +82,15 @@ legalize_rows
 
 # GLOBAL ROUTE
 # Pin access crowds Metal2 and Metal3, so they keep more of their room.
+# With 0.65 and 0.5 there, the centre of the core needed 28 rounds of
+# detours and the routes read 1.2 ns worse than with 0.4 and 0.3, which
+# routed in one minute instead of nine (run r13, on the clock tree of r12).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-# The last overflow of run r07 lay on Metal5 in the middle of the core.
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # The banks' abstracts block Metal2 to Metal4 only in strips, so the router
 # took gaps between them as room and sent nets straight across the banks,

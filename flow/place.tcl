@@ -9,10 +9,16 @@ source $::env(FLOW_DIR)/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
-# Timing-driven placement stays off: with scan flops whose SCD is still open,
-# its virtual repair chases paths that the stitching will change.
+# Placement is timing-driven on the functional paths alone: scan_en and
+# test_mode are held low while it runs, so that its net weights follow the
+# application paths and not the scan inputs that stitching rewires. Without
+# it the worst placed paths were long wires on small gates (run r12).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -pad_left 1 -pad_right 1
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, and the low one reached

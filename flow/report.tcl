@@ -15,8 +15,14 @@ foreach inst [$block getInsts] {
 }
 # Lower layers lose more capacity, because pin access crowds Metal2 and Metal3.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
+# The router writes the report only where it leaves overflow, so an empty
+# one stands for a clean route.
+file delete $::env(REPORTS_DIR)/congestion.rpt
 global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+if {![file exists $::env(REPORTS_DIR)/congestion.rpt]} {
+    close [open $::env(REPORTS_DIR)/congestion.rpt w]
+}
