@@ -103,7 +103,7 @@ proc bank_arrival {inst} {
     set worst -1e30
     set sinks [[[$inst findITerm GCLK] getNet] getITerms]
     foreach sink $sinks {
-        if {[string match bank_clock_* [[$sink getInst] getName]] && ![$sink isOutputSignal]} {
+        if {[string match bank_clock_* [leaf_name [[$sink getInst] getName]]] && ![$sink isOutputSignal]} {
             lappend sinks {*}[[[[$sink getInst] findITerm X] getNet] getITerms]
         }
     }
@@ -134,7 +134,9 @@ foreach entry $gates {
     lassign $entry inst root
     lassign [$inst getLocation] x y
     set bank [bank_arrival $inst]
-    if {$bank < -1e29} continue
+    if {$bank < -1e29} {
+        error "no bank clock pin found behind [$inst getName]"
+    }
     set gate_delay [expr {$bank - [late_arrival [get_pins [$inst getName]/CLK]]}]
     set best ""
     set best_error 1e30

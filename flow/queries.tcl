@@ -92,6 +92,11 @@ proc legalize_rows {} {
     }
 }
 
+# Buffers inserted into a module take its path in their name.
+proc leaf_name {name} {
+    return [lindex [split $name /] end]
+}
+
 # A bank clock gate alone drove the clock pins of both ports, their BIST
 # clocks and antenna cells, about 200 fF, and its 1.7 ns slew raised the
 # bank's hold time to 2.3 ns at slow (run r11). Each gate output gets a
@@ -108,7 +113,7 @@ proc buffer_bank_clocks {block} {
         set buffered 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {[string match bank_clock_* [[$iterm getInst] getName]]} {
+            if {[string match bank_clock_* [leaf_name [[$iterm getInst] getName]]]} {
                 set buffered 1
             }
             lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
