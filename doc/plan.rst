@@ -368,8 +368,9 @@ with ``+test=NAME``.
    * - ``dependent``
      - dependent blocking rows and exchanges, and an iteration-limit stop
    * - ``mbist``
-     - full runs, a request in mid-solve, ``trst_n`` during March C-, and a
-       request that ``trst_n`` cuts before March C- starts, after a complete run
+     - full runs, a request in mid-solve, requests while period frames are
+       received, ``trst_n`` during March C-, and a request that ``trst_n`` cuts
+       before March C- starts, after a complete run
    * - ``jtag``, ``resets``, ``status``
      - TAP registers, reset behaviour, status pins
 
@@ -381,19 +382,29 @@ The mutation check of sign-off passes on the RTL of 57b9b03 (27 of 30
 mutants caught over all modules, 15 of 20 in control logic, in ``make
 bench``). Eight survive, and we list them as known weaknesses of the bench:
 
-* Three change nothing that a port can show: the reset of ``late_choice``
+* Four change nothing that a port can show: the reset of ``late_choice``
   (reloaded from reset-held stages on every edge of a reset that lasts at
   least 28 periods), the condition that loads ``readd_pending`` in the drop
-  phase (loaded again with the same value before it is read), and the
+  phase (loaded again with the same value before it is read), the
   inverted first-product test of the dx chain's y read, which moves only the
-  cycle in which a dx store gives way and which no run reached.
+  cycle in which a dx store gives way and which no run reached, and
+  ``drop_state[1]`` inverted in the load of the next v and b. The last one
+  moves the clear of ``next_vb_loaded`` from the idle state of a drop to its
+  first load, and the drop's start state clears the flag again before any
+  step reads it. A k-induction proof (sby) on a copy of the sequencer with
+  both versions of the flag side by side showed that they agree in every
+  state that reads the flag. That copy is not kept in the repository.
 * Three act only where the specification gives no outcome: the transmit
   state after a result frame runs dry (it never does at the specified
   clocks) and two in the receive FIFO when it is full (the link has no
   back-pressure).
-* Two are not analyzed yet: ``drop_state[1]`` inverted in the load of the
-  next v and b during a drop, and the bank enable of the address generator
-  stuck at 0.
+* One shows only at the macro pins: the bank enable term of the address
+  generator's park condition stuck at 0. MBIST then raises BIST_EN in the
+  cycle after the last link write, without the idle cycle ahead of it. The
+  kit's macro models do not react to this, and the mutation check runs
+  without the bank wrappers' assertions. The ``mbist`` run sends its
+  requests into period frames so that those assertions catch it in RTL
+  simulation.
 
 Memories
 --------

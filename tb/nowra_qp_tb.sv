@@ -1203,8 +1203,11 @@ module nowra_qp_tb;
     endtask
 
     // MBIST RUN
+    localparam int FRAME_REQUESTS = 4;
+
     task automatic test_mbist();
-        logic [12:0] status;
+        logic [12:0]  status;
+        logic [127:0] captured;
 
         load_base("mbist_config.vec");
 
@@ -1220,6 +1223,27 @@ module nowra_qp_tb;
         if (mbist_marks != 1) begin
             fail($sformatf("mbist_config.vec holds %0d '# mbist' lines instead of one", mbist_marks));
         end
+
+        // A request that lands inside a well-formed period frame must reject it. The passes
+        // step the request through the four bytes of a word while clk slips against rx_clk
+        // and tck. Some of them meet a link write in the cycle before the solver is parked,
+        // where the bank wrappers check the idle cycle ahead of BIST_EN.
+        section("requests while period frames are received");
+        shift_ir(IR_MBIST_CTRL);
+        for (int pass = 0; pass < FRAME_REQUESTS; pass++) begin
+            shift_dr(1, 128'h1, captured, 1'b1);
+            fork
+                send_frame(base_period, base_period.size());
+                begin
+                    repeat (20 + pass % 4) @(negedge tck);
+                    update_from_pause();
+                end
+            join
+            shift_dr(1, '0, captured);
+            quiet(1.0);
+        end
+        check_error_pin(1'b1, "after requests while period frames were received");
+        answer_invalid(1'b1, "period frame after frames that met MBIST requests");
 
         section("trst_n during March C-");
         mbist_request(1'b1);

@@ -107,8 +107,10 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   landing.
 - The rtl check passes with the registers that synthesis merged or recoded
   listed under `[[retimed]]`; 1,209 of its points rest on random cycles.
-- Eight mutants survive; six have their reason in the plan's verification
-  section, and two are not analyzed yet.
+- Eight mutants survive, each with its reason in the plan's verification
+  section. One of them (the address generator's bank enable stuck at 0) is
+  caught in RTL simulation by the bank wrappers' assertions, which the
+  mutation check does not run.
 - The locked `top_layer` limit counts the 31 signal ports, whose bond pads
   lie on TopMetal2, as signal routing above Metal5.
 - The periodic rebuild of the factors (design review S2) is not built.
