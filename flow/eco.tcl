@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# As in stitching, repair buffers are at least buf_2: the fanout tree of
+# the MBIST write value to every bank's BIST_DIN pins came out of this stage
+# twenty buffers deep, most of them buf_1, and missed by 1.33 ns (run r13).
+set_dont_use sg13g2_buf_1
 set block [ord::get_db_block]
 
 # PARASITICS
