@@ -237,16 +237,19 @@ foreach instance [$block getInsts] {
         }
     }
 }
+# The timer names a pin with the divider of the SPEF it read, so both
+# sides are compared with '/' alone.
 set clk_sinks {}
 if {[dict exists $late clk]} {
     foreach entry [dict get $late clk] {
-        dict set clk_sinks [lindex $entry 1] [lindex $entry 0]
+        dict set clk_sinks [string map {| /} [lindex $entry 1]] [lindex $entry 0]
     }
 }
 set macro_latencies {}
 foreach name $macro_pins {
-    if {[dict exists $clk_sinks $name]} {
-        lappend macro_latencies [list [dict get $clk_sinks $name] $name]
+    set key [string map {| /} $name]
+    if {[dict exists $clk_sinks $key]} {
+        lappend macro_latencies [list [dict get $clk_sinks $key] $name]
     } else {
         lappend failures "$name is not clocked by clk"
     }
