@@ -166,3 +166,38 @@ mostly of buf_1, behind a 1.13 ns hold delay at its root. The stitching
 stage bars buf_1, and the global-route stage and the ECO now do too
 (93e3d2a). Metal2 and Metal3 carry 58% and 54% of their derated
 resources, Metal4 and Metal5 20% and 10%.
+
+Clock tree on the global routes
+-------------------------------
+
+``scripts/clock_tree_check.sh`` on the global-route databases, with the
+global routes' parasitics at slow (the check's pin names were mended for
+this, since without a SPEF every SRAM clock pin read as unclocked):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build t (200 um)
+     - build u (400 um)
+   * - clk insertion, latest sink
+     - 3.653 ns (``u_qeven``)
+     - 3.510 ns
+   * - clk skew, SRAM clock pins included
+     - 0.817 ns
+     - 1.080 ns
+   * - SRAM clock pins, earliest and latest
+     - 2.835 ns (``u_reven``) and 3.653 ns (``u_qeven``)
+     - 2.464 ns (``u_reven``) and 3.510 ns (``u_amat0``)
+   * - earliest register
+     - 2.867 ns
+     - 2.429 ns
+   * - rx_clk insertion and skew
+     - 2.360 and 0.148 ns
+     - not listed here
+
+In build t the banks set both ends of the spread. The longer buffer
+distance took 0.14 ns off the insertion and 0.44 ns off the earliest
+register, but the late banks stayed where their taps are, so the spread
+grew to 1.08 ns. Build t, with the committed distance of 200 um, goes on
+to sign-off.
