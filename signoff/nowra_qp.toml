@@ -128,9 +128,22 @@ reason = "Some enable and address bits of dot_reads always equal others, and Yos
 registers = ["u_core.u_sequencer.pass_pending_k[5]", "u_core.u_sequencer.pass_pending_k[6]", "u_core.u_sequencer.pass_pending_k[7]",
              "u_core.u_sequencer.pass_pending_k[8]", "u_core.u_sequencer.pass_pending_k[10]", "u_core.u_sequencer.pass_pending_k[11]",
              "u_core.u_sequencer.pass_pending_k[12]", "u_core.u_sequencer.pass_pending_k[13]",
-             "u_core.op_a[1]", "u_core.op_c[16]", "u_core.op_late_a[0]", "u_core.op_late_a[3]", "u_core.op_late_b[5]",
-             "u_core.op_late_b[8]", "u_core.op_late_c[4]", "u_core.op_select_c[1]"]
-reason = "Yosys merges flops that load the same value in the same cycle and keeps one name. The three lanes load pass_pending_k from pass_next together, and operand fields share flops (op_a[1] with op_hold_index[0], op_late_c[4] with op_c[9])."
+             "u_core.op_a[1]", "u_core.op_c[5]", "u_core.op_c[10]", "u_core.op_c[12]", "u_core.op_c[17]", "u_core.op_c[19]",
+             "u_core.op_late_b[5]"]
+reason = "Yosys merges flops that load the same value in the same cycle and keeps one name. The three lanes load pass_pending_k from pass_next together, and operand fields share flops (op_a[1] with op_hold_index[0], op_c[5] with op_c[3], op_c[10], op_c[12] and op_late_b[5] with op_late_b[3])."
+
+[[retimed]]
+registers = ["u_core.u_sequencer.tri_lead[5]", "u_core.u_sequencer.tri_lead[6]", "u_core.u_sequencer.tri_lead[7]",
+             "u_core.u_sequencer.tri_lead[8]", "u_core.u_sequencer.tri_mode_issue"]
+reason = "Bits 5 to 8 of the solve lead's step_last always load the same value, which is 0 because a step is at most 20 cycles long. Yosys keeps one flop for them, named tri_lead[7] with the output tri_lead[5], and pairing it with tri_lead[7] alone let the proof set that bit while the RTL held the other three at 0, which showed false differences in 27 bits of tri_lead. tri_mode_issue loads tri_mode_request in the same cycles as tri_lead's mode field and shares its two flops."
+
+[[retimed]]
+registers = ["u_core.u_sequencer.chain_dx_op", "u_core.u_sequencer.chain_dx_reads"]
+reason = "Bits of the dx chain's registered op and reads that always equal one another share flops across both vectors, and Yosys keeps one name for each set (chain_dx_reads[47] also drives chain_dx_op[44])."
+
+[[retimed]]
+registers = ["u_core.dx_store_port[2]", "u_core.dx_store_address[5]"]
+reason = "In every dx home, bit 2 of the port equals bit 6 of the address and bit 5 of the address equals bit 4, so Yosys keeps dx_store_address[6] and dx_store_address[4] for the pairs."
 
 [[retimed]]
 registers = ["u_core.u_ratio.input_num_digits[0]", "u_core.u_ratio.input_num_digits[2]", "u_core.u_ratio.input_num_digits[3]",
