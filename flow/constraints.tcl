@@ -12,3 +12,12 @@ unset_case_analysis [get_ports test_mode]
 # Sign-off times them one corner at a time, where the registers' deeper
 # tree already holds them, so repair leaves them out.
 set_false_path -hold -to [get_ports {tx_data[*] tx_valid}]
+
+# LINK OUTPUT SETUP
+# The same mix gives the forwarded strobe the fast corner's latency for
+# setup. The link outputs then read -1.3 to -1.7 ns in the repair stages,
+# where sign-off gives them 1.73 ns at slow, and setup repair of the ECO
+# made almost no progress behind them as its worst endpoints (run r13).
+# Their paths hold only the launch register, the scan output mux and the
+# fixed delay cell, so repair leaves them out for setup too.
+set_false_path -setup -to [get_ports {tx_data[*] tx_valid}]

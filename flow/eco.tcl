@@ -37,7 +37,101 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 buffer_bank_clocks $block
+
+# CLOCK PINS ON UPPER TREE NETS
+# A few registers hang on a net of the tree's upper levels, whose driver
+# stands 450 um off, and their clock pins saw 236 ps of slew at typical
+# against 150 ps (run r13). Each moves to the nearest leaf net of its clock
+# with room under the fanout limit.
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend leaves [list $net [llength [$net getITerms]] {*}[[$driver getInst] getLocation]]
+}
+set clock_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_*df* [$master getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} continue
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]]} continue
+    set trunk 0
+    foreach load [$net getITerms] {
+        if {[string match clkbuf_* [[$load getInst] getName]]} {
+            set trunk 1
+        }
+    }
+    if {!$trunk} continue
+    if {![regexp {(pad_\w+)$} [$net getName] -> root]} {
+        puts "WARNING no clock root in the name [$net getName]"
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf candidate pins bx by
+        if {$pins > 8 || ![string match *_$root [$candidate getName]]} continue
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "WARNING no leaf net with room for [$inst getName]"
+        continue
+    }
+    $pin disconnect
+    $pin connect $best
+    set index [lsearch -exact -index 0 $leaves $best]
+    lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
+    dict set clock_nets [$net getName] $net
+    dict set clock_nets [$best getName] $best
+    puts [format "%s from %s to %s, %.0f um from its buffer" [$inst getName] [$net getName] [$best getName] [expr {$best_distance / $dbu}]]
+}
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+
+# DRIVERS LEFT ON LONG NETS
+# Under the extraction repair_design cannot build buffer trees (RSZ-0075),
+# so an o21ai_1 kept a 210 fF net with 3.1 ns of slew, the worst setup path,
+# and two bank outputs kept nets over their 64 fF limit (run r13). A buffer
+# goes next to each driver that still breaks a slew or load limit and takes
+# over all its loads.
+tee -variable limit_report -quiet {report_check_types -max_slew -max_capacitance -violators}
+set drivers [dict create]
+foreach line [split $limit_report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1 || [string match clknet_* [get_full_name $net]]} continue
+    # Pad nets carry the board's load by design.
+    if {[llength [[sta::sta_to_db_net $net] getBTerms]]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] [list $driver $net]
+    }
+}
+set count 0
+dict for {name entry} $drivers {
+    lassign $entry driver net
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[catch {insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net $net -load_pins $loads -location $location \
+            -buffer_name eco_driver_$count -net_name eco_driver_net_$count} message]} {
+        puts "WARNING no buffer after $name: $message"
+        continue
+    }
+    puts "$name: [llength $loads] loads behind eco_driver_$count"
+    incr count
+}
+puts "driver buffers: $count"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5
@@ -75,6 +169,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set nets [dict merge $nets $clock_nets]
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
