@@ -138,8 +138,10 @@ First review
      - Hold is repaired at slow and fast after the clock tree (916 buffers
        in r11). In r11 the bank clock gates drove their banks' clock pins
        alone, and the slew raised the banks' hold time to 2.3 ns (-1.58 ns
-       at slow); a buffer now follows each gate. After the ECO of r11 seven
-       bank data inputs miss by up to 0.10 ns at slow. Open.
+       at slow); a buffer now follows each gate. In r13 hold repair after
+       the tree put in 746 buffers, sign-off before the ECO found 20 bank
+       data inputs short by up to 0.23 ns at slow, and after the ECO hold
+       passes at every corner in every mode. Closed.
    * - R10
      - The link output hold at the fast corner is about 0.15 ns short.
      - low
@@ -150,7 +152,8 @@ First review
        output, which failed setup by 10.6 ns (r08). The flow now leaves the
        outputs out of hold repair, and since r10 a kept delay cell stands
        in front of each link output pad. At sign-off (r11) output hold passes
-       at every corner (+0.15 ns at fast) and output setup passes. Closed.
+       at every corner (+0.15 ns at fast) and output setup passes, and both
+       pass again after the ECO of r13. Closed.
    * - R11
      - The kit's fast SRAM view is characterized at -55 C, the cells and pads
        at -40 C.

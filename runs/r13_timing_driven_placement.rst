@@ -201,3 +201,121 @@ distance took 0.14 ns off the insertion and 0.44 ns off the earliest
 register, but the late banks stayed where their taps are, so the spread
 grew to 1.08 ns. Build t, with the committed distance of 200 um, goes on
 to sign-off.
+
+Detailed route and final views
+------------------------------
+
+Detailed routing of build t ended with no violation after five rounds
+(51,194, 22,806, 20,281, 455 and 0), and one round of antenna repair put
+in eight diodes, after which the router needed four more rounds. The stage
+took 60 minutes at eight threads, against about 25 minutes in r11 with the
+old adjustments. Fill by ``flow/fill.py``
+took 137 s. Build u routed clean too and was not signed off.
+
+.. image:: r13/layout.png
+   :width: 450
+
+Sign-off of build t
+-------------------
+
+Sign-off ran in two parts on the routed database: every check but DRC and
+LVS with ``--record`` (-j 4), and DRC with LVS beside it. Lock was not
+compared, since the run tree was a copy of the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r11 (q2, a950166)
+     - r13, build t
+   * - setup, slow / typical / fast
+     - -5.16 (2,047 endpoints) / +0.06 / +2.77 ns
+     - -1.164 (123 endpoints, -16.3 ns) / +2.15 / +3.52 ns
+   * - hold, slow / typical / fast
+     - -1.58 / not read / -0.41 ns
+     - -0.230 / -0.106 / -0.028 ns (20 bank data inputs at slow)
+   * - shift setup / hold, slow
+     - -2.36 ns / passes
+     - +0.91 / +0.25 ns
+   * - slew / capacitance pins over, slow
+     - 140 / 84
+     - 8 / 2
+   * - clock-pin slew, typical
+     - 189 ps, 7 pins
+     - 236 ps, 6 pins
+   * - clock skew and latency figures of the command
+     - not read
+     - 0.880 ns, 2.58 ns
+   * - power (workload, typical)
+     - not measured
+     - 168 mW, 75 mW of it in the clock tree
+   * - static IR drop, VDD / VSS
+     - not measured
+     - 2.11% / 1.49% (limit 1.6%)
+   * - size (synthesized cells, buffers and ties aside)
+     - passes
+     - 96,094, over the 96,000 that 1.5 times the planned 64,000 allows
+
+The worst setup path ran through an ``o21ai_1`` on a 210 fF net with 3.1 ns
+of slew, a net that ``repair_design`` could not buffer under the
+extraction. The command's bench, coverage, mutants, equiv, crossings, grid,
+antenna, placement, power, gatesim, macros, corners, sdc, constrained and
+exceptions checks pass. The power and gatesim checks pass for the first
+time on a chip whose workload meets the iteration budget, so their pending
+rows are gone. The rtl check fails on this RTL: 1,321 registers of the
+new sequencer and lanes are not matched and 27 differ, so the
+``[[retimed]]`` list written for a950166 no longer covers what synthesis
+merged.
+
+ECO
+---
+
+The scripted ECO (``make eco``) read the sign-off extraction of build t and
+ran four times, each from the routed database of build t:
+
+- The first round stalled: with both corners loaded the link outputs read
+  -1.3 ns, and setup repair resized only 68 cells behind them. It was
+  stopped before routing. The flow now leaves those outputs out of setup
+  repair as it did for hold (sign-off gives them +1.73 ns at slow).
+- Build t2 took setup at slow from -1.164 to -0.713 ns and mended hold
+  (84 buffers). Its sign-off was stopped by the machine's memory limit
+  after the IR check, with four slew pins and one load pin still over.
+- Build t3 added the move of 69 registers from upper tree nets to leaf
+  nets and was stopped by the memory limit in detailed routing.
+- Build t4 carries both fixes and a buf_8 after each driver that still
+  breaks a slew or load limit after ``repair_design``, which cannot buffer
+  under the extraction (two drivers). Detailed routing of 623 nets ended
+  clean, with no antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - build t
+     - t2
+     - t4
+   * - setup, slow
+     - -1.164 ns, 123 endpoints, -16.3 ns
+     - -0.713 ns, 114 endpoints, -31.7 ns
+     - -0.727 ns, 113 endpoints, -31.6 ns
+   * - hold, worst corner
+     - -0.230 ns, 20 endpoints
+     - passes
+     - passes
+   * - slew / load pins over, slow
+     - 8 / 2
+     - 4 / 1
+     - 0 / 1 (``u_bounds`` A_DOUT[32], 66.47 fF)
+   * - clock-pin slew, typical
+     - 236 ps, 6 pins
+     - not read
+     - passes
+
+Once the o21ai path was gone, the worst paths are the MBIST write value's
+fanout to the banks' BIST_DIN pins, and TNS grew there. One register
+(``u_mbist/write_value``) feeds every BIST_DIN pin of all eleven banks
+through a buffer tree about twenty stages deep, behind two hold delay
+cells (1.3 ns) that hold repair put at the tree's root for the nearest
+bank. ``u_qeven`` A_BIST_DIN[29] misses by 0.727 ns. Sizing cannot mend
+this, and a copy of the register next to each bank is an RTL change for
+the next run.

@@ -126,3 +126,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 499 (estimate at placement, 4c0af12)
      - not routed
      - core 2,090 um; 2,100 um
+   * - :doc:`r13_timing_driven_placement`
+     - 4c0af12 (RTL), flow of eb83dae and b74bd9a, ECO of 8b1dad9
+     - final views, GDS with own fill, sign-off (LVS passes), ECO and sign-off without DRC, LVS and mutants
+     - -1.164 (sign-off, slow; typical +2.15); -0.727 after the ECO
+     - -16.3 (sign-off, slow); -31.6 after the ECO
+     - -0.23 (bank data, slow); passes after the ECO
+     - 0
+     - 0 (router); sign-off: Metal2 density 33.05% against 35%
+     - core 2,100 um, 55.23% of the free core after the ECO
