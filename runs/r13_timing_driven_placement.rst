@@ -319,3 +319,62 @@ cells (1.3 ns) that hold repair put at the tree's root for the nearest
 bank. ``u_qeven`` A_BIST_DIN[29] misses by 0.727 ns. Sizing cannot mend
 this, and a copy of the register next to each bank is an RTL change for
 the next run.
+
+Sign-off after the ECO (build t4)
+---------------------------------
+
+Every check but DRC, LVS and mutants ran with ``--record`` (-j 5), and
+LVS beside it. Mutants had passed on the same RTL and bench before the
+ECO (27 of 30, 15 of 20).
+
+- Passes: design, structure, equiv, bench, crossings, coverage, antenna,
+  placement, grid, parasitics, corners, macros, constrained, exceptions,
+  sdc, goals, and rtl with the new ``[[retimed]]`` entries (7 of 7 items;
+  1,312 of 35,148 points rest on random cycles). LVS passes (26 of 26).
+- Power, gatesim and clocks failed only because their pending rows had
+  nothing left to cover; the rows are removed. Power is 168 mW at typical
+  in the workload, 75 mW of it in the clock tree.
+- Open: setup at slow -0.727 ns (113 endpoints, 31.6 ns in all), one bank
+  output over its load limit (66.47 fF against 64 fF), static IR drop on
+  VDD 2.11% (VSS 1.49%) against 1.6%, and the locked top_layer limit.
+- Failed: size, with 96,094 synthesized cells, buffers and ties aside,
+  against 96,000.
+
+The project's own checks ran on the final database with the sign-off
+slow extraction (excerpts in ``r13/own_checks.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock insertion and skew, clk
+     - insertion 3.488 ns (passes 3.5 ns), skew 0.916 ns (misses 0.7 ns);
+       rx_clk 2.128 and 0.184 ns
+   * - utilization outside macros and halos
+     - 55.23% against 52%
+   * - current density at 1.25 times the workload's currents
+     - fails: the Via1 to Via4 stacks where the rails meet the ring on the
+       east side reach 11.6 times 70% of the LEF limit, Metal1 there 3.0;
+       straps stay under 0.3
+   * - scan shift, final netlist
+     - passes, eight chains of 1,367 or 1,368 flops
+   * - four-state reset check
+     - passes
+   * - MBIST on every macro, final netlist
+     - passes, 11 of 11, planted fault reported
+
+DRC on the GDS before the ECO (build t) had given these results at
+landing: Metal2 density 33.05% over the die against the 35% minimum
+(M2.j) and six 800 um windows in the core centre (M2Fil.h); the front,
+wells and five extra decks gave no marker. The back-end deck, two extra
+decks and the tiled deck had not ended after 2 h 20 min. DRC was not run
+on the GDS after the ECO.
+
+Not run
+-------
+
+- DRC on the final GDS after the ECO, and the end of the DRC decks above.
+- The stricter antenna deck on the nets across the bank edges: it was
+  started on build t2 and stopped to free memory for the ECO.
+- A second ECO round on a new extraction of build t4.

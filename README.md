@@ -9,38 +9,41 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r11/layout.png" width="320" alt="routed and filled chip, run r11">
+<img src="runs/r13/layout.png" width="320" alt="routed and filled chip, run r13">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector, and since b3cfd83 and 4c0af12 every bench run meets the iteration
-budget (longest 1,354 cycles). That change came after the RTL freeze of
-a950166 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and grows the outline
-to a core of 2,100 um and a die of 2,810 um square (7,896,100 um2). The new
-RTL has been placed (r12) but not yet routed. Every stage from synthesis to
-the sealed and filled GDS, an ECO and sign-off have run on the full chip at
-the RTL of a950166 (runs r08 to r11); the figures below marked r11 come
-from that RTL on the core of 2,010 um.
+budget (longest 1,354 cycles). That RTL has been taken through every stage
+to the sealed and filled GDS on its outline (core 2,100 um, die 2,810 um
+square, 7,896,100 um2), with an ECO and sign-off (run r13). Setup at the
+slow corner misses by 0.73 ns on the MBIST data paths to the banks, static
+IR drop on VDD is 2.11%, the via stacks where the rails meet the ring carry
+up to 11.6 times their current limit, Metal2 density is under its minimum,
+and the
+synthesized netlist is 94 cells over the size limit. The figures below come
+from r13 (RTL 4c0af12, flow of 8b1dad9) unless the run column says
+otherwise.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -4.18 ns at sign-off after the ECO (1,391 endpoints; typical and fast pass); placement of 4c0af12 -1.89 ns | r11, r12 |
-| hold, slow and fast | >= 0 with 50 ps | -0.10 ns on seven bank data inputs at slow after the ECO; link outputs and shift mode pass | r11 |
-| recovery and removal | >= 0 | pass | r11 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.727 ns after the ECO (113 endpoints, MBIST write value to BIST_DIN); typical +2.15 ns, fast passes | r13 |
+| hold, slow and fast | >= 0 with 50 ps | passes at every corner after the ECO, link outputs and shift mode included | r13 |
+| recovery and removal | >= 0 | pass | r13 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
-| clock insertion from the pad | <= 3.5 ns | 3.882 ns (`u_amat0` A_CLK, after the ECO's bank clock buffers) | r11 |
-| clock skew, SRAM pins included | <= 0.7 ns | 1.309 ns, as above | r11 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | not measured: no layout yet of an RTL whose workload run passes | r11 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not measured, as above | r11 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r11 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,204 or 1,205 flops); four-state reset check passes | r11 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 55.28% after the ECO on the core of 2,010 um; the core of 2,100 um is sized for 52% with the new RTL | r11, r12 |
-| global route | no overflow | 0 | r11 |
-| DRC | kit deck clean | density rules only with the kit's filler (r08); on the GDS of the own fill the run had not ended | r08, r11 |
-| LVS | clean | passes | r11 |
-| coverage | 90% of lines and branches | 97.7% and 96.3% | bench, 57b9b03 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | bench, 57b9b03 |
+| clock insertion from the pad | <= 3.5 ns | 3.488 ns (`u_qeven` clock pins) | r13 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.916 ns (`u_reven` 2.572 ns to `u_qeven` 3.488 ns) | r13 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 2.11%, VSS 1.49% at 1.0 x (168 mW at typical) | r13 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | worst via array 11.6 times the allowed value, at the rails' via stacks into the ring on the east side; straps under 0.3 | r13 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r13 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,367 or 1,368 flops); four-state reset check passes | r13 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 55.23% after the ECO | r13 |
+| global route | no overflow | 0 | r13 |
+| DRC | kit deck clean | Metal2 density 33.05% against 35% (global and six windows in the core centre); front, wells and five extra decks clean; the rest had not ended | r13 |
+| LVS | clean | passes, before and after the ECO | r13 |
+| coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | r13 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -92,21 +95,25 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Setup at the slow corner misses by 4.18 ns after the ECO (r11). Routed
-  nets run far longer than the placement estimate's trees, so small gates
-  stay on them. The flow now scales the placement estimate too, mends long
-  wires before routing and repairs by sizing on the global routes within a
-  time bound (e5c1142), not yet used for a full run.
-- The new RTL (4c0af12) is placed on its outline (r12, WNS -1.89 ns) and
-  has not been routed, so power, IR drop, current density and gate-level
-  simulation of its final netlist are not measured.
-- Clock insertion 3.882 ns and skew 1.309 ns after the ECO, which buffered
-  the bank clock gates after the taps were chosen; the tree stage now does
-  it before. Clock-pin slew on seven leaves at typical (177 ps).
-- Sign-off DRC on a GDS filled by `flow/fill.py` had not ended at this
-  landing.
+- Setup at the slow corner misses by 0.727 ns (113 endpoints). One MBIST
+  register drives the BIST_DIN pins of all eleven banks through a buffer
+  tree about twenty stages deep, and a copy of it next to each bank needs
+  an RTL change.
+- Static IR drop on VDD is 2.11% against 1.6%, most of it between the five
+  supply pads and the core. At 1.25 times the workload's currents the via
+  stacks from the core rails into the ring on the east side carry up to
+  11.6 times 70% of the LEF limit (`scripts/current_density_check.py`).
+- The workload loads 71% of the lane slots and leaves the R banks idle, so
+  power, IR drop and current density are not yet scaled to a full load.
+- Sign-off DRC finds Metal2 density at 33.05% against 35%; the fill cannot
+  reach it between the routes in the core centre.
+- The synthesized netlist holds 96,094 cells, buffers and ties aside,
+  against the 96,000 that the size check allows; utilization after the ECO
+  is 55.23% against 52%.
+- Clock skew with the SRAM clock pins is 0.916 ns, set by the banks' clock
+  gates; one bank output drives 66.47 fF against its 64 fF limit.
 - The rtl check passes with the registers that synthesis merged or recoded
-  listed under `[[retimed]]`; 1,209 of its points rest on random cycles.
+  listed under `[[retimed]]`; 1,312 of its points rest on random cycles.
 - Eight mutants survive, each with its reason in the plan's verification
   section. One of them (the address generator's bank enable stuck at 0) is
   caught in RTL simulation by the bank wrappers' assertions, which the
