@@ -48,6 +48,9 @@ export SYNTH_INSBUF = 0
 export ABC_CLOCK_PERIOD_IN_PS = 7140
 # The area script is the one that maps for delay on this kit.
 export ABC_AREA = 1
+# Constants and unused outputs are propagated across the kept module
+# boundaries, so logic behind tied or unread ports is removed.
+export SYNTH_OPT_HIER = 1
 
 # FLOORPLAN
 export REMOVE_ABC_BUFFERS = 1

@@ -18,9 +18,14 @@ global_connect
 # CORE GRID
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
+# Five supply pads feed the whole core, so the ring is made wide enough to
+# carry each pad's current along the core edge. Rings wider than 5 um need
+# 5 um between them over long runs (TM2.bR).
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 25.0 -spacings 5.0 \
     -core_offsets 4.5 -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The rails end at the rows. Joined to the ring, they carried the ring's
+# current in parallel with the straps and broke the via limits at its edge.
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -14,6 +14,7 @@ module mbist (
     output logic        bist_ren,
     output logic [7:0]  bist_addr,
     output logic [63:0] bist_din,
+    output logic [10:0] bist_value,     // write value, one copy a macro
     output logic [3:0]  bist_port,
     input  logic [63:0] bist_rdata,
 
@@ -40,12 +41,14 @@ module mbist (
     logic       second;        // second operation at this address
     logic [3:0] port;
     logic       write_value;
+    logic [10:0] write_copy;   // follows write_value while its macro is tested
     logic       served;        // the present request level has started a run
     logic       complete;
     logic [7:0] address;
 
     assign bist_addr = address;
     assign bist_din = {64{write_value}};
+    assign bist_value = write_copy;
     assign bist_port = port;
 
     // MARCH SEQUENCE
@@ -138,6 +141,7 @@ module mbist (
             port <= '0;
             address <= '0;
             write_value <= 1'b0;
+            write_copy <= '0;
             served <= 1'b0;
             complete <= 1'b0;
             park <= 1'b0;
@@ -197,6 +201,7 @@ module mbist (
                         second <= 1'b0;
                         address <= '0;
                         write_value <= 1'b0;
+                        write_copy <= '0;
                         bist_men <= 16'd1 << port;
                         bist_wen <= 1'b1;
                         bist_ren <= 1'b0;
@@ -213,6 +218,13 @@ module mbist (
                         second <= next_second;
                         address <= next_address;
                         write_value <= next_element[0];
+                        // Each macro's BIST_DIN has its own flop, so that no single
+                        // register drives every macro through a deep buffer tree.
+                        for (int m = 0; m < 11; m++) begin
+                            if (port_macro[m]) begin
+                                write_copy[m] <= next_element[0];
+                            end
+                        end
                         bist_wen <= next_write;
                         bist_ren <= ~next_write;
                     end
@@ -229,6 +241,7 @@ module mbist (
                         second <= 1'b0;
                         address <= '0;
                         write_value <= 1'b0;
+                        write_copy <= '0;
                         bist_men <= 16'd1 << (port + 4'd1);
                         bist_wen <= 1'b1;
                         bist_ren <= 1'b0;

@@ -110,7 +110,7 @@ module nowra_core #(
     logic        bist_wen;
     logic        bist_ren;
     logic [7:0]  bist_addr;
-    logic [63:0] bist_din;
+    logic [10:0] bist_value;
     logic [3:0]  bist_port;
     logic [63:0] bist_rdata;
 
@@ -126,7 +126,8 @@ module nowra_core #(
         .bist_wen   (bist_wen),
         .bist_ren   (bist_ren),
         .bist_addr  (bist_addr),
-        .bist_din   (bist_din),
+        .bist_din   (),
+        .bist_value (bist_value),
         .bist_port  (bist_port),
         .bist_rdata (bist_rdata),
         .done       (mbist_done),
@@ -220,7 +221,7 @@ module nowra_core #(
         .men (port_men[PORT_A0]), .wen (port_wen[PORT_A0]), .ren (~port_wen[PORT_A0]),
         .addr (port_addr[PORT_A0]), .din (port_din[PORT_A0]), .dout (port_dout[PORT_A0]),
         .bist_men (bist_men[0]), .bist_wen (bist_wen), .bist_ren (bist_ren),
-        .bist_addr (bist_addr), .bist_din (bist_din[31:0])
+        .bist_addr (bist_addr), .bist_din ({32{bist_value[0]}})
     );
 
     sram_sp256x32 u_amat1 (
@@ -228,7 +229,7 @@ module nowra_core #(
         .men (port_men[PORT_A0 + 1]), .wen (port_wen[PORT_A0 + 1]), .ren (~port_wen[PORT_A0 + 1]),
         .addr (port_addr[PORT_A0 + 1]), .din (port_din[PORT_A0 + 1]), .dout (port_dout[PORT_A0 + 1]),
         .bist_men (bist_men[1]), .bist_wen (bist_wen), .bist_ren (bist_ren),
-        .bist_addr (bist_addr), .bist_din (bist_din[31:0])
+        .bist_addr (bist_addr), .bist_din ({32{bist_value[1]}})
     );
 
     sram_sp256x32 u_amat2 (
@@ -236,7 +237,7 @@ module nowra_core #(
         .men (port_men[PORT_A0 + 2]), .wen (port_wen[PORT_A0 + 2]), .ren (~port_wen[PORT_A0 + 2]),
         .addr (port_addr[PORT_A0 + 2]), .din (port_din[PORT_A0 + 2]), .dout (port_dout[PORT_A0 + 2]),
         .bist_men (bist_men[2]), .bist_wen (bist_wen), .bist_ren (bist_ren),
-        .bist_addr (bist_addr), .bist_din (bist_din[31:0])
+        .bist_addr (bist_addr), .bist_din ({32{bist_value[2]}})
     );
 
     sram_sp256x32 u_amat3 (
@@ -244,7 +245,7 @@ module nowra_core #(
         .men (port_men[PORT_A0 + 3]), .wen (port_wen[PORT_A0 + 3]), .ren (~port_wen[PORT_A0 + 3]),
         .addr (port_addr[PORT_A0 + 3]), .din (port_din[PORT_A0 + 3]), .dout (port_dout[PORT_A0 + 3]),
         .bist_men (bist_men[3]), .bist_wen (bist_wen), .bist_ren (bist_ren),
-        .bist_addr (bist_addr), .bist_din (bist_din[31:0])
+        .bist_addr (bist_addr), .bist_din ({32{bist_value[3]}})
     );
 
     sram_sp256x32 u_linv (
@@ -252,7 +253,7 @@ module nowra_core #(
         .men (port_men[PORT_LI]), .wen (port_wen[PORT_LI]), .ren (~port_wen[PORT_LI]),
         .addr (port_addr[PORT_LI]), .din (port_din[PORT_LI]), .dout (port_dout[PORT_LI]),
         .bist_men (bist_men[4]), .bist_wen (bist_wen), .bist_ren (bist_ren),
-        .bist_addr (bist_addr), .bist_din (bist_din[31:0])
+        .bist_addr (bist_addr), .bist_din ({32{bist_value[4]}})
     );
 
     sram_tp256x32 u_qeven (
@@ -262,9 +263,9 @@ module nowra_core #(
         .b_men (port_men[PORT_QEB]), .b_wen (port_wen[PORT_QEB]), .b_ren (~port_wen[PORT_QEB]),
         .b_addr (port_addr[PORT_QEB]), .b_din (port_din[PORT_QEB]), .b_dout (port_dout[PORT_QEB]),
         .a_bist_men (bist_men[5]), .a_bist_wen (bist_wen), .a_bist_ren (bist_ren),
-        .a_bist_addr (bist_addr), .a_bist_din (bist_din[31:0]),
+        .a_bist_addr (bist_addr), .a_bist_din ({32{bist_value[5]}}),
         .b_bist_men (bist_men[11]), .b_bist_wen (bist_wen), .b_bist_ren (bist_ren),
-        .b_bist_addr (bist_addr), .b_bist_din (bist_din[31:0])
+        .b_bist_addr (bist_addr), .b_bist_din ({32{bist_value[5]}})
     );
 
     sram_tp256x32 u_qodd (
@@ -274,9 +275,9 @@ module nowra_core #(
         .b_men (port_men[PORT_QOB]), .b_wen (port_wen[PORT_QOB]), .b_ren (~port_wen[PORT_QOB]),
         .b_addr (port_addr[PORT_QOB]), .b_din (port_din[PORT_QOB]), .b_dout (port_dout[PORT_QOB]),
         .a_bist_men (bist_men[6]), .a_bist_wen (bist_wen), .a_bist_ren (bist_ren),
-        .a_bist_addr (bist_addr), .a_bist_din (bist_din[31:0]),
+        .a_bist_addr (bist_addr), .a_bist_din ({32{bist_value[6]}}),
         .b_bist_men (bist_men[12]), .b_bist_wen (bist_wen), .b_bist_ren (bist_ren),
-        .b_bist_addr (bist_addr), .b_bist_din (bist_din[31:0])
+        .b_bist_addr (bist_addr), .b_bist_din ({32{bist_value[6]}})
     );
 
     sram_tp256x32 u_reven (
@@ -286,9 +287,9 @@ module nowra_core #(
         .b_men (port_men[PORT_REB]), .b_wen (port_wen[PORT_REB]), .b_ren (~port_wen[PORT_REB]),
         .b_addr (port_addr[PORT_REB]), .b_din (port_din[PORT_REB]), .b_dout (port_dout[PORT_REB]),
         .a_bist_men (bist_men[7]), .a_bist_wen (bist_wen), .a_bist_ren (bist_ren),
-        .a_bist_addr (bist_addr), .a_bist_din (bist_din[31:0]),
+        .a_bist_addr (bist_addr), .a_bist_din ({32{bist_value[7]}}),
         .b_bist_men (bist_men[13]), .b_bist_wen (bist_wen), .b_bist_ren (bist_ren),
-        .b_bist_addr (bist_addr), .b_bist_din (bist_din[31:0])
+        .b_bist_addr (bist_addr), .b_bist_din ({32{bist_value[7]}})
     );
 
     sram_tp256x32 u_rodd (
@@ -298,9 +299,9 @@ module nowra_core #(
         .b_men (port_men[PORT_ROB]), .b_wen (port_wen[PORT_ROB]), .b_ren (~port_wen[PORT_ROB]),
         .b_addr (port_addr[PORT_ROB]), .b_din (port_din[PORT_ROB]), .b_dout (port_dout[PORT_ROB]),
         .a_bist_men (bist_men[8]), .a_bist_wen (bist_wen), .a_bist_ren (bist_ren),
-        .a_bist_addr (bist_addr), .a_bist_din (bist_din[31:0]),
+        .a_bist_addr (bist_addr), .a_bist_din ({32{bist_value[8]}}),
         .b_bist_men (bist_men[14]), .b_bist_wen (bist_wen), .b_bist_ren (bist_ren),
-        .b_bist_addr (bist_addr), .b_bist_din (bist_din[31:0])
+        .b_bist_addr (bist_addr), .b_bist_din ({32{bist_value[8]}})
     );
 
     sram_sp64x64 u_bounds (
@@ -308,7 +309,7 @@ module nowra_core #(
         .men (port_men[PORT_BND]), .wen (port_wen[PORT_BND]), .ren (~port_wen[PORT_BND]),
         .addr (port_addr[PORT_BND][5:0]), .din (bound_din), .dout (bound_dout),
         .bist_men (bist_men[9]), .bist_wen (bist_wen), .bist_ren (bist_ren),
-        .bist_addr (bist_addr[5:0]), .bist_din (bist_din)
+        .bist_addr (bist_addr[5:0]), .bist_din ({64{bist_value[9]}})
     );
 
     sram_tp256x32 u_vec (
@@ -318,9 +319,9 @@ module nowra_core #(
         .b_men (port_men[PORT_VB]), .b_wen (port_wen[PORT_VB]), .b_ren (~port_wen[PORT_VB]),
         .b_addr (port_addr[PORT_VB]), .b_din (port_din[PORT_VB]), .b_dout (port_dout[PORT_VB]),
         .a_bist_men (bist_men[10]), .a_bist_wen (bist_wen), .a_bist_ren (bist_ren),
-        .a_bist_addr (bist_addr), .a_bist_din (bist_din[31:0]),
+        .a_bist_addr (bist_addr), .a_bist_din ({32{bist_value[10]}}),
         .b_bist_men (bist_men[15]), .b_bist_wen (bist_wen), .b_bist_ren (bist_ren),
-        .b_bist_addr (bist_addr), .b_bist_din (bist_din[31:0])
+        .b_bist_addr (bist_addr), .b_bist_din ({32{bist_value[10]}})
     );
 
     // CONTROL
