@@ -895,7 +895,14 @@ places on the edges, under a uniform load.
 
 2% of 1.20 V is 24 mV. The memories' 77 mA at 1.25 times peak cost 6 mV in
 the first grid. The ring carries most of the drop, so it is the first thing
-to widen if the current map needs more room. The logic current and its map
+to widen if the current map needs more room.
+
+The first routed chips (r11, r13) dropped 2.11% on VDD, most of it along the
+5 um ring between the five pads, and the Metal1 rails, which then ran on into
+the ring, carried ring current in parallel with the straps through their via
+stacks at the ring's edge (11.6 times the cut limit). From r14 the ring is
+25 um wide on each layer, 5 um apart as TM2.bR asks of lines over 5 um, and
+the rails end at the rows, so that every rail is fed from the straps alone. The logic current and its map
 come from the activity of ``+test=workload``, scaled to one operation per lane
 and one read and one write per factor bank each cycle, in the first full pass.
 

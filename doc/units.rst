@@ -167,6 +167,11 @@ MBIST engine
      - out
      - shared by every port; 32-bit ports use the low half, ``u_bounds`` the
        low six address bits
+   * - ``bist_value[10:0]``
+     - out
+     - the write value again, one flop for each macro in memory-table order,
+       which follows ``bist_din`` while a port of that macro is tested and
+       feeds its ``BIST_DIN`` pins
    * - ``bist_port[3:0]``, ``bist_rdata[63:0]``
      - out, in
      - the core returns the registered read data of port ``bist_port`` two

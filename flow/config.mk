@@ -58,6 +58,8 @@ export CORE_UTILIZATION_TARGET = 52
 # The clock tree, tie cells and timing repair grew the synthesized cells
 # with scan by 24% to the routed design (run r08).
 export CELL_AREA_GROWTH = 1.24
+# Core side fixed at RTL freeze (runs/rtl_freeze.rst), die 2,810 um.
+export FROZEN_CORE_SIDE = 2100
 export CORE_PAD_GAP = 355
 export PLACE_SITE = CoreSite
 export IO_LENGTH = 180

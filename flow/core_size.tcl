@@ -65,6 +65,17 @@ puts [format "routed cells, %.2f times the above  %12.0f um2" $::env(CELL_AREA_G
 puts [format "core side for %.0f%% = sqrt(%.0f + %.0f / %.2f) = %.1f um" \
     $::env(CORE_UTILIZATION_TARGET) $macro_halo_area $cell_area $target $exact_side]
 puts [format "core side for the macro plan = max(%.1f, %.1f) = %.1f um" $column $band $floor_side]
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze. A smaller netlist keeps it, and one
+# that needs more room stops the flow.
+if {[info exists ::env(FROZEN_CORE_SIDE)]} {
+    if {$side > $::env(FROZEN_CORE_SIDE)} {
+        error [format "core side %.0f um exceeds the frozen %.0f um" $side $::env(FROZEN_CORE_SIDE)]
+    }
+    puts [format "computed core side %.0f um, frozen at %.0f um" $side $::env(FROZEN_CORE_SIDE)]
+    set side [expr {double($::env(FROZEN_CORE_SIDE))}]
+}
 puts [format "core side = %.0f um" $side]
 puts [format "die side = %.0f + 2 x %s = %.0f um" $side $::env(CORE_PAD_GAP) [expr {$side + 2 * $::env(CORE_PAD_GAP)}]]
 

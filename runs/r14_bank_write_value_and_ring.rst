@@ -1,0 +1,119 @@
+r14 Bank write-value flops, hierarchy-wide synthesis clean-up and a wide supply ring
+=====================================================================================
+
+This run takes 7c1cdf6 and the frozen outline (core 2,100 um, die 2,810 um)
+from synthesis through placement (build v). It answers three misses of the
+r13 sign-off, each with a change found from its report:
+
+- Setup missed by 0.727 ns on 113 endpoints, every one a BIST_DIN pin fed by
+  the single MBIST register ``write_value`` through a tree about twenty
+  buffers deep behind 1.3 ns of hold delay at its root.
+- The synthesized netlist held 96,094 cells (buffers and ties aside) against
+  the 96,000 of the size check.
+- Static drop on VDD was 2.11% against 1.6%, and the via stacks where the
+  Metal1 rails ran into the ring carried up to 11.6 times their current
+  limit next to the east supply pad.
+
+Excerpts are in ``r14/``.
+
+Changes
+-------
+
+- ``mbist`` keeps ``write_value`` for its own port and adds
+  ``write_copy[10:0]``, one flop a macro, loaded only while a port of that
+  macro is tested. Each bank's BIST_DIN pins now hang on their own flop, and
+  the different load enables keep synthesis from merging the copies. The
+  unit benches (7 of 7) and the chip bench pass on the new RTL.
+- Synthesis runs with ``SYNTH_OPT_HIER``, so that constants and unread
+  outputs cross the module boundaries that hierarchical synthesis keeps.
+  Logic behind tied or unread ports goes, for example the data flops of the
+  read-only A ports of the two-port banks.
+- The ring is 25 um wide on TopMetal1 and TopMetal2 (was 5 um), 5 um apart
+  as TM2.bR asks of lines wider than 5 um, and the Metal1 rails end at the
+  rows instead of running into the ring.
+- The core-size stage keeps the outline that RTL freeze fixed
+  (``FROZEN_CORE_SIDE``). The smaller netlist alone would have given a core
+  of 2,070 um, and the stage now stops when a netlist needs more than the
+  frozen side (seen once with a frozen side of 2,000 um).
+
+Results at placement
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13 (4c0af12, build t)
+     - r14 (7c1cdf6, build v)
+   * - logic cells (sign-off size check)
+     - 96,094
+     - 93,394
+   * - registers
+     - 11,021
+     - 10,696
+   * - utilization outside macros and halos, placed
+     - 49.7%
+     - 48.4%
+   * - worst clk setup path, slow, placed
+     - -0.10 ns
+     - -0.04 ns
+   * - global-route estimate
+     - 9.86 m, no overflow
+     - 9.66 m, no overflow
+   * - floorplan check, early sign-off
+     - pass, PARTIAL (best verdict)
+     - pass, PARTIAL (best verdict)
+
+The equiv and structure checks pass on the new synthesized netlist against
+a first placement of it on the 2,070 um core, before the outline was held. The tx_data and scan-output figures in the placement
+reports (-0.92 ns and -27.5 ns) are the forwarded-clock artefact of ideal
+clocks that r13 showed as well.
+
+Supply grid probe
+-----------------
+
+The routed sign-off drop is not yet measured on the new grid. To judge the
+ring before routing, ``r14/ir_probe.tcl`` loads the placed databases of
+both builds, spreads one load over the standard cells by area (0.17 W as
+the solver reports it), feeds VDD from the five pads' bond areas as
+sign-off does, and solves the grid with OpenROAD.
+The load is the same on both, so only the ratio means anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database
+     - worst drop
+     - average drop
+   * - build t (5 um ring, rails into the ring)
+     - 40.0 mV
+     - 34.6 mV
+   * - build v (25 um ring, rails end at the rows)
+     - 27.8 mV
+     - 21.2 mV
+
+The worst drop falls by 30% and the average by 39%. Scaled from the r13
+sign-off figure, that would bring VDD to about 1.5%, which still has to be
+shown on the routed chip.
+
+Metal2 density
+--------------
+
+The DRC of the r13 GDS after the ECO ran to its end (11,398 s) and found
+only Metal2 density: 33.04% over the die against 35% (M2.j) and five
+800 um windows in the core centre at 21.2% to 22.8% against 25% (M2Fil.h).
+A map of the GDS in 281 um squares shows why. The core interior carries
+17% to 20% of routed Metal2, and the fill adds 0% to 7% there, because the
+gaps between vertical Metal2 routes are mostly narrower than the 1.84 um
+that a 1.0 um fill piece with its 0.42 um spaces needs. The fill is not
+changed in this run. Metal2 straps in the core grid, under the TopMetal1
+straps, would add about 5% there and are the next thing to try.
+
+Not done
+--------
+
+- The clock tree and global route of build v were started at the end of
+  this session; routing, the ECO, sign-off, DRC and LVS of 7c1cdf6 have not
+  run, so every routed figure in the README is still r13's.
+- The rtl check of the new netlist was started on the placed database and
+  had not ended when this record was written.

@@ -18,11 +18,15 @@ to the sealed and filled GDS on its outline (core 2,100 um, die 2,810 um
 square, 7,896,100 um2), with an ECO and sign-off (run r13). Setup at the
 slow corner misses by 0.73 ns on the MBIST data paths to the banks, static
 IR drop on VDD is 2.11%, the via stacks where the rails meet the ring carry
-up to 11.6 times their current limit, Metal2 density is under its minimum,
-and the
-synthesized netlist is 94 cells over the size limit. The figures below come
-from r13 (RTL 4c0af12, flow of 8b1dad9) unless the run column says
-otherwise.
+up to 11.6 times their current limit, and Metal2 density is under its
+minimum. The figures below come from r13 (RTL 4c0af12, flow of 8b1dad9)
+unless the run column says otherwise.
+
+Since r13 the RTL gives each bank its own MBIST write-value flop, synthesis
+removes the logic behind tied and unread ports (93,394 cells, inside the
+size limit), and the supply ring is five times wider with the rails no
+longer tied into it (7c1cdf6). Run r14 has taken this through placement
+only, so the routed figures below are still those of r13.
 
 ## Targets
 
@@ -40,7 +44,8 @@ otherwise.
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,367 or 1,368 flops); four-state reset check passes | r13 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 55.23% after the ECO | r13 |
 | global route | no overflow | 0 | r13 |
-| DRC | kit deck clean | Metal2 density 33.05% against 35% (global and six windows in the core centre); front, wells and five extra decks clean; the rest had not ended | r13 |
+| DRC | kit deck clean | only Metal2 density fails: 33.04% against 35% over the die, and five 800 um windows in the core centre at 21.2% to 22.8% against 25%; every other rule clean (GDS after the ECO) | r13 |
+| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | 93,394 (r13: 96,094) | r14 |
 | LVS | clean | passes, before and after the ECO | r13 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | r13 |
@@ -95,21 +100,23 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Setup at the slow corner misses by 0.727 ns (113 endpoints). One MBIST
-  register drives the BIST_DIN pins of all eleven banks through a buffer
-  tree about twenty stages deep, and a copy of it next to each bank needs
-  an RTL change.
-- Static IR drop on VDD is 2.11% against 1.6%, most of it between the five
-  supply pads and the core. At 1.25 times the workload's currents the via
-  stacks from the core rails into the ring on the east side carry up to
-  11.6 times 70% of the LEF limit (`scripts/current_density_check.py`).
+- Setup at the slow corner misses by 0.727 ns (113 endpoints) in r13. One
+  MBIST register drove the BIST_DIN pins of all eleven banks through a
+  buffer tree about twenty stages deep. Since 7c1cdf6 each bank has its own
+  flop, which is placed (r14) but not yet routed or signed off.
+- Static IR drop on VDD is 2.11% against 1.6% in r13, most of it along
+  the ring between the five supply pads. At 1.25 times the workload's
+  currents the via stacks from the core rails into the ring on the east
+  side carry up to 11.6 times 70% of the LEF limit
+  (`scripts/current_density_check.py`). Since 7c1cdf6 the ring is 25 um
+  wide and the rails end at the rows; a probe on the placed grids gives
+  30% less worst drop (r14), and the routed chip has not been measured.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
-- Sign-off DRC finds Metal2 density at 33.05% against 35%; the fill cannot
-  reach it between the routes in the core centre.
-- The synthesized netlist holds 96,094 cells, buffers and ties aside,
-  against the 96,000 that the size check allows; utilization after the ECO
-  is 55.23% against 52%.
+- Sign-off DRC finds Metal2 density at 33.04% against 35%, and under 25% in
+  five windows of the core centre, where the routed Metal2 leaves gaps too
+  narrow for fill.
+- Utilization after the ECO is 55.23% against 52% (r13).
 - Clock skew with the SRAM clock pins is 0.916 ns, set by the banks' clock
   gates; one bank output drives 66.47 fF against its 64 fF limit.
 - The rtl check passes with the registers that synthesis merged or recoded
