@@ -64,8 +64,11 @@ Results at placement
      - pass, PARTIAL (best verdict)
      - pass, PARTIAL (best verdict)
 
-The equiv and structure checks pass on the new synthesized netlist against
-a first placement of it on the 2,070 um core, before the outline was held. The tx_data and scan-output figures in the placement
+The equiv, structure and rtl checks pass on the new synthesized netlist
+against a first placement of it on the 2,070 um core, before the outline
+was held. The rtl check needed no new ``[[retimed]]`` entry for the removed
+logic or the bank copies, and 1,538 of its 34,804 points rest on random
+cycles (1,312 in r13). The tx_data and scan-output figures in the placement
 reports (-0.92 ns and -27.5 ns) are the forwarded-clock artefact of ideal
 clocks that r13 showed as well.
 
@@ -96,6 +99,16 @@ The worst drop falls by 30% and the average by 39%. Scaled from the r13
 sign-off figure, that would bring VDD to about 1.5%, which still has to be
 shown on the routed chip.
 
+``scripts/current_density_check.py`` read the probe's VDD currents of both
+builds (its VSS lines are not meaningful here, since only VDD was solved).
+On build t the rail stacks at the east ring read 36.8 times the allowed
+value, where the r13 sign-off read 11.6, so the probe's load weighs that
+spot about three times as heavily. On build v those stacks are gone. The
+worst Via1 to Via3 arrays (the rails' stacks under the straps) read 2.1
+times and TopVia1 1.5 times under the same load, and Metal1 drops from 4.8
+to 0.47 times. Whether the arrays pass under the workload's currents is for
+the routed sign-off.
+
 Metal2 density
 --------------
 
@@ -109,11 +122,19 @@ that a 1.0 um fill piece with its 0.42 um spaces needs. The fill is not
 changed in this run. Metal2 straps in the core grid, under the TopMetal1
 straps, would add about 5% there and are the next thing to try.
 
+Next grid change
+----------------
+
+Two findings point at the same change. The rails' stacks under the
+TopMetal1 straps carry each rail's current over 75.6 um with five cuts a
+layer, and the core centre lacks about 4% of Metal2. Metal2 straps under
+the TopMetal1 straps at half the present pitch would add Metal2 where the
+fill cannot reach and double the number of rail stacks. Their effect on
+Metal2 routing must be judged at global route before they are adopted.
+
 Not done
 --------
 
 - The clock tree and global route of build v were started at the end of
   this session; routing, the ECO, sign-off, DRC and LVS of 7c1cdf6 have not
   run, so every routed figure in the README is still r13's.
-- The rtl check of the new netlist was started on the placed database and
-  had not ended when this record was written.

@@ -120,7 +120,8 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 - Clock skew with the SRAM clock pins is 0.916 ns, set by the banks' clock
   gates; one bank output drives 66.47 fF against its 64 fF limit.
 - The rtl check passes with the registers that synthesis merged or recoded
-  listed under `[[retimed]]`; 1,312 of its points rest on random cycles.
+  listed under `[[retimed]]`; 1,312 of its points rest on random cycles
+  (1,538 on the netlist of 7c1cdf6, r14).
 - Eight mutants survive, each with its reason in the plan's verification
   section. One of them (the address generator's bank enable stuck at 0) is
   caught in RTL simulation by the bank wrappers' assertions, which the
