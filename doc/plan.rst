@@ -378,9 +378,19 @@ The bench reports the largest ``iteration_cycles`` of a run as the figure
 ``bench_max_iteration_cycles``, which must stay at or below 1,400. The units
 have benches of their own in ``tests/units``.
 
-The mutation check of sign-off passes on the RTL of 57b9b03 (27 of 30
-mutants caught over all modules, 15 of 20 in control logic, in ``make
-bench``). Eight survive, and we list them as known weaknesses of the bench:
+The mutation check of sign-off passes on the RTL of 7c1cdf6 with 28 of 30
+mutants caught over all modules and 15 of 20 in control logic (run r14).
+Six of its seven survivors are of the kinds below (the reset of
+``late_choice``, the load of ``readd_pending``, the dx chain's y read, the
+transmit state after a dry frame and both receive-FIFO survivors). The
+seventh holds the test ``lane_tau[l] == 7'd71`` at 0 in the update of a
+lane's tail in the sequencer. It can only matter when a lane's next group
+reaches its last cycle while the tail of the group before is still
+counting, and no run has been shown to reach that case. It is not yet
+analysed, and it needs a directed test.
+
+On the RTL of 57b9b03 the check caught 27 of 30 and 15 of 20. Eight
+survived, and we list them as known weaknesses of the bench:
 
 * Four change nothing that a port can show: the reset of ``late_choice``
   (reloaded from reset-held stages on every edge of a reset that lasts at

@@ -48,7 +48,7 @@ only, so the routed figures below are still those of r13.
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | 93,394 (r13: 96,094) | r14 |
 | LVS | clean | passes, before and after the ECO | r13 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 | r13 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (7c1cdf6); 27 of 30, 15 of 20 in r13 | r14 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -122,10 +122,13 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 - The rtl check passes with the registers that synthesis merged or recoded
   listed under `[[retimed]]`; 1,312 of its points rest on random cycles
   (1,538 on the netlist of 7c1cdf6, r14).
-- Eight mutants survive, each with its reason in the plan's verification
-  section. One of them (the address generator's bank enable stuck at 0) is
-  caught in RTL simulation by the bank wrappers' assertions, which the
-  mutation check does not run.
+- Seven mutants survive on 7c1cdf6 (28 of 30 and 15 of 20 caught, r14).
+  Six are of kinds analysed in the plan's verification section; the
+  seventh (the tau-71 test in a lane's tail update) has no directed test
+  yet. On 57b9b03 eight survived, each with its reason in that section.
+  One of them (the address generator's bank enable stuck at 0) is caught
+  in RTL simulation by the bank wrappers' assertions, which the mutation
+  check does not run.
 - The locked `top_layer` limit counts the 31 signal ports, whose bond pads
   lie on TopMetal2, as signal routing above Metal5.
 - The periodic rebuild of the factors (design review S2) is not built.
