@@ -384,10 +384,13 @@ Six of its seven survivors are of the kinds below (the reset of
 ``late_choice``, the load of ``readd_pending``, the dx chain's y read, the
 transmit state after a dry frame and both receive-FIFO survivors). The
 seventh holds the test ``lane_tau[l] == 7'd71`` at 0 in the update of a
-lane's tail in the sequencer. It can only matter when a lane's next group
-reaches its last cycle while the tail of the group before is still
-counting, and no run has been shown to reach that case. It is not yet
-analysed, and it needs a directed test.
+lane's tail in the sequencer. It can only matter when a lane's group ends
+while the tail of its group before is still counting. The deal schedule
+steps 16, 16 and 40 cycles round the three lanes, so a lane gets a group at
+most every 72 cycles, each group ends 71 cycles after its deal, and a tail
+counts for five. Two ends on one lane are therefore at least 72 cycles
+apart and the guard never acts. This argument has not been checked by a
+proof tool, and no directed test covers the guard.
 
 On the RTL of 57b9b03 the check caught 27 of 30 and 15 of 20. Eight
 survived, and we list them as known weaknesses of the bench:

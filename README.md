@@ -124,8 +124,9 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   (1,538 on the netlist of 7c1cdf6, r14).
 - Seven mutants survive on 7c1cdf6 (28 of 30 and 15 of 20 caught, r14).
   Six are of kinds analysed in the plan's verification section; the
-  seventh (the tau-71 test in a lane's tail update) has no directed test
-  yet. On 57b9b03 eight survived, each with its reason in that section.
+  seventh (the tau-71 test in a lane's tail update) guards a case that the
+  deal schedule rules out, by an argument in the plan that no proof tool
+  has checked. On 57b9b03 eight survived, each with its reason in that section.
   One of them (the address generator's bank enable stuck at 0) is caught
   in RTL simulation by the bank wrappers' assertions, which the mutation
   check does not run.
