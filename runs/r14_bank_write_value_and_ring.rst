@@ -2,7 +2,7 @@ r14 Bank write-value flops, hierarchy-wide synthesis clean-up and a wide supply 
 =====================================================================================
 
 This run takes 7c1cdf6 and the frozen outline (core 2,100 um, die 2,810 um)
-from synthesis through placement (build v). It answers three misses of the
+from synthesis through global route (build v). It answers three misses of the
 r13 sign-off, each with a change found from its report:
 
 - Setup missed by 0.727 ns on 113 endpoints, every one a BIST_DIN pin fed by
@@ -72,6 +72,19 @@ cycles (1,312 in r13). The tx_data and scan-output figures in the placement
 reports (-0.92 ns and -27.5 ns) are the forwarded-clock artefact of ideal
 clocks that r13 showed as well.
 
+Global route
+------------
+
+The tree and the global-route stage of build v ended in 60 minutes
+(``r14/global_route.txt``). Global routing has no overflow (Metal2 56%,
+Metal3 52% of the derated tracks, 10.53 m), and three rounds of antenna
+repair leave four nets for the detailed router's repair. The stage's report,
+with both corners in one session, reads -0.75 ns on clk. The BIST_DIN
+paths that set r13's -1.33 ns at the same stage are gone from the worst
+list. The worst paths now end on ``u_mbist/fail``, from the banks' read
+registers through the 16-to-1 read mux and the 64-bit compare, which is the
+next MBIST path to pipeline if the extracted slack keeps it negative.
+
 Supply grid probe
 -----------------
 
@@ -135,6 +148,6 @@ Metal2 routing must be judged at global route before they are adopted.
 Not done
 --------
 
-- The clock tree and global route of build v were started at the end of
-  this session; routing, the ECO, sign-off, DRC and LVS of 7c1cdf6 have not
-  run, so every routed figure in the README is still r13's.
+- Detailed routing, the ECO, sign-off, DRC and LVS of 7c1cdf6 have not
+  run, so every routed figure in the README is still r13's. The global-route
+  database of build v is the start for them.

@@ -25,8 +25,8 @@ unless the run column says otherwise.
 Since r13 the RTL gives each bank its own MBIST write-value flop, synthesis
 removes the logic behind tied and unread ports (93,394 cells, inside the
 size limit), and the supply ring is five times wider with the rails no
-longer tied into it (7c1cdf6). Run r14 has taken this through placement
-only, so the routed figures below are still those of r13.
+longer tied into it (7c1cdf6). Run r14 has taken this through global route
+(no overflow) only, so the routed figures below are still those of r13.
 
 ## Targets
 
