@@ -2,7 +2,8 @@ r14 Bank write-value flops, hierarchy-wide synthesis clean-up and a wide supply 
 =====================================================================================
 
 This run takes 7c1cdf6 and the frozen outline (core 2,100 um, die 2,810 um)
-from synthesis through global route (build v). It answers three misses of the
+from synthesis to a routed and filled GDS (build v), with a sign-off subset
+before any ECO. It answers three misses of the
 r13 sign-off, each with a change found from its report:
 
 - Setup missed by 0.727 ns on 113 endpoints, every one a BIST_DIN pin fed by
@@ -85,6 +86,48 @@ list. The worst paths now end on ``u_mbist/fail``, from the banks' read
 registers through the 16-to-1 read mux and the 64-bit compare, which is the
 next MBIST path to pipeline if the extracted slack keeps it negative.
 
+Routed chip before the ECO
+--------------------------
+
+Detailed routing of build v ended with no violations (8.11 m, 38 diodes),
+and the final views and the filled GDS followed (``r14/layout.png``). A
+sign-off subset ran on it before any ECO (``r14/routed_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, before the ECO
+     - r13
+     - r14
+   * - setup, slow
+     - -1.164 ns
+     - -0.367 ns, 42 endpoints, 5.77 ns in all
+   * - hold, slow and fast
+     - -0.23 ns (20 bank data)
+     - -0.125 ns (1) and -0.035 ns (6), bank data and address
+   * - static IR drop, VDD
+     - 2.11%
+     - 1.48% (17.8 mV), passes 1.6%
+   * - power at typical
+     - 168 mW
+     - 164 mW
+   * - clock-pin slew at typical
+     - 236 ps
+     - 255 ps on 4 of 10,696 pins
+   * - bank pins over their limits
+     - 8 slew, 2 load
+     - 2 slew (``u_vec`` BIST_ADDR[0], 0.625 ns), 1 load (``u_vec`` B_DOUT[1], 69.2 fF)
+
+The write-value copies worked. All 42 setup misses now end on
+``u_mbist/fail`` and start at the banks' read registers, which is the
+compare named above. IR drop passes with the wide ring. The clock-pin slew
+and hold misses are of the kinds that the ECO mended in r13.
+
+The routing check finds one short of VDD to VSS on TopMetal1 at
+(309.0, 349.2) um, in the south-west corner of the ring outside the core.
+It is new with the 25 um ring and has not been looked into. It must be
+found and fixed in the grid script before this chip can be used.
+
 Supply grid probe
 -----------------
 
@@ -148,6 +191,7 @@ Metal2 routing must be judged at global route before they are adopted.
 Not done
 --------
 
-- Detailed routing, the ECO, sign-off, DRC and LVS of 7c1cdf6 have not
-  run, so every routed figure in the README is still r13's. The global-route
-  database of build v is the start for them.
+- The ECO, the rest of the sign-off (DRC, LVS, equiv, rtl on the routed
+  netlist, gatesim, crossings) and the own checks (current density, clock
+  skew, utilization, gate-level runs) have not run on build v.
+- The VDD to VSS short on TopMetal1 is not understood or fixed.

@@ -137,10 +137,10 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 55.23% of the free core after the ECO
    * - :doc:`r14_bank_write_value_and_ring`
      - 7c1cdf6 (RTL and flow), with the frozen outline of the commit that adds this record
-     - global route
-     - -0.04 (clk paths, placement, slow); -0.75 at global route (MBIST fail compare, two corners)
-     - -7.59 (placement report, tx_data included); -41.4 at global route
-     - -0.13 at global route (two corners)
+     - final views and filled GDS, sign-off subset before the ECO
+     - -0.367 (sign-off, slow, before the ECO; MBIST fail compare)
+     - -5.77 (sign-off, slow, before the ECO)
+     - -0.125 (slow), -0.035 (fast), before the ECO
      - 0
-     - not routed; r13 after the ECO: Metal2 density only
+     - 0 (router); sign-off routing: one VDD-VSS short on TopMetal1 at the ring; DRC not run (r13 after the ECO: Metal2 density only)
      - core 2,100 um, 48.4% placed, 93,394 logic cells

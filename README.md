@@ -25,20 +25,23 @@ unless the run column says otherwise.
 Since r13 the RTL gives each bank its own MBIST write-value flop, synthesis
 removes the logic behind tied and unread ports (93,394 cells, inside the
 size limit), and the supply ring is five times wider with the rails no
-longer tied into it (7c1cdf6). Run r14 has taken this through global route
-(no overflow) only, so the routed figures below are still those of r13.
+longer tied into it (7c1cdf6). Run r14 has routed and filled this chip and run
+part of the sign-off before any ECO: setup -0.367 ns (all on the MBIST read
+compare), IR drop 1.48%, and one VDD-VSS short on TopMetal1 at the corner
+of the new ring that is not yet fixed. Figures that r14 has not measured
+are r13's.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.727 ns after the ECO (113 endpoints, MBIST write value to BIST_DIN); typical +2.15 ns, fast passes | r13 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.367 ns before any ECO (42 endpoints, MBIST read compare); typical +2.46 ns, fast passes. r13: -0.727 ns after its ECO | r14 |
 | hold, slow and fast | >= 0 with 50 ps | passes at every corner after the ECO, link outputs and shift mode included | r13 |
 | recovery and removal | >= 0 | pass | r13 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
 | clock insertion from the pad | <= 3.5 ns | 3.488 ns (`u_qeven` clock pins) | r13 |
 | clock skew, SRAM pins included | <= 0.7 ns | 0.916 ns (`u_reven` 2.572 ns to `u_qeven` 3.488 ns) | r13 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 2.11%, VSS 1.49% at 1.0 x (168 mW at typical) | r13 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 1.48% (17.8 mV) at 1.0 x, 164 mW at typical, before any ECO; r13: VDD 2.11% | r14 |
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | worst via array 11.6 times the allowed value, at the rails' via stacks into the ring on the east side; straps under 0.3 | r13 |
 | MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r13 |
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,367 or 1,368 flops); four-state reset check passes | r13 |
@@ -104,13 +107,15 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   MBIST register drove the BIST_DIN pins of all eleven banks through a
   buffer tree about twenty stages deep. Since 7c1cdf6 each bank has its own
   flop, which is placed (r14) but not yet routed or signed off.
-- Static IR drop on VDD is 2.11% against 1.6% in r13, most of it along
-  the ring between the five supply pads. At 1.25 times the workload's
+- Static IR drop on VDD was 2.11% against 1.6% in r13, most of it along
+  the ring between the five supply pads; with the 25 um ring r14 reads
+  1.48% and passes. At 1.25 times the workload's
   currents the via stacks from the core rails into the ring on the east
   side carry up to 11.6 times 70% of the LEF limit
-  (`scripts/current_density_check.py`). Since 7c1cdf6 the ring is 25 um
-  wide and the rails end at the rows; a probe on the placed grids gives
-  30% less worst drop (r14), and the routed chip has not been measured.
+  (`scripts/current_density_check.py`). Since 7c1cdf6 the rails end at
+  the rows; the current density of r14 has not been read yet.
+- The 25 um ring of r14 has one VDD-VSS short on TopMetal1 in its
+  south-west corner, found by the sign-off routing check and not yet fixed.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
 - Sign-off DRC finds Metal2 density at 33.04% against 35%, and under 25% in
