@@ -913,9 +913,11 @@ to widen if the current map needs more room.
 The first routed chips (r11, r13) dropped 2.11% on VDD, most of it along the
 5 um ring between the five pads, and the Metal1 rails, which then ran on into
 the ring, carried ring current in parallel with the straps through their via
-stacks at the ring's edge (11.6 times the cut limit). From r14 the ring is
-25 um wide on each layer, 5 um apart as TM2.bR asks of lines over 5 um, and
-the rails end at the rows, so that every rail is fed from the straps alone. The logic current and its map
+stacks at the ring's edge (11.6 times the cut limit). From r14 the rails end
+at the rows, so that every rail is fed from the straps alone. The ring is
+as wide as the 35 um between the pad cells and the core allows, 11.5 um on
+each layer and 5 um apart as TM2.bR asks of lines over 5 um. A 25 um ring
+in r14 lay over the pad cells and shorted to their supply bus. The logic current and its map
 come from the activity of ``+test=workload``, scaled to one operation per lane
 and one read and one write per factor bank each cycle, in the first full pass.
 

@@ -18,10 +18,11 @@ global_connect
 # CORE GRID
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-# Five supply pads feed the whole core, so the ring is made wide enough to
-# carry each pad's current along the core edge. Rings wider than 5 um need
-# 5 um between them over long runs (TM2.bR).
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 25.0 -spacings 5.0 \
+# Five supply pads feed the whole core, so the ring is made as wide as the
+# 35 um between the pad cells and the core allows. Rings wider than 5 um
+# need 5 um between them over long runs (TM2.bR). Two 25 um rings ran into
+# the pad cells and shorted VDD to their VSS bus (r14).
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 11.5 -spacings 5.0 \
     -core_offsets 4.5 -connect_to_pads
 # The rails end at the rows. Joined to the ring, they carried the ring's
 # current in parallel with the straps and broke the via limits at its edge.

@@ -124,9 +124,14 @@ compare named above. IR drop passes with the wide ring. The clock-pin slew
 and hold misses are of the kinds that the ECO mended in r13.
 
 The routing check finds one short of VDD to VSS on TopMetal1 at
-(309.0, 349.2) um, in the south-west corner of the ring outside the core.
-It is new with the 25 um ring and has not been looked into. It must be
-found and fixed in the grid script before this chip can be used.
+(309.0, 349.2) um, where the outer (VDD) ring crosses the west I/O filler
+``IO_FILL_IO_WEST_0_0``. The pad cells end 35 um outside the core, and two
+25 um rings with their 4.5 um offset and 5 um space reach 59.5 um out, so
+the ring lies over the pad cells on every side. The grid script now draws
+11.5 um rings, and its stage alone, run on the scan database of build v,
+puts the ring between 322.7 and 2,487.2 um, 2.7 um clear of the pad cells
+on both sides. This ring has not been routed or measured. The 1.48% drop
+above belongs to the 25 um ring, so the narrower ring will drop more.
 
 Supply grid probe
 -----------------
@@ -194,4 +199,5 @@ Not done
 - The ECO, the rest of the sign-off (DRC, LVS, equiv, rtl on the routed
   netlist, gatesim, crossings) and the own checks (current density, clock
   skew, utilization, gate-level runs) have not run on build v.
-- The VDD to VSS short on TopMetal1 is not understood or fixed.
+- The 11.5 um ring that clears the pad cells has been drawn by the grid
+  stage only; routing, IR drop and the routing check have not run on it.

@@ -27,8 +27,8 @@ removes the logic behind tied and unread ports (93,394 cells, inside the
 size limit), and the supply ring is five times wider with the rails no
 longer tied into it (7c1cdf6). Run r14 has routed and filled this chip and run
 part of the sign-off before any ECO: setup -0.367 ns (all on the MBIST read
-compare), IR drop 1.48%, and one VDD-VSS short on TopMetal1 at the corner
-of the new ring that is not yet fixed. Figures that r14 has not measured
+compare), IR drop 1.48%, and one VDD-VSS short where the new ring ran
+over the pad cells, now narrowed in the grid script but not yet rerun. Figures that r14 has not measured
 are r13's.
 
 ## Targets
@@ -114,8 +114,10 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   side carry up to 11.6 times 70% of the LEF limit
   (`scripts/current_density_check.py`). Since 7c1cdf6 the rails end at
   the rows; the current density of r14 has not been read yet.
-- The 25 um ring of r14 has one VDD-VSS short on TopMetal1 in its
-  south-west corner, found by the sign-off routing check and not yet fixed.
+- The 25 um ring of r14 ran over the pad cells, and the sign-off routing
+  check found a VDD-VSS short there. The grid script now draws 11.5 um
+  rings that clear the pad cells, which no routed run has checked yet, and
+  the 1.48% drop of r14 belongs to the wider ring.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
 - Sign-off DRC finds Metal2 density at 33.04% against 35%, and under 25% in
