@@ -183,6 +183,17 @@ that a 1.0 um fill piece with its 0.42 um spaces needs. The fill is not
 changed in this run. Metal2 straps in the core grid, under the TopMetal1
 straps, would add about 5% there and are the next thing to try.
 
+Bank-edge antennas
+------------------
+
+The stricter copy of the kit's antenna deck from the closing notes of the
+sign-off help (a driver that only a higher metal joins no longer counts)
+ran to its end on the GDS of r13 after the ECO, on four threads. It marks
+one net, whose two gate inputs sit at (568.6, 1936.5 to 1939.0) um, with a
+cumulative Metal1 to Metal3 ratio of 247 against 200 and no diode. That is
+above the 220 that may stand, so the net needs a diode or a jumper in the
+next ECO. The GDS of r14 has not been run through this deck.
+
 Next grid change
 ----------------
 
