@@ -103,29 +103,50 @@ module mbist (
 
     // READ CHECK
     // Read data returns two cycles after the access, and the port is held
-    // through the gap between ports until the last read is checked.
+    // through the gap between ports until the last read is registered. The
+    // selected word is registered once more inside the engine, so that the
+    // port mux and the 64-bit compare lie in separate cycles; the macro mask
+    // and the bounds width travel with it.
     logic        check_first;
     logic        check_second;
+    logic        check_third;
     logic        expect_first;
     logic        expect_second;
+    logic        expect_third;
+    logic        wide_third;
+    logic [10:0] macro_third;
+    logic [63:0] read_held;
     logic [63:0] expected;
     logic        mismatch;
 
-    assign expected = {(port == WIDE_PORT) ? {32{expect_second}} : 32'd0, {32{expect_second}}};
-    assign mismatch = check_second & (bist_rdata != expected);
+    assign expected = {wide_third ? {32{expect_third}} : 32'd0, {32{expect_third}}};
+    assign mismatch = check_third & (read_held != expected);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_first <= 1'b0;
             check_second <= 1'b0;
+            check_third <= 1'b0;
             expect_first <= 1'b0;
             expect_second <= 1'b0;
+            expect_third <= 1'b0;
+            wide_third <= 1'b0;
+            macro_third <= '0;
         end else begin
             check_first <= (state == RUN) & bist_ren;
             check_second <= check_first;
+            check_third <= check_second;
             expect_first <= ~element[0];
             expect_second <= expect_first;
+            expect_third <= expect_second;
+            wide_third <= port == WIDE_PORT;
+            macro_third <= port_macro;
         end
+    end
+
+    // The held word has no reset: it is read only when check_third is 1.
+    always_ff @(posedge clk) begin
+        read_held <= bist_rdata;
     end
 
     // CONTROL
@@ -164,7 +185,7 @@ module mbist (
             end
 
             if (mismatch) begin
-                fail <= fail | port_macro;
+                fail <= fail | macro_third;
             end
 
             unique case (state)
