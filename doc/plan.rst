@@ -812,12 +812,28 @@ follow-pins.
    * - Metal5
      - straps across the macros
      - 4 um, a VDD and VSS pair every 20 um
+   * - Metal2
+     - vertical straps under the TopMetal1 straps, over the rows only
+     - 2.2 um every 75.6 um a rail (from r15)
    * - Metal1
      - follow-pins
      - 0.44 um, from the cells
 
 The straps cover 6% of each top layer, so metal fill must bring TopMetal1 and
 TopMetal2 up to their 25% minimum density.
+
+Metal2 is the one routing layer whose density the fill could not bring up:
+the DRC of r13 read 33.04% over the die against 35% (M2.j) and 21.2% to
+22.8% in five 800 um windows of the core centre against 25% (M2Fil.h), where
+routed Metal2 covers 17% to 20% and the gaps between wires are mostly too
+narrow for a fill shape. From r15 a Metal2 strap of each rail lies under each
+TopMetal1 strap over the rows. There the rail-to-strap via stacks already
+stop every upright Metal2 track at each rail, so the straps cost the router
+little; they join the stacks' Metal2 and add about 5.8% Metal2 over the cell
+area. Each strap carries a placement blockage of its own outline, since a cell
+under it could not reach its Metal1 pins, which takes 5.8% of the row area.
+The grid script draws these straps itself, because pdngen drops a stripe that
+no via joins and would join two parallel straps along their whole length.
 
 Limits
 ~~~~~~

@@ -175,7 +175,11 @@ MBIST engine
    * - ``bist_port[3:0]``, ``bist_rdata[63:0]``
      - out, in
      - the core returns the registered read data of port ``bist_port`` two
-       cycles after the access, with the upper half zero for 32-bit ports
+       cycles after the access, with the upper half zero for 32-bit ports;
+       the engine registers it once more and compares it in the next cycle,
+       with the macro mask and the bounds width held alongside, so the read
+       mux and the 64-bit compare lie in separate cycles (r14 failed setup on
+       this path by 0.367 ns before the ECO)
    * - ``done``, ``running``, ``fail[10:0]``
      - out
      - status, as in :doc:`interface`

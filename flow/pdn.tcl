@@ -74,4 +74,69 @@ foreach name $macros {
     puts [format "%-28s Via4 cuts VDD %5d  VSS %5d" $name $macro_cuts($name,VDD) $macro_cuts($name,VSS)]
 }
 
+# METAL2 STRAPS
+# Metal2 straps lie under the TopMetal1 straps over the rows, where the
+# rail-to-strap via stacks already stop every upright Metal2 track at each
+# rail; they join the stacks' Metal2 and raise Metal2 density by about 5.8% of
+# the cell area, which the fill alone could not (r13: 33.04% global against
+# 35%, 800 um windows down to 21.2% against 25%). pdngen drops a stripe that
+# no via joins and would join two parallel straps along their whole length,
+# so the straps are drawn here, one for each run of rows that spans the strap.
+# A cell under a strap could not reach its Metal1 pins, so each strap also
+# carries a placement blockage of its own outline.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set core [$block getCoreArea]
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+}
+set rows [lsort -integer -index 0 $rows]
+set straps 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set columns {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getTechLayer] ne $topmetal1} continue
+            if {[$shape getDY] < 4 * [$shape getDX]} continue
+            if {[$shape xMin] < [$core xMin] || [$shape xMax] > [$core xMax]} continue
+            lappend columns [list [$shape xMin] [$shape xMax] $swire]
+        }
+    }
+    foreach column $columns {
+        lassign $column x1 x2 swire
+        set start -1
+        set end -1
+        foreach row $rows {
+            lassign $row y1 y2 rx1 rx2
+            set spans [expr {$rx1 <= $x1 && $rx2 >= $x2}]
+            if {$spans && $start >= 0 && $y1 == $end} {
+                set end $y2
+                continue
+            }
+            if {$start >= 0} {
+                odb::dbSBox_create $swire $metal2 $x1 $start $x2 $end STRIPE
+                odb::dbBlockage_create $block $x1 $start $x2 $end
+                incr straps
+                set start -1
+            }
+            if {$spans} {
+                set start $y1
+                set end $y2
+            }
+        }
+        if {$start >= 0} {
+            odb::dbSBox_create $swire $metal2 $x1 $start $x2 $end STRIPE
+            odb::dbBlockage_create $block $x1 $start $x2 $end
+            incr straps
+        }
+    }
+}
+if {$straps == 0} {
+    error "no Metal2 strap drawn"
+}
+puts "Metal2 straps with placement blockages: $straps"
+
 write_db $::env(RESULTS_DIR)/4_pdn.odb
