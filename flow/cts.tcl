@@ -128,43 +128,53 @@ set register_arrivals [lsort -real $register_arrivals]
 set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 puts [format "register clock arrival, median %.3f ns of %d pins" [expr {$target * 1e9}] [llength $register_arrivals]]
 
+# The gate's own delay is measured on the nearest leaf first; a far tap
+# brings a slower edge to the gate, so a second pass measures the delay again
+# on the tap that the first pass chose and chooses once more. In r14 the
+# gates of u_rodd and u_bounds found no early net within 300 um, and u_rodd's
+# nearest trunk buffer with room stood 320 um off, so u_rodd ended 0.77 ns
+# after the earliest register at sign-off.
 set wire_delay 0.4e-12
 set reach [expr {$::env(CTS_BANK_TAP_REACH) * [$block getDbUnitsPerMicron]}]
-foreach entry $gates {
-    lassign $entry inst root
-    lassign [$inst getLocation] x y
-    set bank [bank_arrival $inst]
-    if {$bank < -1e29} {
-        error "no bank clock pin found behind [$inst getName]"
-    }
-    set gate_delay [expr {$bank - [late_arrival [get_pins [$inst getName]/CLK]]}]
-    set best ""
-    set best_error 1e30
-    foreach candidate [tree_nets $block $root] {
-        lassign $candidate net loads leaf
-        if {$loads >= 8 && $net ne [[$inst findITerm CLK] getNet]} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set distance [driver_distance $net $x $y]
-        if {$distance > $reach && $net ne [[$inst findITerm CLK] getNet]} continue
-        set driver_arrival [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-        set predicted [expr {$driver_arrival + $gate_delay + $wire_delay * $distance / 1000.0}]
-        set error [expr {abs($predicted - $target)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
-            set best_distance $distance
-            set best_predicted $predicted
+foreach pass {1 2} {
+    foreach entry $gates {
+        lassign $entry inst root
+        lassign [$inst getLocation] x y
+        set bank [bank_arrival $inst]
+        if {$bank < -1e29} {
+            error "no bank clock pin found behind [$inst getName]"
         }
+        set gate_delay [expr {$bank - [late_arrival [get_pins [$inst getName]/CLK]]}]
+        set best ""
+        set best_error 1e30
+        foreach candidate [tree_nets $block $root] {
+            lassign $candidate net loads leaf
+            if {$loads >= 8 && $net ne [[$inst findITerm CLK] getNet]} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set distance [driver_distance $net $x $y]
+            if {$distance > $reach && $net ne [[$inst findITerm CLK] getNet]} continue
+            set driver_arrival [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+            set predicted [expr {$driver_arrival + $gate_delay + $wire_delay * $distance / 1000.0}]
+            set error [expr {abs($predicted - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+                set best_distance $distance
+                set best_predicted $predicted
+            }
+        }
+        set pin [$inst findITerm CLK]
+        puts [format "pass %d: %s bank clock %.3f ns on %s" $pass [$inst getName] [expr {$bank * 1e9}] [[$pin getNet] getName]]
+        if {$best ne [$pin getNet]} {
+            $pin disconnect
+            $pin connect $best
+        }
+        puts [format "pass %d: %s on %s, %.0f um from its buffer, bank clock predicted %.3f ns" $pass \
+            [$inst getName] [$best getName] [expr {$best_distance / 1000.0}] [expr {$best_predicted * 1e9}]]
     }
-    set pin [$inst findITerm CLK]
-    puts [format "%s bank clock on the nearest leaf %.3f ns" [$inst getName] [expr {$bank * 1e9}]]
-    if {$best ne [$pin getNet]} {
-        $pin disconnect
-        $pin connect $best
-    }
-    puts [format "%s on %s, %.0f um from its buffer, bank clock predicted %.3f ns" \
-        [$inst getName] [$best getName] [expr {$best_distance / 1000.0}] [expr {$best_predicted * 1e9}]]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max

@@ -5,7 +5,7 @@ export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE = 200
 # A bank clock gate may move to a tree net whose buffer stands this far away (um).
-export CTS_BANK_TAP_REACH = 300
+export CTS_BANK_TAP_REACH = 450
 export HOLD_REPAIR_MARGIN = 0.08
 
 # ROUTING STAGES
