@@ -396,7 +396,7 @@ macro after another in table order:
 ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``
 
 with a data background of all zeros and all ones. On a request it parks the
-solver (every functional memory enable low), waits one idle cycle, raises
+solver (every functional memory enable low), waits two idle cycles, raises
 BIST_EN on every macro, waits one more idle cycle and starts. When it ends, when
 the request is withdrawn and when ``trst_n`` is asserted, it stops accessing,
 waits one idle cycle, lowers BIST_EN, waits one more idle cycle and hands the

@@ -45,6 +45,7 @@ module mbist (
     logic       served;        // the present request level has started a run
     logic       complete;
     logic [7:0] address;
+    logic       parked_seen;   // parked in the cycle before
 
     assign bist_addr = address;
     assign bist_din = {64{write_value}};
@@ -149,10 +150,21 @@ module mbist (
         read_held <= bist_rdata;
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parked_seen <= 1'b0;
+        end else begin
+            parked_seen <= parked;
+        end
+    end
+
     // CONTROL
     // The macro datasheet forbids any access in the cycle before and the cycle
-    // after a BIST_EN change. The first parked cycle is the idle cycle ahead of
-    // the rise, and the solver stays parked for one cycle after the fall.
+    // after a BIST_EN change. parked is registered first, since it gathers every
+    // port enable of the core and its wire to the engine failed setup by 0.28 ns
+    // at placement (r15); the solver stays parked once parked rises, so two
+    // idle cycles precede the rise, and it stays parked for one cycle after the
+    // fall.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
@@ -205,7 +217,7 @@ module mbist (
                     if (!request) begin
                         state <= LEAVE;
                         step <= '0;
-                    end else if (parked) begin
+                    end else if (parked_seen) begin
                         state <= ENTER;
                         step <= '0;
                         bist_en <= 1'b1;

@@ -393,7 +393,7 @@ module mbist_tb;
             fail_check($sformatf("%s: %0d ports finished, last port %0d operations", name, ports_finished, operation));
         end
         repeat (20) @(negedge clk);
-        if (rise_cycle != parked_cycle + 1 || first_access_cycle != rise_cycle + 2) begin
+        if (rise_cycle != parked_cycle + 2 || first_access_cycle != rise_cycle + 2) begin
             fail_check($sformatf("%s: parked %0d, BIST_EN rise %0d, first access %0d", name, parked_cycle, rise_cycle, first_access_cycle));
         end
         if (fall_cycle != last_access_cycle + 2 || park_fall_cycle != fall_cycle + 2) begin
