@@ -116,6 +116,33 @@ foreach line [split $limit_report \n] {
         dict set drivers [get_full_name $driver] [list $driver $net]
     }
 }
+# BANK OUTPUTS NEAR THEIR LIMIT
+# The sign-off read u_bounds A_DOUT[32] at 66.47 fF after the ECO of r13,
+# and u_vec B_DOUT[1] at 69.18 fF and B_DOUT[3] at 64.69 fF in r14, against
+# the banks' 64 fF, where this stage's own check had passed them. A bank
+# output whose net carries more than ECO_BANK_OUTPUT_CAP fF gets a buffer next
+# to its pin as well.
+set scene [sta::cmd_scene]
+set bank_outputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1} {
+        error "bank [$inst getName] not found in the timing graph"
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} continue
+        set cap [expr {[$net capacitance $scene max] * 1e15}]
+        if {$cap > $::env(ECO_BANK_OUTPUT_CAP)} {
+            puts [format "%s drives %.2f fF" [get_full_name $pin] $cap]
+            dict set drivers [get_full_name $pin] [list $pin $net]
+            incr bank_outputs
+        }
+    }
+}
+puts "bank outputs over $::env(ECO_BANK_OUTPUT_CAP) fF: $bank_outputs"
+
 set count 0
 dict for {name entry} $drivers {
     lassign $entry driver net
