@@ -32,11 +32,62 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only new and resized cells may move, so every other cell is locked
+# Only new, resized and moved cells may move, so every other cell is locked
 # while the rows are legalized.
 remove_fillers
 global_route -start_incremental
 buffer_bank_clocks $block
+
+# BANK CLOCK BUFFERS NEXT TO THEIR GATES
+# The tree stage puts each bank's clock buffer next to the bank's clock
+# pins, so the gate (sg13g2_slgcp_1; the kit has no stronger clock gate)
+# drives the wire between them alone. In r15 the gate of u_qeven drove
+# 230 um, and its bank clock reached 3.430 ns against 3.104 ns for the
+# latest register and 2.518 ns for the earliest (skew 0.912 ns against
+# 0.7 ns). The buffer of a bank whose clock pins arrive after the latest
+# register, and which stands more than ECO_BANK_BUFFER_REACH um from its
+# gate, moves next to the gate, so that the buf_16 drives the long wire
+# instead. Earlier banks stay, since the move makes a bank earlier still.
+proc latest_arrival {pin} {
+    set worst -1e30
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set worst [expr {max($worst, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return $worst
+}
+sta::worst_slack_cmd max
+set latest_register -1e30
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set latest_register [expr {max($latest_register, [latest_arrival $pin])}]
+}
+puts [format "latest register clock arrival %.3f ns" [expr {$latest_register * 1e9}]]
+set dbu [$block getDbUnitsPerMicron]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match bank_clock_* [leaf_name [$inst getName]]]} continue
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    set bank -1e30
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set bank [expr {max($bank, [latest_arrival $pin])}]
+    }
+    set gate [$driver getInst]
+    lassign [$gate getLocation] gx gy
+    lassign [$inst getLocation] bx by
+    set distance [expr {(abs($gx - $bx) + abs($gy - $by)) / double($dbu)}]
+    if {$bank <= $latest_register || $distance <= $::env(ECO_BANK_BUFFER_REACH)} continue
+    $inst setLocation $gx $gy
+    $inst setPlacementStatus PLACED
+    puts [format "%s (bank clock %.3f ns) moves %.0f um to its gate %s" [$inst getName] [expr {$bank * 1e9}] $distance [$gate getName]]
+    incr moved_buffers
+}
+puts "bank clock buffers moved to their gates: $moved_buffers"
 
 # CLOCK PINS ON UPPER TREE NETS
 # A few registers hang on a net of the tree's upper levels, whose driver
@@ -169,7 +220,7 @@ repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -allow_setup_violati
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
         [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
