@@ -234,12 +234,15 @@ for position in range(0, int(top.dbbox().right / CUT_PITCH) + 2):
     cuts.insert(pya.DBox(-1.0, offset - CUT / 2, top.dbbox().right + 1.0, offset + CUT / 2).to_itype(dbu))
 
 # Metal2 carries little routing and reaches the 35% global minimum only
-# with 4.5 um tiles 0.5 um apart in the open areas.
+# with large tiles in the open areas: 4.58 um tiles 0.42 um apart, the
+# fill-to-fill minimum. With 4.5 um tiles the GDS of r15 read 34.91%
+# (kit density deck), 7,100 um2 of Metal2 short; the larger tile adds about
+# 32,000 um2 on r15's 44,195 tiles.
 # The left-over areas, cut on the grid, go to a scratch layout for tiling.
 scratch = pya.Layout()
 scratch.dbu = dbu
 scratch_top = scratch.create_cell("LEFT")
-big_tiles = {"Metal2": (4.5, 5.0)}
+big_tiles = {"Metal2": (4.58, 5.0)}
 tiling = tiled(0.0)
 for name, layer, space, trans_space in metal_layers[:5]:
     size, step = big_tiles.get(name, (4.0, 5.4))
