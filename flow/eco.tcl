@@ -42,12 +42,14 @@ buffer_bank_clocks $block
 # The tree stage puts each bank's clock buffer next to the bank's clock
 # pins, so the gate (sg13g2_slgcp_1; the kit has no stronger clock gate)
 # drives the wire between them alone. In r15 the gate of u_qeven drove
-# 230 um, and its bank clock reached 3.430 ns against 3.104 ns for the
-# latest register and 2.518 ns for the earliest (skew 0.912 ns against
-# 0.7 ns). The buffer of a bank whose clock pins arrive after the latest
-# register, and which stands more than ECO_BANK_BUFFER_REACH um from its
-# gate, moves next to the gate, so that the buf_16 drives the long wire
-# instead. Earlier banks stay, since the move makes a bank earlier still.
+# 230 um, and its bank clock reached 3.430 ns against 2.518 to 3.104 ns for
+# the registers (skew 0.912 ns against 0.7 ns). The buffer of a bank whose
+# clock pins arrive more than ECO_BANK_CLOCK_LATE ns after the registers'
+# median, and which stands more than ECO_BANK_BUFFER_REACH um from its gate,
+# moves next to the gate, so that the buf_16 drives the long wire instead.
+# Earlier banks stay, since the move makes a bank earlier still. The median
+# leaves out the few register clock pins that this session, with every mode's
+# clock paths, times half a period late.
 proc latest_arrival {pin} {
     set worst -1e30
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -58,12 +60,16 @@ proc latest_arrival {pin} {
     return $worst
 }
 sta::worst_slack_cmd max
-set latest_register -1e30
+set register_arrivals {}
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    set latest_register [expr {max($latest_register, [latest_arrival $pin])}]
+    lappend register_arrivals [latest_arrival $pin]
 }
-puts [format "latest register clock arrival %.3f ns" [expr {$latest_register * 1e9}]]
+set register_arrivals [lsort -real $register_arrivals]
+set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set late_bank [expr {$median + $::env(ECO_BANK_CLOCK_LATE) * 1e-9}]
+puts [format "register clock arrival: median %.3f ns of %d pins, banks after %.3f ns move" \
+    [expr {$median * 1e9}] [llength $register_arrivals] [expr {$late_bank * 1e9}]]
 set dbu [$block getDbUnitsPerMicron]
 set moved_buffers 0
 foreach inst [$block getInsts] {
@@ -81,7 +87,7 @@ foreach inst [$block getInsts] {
     lassign [$gate getLocation] gx gy
     lassign [$inst getLocation] bx by
     set distance [expr {(abs($gx - $bx) + abs($gy - $by)) / double($dbu)}]
-    if {$bank <= $latest_register || $distance <= $::env(ECO_BANK_BUFFER_REACH)} continue
+    if {$bank <= $late_bank || $distance <= $::env(ECO_BANK_BUFFER_REACH)} continue
     $inst setLocation $gx $gy
     $inst setPlacementStatus PLACED
     puts [format "%s (bank clock %.3f ns) moves %.0f um to its gate %s" [$inst getName] [expr {$bank * 1e9}] $distance [$gate getName]]
