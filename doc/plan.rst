@@ -933,7 +933,12 @@ stacks at the ring's edge (11.6 times the cut limit). From r14 the rails end
 at the rows, so that every rail is fed from the straps alone. The ring is
 as wide as the 35 um between the pad cells and the core allows, 11.5 um on
 each layer and 5 um apart as TM2.bR asks of lines over 5 um. A 25 um ring
-in r14 lay over the pad cells and shorted to their supply bus. The logic current and its map
+in r14 lay over the pad cells and shorted to their supply bus. The 11.5 um rings,
+routed in r15, clear the pad cells but meet the pad ring's supply bus only
+through the narrow stubs that ``-connect_to_pads`` draws, and r15 dropped
+7.35% on VDD; each supply pad needs a connection to its ring as wide as the
+pad, checked with the grid probe of r14 (``runs/r14/ir_probe.tcl``) before
+placement. The logic current and its map
 come from the activity of ``+test=workload``, scaled to one operation per lane
 and one read and one write per factor bank each cycle, in the first full pass.
 

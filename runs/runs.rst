@@ -144,3 +144,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - 0 (router); sign-off routing: one VDD-VSS short on TopMetal1 at the ring; DRC not run (r13 after the ECO: Metal2 density only)
      - core 2,100 um, 48.4% placed, 93,394 logic cells
+   * - :doc:`r15_metal2_straps_and_mbist_pipeline`
+     - 4d7be9c (RTL and flow), ECO of f3329b5, fill of 1c2546c after the ECO
+     - final views and filled GDS, sign-off without DRC, LVS, bench and mutants before and after the ECO, own checks after it
+     - -0.704 (sign-off, slow, before the ECO); -0.758 after the ECO (73 endpoints)
+     - -27.17 before the ECO; -11.05 after it
+     - func passes after the ECO; shift -0.890 (scan inputs)
+     - 0
+     - 0 (router, and after the ECO); sign-off DRC not run; kit density deck passes with the new fill
+     - core 2,100 um, 47.9% placed, 53.70% of the free core after the ECO

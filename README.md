@@ -9,49 +9,44 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r13/layout.png" width="320" alt="routed and filled chip, run r13">
+<img src="runs/r15/layout.png" width="320" alt="routed and filled chip, run r15">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
-vector, and since b3cfd83 and 4c0af12 every bench run meets the iteration
-budget (longest 1,354 cycles). That RTL has been taken through every stage
-to the sealed and filled GDS on its outline (core 2,100 um, die 2,810 um
-square, 7,896,100 um2), with an ECO and sign-off (run r13). Setup at the
-slow corner misses by 0.73 ns on the MBIST data paths to the banks, static
-IR drop on VDD is 2.11%, the via stacks where the rails meet the ring carry
-up to 11.6 times their current limit, and Metal2 density is under its
-minimum. The figures below come from r13 (RTL 4c0af12, flow of 8b1dad9)
-unless the run column says otherwise.
-
-Since r13 the RTL gives each bank its own MBIST write-value flop, synthesis
-removes the logic behind tied and unread ports (93,394 cells, inside the
-size limit), and the supply ring is five times wider with the rails no
-longer tied into it (7c1cdf6). Run r14 has routed and filled this chip and run
-part of the sign-off before any ECO: setup -0.367 ns (all on the MBIST read
-compare), IR drop 1.48%, and one VDD-VSS short where the new ring ran
-over the pad cells, now narrowed in the grid script but not yet rerun. Figures that r14 has not measured
-are r13's.
+vector, and every bench run meets the iteration budget (longest 1,354
+cycles). The RTL of 4d7be9c has been taken through every stage to the sealed
+and filled GDS on its outline (core 2,100 um, die 2,810 um square,
+7,896,100 um2), with an ECO and a sign-off without DRC (run r15). Setup at
+the slow corner misses by 0.758 ns on 73 endpoints after the ECO, static IR
+drop on VDD is 7.35% because the supply rings no longer reach the pad cells,
+the via stacks of the rails carry up to 7.9 times their current limit, and
+the rtl check reports the new MBIST read register as different from the RTL
+(cause not found; the MBIST simulation of the final netlist passes). Clock
+skew and insertion now pass, and Metal2 density passes the kit's density
+deck with the fill of 1c2546c. The figures below come from r15 after its
+ECO (RTL 4d7be9c, flow and ECO of f3329b5) unless the run column says
+otherwise.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.367 ns before any ECO (42 endpoints, MBIST read compare); typical +2.46 ns, fast passes. r13: -0.727 ns after its ECO | r14 |
-| hold, slow and fast | >= 0 with 50 ps | passes at every corner after the ECO, link outputs and shift mode included | r13 |
-| recovery and removal | >= 0 | pass | r13 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.758 ns after the ECO (73 endpoints, 11.05 ns in all; a net the ECO rerouted); -0.704 ns before it | r15 |
+| hold, slow and fast | >= 0 with 50 ps | passes in func and mbist at every corner after the ECO; shift mode -0.890 ns on five scan inputs from `rx_data[4]` | r15 |
+| recovery and removal | >= 0 | pass | r15 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
-| clock insertion from the pad | <= 3.5 ns | 3.488 ns (`u_qeven` clock pins) | r13 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.916 ns (`u_reven` 2.572 ns to `u_qeven` 3.488 ns) | r13 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 1.48% (17.8 mV) at 1.0 x, 164 mW at typical, before any ECO; r13: VDD 2.11% | r14 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | worst via array 11.6 times the allowed value, at the rails' via stacks into the ring on the east side; straps under 0.3 | r13 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r13 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,367 or 1,368 flops); four-state reset check passes | r13 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 55.23% after the ECO | r13 |
-| global route | no overflow | 0 | r13 |
-| DRC | kit deck clean | only Metal2 density fails: 33.04% against 35% over the die, and five 800 um windows in the core centre at 21.2% to 22.8% against 25%; every other rule clean (GDS after the ECO) | r13 |
-| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | 93,394 (r13: 96,094) | r14 |
-| LVS | clean | passes, before and after the ECO | r13 |
+| clock insertion from the pad | <= 3.5 ns | 3.204 ns | r15 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.637 ns (banks 2.567 to 2.980 ns); 0.912 ns before the ECO | r15 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 7.35% (88.2 mV), VSS 1.66% at 1.0 x, 170 mW at typical: the rings stop short of the pad cells (r14 with rings over them: 1.48%) | r15 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | worst Via1 array 7.94 times the allowed value, at the westmost strap; straps under 0.75 | r15 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r15 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r15 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.70% after the ECO | r15 |
+| global route | no overflow | 0 | r15 |
+| DRC | kit deck clean | sign-off DRC not run on r15; the kit's density deck passes on the r15 layout with the fill of 1c2546c (Metal2 35.24%, every window over 25%). r13: only Metal2 density failed, every other rule clean | r15, r13 |
+| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r15 |
+| LVS | clean | passes before and after the ECO in r13; r15 not yet ended | r13 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (7c1cdf6); 27 of 30, 15 of 20 in r13 | r14 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (4d7be9c); 28 of 30, 15 of 20 on 7c1cdf6 | bench, 4d7be9c |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -103,37 +98,36 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Setup at the slow corner misses by 0.727 ns (113 endpoints) in r13. One
-  MBIST register drove the BIST_DIN pins of all eleven banks through a
-  buffer tree about twenty stages deep. Since 7c1cdf6 each bank has its own
-  flop, which is placed (r14) but not yet routed or signed off.
-- Static IR drop on VDD was 2.11% against 1.6% in r13, most of it along
-  the ring between the five supply pads; with the 25 um ring r14 reads
-  1.48% and passes. At 1.25 times the workload's
-  currents the via stacks from the core rails into the ring on the east
-  side carry up to 11.6 times 70% of the LEF limit
-  (`scripts/current_density_check.py`). Since 7c1cdf6 the rails end at
-  the rows; the current density of r14 has not been read yet.
-- The 25 um ring of r14 ran over the pad cells, and the sign-off routing
-  check found a VDD-VSS short there. The grid script now draws 11.5 um
-  rings that clear the pad cells, which no routed run has checked yet, and
-  the 1.48% drop of r14 belongs to the wider ring.
+- Setup at the slow corner misses by 0.758 ns after r15's ECO (73
+  endpoints); the worst path runs through a net that the ECO rerouted, and
+  before the ECO the misses were on long wires behind small cells
+  (-0.704 ns, 134 endpoints). The MBIST compare of r14 is gone since
+  84ee0f2. In shift mode five scan inputs from `rx_data[4]` miss hold by
+  up to 0.890 ns.
+- Static IR drop on VDD is 7.35% in r15. The 11.5 um rings that ended
+  r14's short stop short of the pad cells, and the grid joins them to the
+  pad ring's supply bus only through narrow stubs; the supply pads need
+  wide connections to their rings, checked with the grid probe of r14
+  before placement. At 1.25 times the workload's currents the rails' Via1
+  stacks at the westmost strap carry 7.9 times 70% of the LEF limit.
+- The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
+  as different from the RTL, with the rest of the engine unmatched; equiv,
+  gatesim and the MBIST simulation of the final netlist pass. The cause is
+  not found.
+- Two nets rerouted by r15's ECO exceed 300 fF and give ten inputs up to
+  3.0 ns of slew.
+- The sign-off DRC has not run on r15; the kit's density deck passes on its
+  layout with the new Metal2 fill. LVS of r15 had not ended at the record.
+- Utilization after the ECO is 53.70% against 52%.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
-- Sign-off DRC finds Metal2 density at 33.04% against 35%, and under 25% in
-  five windows of the core centre, where the routed Metal2 leaves gaps too
-  narrow for fill.
-- Utilization after the ECO is 55.23% against 52% (r13).
-- Clock skew with the SRAM clock pins is 0.916 ns, set by the banks' clock
-  gates; one bank output drives 66.47 fF against its 64 fF limit.
-- The rtl check passes with the registers that synthesis merged or recoded
-  listed under `[[retimed]]`; 1,312 of its points rest on random cycles
-  (1,538 on the netlist of 7c1cdf6, r14).
-- Seven mutants survive on 7c1cdf6 (28 of 30 and 15 of 20 caught, r14).
-  Six are of kinds analysed in the plan's verification section; the
-  seventh (the tau-71 test in a lane's tail update) guards a case that the
-  deal schedule rules out, by an argument in the plan that no proof tool
-  has checked. On 57b9b03 eight survived, each with its reason in that section.
+- Eight mutants survive on 4d7be9c (27 of 30 and 15 of 20 caught, the
+  mutation check's own draw for that RTL). Seven are of the kinds analysed
+  in the plan's verification section, among them the tau-71 test in a
+  lane's tail update, which guards a case that the deal schedule rules out
+  by an argument in the plan that no proof tool has checked. The eighth,
+  new in this draw (`drop_state[1]` inverted in the condition that loads
+  `next_vb_loaded`, sequencer line 2446), has no better test yet. On 57b9b03 eight survived, each with its reason in that section.
   One of them (the address generator's bank enable stuck at 0) is caught
   in RTL simulation by the bank wrappers' assertions, which the mutation
   check does not run.
