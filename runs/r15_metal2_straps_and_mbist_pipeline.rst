@@ -4,7 +4,7 @@ r15 Metal2 straps, MBIST read register and bank clock taps
 This run takes the RTL and flow of 4d7be9c on the frozen outline (core
 2,100 um, die 2,810 um) from synthesis to a routed and filled GDS (build x),
 runs the sign-off without DRC, LVS, bench and mutants on it, and then the ECO
-stage of f3329b5 and its final views (build x-eco4). It answers these misses
+stage of f3329b5, its final views (build x-eco4), the same sign-off and LVS. It answers these misses
 of r13 and r14, each with a change found from its report:
 
 - Setup missed by 0.367 ns before r14's ECO on 42 endpoints, every one from
@@ -163,8 +163,9 @@ The fill stage now draws 4.58 um Metal2 tiles 0.42 um apart (the fill
 minimum) instead of 4.5 um, about 26,000 um2 more on 43,697 tiles; the
 final views after the ECO carry that fill, and the same deck on the GDS of
 build x-eco3 (the same fill on the first ECO's layout, 896 s) passes every
-density rule, Metal2 at 35.24%. It has not run on the GDS of build x-eco4,
-and the full sign-off DRC has not run on r15.
+density rule, Metal2 at 35.24%, and on the GDS of build x-eco4 (the
+final views of this record) it passes with Metal2 at 35.28%. The full
+sign-off DRC has not run on r15.
 
 After the ECO
 -------------
@@ -246,6 +247,6 @@ passes through all eight chains (1,336 to 1,337 flops, 14,535 bits), the
 four-state reset check passes, and MBIST passes on all 11 macros in 299.6 us
 of simulated time and reports the stuck bit planted on u_rodd.
 
-LVS of build x-eco4 was started with the sign-off command and had not ended
-when this record was written.
+LVS of build x-eco4 passes (``signoff run --only lvs``, 26 of 26 items,
+2,154 s).
 

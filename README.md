@@ -15,7 +15,7 @@ The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector, and every bench run meets the iteration budget (longest 1,354
 cycles). The RTL of 4d7be9c has been taken through every stage to the sealed
 and filled GDS on its outline (core 2,100 um, die 2,810 um square,
-7,896,100 um2), with an ECO and a sign-off without DRC (run r15). Setup at
+7,896,100 um2), with an ECO, LVS and a sign-off without DRC (run r15). Setup at
 the slow corner misses by 0.758 ns on 73 endpoints after the ECO, static IR
 drop on VDD is 7.35% because the supply rings no longer reach the pad cells,
 the via stacks of the rails carry up to 7.9 times their current limit, and
@@ -42,9 +42,9 @@ otherwise.
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r15 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.70% after the ECO | r15 |
 | global route | no overflow | 0 | r15 |
-| DRC | kit deck clean | sign-off DRC not run on r15; the kit's density deck passes on the r15 layout with the fill of 1c2546c (Metal2 35.24%, every window over 25%). r13: only Metal2 density failed, every other rule clean | r15, r13 |
+| DRC | kit deck clean | sign-off DRC not run on r15; the kit's density deck passes on the r15 GDS after the ECO with the fill of 1c2546c (Metal2 35.28%, every window over 25%). r13: only Metal2 density failed, every other rule clean | r15, r13 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r15 |
-| LVS | clean | passes before and after the ECO in r13; r15 not yet ended | r13 |
+| LVS | clean | passes after the ECO | r15 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (4d7be9c); 28 of 30, 15 of 20 on 7c1cdf6 | bench, 4d7be9c |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
@@ -117,7 +117,7 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 - Two nets rerouted by r15's ECO exceed 300 fF and give ten inputs up to
   3.0 ns of slew.
 - The sign-off DRC has not run on r15; the kit's density deck passes on its
-  layout with the new Metal2 fill. LVS of r15 had not ended at the record.
+  GDS with the new Metal2 fill, and LVS passes.
 - Utilization after the ECO is 53.70% against 52%.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
