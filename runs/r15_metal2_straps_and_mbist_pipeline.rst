@@ -237,7 +237,11 @@ and gatesim pass, and r14's netlist passed the rtl check with the same
 ``[[retimed]]`` entries. The cause is not found yet: ``read_held`` maps to
 64 plain flops with D on ``bist_rdata`` in the synthesized netlist. Until it
 is, the MBIST simulation of the final netlist below stands as the functional
-check of the engine's new registers.
+check of the engine's new registers. With ``read_held`` added to the MBIST
+``[[retimed]]`` entry in a scratch copy of the configuration (not
+committed), the check passes, but only because 1,538 points then rest on
+random cycles in which no BIST_MEN pin ever changes; that result says
+nothing about ``read_held`` and is not used.
 
 Own gate-level runs
 -------------------
