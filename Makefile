@@ -111,11 +111,14 @@ $(RESULTS_DIR)/9_route.odb: $(RESULTS_DIR)/8_grt.odb $(STAMPS)/route.md5
 
 # ECO
 # A scripted round of repair on the routed database, read with the
-# sign-off extraction. It writes 9_route_eco.odb, which then takes over.
+# sign-off extraction. It writes 9_route_eco.odb, which then takes over. A
+# further round reads 9_route_eco.odb (ECO_INPUT) with the extraction of the
+# sign-off run on the first round's result.
 ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+ECO_INPUT ?= 9_route.odb
 .PHONY: eco
-eco: $(RESULTS_DIR)/9_route.odb
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) CORNERS="slow fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log; exit $${PIPESTATUS[0]}
+eco: $(RESULTS_DIR)/$(ECO_INPUT)
+	ECO_INPUT=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) CORNERS="slow fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$(basename $(ECO_INPUT)).log; exit $${PIPESTATUS[0]}
 
 FINAL_SOURCE = $(if $(wildcard $(RESULTS_DIR)/9_route_eco.odb),9_route_eco.odb,9_route.odb)
 $(FINAL_DIR)/nowra_qp.gds: $(RESULTS_DIR)/$(FINAL_SOURCE) $(STAMPS)/final.md5

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/queries.tcl
-read_db $::env(RESULTS_DIR)/9_route.odb
+# The routed database, or the result of an earlier round (ECO_INPUT), read
+# with the sign-off extraction of that database.
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/wire_rc.tcl
@@ -26,14 +28,75 @@ report_wns
 report_worst_slack -min
 
 # CELLS BEFORE
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc cell_state {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $state
 }
 
-# REPAIR
+proc unchanged {inst before} {
+    set name [$inst getName]
+    return [expr {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
 # Only new, resized and moved cells may move, so every other cell is locked
 # while the rows are legalized.
+proc legalize_new {block before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[unchanged $inst $before] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Wires of every net on a new, resized or moved cell are taken up and laid
+# again from the new pins, with the extra nets given.
+proc reroute_new {block before extra} {
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[unchanged $inst $before]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set nets [dict merge $nets $extra]
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets rerouted"
+    global_route -end_incremental
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_1.log]} {
+        repair_antennas $::env(DIODE_CELL) -iterations 3
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+            -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+set before [cell_state $block]
+
+# REPAIR
 remove_fillers
 global_route -start_incremental
 buffer_bank_clocks $block
@@ -218,61 +281,22 @@ dict for {name entry} $drivers {
 puts "driver buffers: $count"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5
+# Only changes that the reroute sees: a new cell or a new size. Swapped pins
+# and cloned or removed gates leave the other cells' names, places and sizes
+# as they were, so their old wires would stay on the wrong pins (r15's ECO
+# swapped the pins of 43 cells).
+repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes 5 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -allow_setup_violations
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_new $block $before
 
 # REROUTE
 # Wires of every net on a new, resized or moved cell are taken up, so that
 # the router lays them again from their new pins.
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-set nets [dict merge $nets $clock_nets]
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets rerouted"
-global_route -end_incremental
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_1.log]} {
-    repair_antennas $::env(DIODE_CELL) -iterations 3
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+reroute_new $block $before $clock_nets
 
 # FILL
 filler_placement $::env(FILL_CELLS)
