@@ -802,13 +802,16 @@ follow-pins.
      - first grid
    * - TopMetal1, TopMetal2
      - ring
-     - 5 um a rail
+     - 5 um a rail (11.5 um from r14)
+   * - TopMetal1, TopMetal2
+     - plates from the ring over the pad ring's supply buses, every side
+     - from r16
    * - TopMetal1
      - vertical straps
-     - 2.2 um every 75.6 um a rail
+     - 2.2 um every 75.6 um a rail (8 um from r16)
    * - TopMetal2
      - horizontal straps
-     - 2.2 um every 75.6 um a rail
+     - 2.2 um every 75.6 um a rail (8 um from r16)
    * - Metal5
      - straps across the macros
      - 4 um, a VDD and VSS pair every 20 um
@@ -819,8 +822,11 @@ follow-pins.
      - follow-pins
      - 0.44 um, from the cells
 
-The straps cover 6% of each top layer, so metal fill must bring TopMetal1 and
-TopMetal2 up to their 25% minimum density.
+The 2.2 um straps covered 6% of each top layer and the 8 um straps of r16
+cover 21%, so metal fill must bring TopMetal1 and TopMetal2 up to their 25%
+minimum density. The top metals carry no signal, so the wider straps cost
+no routing; the stacks from the rails stay five cuts (2.2 um) wide, so that
+they take no more Metal2 and Metal4 tracks than before.
 
 Metal2 is the one routing layer whose density the fill could not bring up:
 the DRC of r13 read 33.04% over the die against 35% (M2.j) and 21.2% to
@@ -938,7 +944,26 @@ routed in r15, clear the pad cells but meet the pad ring's supply bus only
 through the narrow stubs that ``-connect_to_pads`` draws, and r15 dropped
 7.35% on VDD; each supply pad needs a connection to its ring as wide as the
 pad, checked with the grid probe of r14 (``runs/r14/ir_probe.tcl``) before
-placement. The logic current and its map
+placement.
+
+Every cell of the pad ring, fillers included, carries the core supplies on
+buses along its core-facing edge: VSS on TopMetal1 and Metal5 2 to 20 um
+deep, VDD on TopMetal1 and Metal5 22 to 40 um deep, and in the VDD pad also
+on TopMetal2. From r16 the grid script joins these buses to the rings along
+the whole of each side, so that they carry the supply along the sides in
+parallel with the rings. On the north and south sides, where the rings run
+on TopMetal2, one TopMetal2 plate runs from the VDD bus over the VSS bus into
+the VDD ring with TopVia2 down to the bus, and TopMetal1 plates run from the
+VSS bus under the VDD ring into the VSS ring between the VDD straps. On the
+east and west sides, where the rings run on TopMetal1, TopMetal2 plates of the
+two nets alternate, each around the TopMetal2 straps of its net and 5 um from
+the other's. No cut goes within 2 um of the VDD pad's own TopVia2 or of the
+cuts that pdngen draws where straps meet the rings. The grid probe on r15's
+placement (0.155 W spread over the cells by area) read 161 mV worst VDD drop
+for r15's grid, 40.7 mV with bars at the supply pads only, 27.2 mV with the
+plates, and 16.1 mV with the plates and 8 um straps. The kit's DRC tables
+for Metal1 to TopMetal2 and their vias pass on that grid streamed with the
+pads and banks but without the standard cells. The logic current and its map
 come from the activity of ``+test=workload``, scaled to one operation per lane
 and one read and one write per factor bank each cycle, in the first full pass.
 

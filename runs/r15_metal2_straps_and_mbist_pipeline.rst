@@ -165,7 +165,11 @@ final views after the ECO carry that fill, and the same deck on the GDS of
 build x-eco3 (the same fill on the first ECO's layout, 896 s) passes every
 density rule, Metal2 at 35.24%, and on the GDS of build x-eco4 (the
 final views of this record) it passes with Metal2 at 35.28%. The full
-sign-off DRC has not run on r15.
+sign-off DRC ran afterwards on the final GDS of build x-eco4 (``signoff run
+--only drc``, 3,070 s, ``r15/drc_signoff.txt``): every rule passes, and the
+only failure is the pending row ``nowra_qp:drc``, which then has nothing
+left under it. The 656 markers where a bond pad meets its I/O cell
+(Pad.fR, a recommended rule inside the kit's cells) are not counted.
 
 After the ECO
 -------------

@@ -42,7 +42,7 @@ otherwise.
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r15 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.70% after the ECO | r15 |
 | global route | no overflow | 0 | r15 |
-| DRC | kit deck clean | sign-off DRC not run on r15; the kit's density deck passes on the r15 GDS after the ECO with the fill of 1c2546c (Metal2 35.28%, every window over 25%). r13: only Metal2 density failed, every other rule clean | r15, r13 |
+| DRC | kit deck clean | sign-off DRC passes on the final GDS of r15 after the ECO (3,070 s; Metal2 35.28% with the fill of 1c2546c) | r15 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r15 |
 | LVS | clean | passes after the ECO | r15 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
