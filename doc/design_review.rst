@@ -115,8 +115,11 @@ First review
      - ``scripts/current_density_check.py`` at 1.25 x peak, against 70% of
        the LEF limit read per square micron of cut.
      - The script was seen to fail on a current map with one Via4 row raised.
-       It has not run on the command's current maps, which need a routed
-       database.
+       On the command's current maps of r15 after the ECO it fails: 7.94
+       times the limit at Via1 of a VSS rail beside a macro's halo, which
+       pdngen had joined to the straps at one end only. r16 joins such rails
+       at every Metal2 strap end (final stage of 96abf34); on r16 the script
+       was stopped for want of memory (49 GB) and gave no figure. Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.

@@ -963,7 +963,15 @@ placement (0.155 W spread over the cells by area) read 161 mV worst VDD drop
 for r15's grid, 40.7 mV with bars at the supply pads only, 27.2 mV with the
 plates, and 16.1 mV with the plates and 8 um straps. The kit's DRC tables
 for Metal1 to TopMetal2 and their vias pass on that grid streamed with the
-pads and banks but without the standard cells. The logic current and its map
+pads and banks but without the standard cells; the slit rules, which sit in
+a deck of their own, were not among them, and the sign-off DRC of r16 found
+the plates over 30 um across without slits (Slt.c.TM1, Slt.c.TM2). The
+plates are to be drawn as fingers under 30 um across. Routed in r16, the grid
+dropped 1.84% on VDD and 2.11% on VSS, all of it on two rails that run along
+a macro's halo: pdngen leaves out the stack from such a rail to the straps,
+so each was fed from one end, 700 um away. The final stage adds a Via1 array
+wherever a grid Metal2 strap ends on a rail without one (38 in r16), and
+r16 then dropped 0.48% on VDD and 0.43% on VSS at the sign-off's sources. The logic current and its map
 come from the activity of ``+test=workload``, scaled to one operation per lane
 and one read and one write per factor bank each cycle, in the first full pass.
 

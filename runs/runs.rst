@@ -151,5 +151,14 @@ global router's total, taken as an estimate where the design was not routed.
      - -27.17 before the ECO; -11.05 after it
      - func passes after the ECO; shift -0.890 (scan inputs)
      - 0
-     - 0 (router, and after the ECO); sign-off DRC not run; kit density deck passes with the new fill
+     - 0 (router, and after the ECO); sign-off DRC passes after the ECO
      - core 2,100 um, 47.9% placed, 53.70% of the free core after the ECO
+   * - :doc:`r16_pad_ring_plates_and_rail_vias`
+     - 4d7be9c (RTL), flow of b8f45f6, ECO of dcb2d55, final stage of 96abf34
+     - final views and filled GDS, sign-off without DRC, LVS, bench and mutants before and after the ECO, LVS, DRC and own checks after it
+     - -0.681 (sign-off, slow, before the ECO); -0.330 after the ECO (48 endpoints)
+     - -18.25 before the ECO; -7.67 after it
+     - func passes after the ECO; shift -0.018 (fast, FIFO chain hops)
+     - 0
+     - 0 (router, and after the ECO); sign-off DRC after the ECO: 170 slit markers (Slt.c.TM1, Slt.c.TM2) at the pad-ring plates, every other rule passes
+     - core 2,100 um, 47.90% placed, 53.65% of the free core after the ECO

@@ -9,42 +9,44 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r15/layout.png" width="320" alt="routed and filled chip, run r15">
+<img src="runs/r16/layout.png" width="320" alt="routed and filled chip, run r16">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector, and every bench run meets the iteration budget (longest 1,354
 cycles). The RTL of 4d7be9c has been taken through every stage to the sealed
 and filled GDS on its outline (core 2,100 um, die 2,810 um square,
-7,896,100 um2), with an ECO, LVS and a sign-off without DRC (run r15). Setup at
-the slow corner misses by 0.758 ns on 73 endpoints after the ECO, static IR
-drop on VDD is 7.35% because the supply rings no longer reach the pad cells,
-the via stacks of the rails carry up to 7.9 times their current limit, and
-the rtl check reports the new MBIST read register as different from the RTL
-(cause not found; the MBIST simulation of the final netlist passes). Clock
-skew and insertion now pass, and Metal2 density passes the kit's density
-deck with the fill of 1c2546c. The figures below come from r15 after its
-ECO (RTL 4d7be9c, flow and ECO of f3329b5) unless the run column says
-otherwise.
+7,896,100 um2), with an ECO, LVS, DRC and a sign-off without bench and
+mutants (run r16). Setup at the slow corner misses by 0.330 ns on 48
+endpoints after the ECO, the new pad-ring plates break the top-metal slit
+rules (the only DRC failure), one antenna net, one clock pin and one bank
+pin miss their limits, the current-density check ran out of memory, utilization is 53.65% against 52%, and the rtl check
+reports the MBIST read register as different from the RTL (cause not found;
+the MBIST simulation of the final netlist passes). Static IR drop now passes
+on both nets (0.48% and 0.43%) with the pad-ring plates, 8 um top straps and
+rail vias of r16, as do clock skew and insertion, hold in func and mbist and
+hold on every scan input. The figures below come from r16 after its ECO (RTL
+4d7be9c, flow of b8f45f6, ECO of dcb2d55, final stage of 96abf34) unless the
+run column says otherwise.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.758 ns after the ECO (73 endpoints, 11.05 ns in all; a net the ECO rerouted); -0.704 ns before it | r15 |
-| hold, slow and fast | >= 0 with 50 ps | passes in func and mbist at every corner after the ECO; shift mode -0.890 ns on five scan inputs from `rx_data[4]` | r15 |
-| recovery and removal | >= 0 | pass | r15 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.330 ns after the ECO (48 endpoints, 7.67 ns in all; bank read data across the core); -0.681 ns before it | r16 |
+| hold, slow and fast | >= 0 with 50 ps | passes in func and mbist at every corner after the ECO; shift mode -0.018 ns at fast on five chain hops inside the receive FIFO, every scan input passes | r16 |
+| recovery and removal | >= 0 | pass | r16 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
-| clock insertion from the pad | <= 3.5 ns | 3.204 ns | r15 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.637 ns (banks 2.567 to 2.980 ns); 0.912 ns before the ECO | r15 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 7.35% (88.2 mV), VSS 1.66% at 1.0 x, 170 mW at typical: the rings stop short of the pad cells (r14 with rings over them: 1.48%) | r15 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | worst Via1 array 7.94 times the allowed value, at the westmost strap; straps under 0.75 | r15 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r15 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r15 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.70% after the ECO | r15 |
-| global route | no overflow | 0 | r15 |
-| DRC | kit deck clean | sign-off DRC passes on the final GDS of r15 after the ECO (3,070 s; Metal2 35.28% with the fill of 1c2546c) | r15 |
-| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r15 |
-| LVS | clean | passes after the ECO | r15 |
+| clock insertion from the pad | <= 3.5 ns | 3.190 ns | r16 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.692 ns (earliest u_reven at 2.498 ns); one clock pin at 191 ps of slew against 150 ps at typical | r16 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 0.48% (5.75 mV), VSS 0.43% (5.13 mV) at 1.0 x, 170 mW at typical (r15: 7.35% on VDD) | r16 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not measured on r16 (the check ran out of the machine's memory); r15: worst Via1 array 7.94 times the allowed value, on the rail that r16's rail vias now join | r16, r15 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r16 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r16 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.65% after the ECO | r16 |
+| global route | no overflow | 0 | r16 |
+| DRC | kit deck clean | fails the top-metal slit rules only: 56 Slt.c.TM1 and 114 Slt.c.TM2 markers at the new pad-ring plates, over 30 um wide; every other rule passes (r15 passed every rule) | r16, r15 |
+| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r16 |
+| LVS | clean | passes after the ECO (26 of 26) | r16 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (4d7be9c); 28 of 30, 15 of 20 on 7c1cdf6 | bench, 4d7be9c |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
@@ -98,27 +100,24 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Setup at the slow corner misses by 0.758 ns after r15's ECO (73
-  endpoints); the worst path runs through a net that the ECO rerouted, and
-  before the ECO the misses were on long wires behind small cells
-  (-0.704 ns, 134 endpoints). The MBIST compare of r14 is gone since
-  84ee0f2. In shift mode five scan inputs from `rx_data[4]` miss hold by
-  up to 0.890 ns.
-- Static IR drop on VDD is 7.35% in r15. The 11.5 um rings that ended
-  r14's short stop short of the pad cells, and the grid joins them to the
-  pad ring's supply bus only through narrow stubs; the supply pads need
-  wide connections to their rings, checked with the grid probe of r14
-  before placement. At 1.25 times the workload's currents the rails' Via1
-  stacks at the westmost strap carry 7.9 times 70% of the LEF limit.
+- Setup at the slow corner misses by 0.330 ns after r16's ECO (48
+  endpoints), the worst on bank read data that crosses the core through
+  buf_8 repeaters into small gates. In shift mode five chain hops inside the
+  receive FIFO miss hold by up to 0.018 ns at the fast corner.
+- After the ECO one net breaks the antenna ratio (204 against 200 on
+  Metal4), one register clock pin sees 191 ps of slew at typical against
+  150 ps, and the BIST_WEN pin of u_amat2 sees 0.635 ns against 0.595 ns.
 - The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
   as different from the RTL, with the rest of the engine unmatched; equiv,
   gatesim and the MBIST simulation of the final netlist pass. The cause is
   not found.
-- Two nets rerouted by r15's ECO exceed 300 fF and give ten inputs up to
-  3.0 ns of slew.
-- The sign-off DRC has not run on r15; the kit's density deck passes on its
-  GDS with the new Metal2 fill, and LVS passes.
-- Utilization after the ECO is 53.70% against 52%.
+- The sign-off DRC fails only the slit rules of TopMetal1 and TopMetal2
+  (170 markers), all at the pad-ring plates of r16, which are over 30 um
+  across; they need to be drawn as fingers or slit, which takes a new grid.
+- The current-density check was stopped for want of memory on r16's final
+  database (49 GB); r15's worst was 7.94 times the limit on the rail that
+  r16's rail vias now join to the straps.
+- Utilization after the ECO is 53.65% against 52%.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
 - Eight mutants survive on 4d7be9c (27 of 30 and 15 of 20 caught, the
