@@ -77,7 +77,8 @@ pdngen
 #   5 um from the other's, with TopVia2 down to the net's bus and ring.
 # sg13g2_IOPadVdd has TopVia2 of its own on its VDD bus, and pdngen draws
 # TopVia2 where straps meet the rings and at the rings' corners, so no cut
-# is added within 2 um of either.
+# is added within 2 um of either. Plates are drawn as fingers under 30 um
+# across, so that no top metal needs slits.
 set pad_dbu [$block getDbUnitsPerMicron]
 proc um {value} {
     return [expr {round($value * $::pad_dbu)}]
@@ -233,6 +234,28 @@ proc clear_spans {side s1 s2 d1 d2 layer other spacing} {
     return $wide
 }
 
+# Spans cut into fingers at most 26 um across with the given gap between
+# them: metal over 30 um across needs slits (Slt.c.TM1, Slt.c.TM2), and
+# r16's whole plates, 33 to 54 um across, broke that rule 170 times.
+proc fingers {spans gap} {
+    set most [um 26]
+    set pieces {}
+    foreach span $spans {
+        lassign $span s1 s2
+        set count [expr {int(ceil(double($s2 - $s1 + $gap) / ($most + $gap)))}]
+        set width [expr {($s2 - $s1 - ($count - 1) * $gap) / $count}]
+        set width [expr {$width / [um 0.01] * [um 0.01]}]
+        for {set i 0} {$i < $count} {incr i} {
+            set start [expr {$s1 + $i * ($width + $gap)}]
+            set end [expr {$i == $count - 1 ? $s2 : $start + $width}]
+            if {$end - $start >= [um 5]} {
+                lappend pieces [list $start $end]
+            }
+        }
+    }
+    return $pieces
+}
+
 # [s1, s2] less the given spans, each widened by 2 um.
 proc less_spans {s1 s2 spans} {
     set pieces [list [list $s1 $s2]]
@@ -376,15 +399,16 @@ foreach side {south north west east} {
         lassign [shape_depth $side $ring($name)] ring_near($name) ring_far($name)
     }
     if {[flat_side $side]} {
-        # VDD: TopMetal2 from the bus's far edge into the ring
-        foreach span [clear_spans $side $low $high $ring_far(VDD) [um 40] $tm2 [dict get $nets VSS] [um 5]] {
+        # VDD: TopMetal2 from the far edge of sg13g2_IOPadVdd's TopMetal2 bus
+        # (38.5 um; slots in the pad's TopMetal2 begin there) into the ring
+        foreach span [fingers [clear_spans $side $low $high $ring_far(VDD) [um 38.5] $tm2 [dict get $nets VSS] [um 5]] [um 5]] {
             lassign $span s1 s2
-            odb::dbSBox_create $ring_wire(VDD) $tm2 {*}[side_rect $side $s1 $s2 $ring_far(VDD) [um 40]] STRIPE
-            incr cuts [side_vias $ring_wire(VDD) $side $s1 $s2 [um 22] [um 40] [dict_or_empty $own_cuts $side]]
+            odb::dbSBox_create $ring_wire(VDD) $tm2 {*}[side_rect $side $s1 $s2 $ring_far(VDD) [um 38.5]] STRIPE
+            incr cuts [side_vias $ring_wire(VDD) $side $s1 $s2 [um 22] [um 38.5] [dict_or_empty $own_cuts $side]]
             incr plates
         }
         # VSS: TopMetal1 from the bus's far edge into the ring
-        foreach span [clear_spans $side $low $high $ring_far(VSS) [um 20] $tm1 [dict get $nets VDD] [um 3]] {
+        foreach span [fingers [clear_spans $side $low $high $ring_far(VSS) [um 20] $tm1 [dict get $nets VDD] [um 3]] [um 3]] {
             lassign $span s1 s2
             odb::dbSBox_create $ring_wire(VSS) $tm1 {*}[side_rect $side $s1 $s2 $ring_far(VSS) [um 20]] STRIPE
             incr cuts [side_vias $ring_wire(VSS) $side $s1 $s2 $ring_far(VSS) $ring_near(VSS) {}]
@@ -420,11 +444,11 @@ foreach side {south north west east} {
         set r2 [expr {min($r2, $high)}]
         if {$r2 <= $r1} continue
         set other [dict get $nets [expr {$name eq "VDD" ? "VSS" : "VDD"}]]
-        # VDD reaches the far edge of its bus; VSS stops 5 um short of the
-        # TopMetal2 VDD bus of sg13g2_IOPadVdd.
-        set deep [expr {$name eq "VDD" ? [um 40] : [um 18.5]}]
+        # VDD reaches the far edge of the TopMetal2 VDD bus of
+        # sg13g2_IOPadVdd; VSS stops 5 um short of it.
+        set deep [expr {$name eq "VDD" ? [um 38.5] : [um 18.5]}]
         set bus [expr {$name eq "VDD" ? [um 22] : [um 2]}]
-        foreach span [clear_spans $side $r1 $r2 $ring_far($name) $deep $tm2 $other [um 5]] {
+        foreach span [fingers [clear_spans $side $r1 $r2 $ring_far($name) $deep $tm2 $other [um 5]] [um 5]] {
             lassign $span s1 s2
             odb::dbSBox_create $ring_wire($name) $tm2 {*}[side_rect $side $s1 $s2 $ring_far($name) $deep] STRIPE
             set keep [expr {$name eq "VDD" ? [dict_or_empty $own_cuts $side] : {}}]
