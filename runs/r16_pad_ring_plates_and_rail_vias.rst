@@ -158,8 +158,15 @@ TopMetal2 on the north and south sides, 51 um on the TopMetal1 VSS plates,
 33 um along the side on the east and west). The trial tables run on the
 grid before placement (Metal1 to TopMetal2 and their vias) do not hold the
 slit rules, which sit in a deck of their own. Every other rule passes,
-Metal2 density included. The plates have to be drawn as fingers under 30 um
-across, or slit; that needs a new grid and so a new run.
+Metal2 density included. After this run ccd986c draws the plates as
+fingers at most 26 um across (5 um apart on TopMetal2, 3 um on TopMetal1)
+and stops the VDD fingers at 38.5 um, where slots in the VDD pad's
+TopMetal2 begin (a first try to 40 um left one TM2.b marker against such a
+slot). On the grid with pads and banks, a KLayout measure of TopMetal1 and
+TopMetal2 regions over 30 um in both directions finds 56 and 112 inside the
+pad ring with r16's plates, close to the sign-off's 56 and 114, and none
+with the fingers; the kit's top-metal tables pass and the grid probe reads
+17.3 mV. That grid has not been routed.
 
 The own current-density check did not finish: the kernel stopped it for
 want of memory twice, at 24.8 GB beside the LVS and DRC runs and at 49.0 GB

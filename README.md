@@ -113,7 +113,9 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   not found.
 - The sign-off DRC fails only the slit rules of TopMetal1 and TopMetal2
   (170 markers), all at the pad-ring plates of r16, which are over 30 um
-  across; they need to be drawn as fingers or slit, which takes a new grid.
+  across. ccd986c draws them as fingers at most 26 um across; that grid
+  passes the kit's top-metal tables before placement but has not been
+  routed.
 - The current-density check was stopped for want of memory on r16's final
   database (49 GB); r15's worst was 7.94 times the limit on the rail that
   r16's rail vias now join to the straps.
