@@ -18,19 +18,29 @@ REACH = 40.0
 NODE_PITCH = 10.0
 
 # Supply wires, via arrays with their enclosures, and every supply pin of
-# every instance with its placement.
+# every instance with its placement. The records go to a file of their own,
+# not to the console, whose long lines lose characters, and the last record
+# counts the others so that a short file is found. A via array is written as
+# its cut count, the box around its cuts and the size of one cut.
 DUMP = r"""
 read_db $::env(DENSITY_DATABASE)
+set out [open $::env(DENSITY_DUMP) w]
+set records 0
+proc dump_record {text} {
+    global out records
+    puts $out $text
+    incr records
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-puts "units $dbu"
+dump_record "units $dbu"
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {![$box isVia]} {
-                puts "wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                dump_record "wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
                 continue
             }
             set via [$box getTechVia]
@@ -38,23 +48,42 @@ foreach name {VDD VSS} {
                 set via [$box getBlockVia]
             }
             lassign [$box getViaXY] x y
-            set cuts {}
+            set cuts 0
+            set layers {}
             foreach part [$via getBoxes] {
-                set shape "[expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]"
-                if {[[$part getTechLayer] getType] eq "CUT"} {
-                    set layer [[$part getTechLayer] getName]
-                    lappend cuts {*}$shape
-                } else {
-                    puts "wire $name [[$part getTechLayer] getName] $shape"
+                set x0 [expr {$x + [$part xMin]}]
+                set y0 [expr {$y + [$part yMin]}]
+                set x1 [expr {$x + [$part xMax]}]
+                set y1 [expr {$y + [$part yMax]}]
+                if {[[$part getTechLayer] getType] ne "CUT"} {
+                    dump_record "wire $name [[$part getTechLayer] getName] $x0 $y0 $x1 $y1"
+                    continue
                 }
+                set layer [[$part getTechLayer] getName]
+                if {$layer ni $layers} {
+                    lappend layers $layer
+                }
+                if {$cuts == 0} {
+                    lassign "$x0 $y0 $x1 $y1" left bottom right top
+                    set size "[expr {$x1 - $x0}] [expr {$y1 - $y0}]"
+                }
+                set left [expr {min($left, $x0)}]
+                set bottom [expr {min($bottom, $y0)}]
+                set right [expr {max($right, $x1)}]
+                set top [expr {max($top, $y1)}]
+                incr cuts
             }
-            puts "via $name $layer $cuts"
+            if {[llength $layers] != 1} {
+                dump_record "badvia $name [$via getName] cut layers: $layers"
+                continue
+            }
+            dump_record "via $name $layers $cuts $left $bottom $right $top $size"
         }
     }
     foreach port [$net getBTerms] {
         foreach pin [$port getBPins] {
             foreach box [$pin getBoxes] {
-                puts "wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                dump_record "wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
             }
         }
     }
@@ -66,14 +95,16 @@ foreach name {VDD VSS} {
         foreach pin [[$term getMTerm] getMPins] {
             foreach box [$pin getGeometry] {
                 if {[$box isVia]} {
-                    puts "pinvia $name [$instance getName]"
+                    dump_record "pinvia $name [$instance getName]"
                     continue
                 }
-                puts "pin $name [[$box getTechLayer] getName] $frame [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                dump_record "pin $name [[$box getTechLayer] getName] $frame [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
             }
         }
     }
 }
+puts $out "end $records"
+close $out
 """
 
 
@@ -100,6 +131,9 @@ def technology(lef):
     return layers[first:]
 
 
+ORIENTATIONS = ("R0", "R180", "MY", "MX", "R90", "R270", "MXR90", "MYR90")
+
+
 def orient(frame, box):
     """A master box placed by DEF orientation at the instance's lower left."""
     orientation, left, bottom, width, height = frame
@@ -117,35 +151,65 @@ def read_geometry(database):
     with tempfile.TemporaryDirectory() as folder:
         script = pathlib.Path(folder) / "dump.tcl"
         script.write_text(DUMP)
+        dump = pathlib.Path(folder) / "dump.txt"
         run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "2", str(script)],
-                             capture_output=True, text=True, env=os.environ | {"DENSITY_DATABASE": str(database)})
-    if run.returncode:
-        print(run.stdout[-2000:] + run.stderr[-2000:])
-        raise Miss(f"openroad could not read {database} (exit {run.returncode})")
+                             capture_output=True, text=True,
+                             env=os.environ | {"DENSITY_DATABASE": str(database), "DENSITY_DUMP": str(dump)})
+        if run.returncode:
+            print(run.stdout[-2000:] + run.stderr[-2000:])
+            raise Miss(f"openroad could not read {database} (exit {run.returncode})")
+        if not dump.is_file():
+            raise Miss(f"openroad wrote no supply geometry for {database}")
+        return parse_geometry(dump)
 
-    units, wires, vias, pin_vias = None, collections.defaultdict(list), collections.defaultdict(list), set()
-    for line in run.stdout.splitlines():
-        words = line.split()
-        if words[:1] == ["units"]:
-            units = float(words[1])
-        elif words[:1] == ["wire"]:
-            wires[words[1], words[2]].append(tuple(int(value) / units for value in words[3:7]))
-        elif words[:1] == ["pin"]:
-            frame = [words[3]] + [int(value) for value in words[4:8]]
-            box = orient(frame, [int(value) for value in words[8:12]])
-            wires[words[1], words[2]].append(tuple(value / units for value in box))
-        elif words[:1] == ["via"]:
-            cuts = [tuple(int(value) / units for value in words[3 + 4 * index:7 + 4 * index])
-                    for index in range((len(words) - 3) // 4)]
-            box = (min(cut[0] for cut in cuts), min(cut[1] for cut in cuts),
-                   max(cut[2] for cut in cuts), max(cut[3] for cut in cuts))
-            area = (cuts[0][2] - cuts[0][0]) * (cuts[0][3] - cuts[0][1])
-            vias[words[1], words[2]].append({"box": box, "cuts": len(cuts), "area": area, "rows": 0, "amps": 0.0,
-                                            "at": ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)})
-        elif words[:1] == ["pinvia"]:
-            pin_vias.add(words[2])
+
+def parse_geometry(dump):
+    """Every line of the dump is a known record, and the last counts the rest."""
+    sizes = {"units": 2, "wire": 7, "pin": 12, "via": 10, "pinvia": 3, "end": 2}
+    units, wires, vias, pin_vias, count, ended = None, collections.defaultdict(list), collections.defaultdict(list), set(), 0, False
+    with open(dump) as stream:
+        for number, line in enumerate(stream, start=1):
+            words = line.split()
+            try:
+                if ended or not words or len(words) != sizes.get(words[0]):
+                    raise ValueError
+                kind = words[0]
+                if kind == "end":
+                    if int(words[1]) != count:
+                        raise Miss(f"the supply geometry holds {count} records where openroad wrote {words[1]}")
+                    ended = True
+                    continue
+                count += 1
+                if kind == "units":
+                    units = float(words[1])
+                    continue
+                if units is None:
+                    raise ValueError
+                if kind == "wire":
+                    wires[words[1], words[2]].append(tuple(int(value) / units for value in words[3:7]))
+                elif kind == "pin":
+                    if words[3] not in ORIENTATIONS:
+                        raise ValueError
+                    frame = [words[3]] + [int(value) for value in words[4:8]]
+                    box = orient(frame, [int(value) for value in words[8:12]])
+                    wires[words[1], words[2]].append(tuple(value / units for value in box))
+                elif kind == "via":
+                    cuts = int(words[3])
+                    box = tuple(int(value) / units for value in words[4:8])
+                    width, height = (int(value) / units for value in words[8:10])
+                    if cuts < 1 or width <= 0 or height <= 0 or box[2] <= box[0] or box[3] <= box[1] \
+                            or cuts * width * height > (box[2] - box[0]) * (box[3] - box[1]) + 1e-6:
+                        raise ValueError
+                    vias[words[1], words[2]].append({"box": box, "cuts": cuts, "area": width * height, "rows": 0,
+                                                    "amps": 0.0, "at": ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)})
+                else:
+                    pin_vias.add(words[2])
+            except ValueError:
+                raise Miss(f"supply geometry line {number} cannot be read: {line.strip()[:200]}")
+    if not ended:
+        raise Miss(f"the supply geometry ends after {count} records without its count")
     if units is None or not wires:
-        raise Miss(f"no supply wires in {database}")
+        raise Miss("no supply wires in the database")
     return wires, vias, pin_vias
 
 
@@ -251,6 +315,8 @@ def main():
     parser.add_argument("--share", type=float, default=0.70, help="share of the LEF DC limit allowed")
     parser.add_argument("--cut-limit", choices=("area", "cut"), default="area",
                         help="read a cut layer's LEF limit per square micron of cut (area) or per cut")
+    parser.add_argument("--worst", type=int, default=0, metavar="N",
+                        help="also list the N worst via arrays and count the arrays over the limit by band")
     parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     arguments = parser.parse_args()
 
@@ -323,6 +389,7 @@ def main():
             if amps > array["amps"]:
                 array["amps"], array["at"] = amps, (x0, y0)
 
+    judged = []
     for (net, cut), arrays in vias.items():
         for array in arrays:
             if not array["rows"]:
@@ -334,6 +401,7 @@ def main():
             over[cut] += entry[0] > 1
             if entry > worst.get(cut, (-1,)):
                 worst[cut] = entry
+            judged.append((entry[0], net, cut, array["box"], array["cuts"], 1e3 * array["amps"] * array["rows"]))
 
     # REPORT
     print(f"currents x{arguments.scale:g} against {100 * arguments.share:g}% of the LEF DC limit, "
@@ -342,6 +410,14 @@ def main():
         if layer in worst:
             ratio, net, _, x, y, text = worst[layer]
             print(f"{layer:10} {ratio:6.3f}  {net} at ({x:.2f}, {y:.2f})  {text}")
+    if arguments.worst:
+        bands = collections.Counter((cut, min(int(ratio), 5)) for ratio, _, cut, *_ in judged if ratio > 1)
+        for (cut, band), count in sorted(bands.items()):
+            print(f"{cut:10} {count:6} arrays at {band} to {band + 1} times the limit" if band < 5
+                  else f"{cut:10} {count:6} arrays at 5 times the limit or more")
+        for ratio, net, cut, box, cuts, amps in sorted(judged, reverse=True)[:arguments.worst]:
+            print(f"{cut:10} {ratio:6.3f}  {net} array ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}), "
+                  f"{cuts} cuts, {amps:.3f} mA")
     failures = []
     for (net, layer), count in sorted(unplaced.items()):
         failures.append(f"{count} {net} rows on {layer} lie on no metal of the database")
