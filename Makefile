@@ -167,9 +167,10 @@ own-checks:
 	failed=0; \
 	bash scripts/clock_tree_check.sh $(FINAL_DIR)/nowra_qp.odb $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(OWN_OUT)/clock_tree.log 2>&1 || failed=1; \
 	python3 scripts/utilization_check.py $(FINAL_DIR)/nowra_qp.odb $(CORE_UTILIZATION_TARGET) > $(OWN_OUT)/utilization.log 2>&1 || failed=1; \
-	python3 scripts/current_density_check.py $(SIGNOFF_OUT)/ir $(FINAL_DIR)/nowra_qp.odb > $(OWN_OUT)/current_density.log 2>&1 || failed=1; \
+	python3 scripts/current_density_check.py $(SIGNOFF_OUT)/ir $(FINAL_DIR)/nowra_qp.odb --worst 12 > $(OWN_OUT)/current_density.log 2>&1 || failed=1; \
+	bash scripts/antenna_strict.sh $(FINAL_DIR)/nowra_qp.gds $(OWN_OUT)/antenna_strict 4 > $(OWN_OUT)/antenna_strict.log 2>&1 || failed=1; \
 	$(MAKE) -k netsim > $(OWN_OUT)/netsim.log 2>&1 || failed=1; \
-	tail -qn 1 $(OWN_OUT)/clock_tree.log $(OWN_OUT)/utilization.log $(OWN_OUT)/current_density.log; \
+	tail -qn 1 $(OWN_OUT)/clock_tree.log $(OWN_OUT)/utilization.log $(OWN_OUT)/current_density.log $(OWN_OUT)/antenna_strict.log; \
 	grep -E '^(PASS|FAIL) ' $(OWN_OUT)/netsim.log; \
 	exit $$failed
 

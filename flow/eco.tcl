@@ -87,8 +87,13 @@ proc reroute_new {block before extra} {
         -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_1.log]} {
-        repair_antennas $::env(DIODE_CELL) -iterations 3
+    # Diodes go in one round at a time, each followed by detailed routing,
+    # since repair_antennas takes one iteration on detailed routes (GRT-0121).
+    # After r16's single round of three iterations one net was left at a
+    # Metal4 ratio of 204.01 against 200.
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]} break
+        repair_antennas $::env(DIODE_CELL) -iterations 1
         detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
             -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     }
@@ -172,6 +177,42 @@ foreach net [$block getNets] {
     lappend leaves [list $net [llength [$net getITerms]] {*}[[$driver getInst] getLocation]]
 }
 set clock_nets {}
+
+# The register's clock pin leaves the net it is on for the nearest other
+# leaf net of the same clock with room under the fanout limit.
+proc move_clock_pin {inst pin net why} {
+    global leaves clock_nets dbu
+    if {![regexp {(pad_\w+)$} [$net getName] -> root]} {
+        puts "WARNING no clock root in the name [$net getName]"
+        return 0
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf candidate pins bx by
+        if {$pins > 8 || $candidate eq $net || ![string match *_$root [$candidate getName]]} continue
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "WARNING no leaf net with room for [$inst getName]"
+        return 0
+    }
+    $pin disconnect
+    $pin connect $best
+    set index [lsearch -exact -index 0 $leaves $best]
+    lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
+    dict set clock_nets [$net getName] $net
+    dict set clock_nets [$best getName] $best
+    puts [format "%s (%s) from %s to %s, %.0f um from its buffer" [$inst getName] $why [$net getName] [$best getName] \
+        [expr {$best_distance / $dbu}]]
+    return 1
+}
+
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sg13g2_*df* [$master getName]]} continue
@@ -186,34 +227,35 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$trunk} continue
-    if {![regexp {(pad_\w+)$} [$net getName] -> root]} {
-        puts "WARNING no clock root in the name [$net getName]"
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e18
-    foreach leaf $leaves {
-        lassign $leaf candidate pins bx by
-        if {$pins > 8 || ![string match *_$root [$candidate getName]]} continue
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best_distance} {
-            set best $candidate
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        puts "WARNING no leaf net with room for [$inst getName]"
-        continue
-    }
-    $pin disconnect
-    $pin connect $best
-    set index [lsearch -exact -index 0 $leaves $best]
-    lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
-    dict set clock_nets [$net getName] $net
-    dict set clock_nets [$best getName] $best
-    puts [format "%s from %s to %s, %.0f um from its buffer" [$inst getName] [$net getName] [$best getName] [expr {$best_distance / $dbu}]]
+    move_clock_pin $inst $pin $net "on an upper tree net"
 }
+
+# CLOCK PINS WITH SLOW EDGES ON LEAF NETS
+# After the ECO of r16 the sign-off read 191 ps of slew at typical against
+# 150 ps at u_addr_gen/port_din[118], a register 212 um from the buf_16 of
+# its leaf net, whose other loads stand within 76 um of it. A register clock
+# pin whose slew at the slow corner, under the extraction, exceeds
+# ECO_CLOCK_PIN_SLEW ns moves to the nearest other leaf net with room.
+set clock_slews {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} continue
+    lappend clock_slews [list [get_property $pin slew_max] $iterm $net]
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+foreach entry [lrange $clock_slews 0 4] {
+    lassign $entry slew iterm net
+    puts [format "clock pin slew %.3f ns at %s/CLK on %s" $slew [[$iterm getInst] getName] [$net getName]]
+}
+set moved_pins 0
+foreach entry $clock_slews {
+    lassign $entry slew iterm net
+    if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} break
+    incr moved_pins [move_clock_pin [$iterm getInst] $iterm $net [format "%.3f ns" $slew]]
+}
+puts "clock pins over $::env(ECO_CLOCK_PIN_SLEW) ns moved: $moved_pins"
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # DRIVERS LEFT ON LONG NETS
@@ -262,6 +304,30 @@ foreach inst [$block getInsts] {
     }
 }
 puts "bank outputs over $::env(ECO_BANK_OUTPUT_CAP) fF: $bank_outputs"
+
+# BANK INPUTS NEAR THEIR SLEW LIMIT
+# The sign-off read u_amat2 A_BIST_WEN at 0.635 ns of slew after the ECO of
+# r16, against the bank's 0.5952 ns, where this stage timed it within the
+# limit: repair_design had split the net with a buf_2 220 um from the pin,
+# and nets that this stage makes have no extraction. The driver of a bank
+# input with more than ECO_BANK_INPUT_SLEW ns of slew at the slow corner gets
+# a buffer next to it as well.
+set bank_inputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1 || [string match clknet_* [get_full_name $net]]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::env(ECO_BANK_INPUT_SLEW)} continue
+        puts [format "%s sees %.3f ns" [get_full_name $pin] $slew]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] [list $driver $net]
+        }
+        incr bank_inputs
+    }
+}
+puts "bank inputs over $::env(ECO_BANK_INPUT_SLEW) ns: $bank_inputs"
 
 set count 0
 dict for {name entry} $drivers {
