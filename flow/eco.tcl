@@ -177,42 +177,6 @@ foreach net [$block getNets] {
     lappend leaves [list $net [llength [$net getITerms]] {*}[[$driver getInst] getLocation]]
 }
 set clock_nets {}
-
-# The register's clock pin leaves the net it is on for the nearest other
-# leaf net of the same clock with room under the fanout limit.
-proc move_clock_pin {inst pin net why} {
-    global leaves clock_nets dbu
-    if {![regexp {(pad_\w+)$} [$net getName] -> root]} {
-        puts "WARNING no clock root in the name [$net getName]"
-        return 0
-    }
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e18
-    foreach leaf $leaves {
-        lassign $leaf candidate pins bx by
-        if {$pins > 8 || $candidate eq $net || ![string match *_$root [$candidate getName]]} continue
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best_distance} {
-            set best $candidate
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        puts "WARNING no leaf net with room for [$inst getName]"
-        return 0
-    }
-    $pin disconnect
-    $pin connect $best
-    set index [lsearch -exact -index 0 $leaves $best]
-    lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
-    dict set clock_nets [$net getName] $net
-    dict set clock_nets [$best getName] $best
-    puts [format "%s (%s) from %s to %s, %.0f um from its buffer" [$inst getName] $why [$net getName] [$best getName] \
-        [expr {$best_distance / $dbu}]]
-    return 1
-}
-
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sg13g2_*df* [$master getName]]} continue
@@ -227,35 +191,34 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$trunk} continue
-    move_clock_pin $inst $pin $net "on an upper tree net"
+    if {![regexp {(pad_\w+)$} [$net getName] -> root]} {
+        puts "WARNING no clock root in the name [$net getName]"
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf candidate pins bx by
+        if {$pins > 8 || ![string match *_$root [$candidate getName]]} continue
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "WARNING no leaf net with room for [$inst getName]"
+        continue
+    }
+    $pin disconnect
+    $pin connect $best
+    set index [lsearch -exact -index 0 $leaves $best]
+    lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
+    dict set clock_nets [$net getName] $net
+    dict set clock_nets [$best getName] $best
+    puts [format "%s from %s to %s, %.0f um from its buffer" [$inst getName] [$net getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
-
-# CLOCK PINS WITH SLOW EDGES ON LEAF NETS
-# After the ECO of r16 the sign-off read 191 ps of slew at typical against
-# 150 ps at u_addr_gen/port_din[118], a register 212 um from the buf_16 of
-# its leaf net, whose other loads stand within 76 um of it. A register clock
-# pin whose slew at the slow corner, under the extraction, exceeds
-# ECO_CLOCK_PIN_SLEW ns moves to the nearest other leaf net with room.
-set clock_slews {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} continue
-    lappend clock_slews [list [get_property $pin slew_max] $iterm $net]
-}
-set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
-foreach entry [lrange $clock_slews 0 4] {
-    lassign $entry slew iterm net
-    puts [format "clock pin slew %.3f ns at %s/CLK on %s" $slew [[$iterm getInst] getName] [$net getName]]
-}
-set moved_pins 0
-foreach entry $clock_slews {
-    lassign $entry slew iterm net
-    if {$slew <= $::env(ECO_CLOCK_PIN_SLEW)} break
-    incr moved_pins [move_clock_pin [$iterm getInst] $iterm $net [format "%.3f ns" $slew]]
-}
-puts "clock pins over $::env(ECO_CLOCK_PIN_SLEW) ns moved: $moved_pins"
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # DRIVERS LEFT ON LONG NETS
@@ -307,9 +270,9 @@ puts "bank outputs over $::env(ECO_BANK_OUTPUT_CAP) fF: $bank_outputs"
 
 # BANK INPUTS NEAR THEIR SLEW LIMIT
 # The sign-off read u_amat2 A_BIST_WEN at 0.635 ns of slew after the ECO of
-# r16, against the bank's 0.5952 ns, where this stage timed it within the
-# limit: repair_design had split the net with a buf_2 220 um from the pin,
-# and nets that this stage makes have no extraction. The driver of a bank
+# r16, against the bank's 0.5952 ns. That net came from this stage's own
+# repair_design, with a buf_2 220 um from the pin, and a net made here has
+# no extraction until the next round reads this one's. The driver of a bank
 # input with more than ECO_BANK_INPUT_SLEW ns of slew at the slow corner gets
 # a buffer next to it as well.
 set bank_inputs 0
