@@ -118,8 +118,11 @@ First review
        On the command's current maps of r15 after the ECO it fails: 7.94
        times the limit at Via1 of a VSS rail beside a macro's halo, which
        pdngen had joined to the straps at one end only. r16 joins such rails
-       at every Metal2 strap end (final stage of 96abf34); on r16 the script
-       was stopped for want of memory (49 GB) and gave no figure. Open.
+       at every Metal2 strap end (final stage of 96abf34). The script of
+       6f741dd, which no longer runs out of memory, fails on r16 after the
+       ECO: the worst Via1 array is 5.73 times the limit and 1,210 Via1
+       arrays are over, since each rail takes one row of five Via1 cuts at
+       each strap. Every metal layer passes. Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.
