@@ -308,6 +308,43 @@ dict for {name entry} $drivers {
     incr count
 }
 puts "driver buffers: $count"
+
+# SCAN HOPS BETWEEN CLOCK TREES
+# In shift mode clock_mux puts the link flops on clk, but their clock still
+# comes down the link tree, so a chain hop between the two trees sees the
+# trees' skew. This stage times func mode only, and after r17's first round
+# seven hops from u_rx_fifo/storage into lane SCD pins missed shift hold by
+# up to 0.015 ns at the fast corner. Every scan data pin fed from a register
+# of the other tree, directly or through buffers, gets one more delay cell in
+# front of it; the 50 ns shift period leaves room.
+proc clock_tree {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    return [expr {[string match *link* [$net getName]] ? "link" : "core"}]
+}
+set hop_cells 0
+foreach pin [all_registers -edge_triggered -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SCD"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *eco_hop_delay* [[$driver getInst] getName]]} continue
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf_[0-9]+|dlygate4sd3_1)$} [[[$driver getInst] getMaster] getName]]} {
+        set input [[[$driver getInst] findITerm A] getNet]
+        set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    }
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} continue
+    set tree [clock_tree [$iterm getInst]]
+    if {$tree eq "" || $tree eq [clock_tree [$driver getInst]]} continue
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(LINK_OUTPUT_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name eco_hop_delay -net_name eco_hop_delay_net
+    [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+    incr hop_cells
+}
+puts "scan hops between clock trees with a delay cell: $hop_cells"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 # Only changes that the reroute sees: a new cell or a new size. Swapped pins
