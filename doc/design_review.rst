@@ -122,7 +122,10 @@ First review
        6f741dd, which no longer runs out of memory, fails on r16 after the
        ECO: the worst Via1 array is 5.73 times the limit and 1,210 Via1
        arrays are over, since each rail takes one row of five Via1 cuts at
-       each strap. Every metal layer passes. Open.
+       each strap. Every metal layer passes. r17 after its third ECO round:
+       5.71 times at the end of a Metal2 strap along u_vec's halo, where
+       the current map turns the strap's share of the current into the
+       rail (1,207 Via1 arrays over). Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.

@@ -969,8 +969,10 @@ the plates over 30 um across without slits (Slt.c.TM1, Slt.c.TM2). From
 ccd986c the plates are fingers at most 26 um across, 5 um apart on
 TopMetal2 and 3 um on TopMetal1, and the VDD fingers stop 38.5 um deep,
 where slots in the VDD pad's TopMetal2 begin; the grid probe then reads
-17.3 mV against 16.1 mV for whole plates. The fingers have not been routed
-yet. Routed in r16, the grid
+17.3 mV against 16.1 mV for whole plates. Routed in r17, the fingers pass
+the sign-off DRC (every rule, on the second ECO round's GDS), and the drop
+at the sign-off's sources is 0.52% on VDD and 0.43% on VSS. Routed in r16,
+the grid
 dropped 1.84% on VDD and 2.11% on VSS, all of it on two rails that run along
 a macro's halo: pdngen leaves out the stack from such a rail to the straps,
 so each was fed from one end, 700 um away. The final stage adds a Via1 array

@@ -162,3 +162,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - 0 (router, and after the ECO); sign-off DRC after the ECO: 170 slit markers (Slt.c.TM1, Slt.c.TM2) at the pad-ring plates, every other rule passes
      - core 2,100 um, 47.90% placed, 53.65% of the free core after the ECO
+   * - :doc:`r17_finger_plates_and_eco_rounds`
+     - 4d7be9c (RTL), grid of ccd986c, ECO rounds of d02ae51, d02ae51 and 42db6dc, final stage of d02ae51
+     - final views and filled GDS, three ECO rounds each on the extraction of the one before, sign-off without DRC, LVS, bench and mutants after each, LVS and DRC after the second and third rounds, own checks
+     - -0.545 (sign-off, slow, before the ECO); -0.157 after the second round (16 endpoints); -0.290 after the third (24)
+     - -9.09 before the ECO; -0.805 after the second round; -3.47 after the third
+     - passes in every mode after the third round (shift -0.016 after the second)
+     - 0
+     - 0 (router, and after each round); sign-off DRC after the second and third rounds passes every rule
+     - core 2,100 um, 47.90% placed, 53.81% of the free core after the third round

@@ -9,44 +9,45 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r16/layout.png" width="320" alt="routed and filled chip, run r16">
+<img src="runs/r17/layout.png" width="320" alt="routed and filled chip, run r17">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector, and every bench run meets the iteration budget (longest 1,354
 cycles). The RTL of 4d7be9c has been taken through every stage to the sealed
 and filled GDS on its outline (core 2,100 um, die 2,810 um square,
-7,896,100 um2), with an ECO, LVS, DRC and a sign-off without bench and
-mutants (run r16). Setup at the slow corner misses by 0.330 ns on 48
-endpoints after the ECO, the new pad-ring plates break the top-metal slit
-rules (the only DRC failure), one antenna net, one clock pin and one bank
-pin miss their limits, the current-density check ran out of memory, utilization is 53.65% against 52%, and the rtl check
-reports the MBIST read register as different from the RTL (cause not found;
-the MBIST simulation of the final netlist passes). Static IR drop now passes
-on both nets (0.48% and 0.43%) with the pad-ring plates, 8 um top straps and
-rail vias of r16, as do clock skew and insertion, hold in func and mbist and
-hold on every scan input. The figures below come from r16 after its ECO (RTL
-4d7be9c, flow of b8f45f6, ECO of dcb2d55, final stage of 96abf34) unless the
-run column says otherwise.
+7,896,100 um2), with three ECO rounds, LVS, DRC and a sign-off without bench
+and mutants (run r17). Setup at the slow corner misses by 0.290 ns on 24
+endpoints after the third round (0.157 ns on 16 after the second), clock
+skew is 0.707 ns against 0.7 ns, the Via1 arrays between the rails and the
+straps carry up to 5.7 times the allowed current density, and utilization
+is 53.81% against 52%. The rtl check reports the MBIST read register as
+different from the RTL, where the netlist's logic for it matches the RTL's;
+that row is held as a fault of the command, and the MBIST simulation of the
+final netlist stands in. Hold passes in every mode, and DRC passes every rule, as do
+LVS, static IR drop (0.52% and 0.43%), antennas, slew and load limits,
+clock-pin slew and insertion. The figures below come from r17 after its
+third ECO round (RTL 4d7be9c, grid of ccd986c, ECO of 42db6dc, final stage
+of d02ae51) unless the run column says otherwise.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.330 ns after the ECO (48 endpoints, 7.67 ns in all; bank read data across the core); -0.681 ns before it | r16 |
-| hold, slow and fast | >= 0 with 50 ps | passes in func and mbist at every corner after the ECO; shift mode -0.018 ns at fast on five chain hops inside the receive FIFO, every scan input passes | r16 |
-| recovery and removal | >= 0 | pass | r16 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | -0.290 ns after the third ECO round (24 endpoints, 3.47 ns in all; bank read data across the core into an o21ai_1); -0.157 ns after the second; -0.545 ns before the ECO | r17 |
+| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner after the third ECO round (shift mode -0.016 ns after the second) | r17 |
+| recovery and removal | >= 0 | pass | r17 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
-| clock insertion from the pad | <= 3.5 ns | 3.190 ns | r16 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.692 ns (earliest u_reven at 2.498 ns); one clock pin at 191 ps of slew against 150 ps at typical | r16 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 0.48% (5.75 mV), VSS 0.43% (5.13 mV) at 1.0 x, 170 mW at typical (r15: 7.35% on VDD) | r16 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | not measured on r16 (the check ran out of the machine's memory); r15: worst Via1 array 7.94 times the allowed value, on the rail that r16's rail vias now join | r16, r15 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r16 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r16 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.65% after the ECO | r16 |
-| global route | no overflow | 0 | r16 |
-| DRC | kit deck clean | fails the top-metal slit rules only: 56 Slt.c.TM1 and 114 Slt.c.TM2 markers at the new pad-ring plates, over 30 um wide; every other rule passes (r15 passed every rule) | r16, r15 |
-| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r16 |
-| LVS | clean | passes after the ECO (26 of 26) | r16 |
+| clock insertion from the pad | <= 3.5 ns | 3.184 ns | r17 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.707 ns (earliest u_reven at 2.477 ns; r16: 0.692 ns); clock-pin slew passes at typical | r17 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 0.52% (6.23 mV), VSS 0.43% (5.14 mV) at 1.0 x, 170 mW at typical | r17 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via1 5.71 times the limit read per square micron of cut (1,207 Via1 arrays over, and Via2 to Via4 up to 1.84 times); every metal layer passes (Metal1 0.62); read per cut, every layer passes | r17 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r17 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r17 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.81% after the third ECO round | r17 |
+| global route | no overflow | 0 | r17 |
+| DRC | kit deck clean | passes every rule after the second and third ECO rounds; the finger plates clear r16's 170 slit markers | r17 |
+| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r17 |
+| LVS | clean | passes after the second and third ECO rounds (26 of 26) | r17 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (4d7be9c); 28 of 30, 15 of 20 on 7c1cdf6 | bench, 4d7be9c |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
@@ -84,6 +85,9 @@ sign-off run on the placed database. Single stages are `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and
 `make final` (final views, GDS with seal ring and metal fill), and `make eco`
 repairs the routed database from the sign-off extraction before `make final`.
+A further ECO round reads the last round's database
+(`ECO_INPUT=9_route_eco.odb`) with the extraction of its sign-off run
+(`ECO_SPEF_DIR`); r17 took three rounds.
 A stage reruns when the content of its scripts or settings changes.
 
 `make signoff` builds the chip to the GDS and runs `signoff run
@@ -103,26 +107,28 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Setup at the slow corner misses by 0.330 ns after r16's ECO (48
-  endpoints), the worst on bank read data that crosses the core through
-  buf_8 repeaters into small gates. In shift mode five chain hops inside the
-  receive FIFO miss hold by up to 0.018 ns at the fast corner.
-- After the ECO one net breaks the antenna ratio (204 against 200 on
-  Metal4), one register clock pin sees 191 ps of slew at typical against
-  150 ps, and the BIST_WEN pin of u_amat2 sees 0.635 ns against 0.595 ns.
+- Setup at the slow corner misses by 0.290 ns after r17's third ECO round
+  (24 endpoints; 0.157 ns on 16 after the second), on bank read data that
+  crosses the core through buf_16 repeaters into an o21ai_1 driving 88.5 fF,
+  for which the kit has no stronger size.
+- Clock skew is 0.707 ns against 0.7 ns, from u_reven's clock pins to the
+  sequencer's latest registers.
+- The Via1 arrays between the rails and the Metal2 straps carry up to 5.71
+  times 70% of the LEF limit read per square micron of cut (1,207 arrays
+  over), the worst where the Metal2 straps end along u_vec's halo. Read per
+  cut, every layer passes.
 - The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
-  as different from the RTL, with the rest of the engine unmatched; equiv,
-  gatesim and the MBIST simulation of the final netlist pass. The cause is
-  not found.
-- The sign-off DRC fails only the slit rules of TopMetal1 and TopMetal2
-  (170 markers), all at the pad-ring plates of r16, which are over 30 um
-  across. ccd986c draws them as fingers at most 26 um across; that grid
-  passes the kit's top-metal tables before placement but has not been
-  routed.
-- The current-density check was stopped for want of memory on r16's final
-  database (49 GB); r15's worst was 7.94 times the limit on the rail that
-  r16's rail vias now join to the straps.
-- Utilization after the ECO is 53.65% against 52%.
+  as different from the RTL, with the rest of the engine unmatched. The
+  netlist's logic for them matches the RTL's, so the row in
+  `signoff/pending` is held as a fault of the command (`tool:`); equiv,
+  gatesim and the MBIST simulation of the final netlist pass, and the last
+  stands in.
+- Utilization after the ECO rounds is 53.81% against 52%.
+- `make signoff` runs no ECO round: each needs the sign-off extraction of
+  the database before it, and r17's three rounds were run by hand with
+  `make eco ECO_INPUT=... ECO_SPEF_DIR=...` and `make final`.
+- The stricter antenna deck (`scripts/antenna_strict.sh`) marks three nets
+  on r16's GDS at ratios up to 200.19 against 200, none at a bank edge.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
 - Eight mutants survive on 4d7be9c (27 of 30 and 15 of 20 caught, the
