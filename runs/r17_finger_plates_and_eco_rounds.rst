@@ -198,8 +198,12 @@ Not done
   bank-to-register paths that already miss setup.
 - The current-density fixes above are not drawn.
 - The stricter antenna deck ran on r16's GDS (three nets at ratios up to
-  200.19); its run on r17's GDS had not finished when this record was
-  written.
+  200.19). Its run on r17's GDS, from the sign-off tree with a relative
+  output folder, ran every rule and then failed to write its report, since
+  KLayout took the path from the GDS's folder; ``scripts/antenna_strict.sh``
+  failed as it should ("klayout wrote no report"). The script now makes
+  both paths absolute (checked on a one-cell GDS with a relative output
+  folder); the r17 run was not repeated.
 - ``make signoff`` runs no ECO round; the three rounds were run by hand
   (``make eco ECO_INPUT=... ECO_SPEF_DIR=...`` and ``make final`` in build
   folders of their own).

@@ -25,6 +25,9 @@ decks=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rul
 kit=$decks/antenna.drc
 [ -f "$kit" ] || fail "the kit's antenna deck $kit does not exist"
 mkdir -p "$out" || fail "cannot make $out"
+# KLayout takes a relative report path from the input's folder.
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 deck=$out/antenna_strict.drc
 report=$out/antenna_strict.lyrdb
 log=$out/antenna_strict.log
