@@ -163,6 +163,46 @@ foreach inst [$block getInsts] {
 }
 puts "bank clock buffers moved to their gates: $moved_buffers"
 
+# EARLY BANK CLOCKS
+# After r17's third round u_reven's clock pins arrived at 2.477 ns, 0.114 ns
+# before the next bank and 0.707 ns before the latest register (skew limit
+# 0.7 ns, SRAM clock pins included). A bank whose clock pins arrive more
+# than ECO_CLOCK_SKEW_TARGET ns before the latest register gets a buffer
+# (ECO_BANK_CLOCK_DELAY_CELL) next to its pins, behind its clock buffer.
+# Registers timed half a period late in this session (see above) are left
+# out of the latest.
+set latest $median
+foreach arrival $register_arrivals {
+    if {$arrival < $median + 1.5e-9} {
+        set latest [expr {max($latest, $arrival)}]
+    }
+}
+set early_bank [expr {$latest - $::env(ECO_CLOCK_SKEW_TARGET) * 1e-9}]
+puts [format "latest register clock %.3f ns, banks before %.3f ns get a delay" [expr {$latest * 1e9}] [expr {$early_bank * 1e9}]]
+set delayed_banks 0
+foreach inst [$block getInsts] {
+    if {![string match bank_clock_* [leaf_name [$inst getName]]]} continue
+    set net [[$inst findITerm X] getNet]
+    set pins {}
+    set bank 1e30
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend pins $pin
+        set bank [expr {min($bank, [latest_arrival $pin])}]
+    }
+    if {![llength $pins] || $bank >= $early_bank} continue
+    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(ECO_BANK_CLOCK_DELAY_CELL) -net [get_nets [$net getName]] -load_pins $pins \
+        -location $location -buffer_name eco_bank_clock_delay -net_name eco_bank_clock_delay_net
+    set delay [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
+    [$delay getInst] setDoNotTouch 1
+    puts [format "%s (bank clock %.3f ns): %s in front of %d pins" [$inst getName] [expr {$bank * 1e9}] [[$delay getInst] getName] [llength $pins]]
+    incr delayed_banks
+}
+puts "early banks with a clock delay: $delayed_banks"
+
 # CLOCK PINS ON UPPER TREE NETS
 # A few registers hang on a net of the tree's upper levels, whose driver
 # stands 450 um off, and their clock pins saw 236 ps of slew at typical
@@ -291,6 +331,34 @@ foreach inst [$block getInsts] {
     }
 }
 puts "bank inputs over $::env(ECO_BANK_INPUT_SLEW) ns: $bank_inputs"
+
+# WEAK DRIVERS ON FAILING PATHS
+# After r17's third round the worst setup path ran from a bank read
+# register through nine buf_16 repeaters into an o21ai_1 that drove 88.5 fF
+# with 1.34 ns of slew, within its slew limit, so neither the limits above
+# nor repair_timing, which cannot buffer under the extraction (RSZ-0075),
+# touched it, and the kit has no stronger o21ai. On every failing setup
+# path, a logic cell that is not a buffer or inverter and whose output slew
+# at the slow corner exceeds ECO_PATH_SLEW ns gets a buffer next to it that
+# takes over its loads.
+set weak_drivers 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(ECO_PATH_COUNT) \
+        -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_property [$pin instance] ref_name]
+        if {[regexp {^sg13g2_(buf|inv|dlygate|sdfrbp|dfrbp|slgcp|IOPad)} $cell]} continue
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::env(ECO_PATH_SLEW)} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1 || [dict exists $drivers [get_full_name $pin]]} continue
+        puts [format "%s (%s) drives %.3f ns on a path with %.3f ns of slack" [get_full_name $pin] $cell $slew [expr {[$path_end slack] * 1e9}]]
+        dict set drivers [get_full_name $pin] [list $pin $net]
+        incr weak_drivers
+    }
+}
+puts "weak drivers on failing paths over $::env(ECO_PATH_SLEW) ns: $weak_drivers"
 
 set count 0
 dict for {name entry} $drivers {
