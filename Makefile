@@ -29,7 +29,7 @@ STAGE_INPUTS_size = flow/core_size.tcl flow/queries.tcl flow/config.mk
 STAGE_SETTINGS_size = CORE_UTILIZATION_TARGET CELL_AREA_GROWTH FROZEN_CORE_SIDE
 STAGE_INPUTS_floorplan = flow/wire_rc.tcl flow/floorplan.tcl flow/tracks.tcl flow/libraries.tcl flow/queries.tcl flow/config.mk flow/constraints/func.sdc
 STAGE_INPUTS_scan = flow/scan_replace.tcl flow/queries.tcl flow/config.mk
-STAGE_INPUTS_pdn = flow/pdn.tcl flow/config.mk
+STAGE_INPUTS_pdn = flow/pdn.tcl flow/rail_vias.tcl flow/config.mk
 STAGE_INPUTS_place = flow/wire_rc.tcl flow/place.tcl flow/config.mk
 STAGE_INPUTS_stitch = flow/wire_rc.tcl flow/stitch.tcl flow/check_layout.tcl flow/queries.tcl flow/config.mk
 STAGE_INPUTS_cts = flow/wire_rc.tcl flow/queries.tcl flow/cts.tcl flow/shift_hold.tcl flow/constraints.tcl flow/libraries.tcl $(wildcard flow/constraints/*.sdc)
@@ -38,7 +38,7 @@ STAGE_INPUTS_grt = flow/wire_rc.tcl flow/global_route.tcl flow/queries.tcl flow/
 STAGE_SETTINGS_grt = ROUTED_SETUP_REPAIR_SECONDS WIRE_CAP_SCALE MAX_WIRE_LENGTH MACRO_PIN_ACCESS GLOBAL_ROUTE_ARGS GLOBAL_ROUTE_ITERATIONS MIN_CLOCK_ROUTING_LAYER DIODE_CELL FILL_CELLS HOLD_REPAIR_MARGIN SETUP_REPAIR_MARGIN
 STAGE_INPUTS_route = flow/route.tcl
 STAGE_SETTINGS_route = GLOBAL_ROUTE_ARGS MIN_CLOCK_ROUTING_LAYER DIODE_CELL ROUTE_ITERATIONS
-STAGE_INPUTS_final = flow/final.tcl flow/gds.sh flow/fill.py
+STAGE_INPUTS_final = flow/final.tcl flow/rail_vias.tcl flow/gds.sh flow/fill.py
 STAGE_SETTINGS_final = FILL_OPTIONS GDS_ALLOW_EMPTY
 
 .PHONY: synth floorplan place early check-floorplan ci-flow
@@ -120,6 +120,12 @@ ECO_INPUT ?= 9_route.odb
 eco: $(RESULTS_DIR)/$(ECO_INPUT)
 	ECO_INPUT=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) CORNERS="slow fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$(basename $(ECO_INPUT)).log; exit $${PIPESTATUS[0]}
 
+# Rounds with the sign-off extraction between them (flow/eco_rounds.sh).
+ECO_ROUNDS ?= 3
+.PHONY: eco-rounds
+eco-rounds: $(RESULTS_DIR)/9_route.odb
+	FLOW_WORK=$(FLOW_WORK) bash flow/eco_rounds.sh $(ECO_ROUNDS) build/signoff/eco
+
 FINAL_SOURCE = $(if $(wildcard $(RESULTS_DIR)/9_route_eco.odb),9_route_eco.odb,9_route.odb)
 $(FINAL_DIR)/nowra_qp.gds: $(RESULTS_DIR)/$(FINAL_SOURCE) $(STAMPS)/final.md5
 	FINAL_SOURCE=$(FINAL_SOURCE) FINAL_DIR=$(FINAL_DIR) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log; exit $${PIPESTATUS[0]}
@@ -157,7 +163,7 @@ OWN_OUT = build/signoff/own
 NETSIM_NETLIST ?= $(FINAL_DIR)/nowra_qp.v
 .PHONY: signoff own-checks netsim netsim-scan netsim-reset netsim-mbist
 
-signoff: final
+signoff: eco-rounds
 	signoff run signoff/nowra_qp.toml --out $(SIGNOFF_OUT) -j 8; echo $$? > $(FLOW_WORK)/signoff.rc
 	$(MAKE) own-checks
 	exit $$(cat $(FLOW_WORK)/signoff.rc)

@@ -22,16 +22,19 @@ foreach inst $kept {
 }
 puts "cells kept from repair, supplies connected: [llength $kept]"
 
-# RAIL VIAS AT THE ROW EDGES
+# RAIL VIAS WHERE PDNGEN LEFT NONE
 # pdngen leaves out the stack from a rail to a strap where the rail runs
 # along a macro's halo, so the outermost rail of the rows beside a macro was
 # fed only where the rows run on past the macro: in r16 the VDD rail at
 # y 502.74 um took its supply from x 1,086 um on and dropped 22 mV at its
-# west end, the VSS rail at y 718.2 um 25.3 mV (and r15's peak current
-# density sat on the one stack of that rail). Where a Metal2 strap of the grid
-# script ends on a rail of its net with no Via1 under it, a Via1 array of the
-# grid's own kind joins them; the Metal2 strap then carries the current to the
-# stack on the next rail, 3.78 um on.
+# west end, the VSS rail at y 718.2 um 25.3 mV. Where a rail of a Metal2
+# strap's net crosses the strap with no Via1 of the grid's kind on it, the
+# grid's five-cut Via1 array and the Via1 rows of the grid stage
+# (flow/rail_vias.tcl) join them, and the Metal2 strap carries the current
+# from the stacks on the rails beside it. In r17 such a rail at a strap's end
+# along u_vec's halo held only the five cuts, and they carried 5.7 times the
+# current-density limit.
+source $::env(FLOW_DIR)/rail_vias.tcl
 set dbu [$block getDbUnitsPerMicron]
 set rail_via ""
 set rail_vias [dict create]
@@ -52,34 +55,24 @@ foreach net_name {VDD VSS} {
 if {$rail_via eq ""} {
     error "no Via1 array of the grid's kind (via1_2_*_440_1_5_*) found"
 }
+set rails [supply_rails]
 set added 0
+set added_cuts 0
 foreach net_name {VDD VSS} {
-    set rails [dict create]
     set straps {}
-    set swire ""
-    foreach candidate [[$block findNet $net_name] getSWires] {
-        foreach shape [$candidate getWires] {
-            if {[$shape isVia]} continue
-            set layer [[$shape getTechLayer] getName]
-            if {$layer eq "Metal1" && [$shape getDX] > [$shape getDY]} {
-                dict lappend rails [expr {([$shape yMin] + [$shape yMax]) / 2}] [list [$shape xMin] [$shape xMax]]
-                set swire $candidate
-            } elseif {$layer eq "Metal2" && [$shape getDY] > [$shape getDX]} {
-                lappend straps [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]]
-            }
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal2" || [$shape getDY] <= [$shape getDX]} continue
+            lappend straps [list $swire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
     foreach strap $straps {
-        lassign $strap x y1 y2
-        foreach y [list $y1 $y2] {
-            if {![dict exists $rails $y]} continue
-            set on_rail 0
-            foreach span [dict get $rails $y] {
-                if {[lindex $span 0] <= $x - $dbu && [lindex $span 1] >= $x + $dbu} {
-                    set on_rail 1
-                }
-            }
-            if {!$on_rail} continue
+        lassign $strap swire x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        set crossing [strap_crossings $rails $x1 $y1 $x2 $y2]
+        for {set i 0} {$i < [llength $crossing]} {incr i} {
+            lassign [lindex $crossing $i] y rail_net
+            if {$rail_net ne $net_name} continue
             set joined 0
             if {[dict exists $rail_vias $net_name,$y]} {
                 foreach vx [dict get $rail_vias $net_name,$y] {
@@ -92,10 +85,13 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_create $swire $rail_via $x $y STRIPE
             dict lappend rail_vias $net_name,$y $x
             incr added
+            set cuts [rail_via_rows $swire $crossing $i $x $y1 $y2]
+            incr added_cuts $cuts
+            puts [format "rail via: %s at (%.2f, %.2f) um, 5 + %d cuts" $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $cuts]
         }
     }
 }
-puts "Via1 arrays added where straps end on rails without one: $added"
+puts "rails under a Metal2 strap given Via1 where they had none: $added, with $added_cuts cuts in rows beside them"
 
 # A net named like a cell stops every Verilog reader, and insert_buffer
 # gave the clock splits of run r09 such names, so those nets are renamed.

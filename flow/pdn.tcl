@@ -586,28 +586,14 @@ puts "Metal2 straps with placement blockages: $straps"
 # limit is (design review R7), the Via1 rows carried up to 5.7 times the
 # limit and Via2 to Via4 up to 1.5 times (r17 after its third ECO round,
 # most of them where a strap ends along a bank's halo and turns its current
-# into the last rail). Under each strap, where no cell may stand, every rail
-# of the strap's net gets a Metal1 plate with Via1 rows at 0.48 um pitch on
-# both sides, up to 0.22 um from the other net's rails (up to 53 cuts a
-# rail where five were), and every rail of the other net gets the rail
-# stack's Via2 to TopVia1 at its crossing, so that Via2 to TopVia1 have
-# twice the cuts. The Via1 arrays stand 0.35 um from the stack's row of
-# cuts, beyond the 0.311 um of the three-neighbour rule (V1.c), and their
-# own cuts 0.29 um apart, as that rule asks of an array. The plates keep
-# 0.23 um inside the strap's blockage from the cells beside it.
-set metal1 [[ord::get_db_tech] findLayer Metal1]
-# Rails: centre y, x extent and net, from the follow-pin shapes.
-set rails {}
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia] || [$shape getTechLayer] ne $metal1} continue
-            if {[$shape getWireShapeType] ne "FOLLOWPIN"} continue
-            lappend rails [list [expr {([$shape yMin] + [$shape yMax]) / 2}] [$shape xMin] [$shape xMax] $net_name]
-        }
-    }
-}
-set rails [lsort -integer -index 0 $rails]
+# into the last rail). Under each strap every rail of the strap's net gets
+# Via1 rows on a Metal1 plate (flow/rail_vias.tcl; up to 53 cuts a rail
+# where five were), and every rail of the other net gets the rail stack's
+# Via2 to TopVia1 at its crossing, so that Via2 to TopVia1 have twice the
+# cuts. A rail that pdngen left without a stack, along a bank's halo, gets
+# its Via1 in the final stage.
+source $::env(FLOW_DIR)/rail_vias.tcl
+set rails [supply_rails]
 # The rail stacks that pdngen drew, by net and place.
 set stacks [dict create]
 set columns_seen [dict create]
@@ -637,52 +623,15 @@ dict for {key vias} $stacks {
         }
     }
 }
-proc via1_array {rows} {
-    set block [ord::get_db_block]
-    set name "rail_via1_4x$rows"
-    set via [$block findVia $name]
-    if {$via ne "NULL"} {
-        return $via
-    }
-    set tech [ord::get_db_tech]
-    set params [odb::dbViaParams]
-    $params setBottomLayer [$tech findLayer Metal1]
-    $params setCutLayer [$tech findLayer Via1]
-    $params setTopLayer [$tech findLayer Metal2]
-    $params setXCutSize [um 0.19]
-    $params setYCutSize [um 0.19]
-    $params setXCutSpacing [um 0.29]
-    $params setYCutSpacing [um 0.29]
-    $params setNumCutCols 4
-    $params setNumCutRows $rows
-    $params setXBottomEnclosure [um 0.05]
-    $params setYBottomEnclosure [um 0.05]
-    $params setXTopEnclosure [um 0.05]
-    $params setYTopEnclosure [um 0.05]
-    set via [odb::dbVia_create $block $name]
-    $via setViaParams $params
-    return $via
-}
-set gap [um 0.445]
-set pitch [um 0.48]
-set cut [um 0.19]
-set rail_clear [um 0.50]
-set plate_half [um 0.87]
 set added_cuts 0
 set added_stacks 0
 set missing_stacks 0
 foreach strap $strap_list {
     lassign $strap net_name swire x1 y1 x2 y2
     set xc [expr {($x1 + $x2) / 2}]
-    set crossing {}
-    foreach rail $rails {
-        lassign $rail y rx1 rx2 rail_net
-        if {$y < $y1 || $y > $y2 || $rx1 > $x1 || $rx2 < $x2} continue
-        lappend crossing [list $y $rail_net]
-    }
+    set crossing [strap_crossings $rails $x1 $y1 $x2 $y2]
     for {set i 0} {$i < [llength $crossing]} {incr i} {
         lassign [lindex $crossing $i] y rail_net
-        set key "$net_name $xc $y"
         if {$rail_net ne $net_name} {
             # The other net's rail: the rail stack's Via2 to TopVia1 here.
             if {![dict exists $columns_seen "$net_name $xc"]} {
@@ -696,46 +645,11 @@ foreach strap $strap_list {
             incr added_stacks
             continue
         }
-        if {![dict exists $stacks $key]} {
+        if {![dict exists $stacks "$net_name $xc $y"]} {
             incr missing_stacks
             continue
         }
-        # Room above and below: up to the next other-net rail, less its half
-        # width, the 0.22 um spacing and the enclosure, or to the strap's end.
-        set top [expr {$y2 - [um 0.05]}]
-        if {$i + 1 < [llength $crossing]} {
-            set top [expr {min($top, [lindex $crossing [expr {$i + 1}] 0] - $rail_clear)}]
-        }
-        set bottom [expr {$y1 + [um 0.05]}]
-        if {$i > 0} {
-            set bottom [expr {max($bottom, [lindex $crossing [expr {$i - 1}] 0] + $rail_clear)}]
-        }
-        set plate_top [expr {$y + [um 0.22]}]
-        set plate_bottom [expr {$y - [um 0.22]}]
-        set up [expr {($top - $y - $gap - $cut) / $pitch + 1}]
-        if {$top - $y - $gap - $cut < 0} {
-            set up 0
-        }
-        set down [expr {($y - $bottom - $gap - $cut) / $pitch + 1}]
-        if {$y - $bottom - $gap - $cut < 0} {
-            set down 0
-        }
-        set up [expr {min($up, 6)}]
-        set down [expr {min($down, 6)}]
-        if {$up > 0} {
-            set span [expr {($up - 1) * $pitch + $cut}]
-            odb::dbSBox_create $swire [via1_array $up] $xc [expr {$y + $gap + $span / 2}] STRIPE
-            set plate_top [expr {$y + $gap + $span + [um 0.05]}]
-            incr added_cuts [expr {4 * $up}]
-        }
-        if {$down > 0} {
-            set span [expr {($down - 1) * $pitch + $cut}]
-            odb::dbSBox_create $swire [via1_array $down] $xc [expr {$y - $gap - $span / 2}] STRIPE
-            set plate_bottom [expr {$y - $gap - $span - [um 0.05]}]
-            incr added_cuts [expr {4 * $down}]
-        }
-        odb::dbSBox_create $swire $metal1 [expr {$xc - $plate_half}] $plate_bottom \
-            [expr {$xc + $plate_half}] $plate_top STRIPE
+        incr added_cuts [rail_via_rows $swire $crossing $i $xc $y1 $y2]
     }
 }
 puts "rail Via1 arrays: $added_cuts cuts added; Via2 to TopVia1 stacks on the other net's rails: $added_stacks; rails without a stack: $missing_stacks"
