@@ -126,6 +126,16 @@ ECO_ROUNDS ?= 3
 eco-rounds: $(RESULTS_DIR)/9_route.odb
 	FLOW_WORK=$(FLOW_WORK) bash flow/eco_rounds.sh $(ECO_ROUNDS) build/signoff/eco
 
+# GRID ECO
+# The grid stage's present rail vias on the last ECO round's database when it
+# was routed on an older grid (flow/grid_eco.tcl), checked against the
+# routing in the streamed layout of that database's final stage.
+.PHONY: grid-eco
+grid-eco:
+	cp $(RESULTS_DIR)/9_route_eco.odb $(RESULTS_DIR)/9_route_eco_pregrid.odb
+	GRID_ECO_INPUT=9_route_eco_pregrid.odb GRID_ECO_OUTPUT=9_route_eco.odb GRID_ECO_GDS=$(FLOW_WORK)/gds/streamed.gds \
+	    $(OPENROAD) flow/grid_eco.tcl 2>&1 | tee $(LOGS)/9_grid_eco.log; exit $${PIPESTATUS[0]}
+
 FINAL_SOURCE = $(if $(wildcard $(RESULTS_DIR)/9_route_eco.odb),9_route_eco.odb,9_route.odb)
 $(FINAL_DIR)/nowra_qp.gds: $(RESULTS_DIR)/$(FINAL_SOURCE) $(STAMPS)/final.md5
 	FINAL_SOURCE=$(FINAL_SOURCE) FINAL_DIR=$(FINAL_DIR) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log; exit $${PIPESTATUS[0]}

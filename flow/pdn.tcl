@@ -594,34 +594,12 @@ puts "Metal2 straps with placement blockages: $straps"
 # its Via1 in the final stage.
 source $::env(FLOW_DIR)/rail_vias.tcl
 set rails [supply_rails]
-# The rail stacks that pdngen drew, by net and place.
-set stacks [dict create]
-set columns_seen [dict create]
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach shape [$swire getWires] {
-            if {![$shape isVia]} continue
-            set via [$shape getBlockVia]
-            if {$via eq "NULL"} continue
-            lassign [$shape getViaXY] x y
-            dict lappend stacks "$net_name $x $y" $via
-        }
-    }
-}
+# The rail stacks that pdngen drew, by net and place, and a stack of each
+# net and column as the template for the other net's rails.
+set stacks [rail_stacks]
+set columns_seen [stack_templates $stacks]
 proc cut_layer_of {via} {
     return [[[$via getViaParams] getCutLayer] getName]
-}
-# A rail stack of each net and strap column, as the template for the other
-# net's rails: the vias at one place with a Via1 among them.
-dict for {key vias} $stacks {
-    lassign $key net_name x y
-    if {[dict exists $columns_seen "$net_name $x"]} continue
-    foreach via $vias {
-        if {[cut_layer_of $via] eq "Via1"} {
-            dict set columns_seen "$net_name $x" $key
-            break
-        }
-    }
 }
 set added_cuts 0
 set added_stacks 0

@@ -111,3 +111,38 @@ proc rail_via_rows {swire crossing i xc y1 y2} {
     odb::dbSBox_create $swire $metal1 [expr {$xc - $half}] $plate_bottom [expr {$xc + $half}] $plate_top STRIPE
     return [expr {4 * ($up + $down)}]
 }
+
+# The vias of the grid's rail stacks, by "net x y", and one stack of each
+# net and strap column ("net x" to its "net x y"), the vias at one place with
+# a Via1 among them.
+proc rail_stacks {} {
+    set block [ord::get_db_block]
+    set stacks [dict create]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} continue
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} continue
+                lassign [$shape getViaXY] x y
+                dict lappend stacks "$net_name $x $y" $via
+            }
+        }
+    }
+    return $stacks
+}
+
+proc stack_templates {stacks} {
+    set templates [dict create]
+    dict for {key vias} $stacks {
+        lassign $key net_name x y
+        if {[dict exists $templates "$net_name $x"]} continue
+        foreach via $vias {
+            if {[[[$via getViaParams] getCutLayer] getName] eq "Via1"} {
+                dict set templates "$net_name $x" $key
+                break
+            }
+        }
+    }
+    return $templates
+}
