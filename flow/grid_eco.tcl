@@ -52,7 +52,7 @@ foreach net_name {VDD VSS} {
                     incr row_cuts [rail_via_rows $swire $crossing $i $xc $y1 $y2]
                     incr rows_added
                 } elseif {![dict exists $stacks "$net_name $xc $y"]} {
-                    lappend candidates [list $net_name $swire $xc $y]
+                    lappend candidates [list $net_name $swire $xc $y $y1 $y2]
                 }
             }
         }
@@ -68,10 +68,16 @@ set work [file join $::env(REPORTS_DIR) grid_eco]
 file mkdir $work
 set out [open $work/candidates.txt w]
 set index 0
+# A place off the rail keeps its Metal2 pad inside the strap: r19's first
+# grid ECO put stacks past the ends of straps that stop on a rail, where
+# their Metal2 pads stood 0.2 um or less from routed Metal2 (four M2.b
+# markers at sign-off).
+set inside [expr {round(0.2 * $dbu)}]
 foreach candidate $candidates {
-    lassign $candidate net_name swire xc y
+    lassign $candidate net_name swire xc y y1 y2
     foreach offset $offsets {
         set yc [expr {$y + $offset * $track}]
+        if {$offset != 0 && ($yc - $inside < $y1 || $yc + $inside > $y2)} continue
         foreach via [dict get $stacks [dict get $templates "$net_name $xc"]] {
             if {[[[$via getViaParams] getCutLayer] getName] eq "Via1"} continue
             foreach box [$via getBoxes] {

@@ -386,22 +386,48 @@ def main():
                 continue
             array = vias[net, cut][found]
             array["rows"] += 1
+            array.setdefault("nodes", []).extend([(x0, y0), (x1, y1)])
             if amps > array["amps"]:
                 array["amps"], array["at"] = amps, (x0, y0)
+
+    # ARRAYS WITHOUT A ROW OF THEIR OWN
+    # Where arrays of one cut layer stand closer than the solver's node
+    # pitch, as the grid's Via1 rows beside a rail stack do, the solver may
+    # lump them into one row of the current map. An array with no row of its
+    # own joins the array whose row ends nearest to it, within twice the
+    # node pitch, and the row's current is shared by the cuts of both.
+    for (net, cut), arrays in vias.items():
+        hosts = [number for number, array in enumerate(arrays) if array["rows"]]
+        if not hosts:
+            continue
+        node_index = Index([(x, y, x, y) for number in hosts for x, y in arrays[number]["nodes"]], BUCKET)
+        owner = [number for number in hosts for _ in arrays[number]["nodes"]]
+        for array in arrays:
+            if array["rows"]:
+                continue
+            box = array["box"]
+            near = node_index.numbers(box[0] - 2 * NODE_PITCH, box[1] - 2 * NODE_PITCH,
+                                      box[2] + 2 * NODE_PITCH, box[3] + 2 * NODE_PITCH)
+            ranked = sorted((distance(box, *node_index.boxes[number][:2]), owner[number]) for number in near)
+            if ranked and ranked[0][0] <= 2 * NODE_PITCH:
+                host = arrays[ranked[0][1]]
+                host["joined"] = host.get("joined", 0) + array["cuts"]
 
     judged = []
     for (net, cut), arrays in vias.items():
         for array in arrays:
             if not array["rows"]:
                 continue
-            per_cut = array["amps"] * array["rows"] / array["cuts"]
+            cuts = array["cuts"] + array.get("joined", 0)
+            per_cut = array["amps"] * array["rows"] / cuts
             limit = arguments.share * limits[cut] * (array["area"] if arguments.cut_limit == "area" else 1)
+            joined = f" ({array['cuts']} and {array['joined']} of arrays without a row)" if array.get("joined") else ""
             entry = (1e3 * per_cut / limit, net, cut, *array["at"],
-                     f"{1e3 * per_cut:.4f} mA a cut over {array['cuts']} cuts, limit {limit:.4f} mA a cut")
+                     f"{1e3 * per_cut:.4f} mA a cut over {cuts} cuts{joined}, limit {limit:.4f} mA a cut")
             over[cut] += entry[0] > 1
             if entry > worst.get(cut, (-1,)):
                 worst[cut] = entry
-            judged.append((entry[0], net, cut, array["box"], array["cuts"], 1e3 * array["amps"] * array["rows"]))
+            judged.append((entry[0], net, cut, array["box"], cuts, 1e3 * array["amps"] * array["rows"]))
 
     # REPORT
     print(f"currents x{arguments.scale:g} against {100 * arguments.share:g}% of the LEF DC limit, "
