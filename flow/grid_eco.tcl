@@ -66,18 +66,35 @@ set offsets {0 1 -1 2 -2 3 -3 4 -4}
 set track [expr {round(0.42 * $dbu)}]
 set work [file join $::env(REPORTS_DIR) grid_eco]
 file mkdir $work
-set out [open $work/candidates.txt w]
-set index 0
-# A place off the rail keeps its Metal2 pad inside the strap: r19's first
-# grid ECO put stacks past the ends of straps that stop on a rail, where
-# their Metal2 pads stood 0.2 um or less from routed Metal2 (four M2.b
-# markers at sign-off).
+# Every place keeps its Metal2 pad inside the strap, where no signal
+# Metal2 runs: r19's first grid ECO put stacks past the ends of straps that
+# stop on a rail (four M2.b markers at sign-off), and its second one, on the
+# rail at such an end, left half a pad outside the strap 0.2 um or less
+# from routed Metal2 (two markers).
 set inside [expr {round(0.2 * $dbu)}]
+set rails_total [llength $candidates]
+set kept {}
 foreach candidate $candidates {
     lassign $candidate net_name swire xc y y1 y2
+    set places {}
     foreach offset $offsets {
         set yc [expr {$y + $offset * $track}]
-        if {$offset != 0 && ($yc - $inside < $y1 || $yc + $inside > $y2)} continue
+        if {$yc - $inside >= $y1 && $yc + $inside <= $y2} {
+            lappend places $offset
+        }
+    }
+    if {[llength $places]} {
+        lappend kept [list $net_name $swire $xc $y $places]
+    }
+}
+set candidates $kept
+puts "rails of the other net under the straps without a stack: $rails_total, [expr {$rails_total - [llength $candidates]}] of them with no place inside their strap"
+set out [open $work/candidates.txt w]
+set index 0
+foreach candidate $candidates {
+    lassign $candidate net_name swire xc y places
+    foreach offset $places {
+        set yc [expr {$y + $offset * $track}]
         foreach via [dict get $stacks [dict get $templates "$net_name $xc"]] {
             if {[[[$via getViaParams] getCutLayer] getName] eq "Via1"} continue
             foreach box [$via getBoxes] {
@@ -90,7 +107,6 @@ foreach candidate $candidates {
     incr index
 }
 close $out
-puts "rails of the other net under the straps without a stack: [llength $candidates]"
 exec klayout -b -r $::env(FLOW_DIR)/grid_eco_free.py -rd gds=$::env(GRID_ECO_GDS) \
     -rd candidates=$work/candidates.txt -rd out=$work/free.txt >@ stdout 2>@ stderr
 set free [open $work/free.txt]
@@ -111,5 +127,5 @@ foreach line [lrange $lines 0 end-1] {
     incr added
     incr moved [expr {$offset != 0}]
 }
-puts "stacks added for the other net's rails: $added of [llength $candidates], $moved of them off the rail"
+puts "stacks added for the other net's rails: $added of $rails_total, $moved of them off the rail"
 write_db $::env(RESULTS_DIR)/$::env(GRID_ECO_OUTPUT)
