@@ -125,7 +125,13 @@ First review
        each strap. Every metal layer passes. r17 after its third ECO round:
        5.71 times at the end of a Metal2 strap along u_vec's halo, where
        the current map turns the strap's share of the current into the
-       rail (1,207 Via1 arrays over). Open.
+       rail (1,207 Via1 arrays over). From 5f39ef1 the grid stage draws Via1
+       rows on a Metal1 plate beside every rail stack under the Metal2
+       straps and the stack's Via2 to TopVia1 on the other net's rails; r19
+       puts them onto r17's routed database by the grid ECO, and Via1 then
+       reads 0.684 (the check of 97e5a6a shares a current-map row among the
+       arrays that the solver lumps into it). Via4 on the banks' supply pins
+       (1.827) and Via2 to Via4 at some strap ends (1.314) stay over. Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.

@@ -841,6 +841,25 @@ under it could not reach its Metal1 pins, which takes 5.8% of the row area.
 The grid script draws these straps itself, because pdngen drops a stripe that
 no via joins and would join two parallel straps along their whole length.
 
+Each rail's stack to a TopMetal1 strap is one row of five cuts, the height
+of the rail. Read per square micron of cut, the Via1 rows carried up to
+5.71 times the limit in r17 and Via2 to Via4 up to 1.84 times. From
+5f39ef1 the grid stage draws, under each Metal2 strap where no cell
+stands, a Metal1 plate on every rail of the strap's net with rows of four
+Via1 cuts at 0.48 um pitch on both sides of the stack's row, reaching to
+0.22 um from the other net's rails: 53 cuts a rail where there were five.
+The rows stand 0.35 um from the stack's row, beyond the 0.311 um of the
+three-neighbour rule (V1.c), and their own cuts 0.29 um apart, as that
+rule asks of an array; the plates keep 0.23 um inside the strap's outline.
+Every rail of the other net that crosses the strap gets the stack's Via2 to
+TopVia1, so the Metal2 strap is fed through twice the cuts on those layers,
+and a strap runs 3.2 um past its last rail where no row lies, so that the
+rail at its end gets rows on both sides. The final stage gives the same
+Via1 to every rail that pdngen left without a stack (``flow/rail_vias.tcl``
+holds the rows for both stages). A database routed on the older grid gets
+the rows and, wherever Metal3 to Metal5 are free, the other net's stacks
+by the grid ECO (``flow/grid_eco.tcl``, run r19).
+
 Limits
 ~~~~~~
 
@@ -977,7 +996,9 @@ dropped 1.84% on VDD and 2.11% on VSS, all of it on two rails that run along
 a macro's halo: pdngen leaves out the stack from such a rail to the straps,
 so each was fed from one end, 700 um away. The final stage adds a Via1 array
 wherever a grid Metal2 strap ends on a rail without one (38 in r16), and
-r16 then dropped 0.48% on VDD and 0.43% on VSS at the sign-off's sources. The logic current and its map
+r16 then dropped 0.48% on VDD and 0.43% on VSS at the sign-off's sources.
+From 2c984c7 it adds the array and the Via1 rows on every rail of a strap's
+net that crosses the strap without a Via1, wherever along the strap. The logic current and its map
 come from the activity of ``+test=workload``, scaled to one operation per lane
 and one read and one write per factor bank each cycle, in the first full pass.
 

@@ -171,3 +171,21 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - 0 (router, and after each round); sign-off DRC after the second and third rounds passes every rule
      - core 2,100 um, 47.90% placed, 53.81% of the free core after the third round
+   * - :doc:`r18_rail_via_grid`
+     - 4d7be9c (RTL), grid of 5f39ef1, synthesis to scan of build z
+     - global route, stopped in its first setup repair
+     - -3.57 (global route, after the first repair share)
+     - -663 (same)
+     - shift hold -0.71 left by the tree stage's shift-mode repair
+     - 0
+     - not routed
+     - core 2,100 um
+   * - :doc:`r19_eco_rounds_and_grid_eco`
+     - 4d7be9c (RTL), grid of ccd986c, ECO rounds 4 and 5 of b5eb1a6, grid ECO of 689ba73, final stage of 2c984c7
+     - final views and filled GDS on r17's third round, two more ECO rounds each on the extraction of the one before, grid ECO, sign-off without bench and mutants, LVS, DRC, own checks
+     - +0.036 (sign-off, slow; -0.026 on one endpoint after the fourth round)
+     - 0
+     - passes in every mode (worst 0.012)
+     - 0
+     - 0 (router, and after each round); sign-off DRC passes every rule
+     - core 2,100 um, 53.83% of the free core
