@@ -278,4 +278,37 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_design_area
 
+# NETS ON FUNCTIONAL PATHS WITH LITTLE SETUP SLACK
+# The shift-mode hold repair (flow/shift_hold.tcl) runs under the shift
+# constraints alone. In run r18 it put delay cells into the receive FIFO's
+# read logic, which then missed setup in func mode by 3.57 ns. Every net
+# whose driver has less than SHIFT_HOLD_SETUP_GUARD of setup slack here is
+# listed for it to leave alone (a net off the worst path of its endpoint
+# too: with only those guarded, the repair put three cells on a branch
+# 0.16 ns from the worst path to u_rx_fifo/read_empty), and every input pin
+# under the guard with its slack, for the delay cells that it places itself.
+set guard $::env(SHIFT_HOLD_SETUP_GUARD)
+set guarded [dict create]
+set file [open $::env(RESULTS_DIR)/7_func_setup_pins.txt w]
+set pins 0
+foreach pin [get_pins -hierarchical *] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $guard} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+        puts $file [list [get_full_name $pin] $slack]
+        incr pins
+    } elseif {$direction eq "output"} {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+        dict set guarded [[$db_pin getNet] getName] 1
+    }
+}
+close $file
+set file [open $::env(RESULTS_DIR)/7_func_setup_nets.txt w]
+puts $file [join [lsort [dict keys $guarded]] \n]
+close $file
+puts [format "%d nets and %d input pins under %.2f ns of setup slack, guarded in shift-mode hold repair" \
+    [dict size $guarded] $pins $guard]
+
 write_db $::env(RESULTS_DIR)/7_cts.odb

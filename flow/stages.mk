@@ -7,6 +7,11 @@ export CTS_BUFFER_DISTANCE = 200
 # A bank clock gate may move to a tree net whose buffer stands this far away (um).
 export CTS_BANK_TAP_REACH = 450
 export HOLD_REPAIR_MARGIN = 0.08
+# The shift-mode hold repair leaves alone every net on a path with less
+# setup slack than this in the functional constraints (ns, flow/cts.tcl).
+export SHIFT_HOLD_SETUP_GUARD = 3.0
+# Delay cells on the link clock mux's test input (flow/shift_hold.tcl).
+export SHIFT_LINK_CLOCK_DELAY_CELLS = 2
 
 # ROUTING STAGES
 export MIN_CLOCK_ROUTING_LAYER = Metal3
