@@ -81,7 +81,13 @@ export SCAN_CELL_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfr
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
 # POWER GRID
-export MACRO_STRAP_WIDTH = 4.0
+# Metal5 straps over the banks: each lands on the banks' Metal4 supply pins
+# through a Via4 array as wide as the strap. At 4 um the worst array, on
+# u_reven, carried 1.827 times 70% of the LEF limit read per square micron of
+# cut (run r19), so the straps are 8 um wide at the same pitch, which
+# doubles the cuts of every array. Routing keeps off Metal5 over the banks
+# (r19: no signal wire there), so the wider straps take no tracks.
+export MACRO_STRAP_WIDTH = 8.0
 export MACRO_STRAP_SPACING = 2.0
 export MACRO_STRAP_PITCH = 20.0
 export MACRO_STRAP_OFFSET = 4.0
