@@ -118,7 +118,7 @@ proc via_array {swire bottom cut top x1 y1 x2 y2} {
     set grid [um 0.01]
     set x [expr {($x1 + $x2) / (2 * $grid) * $grid}]
     set y [expr {($y1 + $y2) / (2 * $grid) * $grid}]
-    odb::dbSBox_create $swire $via $x $y STRIPE
+    list_shape [odb::dbSBox_create $swire $via $x $y STRIPE]
     return [expr {$cols * $rows}]
 }
 
@@ -172,19 +172,17 @@ proc shape_depth {side shape} {
 # The ring shape of a net along one side of the core.
 proc ring_on_side {net side} {
     set best ""
-    foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia] || [$shape getWireShapeType] ne "RING"} continue
-            if {[expr {[$shape getDX] > [$shape getDY]}] != [flat_side $side]} continue
-            switch $side {
-                south { set key [expr {-[$shape yMin]}] }
-                north { set key [$shape yMax] }
-                west { set key [expr {-[$shape xMin]}] }
-                east { set key [$shape xMax] }
-            }
-            if {$best eq "" || $key > [lindex $best 0]} {
-                set best [list $key $shape $swire]
-            }
+    foreach shape [dict get $::shape_list [$net getName]] {
+        if {[$shape isVia] || [$shape getWireShapeType] ne "RING"} continue
+        if {[expr {[$shape getDX] > [$shape getDY]}] != [flat_side $side]} continue
+        switch $side {
+            south { set key [expr {-[$shape yMin]}] }
+            north { set key [$shape yMax] }
+            west { set key [expr {-[$shape xMin]}] }
+            east { set key [$shape xMax] }
+        }
+        if {$best eq "" || $key > [lindex $best 0]} {
+            set best [list $key $shape [$shape getSWire]]
         }
     }
     if {$best eq ""} {
@@ -198,16 +196,14 @@ proc ring_on_side {net side} {
 proc clear_spans {side s1 s2 d1 d2 layer other spacing} {
     lassign [side_rect $side $s1 $s2 $d1 $d2] x1 y1 x2 y2
     set blocked {}
-    foreach swire [$other getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
-            if {[$shape xMax] <= $x1 - $spacing || [$shape xMin] >= $x2 + $spacing} continue
-            if {[$shape yMax] <= $y1 - $spacing || [$shape yMin] >= $y2 + $spacing} continue
-            if {[flat_side $side]} {
-                lappend blocked [list [expr {[$shape xMin] - $spacing}] [expr {[$shape xMax] + $spacing}]]
-            } else {
-                lappend blocked [list [expr {[$shape yMin] - $spacing}] [expr {[$shape yMax] + $spacing}]]
-            }
+    foreach shape [dict get $::shape_list [$other getName]] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+        if {[$shape xMax] <= $x1 - $spacing || [$shape xMin] >= $x2 + $spacing} continue
+        if {[$shape yMax] <= $y1 - $spacing || [$shape yMin] >= $y2 + $spacing} continue
+        if {[flat_side $side]} {
+            lappend blocked [list [expr {[$shape xMin] - $spacing}] [expr {[$shape xMax] + $spacing}]]
+        } else {
+            lappend blocked [list [expr {[$shape yMin] - $spacing}] [expr {[$shape yMax] + $spacing}]]
         }
     }
     set pieces [list [list $s1 $s2]]
@@ -285,18 +281,16 @@ proc cut_spans {side d1 d2} {
     set flat [flat_side $side]
     set found {}
     foreach name {VDD VSS} {
-        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
-            foreach shape [$swire getWires] {
-                if {![$shape isVia]} continue
-                set via [$shape getBlockVia]
-                if {$via eq "NULL" || [[$via getViaParams] getCutLayer] ne $::tv2} continue
-                if {$flat && ([$shape yMax] <= $y1 || [$shape yMin] >= $y2)} continue
-                if {!$flat && ([$shape xMax] <= $x1 || [$shape xMin] >= $x2)} continue
-                if {$flat} {
-                    lappend found [list [$shape xMin] [$shape xMax]]
-                } else {
-                    lappend found [list [$shape yMin] [$shape yMax]]
-                }
+        foreach shape [dict get $::shape_list $name] {
+            if {![$shape isVia]} continue
+            set via [$shape getBlockVia]
+            if {$via eq "NULL" || [[$via getViaParams] getCutLayer] ne $::tv2} continue
+            if {$flat && ([$shape yMax] <= $y1 || [$shape yMin] >= $y2)} continue
+            if {!$flat && ([$shape xMax] <= $x1 || [$shape xMin] >= $x2)} continue
+            if {$flat} {
+                lappend found [list [$shape xMin] [$shape xMax]]
+            } else {
+                lappend found [list [$shape yMin] [$shape yMax]]
             }
         }
     }
@@ -318,17 +312,15 @@ proc side_vias {swire side s1 s2 d1 d2 keep} {
 proc straps_across {net side layer} {
     set ring [lindex [ring_on_side $net $side] 0]
     set found {}
-    foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia] || [$shape getTechLayer] ne $layer || [$shape getWireShapeType] eq "RING"} continue
-            if {[expr {[$shape getDX] > [$shape getDY]}] == [flat_side $side]} continue
-            if {[$shape xMax] < [$ring xMin] || [$shape xMin] > [$ring xMax]} continue
-            if {[$shape yMax] < [$ring yMin] || [$shape yMin] > [$ring yMax]} continue
-            if {[flat_side $side]} {
-                lappend found [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$net getName]]
-            } else {
-                lappend found [list [expr {([$shape yMin] + [$shape yMax]) / 2}] [$net getName]]
-            }
+    foreach shape [dict get $::shape_list [$net getName]] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $layer || [$shape getWireShapeType] eq "RING"} continue
+        if {[expr {[$shape getDX] > [$shape getDY]}] == [flat_side $side]} continue
+        if {[$shape xMax] < [$ring xMin] || [$shape xMin] > [$ring xMax]} continue
+        if {[$shape yMax] < [$ring yMin] || [$shape yMin] > [$ring yMax]} continue
+        if {[flat_side $side]} {
+            lappend found [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [$net getName]]
+        } else {
+            lappend found [list [expr {([$shape yMin] + [$shape yMax]) / 2}] [$net getName]]
         }
     }
     return $found
@@ -340,6 +332,31 @@ set tv2 [$tech findLayer TopVia2]
 set tm2 [$tech findLayer TopMetal2]
 set core [$block getCoreArea]
 set nets [dict create VDD [$block findNet VDD] VSS [$block findNet VSS]]
+
+# SUPPLY SHAPES ASKED FOR
+# The queries above ask many times for the supply's rings, its TopMetal1
+# and TopMetal2 shapes and its TopVia2 arrays. Walking every shape of both
+# nets for each, among pdngen's rail vias, took 7.3 minutes and grew the
+# stage to 31 GB (RSS printed around this section on build r18's scan
+# database with the grid of ec75c36). Those shapes are listed once here,
+# and each one that this section draws joins the list.
+proc list_shape {shape} {
+    if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via eq "NULL" || [[$via getViaParams] getCutLayer] ne $::tv2} return
+    } elseif {[$shape getWireShapeType] ne "RING" && [$shape getTechLayer] ne $::tm1 && [$shape getTechLayer] ne $::tm2} {
+        return
+    }
+    dict lappend ::shape_list [[[$shape getSWire] getNet] getName] $shape
+}
+set shape_list [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+    foreach swire [[dict get $nets $name] getSWires] {
+        foreach shape [$swire getWires] {
+            list_shape $shape
+        }
+    }
+}
 
 # The pad ring's cells by side (corners aside), its core-facing edge and
 # its extent along the side
@@ -403,14 +420,14 @@ foreach side {south north west east} {
         # (38.5 um; slots in the pad's TopMetal2 begin there) into the ring
         foreach span [fingers [clear_spans $side $low $high $ring_far(VDD) [um 38.5] $tm2 [dict get $nets VSS] [um 5]] [um 5]] {
             lassign $span s1 s2
-            odb::dbSBox_create $ring_wire(VDD) $tm2 {*}[side_rect $side $s1 $s2 $ring_far(VDD) [um 38.5]] STRIPE
+            list_shape [odb::dbSBox_create $ring_wire(VDD) $tm2 {*}[side_rect $side $s1 $s2 $ring_far(VDD) [um 38.5]] STRIPE]
             incr cuts [side_vias $ring_wire(VDD) $side $s1 $s2 [um 22] [um 38.5] [dict_or_empty $own_cuts $side]]
             incr plates
         }
         # VSS: TopMetal1 from the bus's far edge into the ring
         foreach span [fingers [clear_spans $side $low $high $ring_far(VSS) [um 20] $tm1 [dict get $nets VDD] [um 3]] [um 3]] {
             lassign $span s1 s2
-            odb::dbSBox_create $ring_wire(VSS) $tm1 {*}[side_rect $side $s1 $s2 $ring_far(VSS) [um 20]] STRIPE
+            list_shape [odb::dbSBox_create $ring_wire(VSS) $tm1 {*}[side_rect $side $s1 $s2 $ring_far(VSS) [um 20]] STRIPE]
             incr cuts [side_vias $ring_wire(VSS) $side $s1 $s2 $ring_far(VSS) $ring_near(VSS) {}]
             incr plates
         }
@@ -450,7 +467,7 @@ foreach side {south north west east} {
         set bus [expr {$name eq "VDD" ? [um 22] : [um 2]}]
         foreach span [fingers [clear_spans $side $r1 $r2 $ring_far($name) $deep $tm2 $other [um 5]] [um 5]] {
             lassign $span s1 s2
-            odb::dbSBox_create $ring_wire($name) $tm2 {*}[side_rect $side $s1 $s2 $ring_far($name) $deep] STRIPE
+            list_shape [odb::dbSBox_create $ring_wire($name) $tm2 {*}[side_rect $side $s1 $s2 $ring_far($name) $deep] STRIPE]
             set keep [expr {$name eq "VDD" ? [dict_or_empty $own_cuts $side] : {}}]
             incr cuts [side_vias $ring_wire($name) $side $s1 $s2 $bus $deep $keep]
             incr cuts [side_vias $ring_wire($name) $side $s1 $s2 $ring_far($name) $ring_near($name) {}]

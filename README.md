@@ -135,13 +135,6 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 - r19's ECO rounds 4 and 5 and its grid ECO were run by hand on r17's
   database; `make signoff` runs the rounds (`make eco-rounds`) but not the
   grid ECO, which a database of the present grid does not need.
-- The grid stage (`flow/pdn.tcl`) peaks at 31.8 GB of memory (measured on
-  build z's scan database), and the flow through placement in `make ci`
-  runs it. Sampled every 5 s, the memory grows evenly, about 4.6 GB a
-  minute, from pdngen's grid insertion until the pad-ring connections end
-  6.6 minutes later (31.6 GB 5 s after that); the sections after them take
-  8 s. Whether pdngen or the pad-ring connections hold the memory is not
-  yet known.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
 - Eight mutants survive on 4d7be9c (27 of 30 and 15 of 20 caught, the
