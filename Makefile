@@ -124,7 +124,7 @@ eco: $(RESULTS_DIR)/$(ECO_INPUT)
 ECO_ROUNDS ?= 3
 .PHONY: eco-rounds
 eco-rounds: $(RESULTS_DIR)/9_route.odb
-	FLOW_WORK=$(FLOW_WORK) bash flow/eco_rounds.sh $(ECO_ROUNDS) build/signoff/eco
+	FLOW_WORK=$(FLOW_WORK) FINAL_DIR=$(FINAL_DIR) bash flow/eco_rounds.sh $(ECO_ROUNDS) build/signoff/eco
 
 # GRID ECO
 # The grid stage's present rail vias on the last ECO round's database when it
