@@ -104,6 +104,52 @@ set before [cell_state $block]
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# LATE CLOCKS FOR FAILING REGISTERS
+# After r20's third round u_core/read_data[0][1] missed setup by 0.177 ns:
+# its data come across the core from u_qeven's A_DOUT[1], whose clock
+# arrives 0.36 ns after the register's, and repair_timing could not buffer
+# the bank output (RSZ-0075) in any round, while the register's own paths
+# kept 1.23 ns. A register at the end of a failing setup path whose own
+# paths keep ECO_SKEW_SETUP_SLACK ns of setup slack, and whose inputs keep
+# ECO_SKEW_HOLD_SLACK ns of hold slack, gets ECO_SKEW_DELAY_CELL in front of
+# its clock pin (about 0.33 ns at the slow corner with one clock pin behind
+# it), kept from later repair.
+set late_clocks 0
+# A later search frees the path ends of an earlier one, so endpoints and
+# slacks are read out first (reading a freed one stopped the program on
+# signal 11 in a trial of this section).
+set failing {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(ECO_PATH_COUNT) \
+        -endpoint_path_count 1 -slack_max 0] {
+    lappend failing [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+foreach item $failing {
+    lassign $item end slack
+    if {[get_property $end lib_pin_name] ne "D"} continue
+    set clock [get_pins -quiet -of_objects [$end instance] -filter "lib_pin_name == CLK"]
+    if {[llength $clock] != 1} continue
+    set own [find_timing_paths -path_delay max -from $clock -group_path_count 1]
+    set own_slack [expr {[llength $own] ? [get_property [lindex $own 0] slack] : 1e3}]
+    set inputs [find_timing_paths -path_delay min -to $end -group_path_count 1]
+    set hold_slack [expr {[llength $inputs] ? [get_property [lindex $inputs 0] slack] : 1e3}]
+    if {$own_slack < $::env(ECO_SKEW_SETUP_SLACK) || $hold_slack < $::env(ECO_SKEW_HOLD_SLACK)} {
+        puts [format "%s (%.3f ns) keeps its clock: own paths %.3f ns, hold %.3f ns" [get_full_name $end] $slack $own_slack $hold_slack]
+        continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[sta::sta_to_db_pin $clock] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(ECO_SKEW_DELAY_CELL) -net [get_nets -of_objects $clock] -load_pins $clock \
+        -location $location -buffer_name eco_skew_delay -net_name eco_skew_delay_net
+    set delay [[[sta::sta_to_db_pin $clock] getNet] getFirstOutput]
+    [$delay getInst] setDoNotTouch 1
+    puts [format "%s (%.3f ns; own paths %.3f ns, hold %.3f ns): %s in front of its clock" \
+        [get_full_name $end] $slack $own_slack $hold_slack [[$delay getInst] getName]]
+    incr late_clocks
+}
+puts "failing registers with a later clock: $late_clocks"
+
 buffer_bank_clocks $block
 
 # BANK CLOCK BUFFERS NEXT TO THEIR GATES
@@ -259,6 +305,54 @@ foreach inst [$block getInsts] {
     dict set clock_nets [$best getName] $best
     puts [format "%s from %s to %s, %.0f um from its buffer" [$inst getName] [$net getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
+
+# CLOCK PINS FAR FROM THEIR LEAF BUFFER
+# Placement put u_addr_gen/port_din[112], [114] and [116] above u_vec while
+# their leaf buffer stood below it, 215 um away with 0.22 pF of wire, and
+# their clock pins saw 183 ps of slew at typical against 150 ps (run r20).
+# A register whose clock pin sees more than ECO_CLOCK_PIN_SLEW ns at the
+# slow corner moves to the nearest leaf net of its clock with room under
+# the fanout limit, if that leaf's buffer stands nearer than its own.
+set far_clock_pins 0
+foreach clock [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $clock slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_PIN_SLEW)} continue
+    set pin [sta::sta_to_db_pin $clock]
+    if {$pin eq "NULL"} continue
+    set inst [$pin getInst]
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} continue
+    if {![regexp {(pad_\w+)$} [$net getName] -> root]} {
+        puts "WARNING no clock root in the name [$net getName]"
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [[[$net getFirstOutput] getInst] getLocation] ox oy
+    set best ""
+    set best_distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    foreach leaf $leaves {
+        lassign $leaf candidate pins bx by
+        if {$pins > 8 || $candidate eq $net || ![string match *_$root [$candidate getName]]} continue
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts [format "WARNING no nearer leaf net with room for %s (%.3f ns)" [$inst getName] $slew]
+        continue
+    }
+    $pin disconnect
+    $pin connect $best
+    set index [lsearch -exact -index 0 $leaves $best]
+    lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
+    dict set clock_nets [$net getName] $net
+    dict set clock_nets [$best getName] $best
+    puts [format "%s (%.3f ns) from %s to %s, %.0f um from its buffer" [$inst getName] $slew [$net getName] [$best getName] [expr {$best_distance / $dbu}]]
+    incr far_clock_pins
+}
+puts "clock pins moved to a nearer leaf: $far_clock_pins"
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # DRIVERS LEFT ON LONG NETS

@@ -254,9 +254,13 @@ for name, layer, space, trans_space in metal_layers[:5]:
     tiling.input(name, scratch, scratch_top.cell_index(), index)
     note(f"{name}: {count_fill(tile)} tiles")
 
+# Metal5 gets tiles only: with the 8 um Metal5 straps over the banks
+# (ec75c36) its polygons took the layer to 61.28% against the 60% global
+# maximum (M5.k, run r20; 0.733 mm2 of polygons).
+gap_layers = metal_layers[:4]
 opening = um((MIN_WIDTH + METAL_SPACE) / 2)
 polygons = {}
-for name, layer, space, trans_space in metal_layers[:5]:
+for name, layer, space, trans_space in gap_layers:
     polygons[name] = pya.Region()
     tiling.output(f"{name}_out", polygons[name])
     tiling.queue(f"""
@@ -269,7 +273,7 @@ for name, layer, space, trans_space in metal_layers[:5]:
         _output({name}_out, (fill - fill.interacting(bad)).rectilinear())
     """)
 tiling.execute("metal polygons")
-for name, layer, space, trans_space in metal_layers[:5]:
+for name, layer, space, trans_space in gap_layers:
     cell = layout.create_cell(f"FILL_{name.upper()}_GAPS")
     cell.shapes(layout.layer(layer, 22)).insert(polygons[name])
     top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
