@@ -131,7 +131,11 @@ First review
        puts them onto r17's routed database by the grid ECO, and Via1 then
        reads 0.684 (the check of 97e5a6a shares a current-map row among the
        arrays that the solver lumps into it). Via4 on the banks' supply pins
-       (1.827) and Via2 to Via4 at some strap ends (1.314) stay over. Open.
+       (1.827) and Via2 to Via4 at some strap ends (1.314) stay over. r20,
+       a whole run on that grid with 8 um Metal5 straps over the banks
+       (ec75c36): Via1 0.618, Via2 and Via3 0.986, Via4 1.981 on 29 arrays
+       (most at the east ends of u_bounds and u_amat3, which now carry two
+       to three times the current). Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.

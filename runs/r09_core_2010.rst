@@ -90,7 +90,7 @@ equiv, parasitics, corners, macros, exceptions, constrained and sdc (31 of
      - -0.21 ns on 9 of the 10 link outputs
      - with the hold cells gone, the plan's 0.2 ns of added delay on
        ``tx_data`` and ``tx_valid`` (design review R10) is still to be
-       placed by hand
+       placed by a script of its own
    * - hold, shift, slow
      - -1.63 ns on 6 scan inputs (``rx_data[6]`` to an ``SCD`` pin)
      - not yet read

@@ -204,7 +204,7 @@ Not done
   failed as it should ("klayout wrote no report"). The script now makes
   both paths absolute (checked on a one-cell GDS with a relative output
   folder); the r17 run was not repeated.
-- ``make signoff`` runs no ECO round; the three rounds were run by hand
+- ``make signoff`` runs no ECO round; the three rounds were run as single commands
   (``make eco ECO_INPUT=... ECO_SPEF_DIR=...`` and ``make final`` in build
   folders of their own).
 - The grid stage took 31 GB of memory in the CI rehearsal of 42db6dc (a

@@ -189,3 +189,21 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - 0 (router, and after each round); sign-off DRC passes every rule
      - core 2,100 um, 53.83% of the free core
+   * - :doc:`r20_whole_run_new_grid`
+     - 4d7be9c (RTL), flow of ec75c36 (grid of 5f39ef1 with 8 um bank straps, shift-mode hold repair of 76dd9a3), ``make eco-rounds`` of 58f8b3f
+     - whole run from an empty build folder, three ECO rounds, final views and filled GDS, sign-off without bench, coverage and mutants, LVS, DRC, own checks
+     - -0.177 (sign-off, slow, one endpoint)
+     - -0.177
+     - passes in every mode (worst 0.081), shift mode included
+     - 0
+     - 0 (router, and after each round); sign-off DRC fails M5.k (global Metal5 density 61.28%, maximum 60%)
+     - core 2,100 um, 53.86% of the free core
+   * - :doc:`r21_fourth_eco_round`
+     - 4d7be9c (RTL), r20's third round, ECO and Metal5 fill of f21eb1b
+     - fourth ECO round on r20's extraction, final views and GDS, sign-off without DRC, LVS, bench, coverage and mutants; kit density deck alone on the layout streamed with the new fill
+     - +0.046 (sign-off, slow)
+     - 0
+     - passes in every mode (worst 0.081)
+     - 0
+     - 0 (router); density deck alone: Metal5 51.99%; full DRC not run
+     - core 2,100 um, 53.86% of the free core

@@ -9,49 +9,52 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r19/layout.png" width="320" alt="routed and filled chip, run r19">
+<img src="runs/r20/layout.png" width="320" alt="routed and filled chip, run r20">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector, and every bench run meets the iteration budget (longest 1,354
-cycles). The RTL of 4d7be9c has been taken through every stage to the sealed
-and filled GDS on its outline (core 2,100 um, die 2,810 um square,
-7,896,100 um2), with five ECO rounds and a grid ECO, LVS, DRC and a sign-off
-without bench and mutants (run r19). Setup and hold pass in every mode at
-every corner (worst setup slack 0.036 ns at the slow corner), as do clock
-insertion (3.183 ns) and skew (0.592 ns), static IR drop (0.47% and 0.39%),
-antennas (the stricter deck for the nets across the bank edges too), slew
-and load limits, clock-pin slew, and the scan, reset and MBIST runs on the
-final netlist. LVS passes, and DRC passes every rule.
-Current density
-still breaks the limit on Via4 where the banks' Metal5 straps land on their
-supply pins (1.83 times) and on Via2 to Via4 at some Metal2 strap ends
-(1.31 times); Via1, 5.71 times in r17, passes. Utilization is 53.83%
-against 52%. The rtl check reports the MBIST read register as different
-from the RTL, where the netlist's logic for it matches the RTL's; that row
-is held as a fault of the command, and the MBIST simulation of the final
-netlist stands in. The figures below come from r19 (RTL 4d7be9c, grid of
-ccd986c with the grid ECO of 689ba73, ECO rounds of d02ae51, 42db6dc and
-b5eb1a6, final stage of 2c984c7) unless the run column says otherwise.
+cycles). Run r20 built the RTL of 4d7be9c from an empty build folder through
+every stage, three ECO rounds (`make eco-rounds`), the sealed and filled
+GDS on its outline (core 2,100 um, die 2,810 um square, 7,896,100 um2) and
+the sign-off in pieces; run r21 took it through a fourth ECO round with
+the rules that r20's misses called for. Setup passes in every mode at
+every corner (worst 0.046 ns, r21; r20 missed by 0.177 ns on one
+endpoint), hold passes, and shift mode passes with the tree stage's
+shift-mode repair kept off functional paths (76dd9a3). Clock insertion
+(3.172 ns), skew (0.602 ns) and clock-pin slew (r21), static IR drop (0.48%
+and 0.44%), slew and load limits, LVS (r20) and the scan, reset and MBIST
+runs on the final netlist (r20) pass. DRC fails the global Metal5 density
+on r20 (61.28% against 60%); with the Metal5 fill of f21eb1b r21's layout
+reads 51.99% in the kit's density deck, and the full DRC has not yet run
+on it. Via4 on the banks' supply pins carries up to 1.98 times its current
+limit (29 arrays), the stricter antenna deck marks six places along bank
+edges (r20), and utilization is 53.86% against 52%. The rtl check reports
+the MBIST read register as different from the RTL, where the netlist's
+logic for it matches the RTL's; that row is held as a fault of the
+command, and the MBIST simulation of the final netlist stands in. The
+figures below come from r20 (RTL 4d7be9c, flow of ec75c36, `make
+eco-rounds` of 58f8b3f) and r21 (fourth round, ECO and fill of f21eb1b),
+as the run column says.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.036 ns (bank read data across the core into a lane operand); -0.290 ns on 24 endpoints after r17's third round | r19 |
-| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.012 ns) | r19 |
-| recovery and removal | >= 0 | pass | r19 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.046 ns (u_rodd into read_data[6][16]); r20 after three rounds: -0.177 ns on one endpoint | r21 |
+| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.081 ns); shift mode passes without cells of its repair in functional paths | r20, r21 |
+| recovery and removal | >= 0 | pass | r20 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
-| clock insertion from the pad | <= 3.5 ns | 3.183 ns | r19 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.592 ns (u_reven's clock pins delayed by one buffer; r17: 0.707 ns); clock-pin slew passes at typical | r19 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 0.47% (5.64 mV), VSS 0.39% (4.71 mV) at 1.0 x, 170 mW at typical | r19 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 1.83 times the limit read per square micron of cut on the banks' supply pins, Via2 to Via4 up to 1.31 times at Metal2 strap ends (90 Via2, 90 Via3 and 117 Via4 arrays over); Via1 0.68 (r17: 5.71); every metal layer passes (Metal1 0.75) | r19 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r19 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r19 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.83% | r19 |
-| global route | no overflow | 0 | r17 |
-| DRC | kit deck clean | passes every rule (two earlier versions of the grid ECO drew four and one Metal2 spacing markers) | r19 |
+| clock insertion from the pad | <= 3.5 ns | 3.172 ns | r20 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.602 ns; clock-pin slew at typical passes (r20: 183 ps against 150 ps on three pins whose leaf buffer stood across u_vec) | r21 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | VDD 0.48% (5.70 mV), VSS 0.44% (5.32 mV) at 1.0 x, 170 mW at typical | r20 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 1.98 times the limit read per square micron of cut on u_bounds' supply pin (29 arrays over; r19: 1.83, 117 arrays); Via2 and Via3 0.99 (r19: 1.31), Via1 0.62; every metal layer passes (Metal1 0.75) | r20 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r20 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r20 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.86% | r20 |
+| global route | no overflow | 0 | r20 |
+| DRC | kit deck clean | r20 fails M5.k, global Metal5 density 61.28% against 60% (8 um bank straps with the fill's Metal5 polygons); every other rule passes. r21's layout with Metal5 tiles only reads 51.99% in the density deck alone; full DRC not yet run on it | r20, r21 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r17 |
-| LVS | clean | passes (26 of 26) | r19 |
+| LVS | clean | passes (26 of 26) | r20 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (4d7be9c); 28 of 30, 15 of 20 on 7c1cdf6 | bench, 4d7be9c |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
@@ -90,7 +93,7 @@ sign-off run on the placed database. Single stages are `make synth`,
 `make final` (final views, GDS with seal ring and metal fill). `make eco`
 repairs the routed database from the sign-off extraction of its final views
 (`ECO_INPUT`, `ECO_SPEF_DIR`), and `make eco-rounds` runs `ECO_ROUNDS`
-rounds (3), each on the extraction of the round before
+rounds (4), each on the extraction of the round before
 (`flow/eco_rounds.sh`, with `build/flow` as the build). `make grid-eco`
 puts the grid stage's present rail vias onto a database routed on the grid
 before 5f39ef1 (run r19).
@@ -113,28 +116,37 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- Current density: Via4 carries 1.83 times 70% of the LEF limit read per
-  square micron of cut where the banks' Metal5 straps land on their supply
-  pins, and Via2 to Via4 up to 1.31 times at some Metal2 strap ends (90,
-  90 and 117 arrays over). Via1 and every metal layer pass. The grid ECO
-  could place the other net's stack at 7,290 of 12,360 rails; the rest of
-  the places held routing.
-- Utilization is 53.83% against 52%. A step that made cells with setup
-  slack to spare one size smaller was tried and not kept (r19).
-- The shift-mode hold repair of the tree stage can lock delay cells into
-  functional paths: r18, the first run on the grid of 5f39ef1, was stopped
-  at global route with the receive FIFO's read_empty 3.57 ns late. Until
-  that repair is mended, the signed-off figures come from r17's database
-  with the grid ECO.
+- r20's two timing misses, setup on one endpoint (-0.177 ns) and clock-pin
+  slew on three pins, were mended by a fourth ECO round with two new rules
+  (r21); a whole run with those rules in every round has not yet been made.
+- DRC: the global Metal5 density read 61.28% against the 60% maximum
+  (M5.k, r20): the 8 um bank straps add Metal5. f21eb1b fills Metal5 with
+  tiles only (51.99% on r21's layout in the density deck alone); the full
+  DRC of such a layout has not yet run.
+- The stricter antenna deck marks 68 Ant.b markers at six places along
+  bank edges on r20 (r19: none); the nets are not yet read.
+- Current density: Via4 carries up to 1.98 times 70% of the LEF limit read
+  per square micron of cut where the banks' Metal5 straps land on their
+  supply pins, most at the east ends of u_bounds and u_amat3 (29 arrays
+  over). The 8 um straps of ec75c36 doubled the cuts of each array, but
+  the worst arrays now carry two to three times the current they did on
+  4 um straps. Via1, Via2 and Via3 (0.986; r19 1.314) and every metal
+  layer pass.
+- Utilization is 53.86% against 52%. A step that made cells with setup
+  slack to spare one size smaller was tried and not kept (r19), and the
+  resizer's power recovery took about 0.4 points off r19's database in a
+  probe (r20's record); neither is in the flow.
 - The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
   as different from the RTL, with the rest of the engine unmatched. The
   netlist's logic for them matches the RTL's, so the row in
   `signoff/pending` is held as a fault of the command (`tool:`); equiv,
   gatesim and the MBIST simulation of the final netlist pass, and the last
   stands in.
-- r19's ECO rounds 4 and 5 and its grid ECO were run by hand on r17's
-  database; `make signoff` runs the rounds (`make eco-rounds`) but not the
-  grid ECO, which a database of the present grid does not need.
+- r20's sign-off ran in pieces (a subset, DRC and LVS in runs of their
+  own, then the own checks), not as the single `make signoff`; bench,
+  coverage and mutants ran in CI on the same RTL. `make grid-eco` is kept
+  for databases routed on the grid before 5f39ef1 (r19) and is not part of
+  `make signoff`.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
 - Eight mutants survive on 4d7be9c (27 of 30 and 15 of 20 caught, the
