@@ -44,14 +44,16 @@ Sign-off without DRC, LVS, bench, coverage and mutants (``r21/signoff.txt``,
   pending row ``nowra_qp:clocks``.
 - Every other check of the subset passes but rtl (``tool:`` row) and
   routing (locked top_layer), as in r20. Clock insertion 3.172 ns and skew
-  0.602 ns pass (``scripts/clock_tree_check.sh``); utilization 53.86%.
+  0.602 ns pass (``scripts/clock_tree_check.sh``); utilization 53.86%;
+  current density as in r20 (Via4 1.981 on 29 arrays, every other layer
+  passes; ``r21/own_checks.txt``).
 - The kit's density deck alone, on the layout streamed again with the
   Metal5 fill of f21eb1b, reads Metal5 at 51.99% (r20: 61.28%) and every
   layer within its limits (``r21/density.txt``).
 
 Not run on r21: the full DRC of the refilled layout, LVS (started, not
-read before this record), the current-density check, the netlist
-simulations and the stricter antenna deck. r20's figures for those stand
+read before this record), the netlist simulations and the stricter
+antenna deck. r20's figures for those stand
 (LVS passes; antenna_strict 68 markers at six places along bank edges).
 
 Decision
