@@ -51,10 +51,11 @@ Sign-off without DRC, LVS, bench, coverage and mutants (``r21/signoff.txt``,
   Metal5 fill of f21eb1b, reads Metal5 at 51.99% (r20: 61.28%) and every
   layer within its limits (``r21/density.txt``).
 
-Not run on r21: the full DRC of the refilled layout, LVS (started, not
-read before this record), the netlist simulations and the stricter
-antenna deck. r20's figures for those stand
-(LVS passes; antenna_strict 68 markers at six places along bank edges).
+- LVS passes on the round's GDS (26 of 26, ``r21/lvs.txt``).
+
+Not run on r21: the full DRC of the refilled layout, the netlist
+simulations and the stricter antenna deck. r20's figures for the last two
+stand (netlist runs pass; antenna_strict 68 markers at six places).
 
 Decision
 --------

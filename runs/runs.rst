@@ -200,7 +200,7 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 53.86% of the free core
    * - :doc:`r21_fourth_eco_round`
      - 4d7be9c (RTL), r20's third round, ECO and Metal5 fill of f21eb1b
-     - fourth ECO round on r20's extraction, final views and GDS, sign-off without DRC, LVS, bench, coverage and mutants; kit density deck alone on the layout streamed with the new fill
+     - fourth ECO round on r20's extraction, final views and GDS, sign-off without DRC, bench, coverage and mutants, LVS, own checks but the netlist runs and the stricter antenna deck; kit density deck alone on the layout streamed with the new fill
      - +0.046 (sign-off, slow)
      - 0
      - passes in every mode (worst 0.081)

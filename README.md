@@ -22,7 +22,7 @@ every corner (worst 0.046 ns, r21; r20 missed by 0.177 ns on one
 endpoint), hold passes, and shift mode passes with the tree stage's
 shift-mode repair kept off functional paths (76dd9a3). Clock insertion
 (3.172 ns), skew (0.602 ns) and clock-pin slew (r21), static IR drop (0.48%
-and 0.44%), slew and load limits, LVS (r20) and the scan, reset and MBIST
+and 0.44%), slew and load limits, LVS (r20 and r21) and the scan, reset and MBIST
 runs on the final netlist (r20) pass. DRC fails the global Metal5 density
 on r20 (61.28% against 60%); with the Metal5 fill of f21eb1b r21's layout
 reads 51.99% in the kit's density deck, and the full DRC has not yet run
@@ -54,7 +54,7 @@ as the run column says.
 | global route | no overflow | 0 | r20 |
 | DRC | kit deck clean | r20 fails M5.k, global Metal5 density 61.28% against 60% (8 um bank straps with the fill's Metal5 polygons); every other rule passes. r21's layout with Metal5 tiles only reads 51.99% in the density deck alone; full DRC not yet run on it | r20, r21 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r17 |
-| LVS | clean | passes (26 of 26) | r20 |
+| LVS | clean | passes (26 of 26) | r20, r21 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (4d7be9c); 28 of 30, 15 of 20 on 7c1cdf6 | bench, 4d7be9c |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
