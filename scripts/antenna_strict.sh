@@ -60,7 +60,7 @@ klayout -b -r "$deck" -rd input="$gds" -rd report="$report" -rd log="$log" -rd t
     -rd run_mode=deep > "$out/klayout.out" 2>&1 || { tail -5 "$out/klayout.out"; fail "klayout stopped (exit $?)"; }
 [ -s "$report" ] || fail "klayout wrote no report"
 python3 - "$report" <<'PY'
-import sys, collections
+import re, sys, collections
 import xml.etree.ElementTree as tree
 try:
     root = tree.parse(sys.argv[1]).getroot()
@@ -70,7 +70,9 @@ except tree.ParseError as error:
 if root.find("categories") is None or root.find("items") is None:
     print("FAIL antenna_strict the report holds no rule list")
     sys.exit(1)
-rules = [category.findtext("name") for category in root.iter("category")]
+# Each marker carries a <category> element of its own, so only the rule
+# list's top level is counted (r20 read 99 rules where the deck runs 31).
+rules = [category.findtext("name") for category in root.find("categories")]
 if not rules:
     print("FAIL antenna_strict the report holds no rule")
     sys.exit(1)
@@ -78,6 +80,29 @@ markers = collections.Counter(item.findtext("category").strip("'") for item in r
 for rule, count in sorted(markers.items()):
     print(f"{rule:16} {count} markers")
 total = sum(markers.values())
+# A gate is marked once on each layer whose cumulative ratio it breaks, so
+# the gates are listed once, each with the largest ratio read on it.
+worst = {}
+for item in root.find("items"):
+    values = [value.text or "" for value in item.iter("value")]
+    shape = next((value for value in values if value.startswith("polygon:") or value.startswith("box:")), None)
+    ratios = []
+    for value in values:
+        match = re.match(r"\[#(\w+)\] float: (.*)", value)
+        if match and (match.group(1).endswith("_ratio") or match.group(1).startswith("sum_")):
+            try:
+                ratios.append(float(match.group(2)))
+            except ValueError:
+                print(f"FAIL antenna_strict an unreadable ratio: {value}")
+                sys.exit(1)
+    if shape is None or not ratios:
+        print(f"FAIL antenna_strict a marker without a shape or ratio: {values[:2]}")
+        sys.exit(1)
+    points = [tuple(map(float, pair.split(","))) for pair in re.findall(r"-?[\d.]+,-?[\d.]+", shape)]
+    centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    worst[shape] = (max(max(ratios), worst.get(shape, (0,))[0]), centre)
+for ratio, (x, y) in sorted(worst.values(), reverse=True):
+    print(f"gate at ({x:.2f}, {y:.2f}) um: largest ratio {ratio:.2f}")
 print(f"{len(rules)} rules run")
 print(f"{'FAIL' if total else 'PASS'} antenna_strict {total} markers")
 sys.exit(1 if total else 0)
