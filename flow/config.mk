@@ -119,6 +119,7 @@ export ECO_CLOCK_PIN_SLEW = 0.18
 export ECO_SKEW_DELAY_CELL = sg13g2_dlygate4sd2_1
 export ECO_SKEW_SETUP_SLACK = 0.8
 export ECO_SKEW_HOLD_SLACK = 0.5
+export ECO_DOWNSIZE = 1.0 2 0.6 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -509,6 +509,65 @@ foreach pin [all_registers -edge_triggered -data_pins] {
 puts "scan hops between clock trees with a delay cell: $hop_cells"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# SLACK-RICH REPAIR BUFFERS SMALLER
+# After r20 the logic took 53.86% of the free core against 52%; 428,000
+# um2 of it were buffers, among them 5,106 buf_8 that repair_design put on
+# long wires. In the first round (on the routed database), every buffer
+# that repair_design or placement added (named wire, place, fanout,
+# max_length, split or rebuffer) and that drives no clock goes smaller by
+# the rules of ECO_DOWNSIZE, pairs of a setup slack in ns and a number of
+# sizes, no smaller than buf_2. Each pair is a batch: the slacks are read,
+# then every buffer of the batch is swapped, and the next pair reads the
+# slacks again. Swapping one buffer at a time and reading its slack after
+# each swap left the session's timing wrong (worst slack -8.47 ns, where a
+# new session on the written database read no failing path), so no swap
+# is taken back here. On r21's database with its sign-off extraction,
+# "1.0 2 0.6 1" made 4,721 and then 2,025 buffers smaller, gave back
+# 82,160 um2 and left the worst setup slack at -0.15 ns (TNS -0.48 ns) from
+# 0.05 ns, equal in a new session; hold stayed at 0.08 ns. The setup repair
+# below mends those paths. Later rounds leave the sizes to the repairs.
+proc downsize_batch {block min_slack steps} {
+    set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2]
+    set batch {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $smaller $master] || [$inst isDoNotTouch]} continue
+        if {![regexp {^(wire|place|fanout|max_length|split|rebuffer)} [file tail [$inst getName]]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+        # The database keeps the hierarchy's brackets escaped, as get_pins
+        # takes them.
+        set pin [get_pins -quiet [$inst getName]/X]
+        if {[llength $pin] != 1} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack < $min_slack || $slack > 1e20} continue
+        set target $master
+        for {set step 0} {$step < $steps && [dict exists $smaller $target]} {incr step} {
+            set target [dict get $smaller $target]
+        }
+        lappend batch [list $inst $target]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set given 0.0
+    foreach entry $batch {
+        lassign $entry inst target
+        set old [$inst getMaster]
+        set new [[ord::get_db] findMaster $target]
+        set given [expr {$given + ([$old getWidth] * [$old getHeight] - [$new getWidth] * [$new getHeight]) / double($dbu * $dbu)}]
+        $inst swapMaster $new
+    }
+    puts [format "repair buffers with %.2f ns of setup slack, %d sizes smaller: %d, %.0f um2 given back" \
+        $min_slack $steps [llength $batch] $given]
+}
+if {$::env(ECO_INPUT) eq "9_route.odb"} {
+    foreach {min_slack steps} $::env(ECO_DOWNSIZE) {
+        downsize_batch $block $min_slack $steps
+    }
+    report_tns
+    report_wns
+}
+
 # Only changes that the reroute sees: a new cell or a new size. Swapped pins
 # and cloned or removed gates leave the other cells' names, places and sizes
 # as they were, so their old wires would stay on the wrong pins (r15's ECO
