@@ -135,7 +135,10 @@ First review
        a whole run on that grid with 8 um Metal5 straps over the banks
        (ec75c36): Via1 0.618, Via2 and Via3 0.986, Via4 1.981 on 29 arrays
        (most at the east ends of u_bounds and u_amat3, which now carry two
-       to three times the current). Open.
+       to three times the current). r22 (four ECO rounds of 19851c6 on
+       r20's routed database): Via4 1.987 on 29 arrays; in the current map
+       the arrays nearest the east VDD pad take the most, and the 8 um
+       straps leave no room for larger arrays. Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.

@@ -207,3 +207,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - 0 (router); density deck alone: Metal5 51.99%; full DRC not run
      - core 2,100 um, 53.86% of the free core
+   * - :doc:`r22_four_rounds_at_19851c6`
+     - 4d7be9c (RTL), r20's routed database, ``make eco-rounds`` and final stage of 19851c6
+     - four ECO rounds with the rules of f21eb1b, final views and GDS with Metal5 tile fill, sign-off without bench, coverage and mutants, LVS, DRC, own checks
+     - +0.040 (sign-off, slow)
+     - 0
+     - passes in every mode (worst 0.081)
+     - 0
+     - 0 (router, and after each round); sign-off DRC passes every rule (Metal5 51.98%)
+     - core 2,100 um, 53.90% of the free core
