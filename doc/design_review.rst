@@ -138,7 +138,8 @@ First review
        to three times the current). r22 (four ECO rounds of 19851c6 on
        r20's routed database): Via4 1.987 on 29 arrays; in the current map
        the arrays nearest the east VDD pad take the most, and the 8 um
-       straps leave no room for larger arrays. Open.
+       straps leave no room for larger arrays. r23 (smaller repair
+       buffers, 2b4663c): Via4 1.973. Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.

@@ -216,3 +216,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - 0 (router, and after each round); sign-off DRC passes every rule (Metal5 51.98%)
      - core 2,100 um, 53.90% of the free core
+   * - :doc:`r23_smaller_repair_buffers`
+     - 4d7be9c (RTL), r20's routed database, ``make eco-rounds`` and final stage of 2b4663c
+     - four ECO rounds, the first making slack-rich repair buffers smaller, final views and GDS, sign-off without bench, coverage and mutants, LVS, DRC, own checks
+     - +0.080 (sign-off, slow)
+     - 0
+     - passes in every mode (worst 0.081)
+     - 0
+     - 0 (router, and after each round); sign-off DRC passes every rule (Activ 35.06%, minimum 35%)
+     - core 2,100 um, 51.65% of the free core

@@ -9,48 +9,49 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r22/layout.png" width="320" alt="routed and filled chip, run r22">
+<img src="runs/r23/layout.png" width="320" alt="routed and filled chip, run r23">
 
 The chip is **not signed off**. The RTL matches the bit-exact model on every
 vector, and every bench run meets the iteration budget (longest 1,354
 cycles). Run r20 built the RTL of 4d7be9c from an empty build folder through
-every stage to the routed database; run r22 took that database through
-`make eco-rounds` of 19851c6 (four ECO rounds), the sealed and filled GDS on
-its outline (core 2,100 um, die 2,810 um square, 7,896,100 um2) and the
+every stage to the routed database; run r23 took that database through
+`make eco-rounds` of 2b4663c (four ECO rounds, the first of which makes
+slack-rich repair buffers smaller), the sealed and filled GDS on its
+outline (core 2,100 um, die 2,810 um square, 7,896,100 um2) and the
 sign-off in pieces on that one layout. Setup passes in every mode at every
-corner (worst 0.040 ns), hold passes (0.081 ns), shift mode included, and
-DRC passes every rule of the kit's deck (Metal5 51.98%). Clock insertion
-(3.246 ns), skew (0.612 ns) and clock-pin slew, static IR drop (0.48%),
-slew and load limits, LVS and the scan, reset and MBIST runs on the final
-netlist pass. Three of the project's own checks miss: Via4 on the banks'
-supply pins carries up to 1.99 times its current limit (29 arrays), the
-stricter antenna deck marks six logic nets at up to 0.8% over the ratio
-limit, and utilization is 53.90% against 52%. The rtl check reports the
-MBIST read register as different from the RTL, where the netlist's logic
-for it matches the RTL's; that row is held as a fault of the command, and
-the MBIST simulation of the final netlist stands in. The figures below come
-from r22 (RTL 4d7be9c, routed database of r20, ECO rounds and final stage of
-19851c6) unless the run column says otherwise.
+corner (worst 0.080 ns), hold passes (0.081 ns), shift mode included, DRC
+passes every rule of the kit's deck and utilization is 51.65% against 52%.
+Clock insertion (3.265 ns), skew (0.624 ns) and clock-pin slew, static IR
+drop (0.47%), slew and load limits, LVS and the scan, reset and MBIST runs
+on the final netlist pass. Two of the project's own checks miss: Via4 on
+the banks' supply pins carries up to 1.97 times its current limit (29
+arrays), and the stricter antenna deck marks logic nets just over the
+ratio limit. The rtl check reports the MBIST read register as different
+from the RTL, where the netlist's logic for it matches the RTL's; that row
+is held as a fault of the command, and the MBIST simulation of the final
+netlist stands in. The figures below come from r23 (RTL 4d7be9c, routed
+database of r20, ECO rounds and final stage of 2b4663c) unless the run
+column says otherwise.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.040 ns (u_rodd into read_data[6][16]); shift mode 0.549 ns | r22 |
-| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.081 ns); shift mode passes without cells of its repair in functional paths | r22 |
-| recovery and removal | >= 0 | pass | r22 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.080 ns (u_qeven into read_data[0][1]); shift mode 0.111 ns | r23 |
+| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.081 ns); shift mode passes without cells of its repair in functional paths | r23 |
+| recovery and removal | >= 0 | pass | r23 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
-| clock insertion from the pad | <= 3.5 ns | 3.246 ns | r22 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.612 ns; clock-pin slew passes | r22 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.48% (5.72 mV) at 1.0 x, 170 mW at typical | r22 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 1.99 times the limit read per square micron of cut on u_bounds' supply pin (29 arrays over); Via2 and Via3 0.98, Via1 0.61; every metal layer passes (Metal1 0.75) | r22 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r22 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r22 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 53.90% | r22 |
+| clock insertion from the pad | <= 3.5 ns | 3.265 ns | r23 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.624 ns; clock-pin slew passes | r23 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.47% (5.68 mV) at 1.0 x, 169 mW at typical | r23 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 1.97 times the limit read per square micron of cut on u_bounds' supply pin (29 arrays over); Via2 and Via3 0.99, Via1 0.62; every metal layer passes (Metal1 0.75) | r23 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r23 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r23 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 51.65% (r22 before the smaller repair buffers: 53.90%) | r23 |
 | global route | no overflow | 0 | r20 |
-| DRC | kit deck clean | passes every rule (Metal5 51.98%; r20 failed M5.k at 61.28% before the Metal5 tile fill) | r22 |
+| DRC | kit deck clean | passes every rule (Activ 35.06% against its 35% minimum, Metal5 52.07%; r20 failed M5.k at 61.28% before the Metal5 tile fill) | r23 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r17 |
-| LVS | clean | passes (26 of 26) | r22 |
+| LVS | clean | passes (26 of 26) | r23 |
 | coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (4d7be9c); 28 of 30, 15 of 20 on 7c1cdf6 | bench, 4d7be9c |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
@@ -113,35 +114,34 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- The stricter antenna deck (`scripts/antenna_strict.sh`) marks 12 gates
-  on six logic nets (r20 and r22), each a long Metal2 run whose driver
-  joins only above Metal2, at ratios of 200.00 to 201.65 against 200. The
-  router's check and its repair with a 5% margin do not see them; a diode
-  beside each listed gate is not yet in the flow.
-- Current density: Via4 carries up to 1.99 times 70% of the LEF limit read
+- The stricter antenna deck (`scripts/antenna_strict.sh`) marks 6 gates on
+  three logic nets (r23; r22: 12 gates on six), each a long Metal2 run
+  whose driver joins only above Metal2, at ratios of 200.09 to 201.65
+  against 200. The router's check and its repair with a 5% margin do not
+  see them; a diode beside each listed gate is not yet in the flow.
+- Current density: Via4 carries up to 1.97 times 70% of the LEF limit read
   per square micron of cut where the banks' Metal5 straps land on their
   supply pins, most at the east ends of u_bounds and u_amat3 (29 arrays
   over). The arrays nearest the east VDD pad take the most; the 8 um
   straps leave no room for larger arrays, so the current has to reach the
-  banks more evenly. Via1, Via2 and Via3 (0.980) and every metal layer
+  banks more evenly. Via1, Via2 and Via3 (0.993) and every metal layer
   pass.
-- Utilization is 53.90% against 52% (r22). The first ECO round now makes
-  repair buffers with setup slack to spare smaller (2b4663c, 82,160 um2 on
-  r21's database in a probe); no run of it through `make eco-rounds` is
-  recorded yet.
+- Activ density is 35.06% against the 35% minimum (r23; r22 35.44%): the
+  smaller buffers left more rows to filler cells, which carry little
+  Activ, and the fill adds Activ only outside the cell rows.
 - The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
   as different from the RTL, with the rest of the engine unmatched. The
   netlist's logic for them matches the RTL's, so the row in
   `signoff/pending` is held as a fault of the command (`tool:`); equiv,
   gatesim and the MBIST simulation of the final netlist pass, and the last
   stands in.
-- r22's sign-off ran in pieces (a subset, DRC and LVS in runs of their
-  own, then the own checks), not as the single `make signoff`, and r22
+- r23's sign-off ran in pieces (a subset, DRC and LVS in runs of their
+  own, then the own checks), not as the single `make signoff`, and r23
   started from r20's routed database, whose stages have the same inputs at
-  19851c6 but for a grid-stage rewrite that writes a byte-identical
-  database; bench, coverage and mutants ran in CI on the same RTL. `make grid-eco` is kept
-  for databases routed on the grid before 5f39ef1 (r19) and is not part of
-  `make signoff`.
+  2b4663c but for a grid-stage rewrite that writes a byte-identical
+  database and for ECO settings; bench, coverage and mutants ran in CI on
+  the same RTL. `make grid-eco` is kept for databases routed on the grid
+  before 5f39ef1 (r19) and is not part of `make signoff`.
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
 - Eight mutants survive on 4d7be9c (27 of 30 and 15 of 20 caught, the
