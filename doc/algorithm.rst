@@ -39,7 +39,8 @@ Arithmetic
 * Infinite and NaN operands can reach the angle unit only in an iteration that
   ends in overflow. There ``givens`` with b not zero gives c = s = r = NaN,
   ``recip`` of an infinity gives a zero of its sign and of a NaN gives NaN, and
-  the ratio test orders an infinite den above every finite one.
+  the ratio test orders an infinite den above every finite one. In the
+  cross-products an infinite num or den counts as 2^128.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -61,10 +61,9 @@ First review
        ``+test=random`` (cold-start add sequence, drop at a full working set),
        and every result's ``iteration_cycles`` checked against the port
        timing.
-     - Open. The runs reach a cold-start add sequence and a drop at q = 16.
-       Every add meets the budget (1,391 cycles at most), but a drop at
-       q = 16 takes 1,718 cycles in ``+test=workload`` and an exchange 2,329 in
-       ``+test=dependent`` (commit a3c771f), listed in ``signoff/pending``.
+     - Passes in the bench of 4c0af12. The runs reach a cold-start add
+       sequence, a drop at q = 16 and exchanges, and the longest iteration
+       is 1,354 cycles, a drop at q = 16 (rows P1 and P2).
    * - R4
      - A zero or extreme pivot pair. A diagonal Hessian with box constraints
        gives the pair (0, 0), where rsqrt(0) is infinite and c = 0 x inf.
@@ -184,8 +183,10 @@ First review
      - None possible, because the kit has no other view. Every fast-corner
        macro figure carries the caveat.
      - The sign-off timing report at fast, read for macro paths.
-     - The caveat stands in :doc:`plan`. The fast-corner report comes with
-       sign-off.
+     - The caveat stands in :doc:`plan`. The fast-corner reports of run r23
+       were read for the three worst setup and hold paths of each mode. Hold
+       passes there (worst 0.081 ns), and none of those paths ends at a
+       macro.
 
 Second review
 -------------
@@ -212,7 +213,8 @@ These cases were found by reading the specification and the plan.
        steps 2 and 4.
      - ``+test=dependent``.
      - ``+test=dependent`` gives (0.75, 0.75) and matches the model at q = 16
-       too. Its exchange iteration takes 2,617 cycles, which stays open.
+       too. The exchange takes three iterations, the longest 1,349 cycles
+       (row P2).
    * - S2
      - Factors and residuals are never refreshed, so FP32 error builds up over
        millions of rotations. A bias of 1e-8 a rotation shrinks J by about 21%
@@ -247,18 +249,19 @@ These cases were found by reading the specification and the plan.
      - Mode shift leaves ``scan_en`` free.
      - Sign-off timing in mode shift.
      - ``shift.sdc`` leaves ``scan_en`` free. Sign-off timing in ``shift``
-       comes with the first full pass.
+       passes in run r23 at every corner (setup 0.111 ns, hold 0.081 ns).
    * - S6
      - The power workload cannot load the lanes and factor banks as sign-off
        requires. Add sweeps use 71% of the lane slots and leave the R banks
        idle.
      - medium
      - The activity for IR drop and current density comes from
-       ``+test=workload``. The current-density script scales it to one
-       operation per lane and one read and one write per factor bank each
-       cycle.
-     - ``scripts/check_current_density.py``.
-     - Open. The current-density script comes with the first full pass.
+       ``+test=workload``. Scaling it to one operation per lane and one read
+       and one write per factor bank each cycle is not built.
+     - ``scripts/current_density_check.py`` on the sign-off current maps.
+     - Open, listed in ``signoff/pending``. The script runs on the maps of the
+       unscaled workload (run r23: IR drop 0.47%, Via4 1.97 times the
+       script's limit).
 
 Plan budgets
 ------------
@@ -323,8 +326,8 @@ These cases came out of deriving the budgets in :doc:`plan`.
        free (210 in the add sweep, 98 in the drop sweep).
      - ``bench_max_iteration_cycles`` with ``+test=random`` and
        ``+test=workload``.
-     - The sequencer overlaps the updates with the next phase. The iteration
-       budget is still missed (see R3).
+     - The sequencer overlaps the updates with the next phase, and every
+       iteration meets the budget (row P1).
    * - P4
      - A J or R channel mouth has 380 tracks. If port B's read data leaves
        the channel as a bus of its own, the pair sends 283 signals through
@@ -333,5 +336,5 @@ These cases came out of deriving the budgets in :doc:`plan`.
      - Select port B's read data after the pin registers, inside the channel,
        which brings the mouth to 220 signals (58%).
      - Global route of the first full pass.
-     - Open.
+     - The global route of run r20 ends with no overflow.
 

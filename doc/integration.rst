@@ -224,8 +224,8 @@ Frames that arrive during the test are rejected.
 Status pins
 -----------
 
-``status_busy`` is 1 while a solve, a configuration load or MBIST runs.
-``status_error`` is 1 while the configuration is invalid, which is the case
+``status_busy`` is 1 in the cases that the port table of :doc:`interface`
+lists. ``status_error`` is 1 while the configuration is invalid, which is the case
 after ``rst_n``, after MBIST and after a rejected configuration frame. Both are
 registered on ``clk`` and change at any time relative to a board clock, so a
 board that samples them must synchronize them first. They suit an LED or an

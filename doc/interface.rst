@@ -95,7 +95,8 @@ from the chip.
      - out
      - south
      - ``clk``, asynchronous to the board
-     - 1 while a solve, a configuration load or MBIST runs
+     - 1 from the first byte of a configuration frame to its end, while a
+       solve runs or a period frame waits, and while MBIST runs
    * - ``status_error``
      - out
      - south
@@ -192,7 +193,7 @@ Multi-byte fields are little-endian. Real numbers are IEEE 754 binary32.
 A received frame is accepted when its type is known, its length is exactly the
 one in this table and its CRC matches. Any other frame is rejected. A rejected
 frame changes no state that the solver reads, and sets the ``rejected`` flag
-of the next result packet. The rejection is registered when the frame ends.
+of the first result packet that the chip starts after the frame has ended.
 
 Configuration payload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +245,9 @@ Period payload
 
 A period frame is written into a staging area of the vector bank and takes
 effect only when it is accepted, by one switch of the staging base address.
-A solve then starts. With the configuration invalid, an accepted period frame
+A solve then starts. From the frame's acceptance its solve counts as
+running, so a configuration frame or an MBIST request that follows aborts it
+with a result. With the configuration invalid, an accepted period frame
 is answered at once by a result packet with status ``configuration invalid``
 and the solver state is not touched.
 
@@ -326,16 +329,17 @@ Requests that meet
    * - case
      - outcome
    * - period frame accepted while a solve runs
-     - the frame waits in its staging area; it is committed and solved as soon
-       as the running solve's result is queued. The running solve is not
-       disturbed.
-   * - period frame accepted while an accepted configuration is still being
-       written into the factor banks
-     - the frame waits as during a solve and is solved when the
-       initialization ends
+     - the frame waits in its staging area; it is committed once the running
+       solve's result packet has been handed to the transmit FIFO, about
+       0.65 us after its first byte appears on ``tx_data``. The running solve
+       is not disturbed.
+   * - period frame after an accepted configuration
+     - the cold start runs at the beginning of the next solve and counts in
+       its ``solve_cycles``, so a period frame may follow an accepted
+       configuration after one idle cycle
    * - period frame starts while an accepted frame already waits
-     - the new frame is rejected (the waiting one is kept); ``rejected`` is
-       set in the next result
+     - the new frame is rejected (the waiting one is kept) and sets
+       ``rejected``
    * - configuration frame starts while a solve runs or a period frame waits
      - the solve is aborted (result ``aborted``), the waiting frame is
        discarded without a result
@@ -345,7 +349,7 @@ Requests that meet
      - the solve is aborted (result ``aborted``), the configuration becomes
        invalid and the solver state cold; a waiting frame is discarded
    * - frame received while MBIST runs
-     - the frame is rejected; ``rejected`` is set in the next result
+     - the frame is rejected and sets ``rejected``
    * - result packet due while the previous one is still being sent
      - the solver waits until the previous packet has been handed to the
        transmit FIFO; the wait counts in ``solve_cycles`` of neither packet
@@ -408,7 +412,8 @@ done and the fail flags stay until the next request or ``rst_n``. A withdrawn
 or aborted run reports done 0. The TAP's Test-Logic-Reset state, reached by
 ``trst_n`` or by TMS, withdraws the request, and MBIST_CTRL reads back the
 request level. A request that is still held when ``rst_n`` is released starts
-a new run.
+a new run. A frame that starts 0.1 us or more after the Update-DR that
+withdraws the request is received.
 
 Memories
 --------

@@ -998,9 +998,12 @@ so each was fed from one end, 700 um away. The final stage adds a Via1 array
 wherever a grid Metal2 strap ends on a rail without one (38 in r16), and
 r16 then dropped 0.48% on VDD and 0.43% on VSS at the sign-off's sources.
 From 2c984c7 it adds the array and the Via1 rows on every rail of a strap's
-net that crosses the strap without a Via1, wherever along the strap. The logic current and its map
-come from the activity of ``+test=workload``, scaled to one operation per lane
-and one read and one write per factor bank each cycle, in the first full pass.
+net that crosses the strap without a Via1, wherever along the strap.
+
+The logic current and its map come from the activity of ``+test=workload``
+without scaling. That run loads about 71% of the lane slots in an add sweep
+and leaves the R banks idle, so the map is not yet that of a full load, and
+the item stays open in ``signoff/pending``.
 
 The core-supply pad meets the ring over 70 um on TopMetal1 and TopMetal2,
 good for 735 mA on TopMetal1 alone at 70%.
@@ -1055,15 +1058,3 @@ and the launching flop and the clock skew to the forwarding point take about
 0.8 ns, so setup has about 3.9 ns to spare. At the fast corner the pads' 5%
 derate leaves the same-edge hold about 0.15 ns short, so ``tx_data`` and
 ``tx_valid`` get about 0.2 ns of added delay.
-
-Open points
------------
-
-* The drop sweep of 520 cycles holds no time for the reciprocals of the new
-  diagonal, rinv(k) for k = p to q-1, up to 15 after a drop at p = 0. If each
-  is a separate op 3 request to the angle unit, which takes one request at a
-  time, the drop iteration runs past 1,400 cycles. The angle unit must produce
-  them alongside the chain, or the budget must change.
-* An exchange at q = 16 (:doc:`algorithm`, section Add, step 4) runs a drop
-  sweep and a second add inside one iteration. Its worst case is about 1,700
-  cycles, which the iteration budgets above do not include.
