@@ -32,7 +32,8 @@ module mbist (
         ENTER,
         RUN,
         GAP,
-        LEAVE
+        LEAVE,
+        SETTLE
     } state_t;
 
     state_t     state;
@@ -285,8 +286,19 @@ module mbist (
                     if (step == 2'd0) begin
                         bist_en <= 1'b0;
                     end else if (step == 2'd2) begin
-                        state <= IDLE;
+                        state <= SETTLE;
+                        step <= '0;
                         park <= 1'b0;
+                    end
+                end
+
+                // The compare of the last read writes fail on the edge that ends
+                // LEAVE. done waits two more cycles, so that every flag reaches
+                // its tck synchronizer ahead of done.
+                SETTLE: begin
+                    step <= step + 2'd1;
+                    if (step == 2'd1) begin
+                        state <= IDLE;
                         running <= 1'b0;
                         done <= complete;
                     end

@@ -170,10 +170,13 @@ module mbist_tb;
     // READ RETURN
     // Read data is registered once next to the core's macros, so it reaches
     // the engine two cycles after the access. A planted read-path fault flips
-    // one bit of one port at one address.
+    // one bit of one port at one address, on every read or on the reads of
+    // the last March element alone.
     int          read_fault_port = -1;
     int          read_fault_address = 0;
     logic [31:0] read_fault_mask = '0;
+    bit          read_fault_last_element = 1'b0;
+    bit          last_element_read = 1'b0;   // the latest access read up(r0)
     logic [7:0]  port_address [16];
     logic [63:0] selected;
 
@@ -193,7 +196,8 @@ module mbist_tb;
         end else begin
             selected = {32'd0, b_dout[bist_port]};
         end
-        if (int'(bist_port) == read_fault_port && int'(port_address[bist_port]) == read_fault_address) begin
+        if (int'(bist_port) == read_fault_port && int'(port_address[bist_port]) == read_fault_address &&
+                (!read_fault_last_element || last_element_read)) begin
             selected[31:0] = selected[31:0] ^ read_fault_mask;
         end
     end
@@ -351,8 +355,36 @@ module mbist_tb;
             if (write && bist_din !== {64{value}}) begin
                 fail_check($sformatf("port %0d operation %0d writes %h", port, operation, bist_din));
             end
+            last_element_read <= !write && operation >= 9 * port_words(port);
             operation++;
         end
+    end
+
+    // STATUS ORDER
+    // done and every fail flag cross to tck on chains of their own, so the
+    // flags must be final FLAG_MARGIN cycles before done rises and must hold
+    // while done is 1.
+    localparam int FLAG_MARGIN = 2;
+
+    logic [10:0] fail_before = '0;
+    logic        done_before = 1'b0;
+    int          status_cycle = 0;
+    int          fail_change_cycle = 0;
+
+    always @(negedge clk) begin
+        status_cycle++;
+        if (fail != fail_before) begin
+            if (done && done_before) begin
+                fail_check($sformatf("fail went from %03h to %03h while done was 1", fail_before, fail));
+            end
+            fail_change_cycle = status_cycle;
+        end
+        if (done && !done_before && status_cycle - fail_change_cycle < FLAG_MARGIN) begin
+            fail_check($sformatf("done rose %0d cycles after the last change of fail, at least %0d expected",
+                status_cycle - fail_change_cycle, FLAG_MARGIN));
+        end
+        fail_before = fail;
+        done_before = done;
     end
 
     // RUNS
@@ -463,6 +495,14 @@ module mbist_tb;
         read_fault_mask = 32'h0001_0000;
         complete_run(11'h044, "u_amat2 cell, u_qodd port B");
         cell_fault_macro = -1;
+
+        // a fault that only the final compare of the run sees
+        read_fault_port = 15;
+        read_fault_address = 255;
+        read_fault_mask = 32'h0000_0001;
+        read_fault_last_element = 1'b1;
+        complete_run(11'h400, "u_vec port B, last up(r0) read");
+        read_fault_last_element = 1'b0;
         read_fault_port = -1;
 
         // withdrawal in mid-run
