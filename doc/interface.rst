@@ -385,7 +385,10 @@ because shifting them would disturb the test controller itself.
 
 The instruction register captures 0b0001 in Capture-IR. The request written in
 Update-DR of MBIST_CTRL crosses into the ``clk`` domain through a two-flop
-synchronizer, and done, running and the fail flags cross back the same way.
+synchronizer, and done, running and the fail flags cross back the same way,
+each bit on its own synchronizer. done rises two ``clk`` cycles after the last
+fail flag is written, so a capture that shows done 1 holds every fail flag of
+the run.
 
 MBIST
 -----

@@ -239,7 +239,10 @@ module nowra_qp (
         .sync_out (mbist_request)
     );
 
-    // The fail flags settle before done rises, so reading them after done is safe.
+    // Every bit has a chain of its own, and only its wire is bounded (7.14 ns). done
+    // rises two clk cycles after the last fail update, which covers that bound and the
+    // clk and tck skew between the chains, so a capture that shows done 1 holds every
+    // fail flag of the run.
     sync_2ff #(.WIDTH(13)) u_mbist_status_sync (
         .clk      (pad_tck),
         .rst_n    (pad_trst_n),

@@ -184,10 +184,15 @@ reason = "rst_n asserts asynchronously and is released through a two-flop reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.running", "u_jtag_tap.mbist_request",
+from = ["u_jtag_tap.mbist_request",
         "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_fifo.read_binary[4]", "u_rx_fifo.write_binary[4]",
         "u_tx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_binary[4]", "u_tx_fifo.write_binary[4]"]
-reason = "Gray-coded FIFO pointers (synthesis shares the top bit with the binary count) and the MBIST request and status, each through sync_2ff"
+reason = "Gray-coded FIFO pointers (synthesis shares the top bit with the binary count) and the MBIST request, each through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.running"]
+reason = "MBIST status, each bit through a sync_2ff chain of its own. done rises two clk cycles after the last fail update, which covers the 7.14 ns bound on each wire and the clock skew between the chains, so a capture that shows done 1 holds every fail flag of the run"
 
 [[crossing]]
 scheme = "qualified"
