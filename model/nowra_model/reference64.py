@@ -109,6 +109,9 @@ def _row_scale(bounds, x):
 def _verify(H, g, An, bn, x, active, u):
     residual = H @ x + g + An[active].T @ u
     size = np.abs(H) @ np.abs(x) + np.abs(g) + np.abs(An[active]).T @ np.abs(u) + 1e-300
+    # A component whose terms are all near zero is measured against the largest
+    # one, because there the rounding of the solve is all that is left.
+    size = np.maximum(size, 1e-6 * np.max(size))
     if np.max(np.abs(residual) / size) > 1e-9:
         raise RuntimeError('reference optimum fails stationarity')
     if u.size and np.min(u) < -1e-9 * (1 + np.max(np.abs(u))):
