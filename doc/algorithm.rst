@@ -117,8 +117,11 @@ The solver keeps the following between solves.
    * - s
      - 64 words
      - residuals b_cur - A x, +0 for rows in W
+   * - marked
+     - 64 bits
+     - rows dropped in zero steps, which are no candidates of the ratio test
 
-The cold state is q = 0, J(m, j) = L^-1(j, m), x = g_cur = +0, with b_cur and
+The cold state is q = 0, J(m, j) = L^-1(j, m), x = g_cur = +0, no marked rows, with b_cur and
 s set at the start of the next solve: b_cur(i) = s(i) = pos(b_new(i)). The
 state is cold after a configuration is accepted and after a solve that ends
 infeasible, with overflow, or aborted.
@@ -151,21 +154,22 @@ Add).
    * dx(m) = dot(J(m, :), y).
 
 3. Ratio test. For every row i not in W: ds(i) = sub(db(i), dot(A(i, :), dx)).
-   The row is a candidate when ds(i) < 0, with num = pos(s(i)),
+   The row is a candidate when ds(i) < 0 and it is not marked, with num = pos(s(i)),
    den = neg(ds(i)) and key i. Every position p < q with dl(p) < 0 is a
    candidate with num = pos(lambda(p)), den = neg(dl(p)) and key 64 + p.
    The winner has the smallest num/den, compared exactly by the
    cross-products num1*den2 and num2*den1 without rounding, and the lowest key
    among equals. A winner with num >= den loses to the end of the path, END.
    The order of the comparisons is free.
-4. Step: tau = 1 for END, else tau = mul(num, recip(den)). Then
+4. Step: tau = 1 for END, else tau = mul(num, recip(den)). A pass with
+   tau = +0 is a zero step. Any other pass, END included, clears every mark. Then
    x(m) = fma(tau, dx(m), x(m)), lambda(p) = fma(tau, dl(p), lambda(p)),
    s(i) = fma(tau, ds(i), s(i)) for rows not in W.
 5. For END: g_cur = g_new, b_cur = b_new (copies), and stop with status
    converged. Otherwise g_cur(m) = fma(tau, dg(m), g_cur(m)) and
    b_cur(i) = fma(tau, db(i), b_cur(i)) for all 64 rows.
-6. A dual winner at position p is dropped. A primal winner w gets s(w) = +0 and
-   is added with lambda = +0.
+6. A dual winner at position p is dropped, and in a zero step its row is
+   marked. A primal winner w gets s(w) = +0 and is added with lambda = +0.
 7. If any value written to the state in this iteration is infinite or NaN, stop
    with status overflow. Every write counts: x, lambda, s (also that of a
    winner before it is set to +0), g_cur, b_cur, J, R and rinv. The check
@@ -200,7 +204,9 @@ Adding row w with multiplier l:
    den = z(p), compared as in the ratio test, lowest p among equals. With no
    candidate, stop with status infeasible. Otherwise t = mul(num, recip(den)),
    lambda(j) = fma(neg(t), z(j), lambda(j)) for j other than p, and position
-   p is dropped. The iteration ends with step 7 of Solve for these writes.
+   p is dropped. When the pass that found the dependence was a zero step, the
+   dropped row is marked. The iteration ends with step 7 of Solve for these
+   writes.
 6. The iteration after that is the re-add. Row w is added from step 1 with
    multiplier t, and the iteration ends with step 7 for its own writes. A
    dependence found in the re-add stops with status infeasible, before that
@@ -208,6 +214,28 @@ Adding row w with multiplier l:
 
 Neither the exchange drop nor the re-add runs new directions, a ratio test or
 a step.
+
+Degenerate vertices
+~~~~~~~~~~~~~~~~~~~
+
+Several rows can pass through x with s = +0, and a multiplier in W can be +0.
+A row that depends on W then has ds = 0 in exact arithmetic, but rounding in
+dx leaves a residue of either sign, so the row can win with num = +0. Without
+marks, a zero step and its exchange can be undone by the next zero step, which
+returns to the working set of the pass before, and the solve cycles at the
+same point for ever.
+
+Marks bound every run of zero steps. A marked row is never added, so in one
+run each row enters W at most once and leaves it at most once. Every zero step
+adds or drops a row, and so a run has at most 128 passes before a pass with
+tau > 0 or END. Marks are kept when a solve stops at the iteration limit, so
+the next solve goes on with them.
+
+In exact arithmetic a row dropped in a zero step has ds > 0 in the pass that
+follows, so there the mark hides only a residue. Later in the same run a mark
+can hide a true candidate. The step with tau > 0 that ends the run then
+crosses that row's bound, and once the marks are cleared the row blocks with
+num = +0 in the next pass.
 
 Drop
 ~~~~

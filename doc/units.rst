@@ -259,6 +259,13 @@ count the iteration without a limit check. Because an exchange can take the
 count two past the limit, ITERATION stops when the count is at or above the
 limit, and the count saturates at 255.
 
+The sequencer holds the marked rows as one bit a row in ``marked``. STEP
+clears them unless tau is +0, and DROP marks the dropped row while tau is +0.
+Because the exchange writes t and not tau, tau still holds the step of the
+pass that found the dependence when the exchange reaches DROP. The core drops
+the primal candidate of a marked row but still writes its ds, so that s
+follows the step.
+
 The drop sweep starts its periods at fixed phases of a free-running clock
 (see Drop sweep), so its length depends a little on the cycle in which it
 starts. In the exchange drop at q = 16 it takes 487 cycles.

@@ -236,7 +236,7 @@ def check_vectors(committed):
         generate(first, 1)
         generate(second, 2)
         names = sorted(os.listdir(first))
-        expect(len(names) == 8, f'gen_cases.py wrote {len(names)} files, not 8')
+        expect(len(names) == 9, f'gen_cases.py wrote {len(names)} files, not 9')
         _, mismatch, errors = filecmp.cmpfiles(first, second, names, shallow=False)
         expect(not mismatch and not errors, f'two runs of gen_cases.py differ in {mismatch + errors}')
         _, mismatch, errors = filecmp.cmpfiles(first, committed, names, shallow=False)

@@ -636,6 +636,52 @@ def limit_case():
     return case
 
 
+# DEGENERATE VERTEX
+
+# Eight rows, each at two row numbers, meet at (1, 1, 1). Every other row is
+# zero with bound 10. Each target is sent again until its solve converges.
+DEGENERATE_ROWS = [(1, 0, 0), (0, 1, 0), (0, 0, 1), (1, 1, 0), (1, 2, 0), (0, 1, 1), (1, 1, 1), (2, 0, 1)]
+DEGENERATE_VERTICES = [
+    ([(0, 33), (5, 37), (6, 38), (9, 43), (12, 44), (15, 48), (19, 52), (23, 54)],
+     [(1.5, 0, 1), (-1.5, 0.5, -6), (1.5, 0, 1), (-6, 1.5, 1), (-7.5, -2.5, -7.5), (1.5, -3, 0.5),
+      (-7.5, -8.5, -5), (-6.5, -1, 1.5), (-8.5, -5.5, 1.5)]),
+    ([(2, 33), (3, 36), (8, 39), (9, 43), (13, 44), (15, 49), (19, 51), (22, 55)],
+     [(1, -1.5, -0.5), (1, 0, -1.5), (-0.5, 0, 1.5), (-1, 0.5, -1), (-5.5, -9, 0), (0, -7, -8.5),
+      (-2, 0.5, 1.5), (1, -2, -6.5), (-5.5, 0.5, -0.5)]),
+]
+DEGENERATE_LIMIT = 4
+DEGENERATE_FRAMES = 14
+
+
+def degenerate_case():
+    case = Case('degenerate', 'a vertex where rows meet that depend on each other, each target '
+                'sent again at an iteration limit of 4 until it converges')
+    identity = matrix_words(np.eye(VARIABLES))
+    for vertex, (places, targets) in enumerate(DEGENERATE_VERTICES):
+        rows = np.zeros((ROWS, VARIABLES))
+        bounds = np.full(ROWS, 10.0)
+        for coefficients, pair in zip(DEGENERATE_ROWS, places):
+            for row in pair:
+                rows[row, :3] = coefficients
+                bounds[row] = sum(coefficients)
+        case.comment(f'vertex {vertex + 1}: rows {places} through (1, 1, 1)')
+        case.configure(DEGENERATE_LIMIT, identity, matrix_words(rows))
+
+        for target in targets:
+            linear = np.zeros(VARIABLES)
+            linear[:3] = target
+            case.comment(f'g(0..2) = {target}, sent until converged')
+            for _ in range(DEGENERATE_FRAMES):
+                case.period(linear, bounds)
+                case.wait_idle()
+                if case.solves[-1].status == CONVERGED:
+                    break
+            case.require(case.solves[-1].status == CONVERGED,
+                         f'vertex {vertex + 1}: g(0..2) = {target} does not converge in {DEGENERATE_FRAMES} frames')
+    case.finish()
+    return case
+
+
 # MBIST
 
 def mbist_case():
@@ -665,7 +711,7 @@ def mbist_case():
 
 
 BUILDERS = [workload_case, trajectory_case, random_case, extreme_case,
-            packets_case, dependent_case, limit_case, mbist_case]
+            packets_case, dependent_case, limit_case, degenerate_case, mbist_case]
 
 
 def main():

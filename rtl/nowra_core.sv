@@ -381,6 +381,8 @@ module nowra_core #(
     logic [3:0]         store_dx_index;     // the word for the next store_dx
 
     logic               tau_is_one;
+    logic               tau_zero;
+    logic [63:0]        marked;             // rows that are no primal candidates
     logic               special_clear;
     logic               special_seen;
     logic               dependence_valid;
@@ -929,7 +931,7 @@ module nowra_core #(
                         write_enable[PORT_REB] = 1'b1;
                         write_address[PORT_REB] = AREA_DS + 8'(index[5:0]);
                         write_data[PORT_REB] = value;
-                        candidate_valid = below_zero(value);
+                        candidate_valid = below_zero(value) && !marked[index[5:0]];
                         candidate_num = positive_part(read_data[PORT_QEA]);
                         candidate_den = {~value[31], value[30:0]};
                         candidate_key = {1'b0, index[5:0]};
@@ -1110,6 +1112,8 @@ module nowra_core #(
         end
     end
 
+    assign tau_zero = tau[30:23] == 8'd0;
+
     // ANGLE UNIT
 
     logic [31:0] angle_in_a, angle_in_b, angle_in_u, angle_in_v;
@@ -1265,6 +1269,8 @@ module nowra_core #(
         .ratio_is_end            (ratio_is_end),
         .ratio_win_key           (ratio_win_key),
         .tau_is_one              (tau_is_one),
+        .tau_zero                (tau_zero),
+        .marked                  (marked),
         .special_clear           (special_clear),
         .special_seen            (special_seen),
         .dependence_valid        (dependence_valid),

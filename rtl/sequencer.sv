@@ -63,6 +63,8 @@ module sequencer #(
     input  logic [6:0]  ratio_win_key,
 
     output logic        tau_is_one,
+    input  logic        tau_zero,
+    output logic [63:0] marked,
     output logic        special_clear,
     input  logic        special_seen,
     input  logic        dependence_valid,
@@ -3492,6 +3494,7 @@ module sequencer #(
             phase_step <= '0;
             q <= '0;
             active <= '0;
+            marked <= '0;
             cold <= 1'b1;
             iterations <= '0;
             status <= STATUS_CONVERGED;
@@ -3556,6 +3559,7 @@ module sequencer #(
                                 phase <= PHASE_COLD;
                                 q <= '0;
                                 active <= '0;
+                                marked <= '0;
                             end else begin
                                 phase <= PHASE_ITERATION;
                             end
@@ -3692,6 +3696,9 @@ module sequencer #(
                         // A drop touches nothing that the last updates still write.
                         if (!phase_entry && !step_busy
                             && (drained || (!converged && !winner[6] && q != 5'd16) || (!converged && winner[6]))) begin
+                            if (converged || !tau_zero) begin
+                                marked <= '0;
+                            end
                             if (converged) begin
                                 status <= special_seen ? STATUS_OVERFLOW : STATUS_CONVERGED;
                                 phase <= PHASE_RESULT;
@@ -3850,6 +3857,10 @@ module sequencer #(
                     PHASE_DROP: begin
                         if (!phase_entry && !drop_busy && !sweep_busy && !angle_busy && drained) begin
                             active[working[drop_position]] <= 1'b0;
+                            // tau still holds the pass's step, also in an exchange
+                            if (tau_zero) begin
+                                marked[working[drop_position]] <= 1'b1;
+                            end
                             for (int i = 0; i < 15; i++) begin
                                 if (4'(i) >= drop_position) begin
                                     working[i] <= working[i + 1];

@@ -376,12 +376,15 @@ module nowra_qp_tb;
                 end
             end
         end
+        // An exchange that starts at the last allowed pass runs its drop and re-add
+        // past the limit, so a solve can take up to two iterations more.
         if (configuration_limit != 0 && code < CONFIGURATION_INVALID) begin
-            if (code == ITERATION_LIMIT && frame[ITERATIONS_AT] != configuration_limit) begin
+            if (code == ITERATION_LIMIT && (frame[ITERATIONS_AT] < configuration_limit
+                                            || frame[ITERATIONS_AT] > configuration_limit + 2)) begin
                 fail($sformatf("iteration limit result after %0d iterations, limit %0d",
                                frame[ITERATIONS_AT], configuration_limit));
             end
-            if (frame[ITERATIONS_AT] > configuration_limit) begin
+            if (frame[ITERATIONS_AT] > configuration_limit + 2) begin
                 fail($sformatf("%0d iterations taken, limit %0d", frame[ITERATIONS_AT], configuration_limit));
             end
         end
@@ -1639,6 +1642,9 @@ module nowra_qp_tb;
                 apply_resets(1'b1, 1'b1, 1'b0);
                 idle_cycles(3);
                 run_case("limit.vec");
+                apply_resets(1'b1, 1'b1, 1'b0);
+                idle_cycles(3);
+                run_case("degenerate.vec");
             end
             "mbist":      test_mbist();
             "jtag":       test_jtag();

@@ -176,6 +176,7 @@ class Chip:
         self.J = [[inverse_factor[j][m] for j in range(VARIABLES)] for m in range(VARIABLES)]
         self.R = [[ZERO] * VARIABLES for _ in range(VARIABLES)]
         self.rinv = [ZERO] * VARIABLES
+        self.marked = set()
         self.cold = True
 
     # COUNTED ARITHMETIC
@@ -243,6 +244,7 @@ class Chip:
         status = None
         self._exchange = None
         self._readd = None
+        self._zero_step = False
         while status is None:
             # The drop and the re-add of an exchange run even past the limit,
             # because a stop before the re-add leaves multipliers that belong
@@ -304,7 +306,7 @@ class Chip:
         best = None
         for i in free_rows:
             ds[i] = self._sub(db[i], self._dot(constraints[i], dx))
-            if fp32.lt(ds[i], ZERO):
+            if fp32.lt(ds[i], ZERO) and i not in self.marked:
                 best = self._better(best, (fp32.pos(self.s[i]), fp32.neg(ds[i]), i))
         for p in range(q):
             if fp32.lt(dl[p], ZERO):
@@ -314,6 +316,12 @@ class Chip:
         # step
         self._special = False
         tau = ONE if end else self._mul(best[0], self._recip(best[1]))
+
+        # A zero step marks the row that leaves the working set, here or in the
+        # exchange that follows; any other step clears the marks.
+        self._zero_step = fp32.is_zero(tau)
+        if not self._zero_step:
+            self.marked = set()
         self.x = [self._state(self._fma(tau, dx[m], self.x[m])) for m in range(VARIABLES)]
         self.multipliers = [self._state(self._fma(tau, dl[p], self.multipliers[p]))
                             for p in range(q)]
@@ -334,6 +342,8 @@ class Chip:
             key = best[2]
             if key >= ROWS:
                 self.steps.append(('drop', q, key - ROWS))
+                if self._zero_step:
+                    self.marked.add(self.W[key - ROWS])
                 self._drop(key - ROWS)
             else:
                 self.s[key] = ZERO
@@ -370,6 +380,8 @@ class Chip:
                 self.multipliers[j] = self._state(
                     self._fma(fp32.neg(t), z[j], self.multipliers[j]))
         self.steps.append(('exchange', q, p))
+        if self._zero_step:
+            self.marked.add(self.W[p])
         self._drop(p)
         self._readd = (w, t)
         if self._special:
