@@ -200,14 +200,15 @@ Adding row w with multiplier l:
    step 7 of Solve, and d is kept for the exchange.
 5. The next iteration is the exchange drop. Solve R z = d(0..q-1) backward
    (for k = q-1 down to 0: acc = d(k); for j = q-1 down to k+1,
-   acc = fma(neg(R(k, j)), z(j), acc); z(k) = mul(acc, rinv(k))). Every
-   position p with z(p) > 0 is a candidate with num = pos(lambda(p)),
-   den = z(p), compared as in the ratio test, lowest p among equals. With no
-   candidate, stop with status infeasible. Otherwise t = mul(num, recip(den)),
-   lambda(j) = fma(neg(t), z(j), lambda(j)) for j other than p, and position
-   p is dropped. When the pass that found the dependence was a zero step, the
-   dropped row is marked. The iteration ends with step 7 of Solve for these
-   writes.
+   acc = fma(neg(R(k, j)), z(j), acc); z(k) = mul(acc, rinv(k))). Let e be
+   the largest exponent field of z(0..q-1). Every position p with z(p) > 0
+   and an exponent field above e - 20 is a candidate with
+   num = pos(lambda(p)), den = z(p), compared as in the ratio test, lowest p
+   among equals. With no candidate, stop with status infeasible. Otherwise
+   t = mul(num, recip(den)), lambda(j) = fma(neg(t), z(j), lambda(j)) for j
+   other than p, and position p is dropped. When the pass that found the
+   dependence was a zero step, the dropped row is marked. The iteration ends
+   with step 7 of Solve for these writes.
 6. The iteration after that is the re-add. Row w is added from step 1 with
    multiplier t, and the iteration ends with step 7 for its own writes. A
    dependence found in the re-add stops with status infeasible, before that
@@ -231,6 +232,18 @@ run each row enters W at most once and leaves it at most once. Every zero step
 adds or drops a row, and so a run has at most 128 passes before a pass with
 tau > 0 or END. Marks are kept when a solve stops at the iteration limit, so
 the next solve goes on with them.
+
+A row whose twin (the same row with the same bound) is in W can block on the
+same kind of residue and is then found dependent. Its exact z is 1 at the
+twin and 0 elsewhere, but the backward solve leaves residues that can be
+positive. A residue at a position with lambda = +0 would win the exchange
+with t = +0, and the re-add would find the row still dependent and stop the
+solve as infeasible. The exponent floor of Add step 5 keeps such residues
+out. Each z(k) sums up to 16 terms rounded to 2^-24, so the residue of an
+exact zero stays near 2^-20 of the largest term or below while R is well
+conditioned. The floor lies between 2^-20 and 2^-19 of the largest |z|, and
+a true z(p) that small can change lambda(p) by no more than 2^-19 of the
+largest change that the exchange makes.
 
 In exact arithmetic a row dropped in a zero step has ds > 0 in the pass that
 follows, so there the mark hides only a residue. Later in the same run a mark

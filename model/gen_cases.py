@@ -530,7 +530,7 @@ def dependent_case():
                 'q = 2 and at q = 16, and an infeasible exchange')
     identity = matrix_words(np.eye(VARIABLES))
     # rows: 0 x0 <= b, 1 x1 <= b, 2 x0 + x1 <= b, 3 to 16 x2 to x15 <= b,
-    # 17 the sum of all, 18 -x0 <= b, the rest zero
+    # 17 the sum of all, 18 -x0 <= b, 19 x0 + 2^-12 x1 <= b, the rest zero
     rows = np.zeros((ROWS, VARIABLES))
     rows[0, 0] = 1.0
     rows[1, 1] = 1.0
@@ -539,6 +539,7 @@ def dependent_case():
         rows[1 + i, i] = 1.0
     rows[17, :] = 1.0
     rows[18, 0] = -1.0
+    rows[19, :2] = [1.0, 2.0 ** -12]
     case.configure(255, identity, matrix_words(rows))
 
     bounds = np.full(ROWS, 10.0)
@@ -560,7 +561,7 @@ def dependent_case():
     case.comment('the sum lowered to 15 blocks at q = 16')
     bounds[17] = 15.0
     case.period(linear, bounds)
-    case.comment('x0 >= 2 against the other rows is infeasible, found at a second dependence')
+    case.comment('x0 >= 2 against the other rows is infeasible, found at the first dependence')
     bounds[18] = -2.0
     case.period(linear, bounds)
     case.comment('from a cold start, x0 <= 1 alone in the working set')
@@ -575,6 +576,14 @@ def dependent_case():
     case.comment('solved from a cold start afterwards')
     bounds[18] = 10.0
     case.period(linear, bounds)
+    case.comment('x1 <= 1 joins with a multiplier of about 2^-16')
+    bounds[1] = 1.0
+    linear[1] = -1.0 - 2.0 ** -16
+    case.period(linear, bounds)
+    case.comment('x0 + 2^-12 x1 <= 1 is exchanged with x1 <= 1, and its re-add lies within the '
+                 'dependence tolerance of x0 <= 1, so the solve stops infeasible')
+    bounds[19] = 1.0
+    case.period(linear, bounds)
     case.finish()
 
     x = reference64.from_bits(case.solves[1].x)
@@ -582,12 +591,14 @@ def dependent_case():
     case.require(any(step[1] == VARIABLES for step in steps_of(case, 'exchange')),
                  'no exchange at q = 16')
     statuses = [solve.status for solve in case.solves]
-    case.require(statuses == [CONVERGED] * 4 + [INFEASIBLE, CONVERGED, INFEASIBLE, CONVERGED],
-                 'the outcomes differ from two infeasible problems among converged ones')
-    case.require(steps_of(case, 'infeasible')[0] != steps_of(case, 'exchange')[-1]
-                 and case.solves[6].steps[-1][0] == 'infeasible'
+    case.require(statuses == [CONVERGED] * 4 + [INFEASIBLE, CONVERGED, INFEASIBLE, CONVERGED, CONVERGED,
+                                                INFEASIBLE],
+                 'the outcomes differ from three infeasible problems among converged ones')
+    case.require(case.solves[6].steps[-1][0] == 'infeasible'
                  and not any(step[0] == 'exchange' for step in case.solves[6].steps),
-                 'the infeasible problems do not take both paths')
+                 'the problem without a row to exchange does not stop at its first dependence')
+    case.require([step[0] for step in case.solves[9].steps[-2:]] == ['exchange', 'infeasible'],
+                 'the last problem does not stop at the re-add')
     case.require(case.solves[5].cold_start and case.solves[7].cold_start,
                  'no cold start after an infeasible problem')
     return case
@@ -674,6 +685,8 @@ def degenerate_case():
             for _ in range(DEGENERATE_FRAMES):
                 case.period(linear, bounds)
                 case.wait_idle()
+                case.require(case.solves[-1].status != INFEASIBLE,
+                             f'vertex {vertex + 1}: g(0..2) = {target} gives an infeasible result')
                 if case.solves[-1].status == CONVERGED:
                     break
             case.require(case.solves[-1].status == CONVERGED,

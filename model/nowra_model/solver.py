@@ -9,6 +9,7 @@ from .packets import (ABORTED, CONFIGURATION, CONFIGURATION_INVALID, CONVERGED,
 ZERO = fp32.POS_ZERO
 ONE = fp32.ONE
 DEPENDENCE_SCALE = 0x35800000  # 2^-20
+Z_EXPONENT_SPAN = 20  # exchange candidates lie within 2^20 of the largest |z|
 ITERATION_COUNT_LIMIT = 255  # the result field saturates
 
 
@@ -365,9 +366,10 @@ class Chip:
             for j in range(q - 1, k, -1):
                 acc = self._fma(fp32.neg(self.R[k][j]), z[j], acc)
             z[k] = self._mul(acc, self.rinv[k])
+        largest = max((fp32.exponent_of(v) for v in z), default=0)
         best = None
         for p in range(q):
-            if fp32.lt(ZERO, z[p]):
+            if fp32.lt(ZERO, z[p]) and fp32.exponent_of(z[p]) > largest - Z_EXPONENT_SPAN:
                 best = self._better(best, (fp32.pos(self.multipliers[p]), z[p], p))
         if best is None:
             self.steps.append(('infeasible', q, w))
