@@ -266,6 +266,14 @@ pass that found the dependence when the exchange reaches DROP. The core drops
 the primal candidate of a marked row but still writes its ds, so that s
 follows the step.
 
+The core holds the exponent floor of the exchange candidates in ``z_floor``,
+the largest exponent of z less 19, and at least 0. The floor follows each z
+word two cycles later, and an assertion in the core checks that no candidate
+is read before it has settled. A candidate below the floor reaches the ratio
+test as not valid. Because every ratio of the second pass is below
+one, that pass ends at END only when the floor has taken every candidate, and
+the solve then stops as infeasible.
+
 The drop sweep starts its periods at fixed phases of a free-running clock
 (see Drop sweep), so its length depends a little on the cycle in which it
 starts. In the exchange drop at q = 16 it takes 487 cycles.

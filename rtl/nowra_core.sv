@@ -759,6 +759,10 @@ module nowra_core #(
     logic             capture_tau, capture_multiplier, capture_nz, capture_nds;
     logic [31:0]      capture_value;
     logic [15:0]      z_positive_set;
+    logic             z_written;
+    logic [7:0]       z_written_exponent;
+    logic             z_candidate_read;
+    logic [7:0]       z_floor;           // lowest exponent of an exchange candidate
     logic             special_hit;
     logic [PORTS-1:0] lane_written;      // ports a lane result has claimed this cycle
     logic             write_collision;
@@ -820,6 +824,9 @@ module nowra_core #(
         capture_nds = 1'b0;
         capture_value = 32'd0;
         z_positive_set = '0;
+        z_written = 1'b0;
+        z_written_exponent = 8'd0;
+        z_candidate_read = 1'b0;
         special_hit = 1'b0;
         lane_written = '0;
         write_collision = 1'b0;
@@ -924,6 +931,8 @@ module nowra_core #(
                                 write_address[PORT_QEB] = AREA_Z + 8'(index[3:0]);
                                 write_data[PORT_QEB] = value;
                                 z_positive_set[index[3:0]] = above_zero(value);
+                                z_written = 1'b1;
+                                z_written_exponent = value[30:23];
                             end
                         endcase
                     end
@@ -937,7 +946,8 @@ module nowra_core #(
                         candidate_key = {1'b0, index[5:0]};
                     end
                     KIND_CAND_Z: begin
-                        candidate_valid = 1'b1;
+                        candidate_valid = value[30:23] >= z_floor;
+                        z_candidate_read = 1'b1;
                         candidate_last = negate;
                         candidate_num = positive_part(read_data[PORT_VA]);
                         candidate_den = value;
@@ -1033,6 +1043,39 @@ module nowra_core #(
             end else begin
                 z_positive <= z_positive | z_positive_set;
             end
+        end
+    end
+
+    // EXCHANGE CANDIDATE FLOOR
+
+    // A z word whose exponent lies 20 or more below the largest exponent of z
+    // is taken as rounding residue and is no candidate. The floor settles two
+    // cycles after the last z word, long before SELECT reads a candidate.
+    logic       z_pending;
+    logic [7:0] z_pending_exponent;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            z_pending <= 1'b0;
+            z_floor <= 8'd0;
+        end else begin
+            z_pending <= z_written;
+            if (z_clear) begin
+                z_floor <= 8'd0;
+            end else if (z_pending && {1'b0, z_pending_exponent} > {1'b0, z_floor} + 9'd19) begin
+                z_floor <= z_pending_exponent - 8'd19;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        z_pending_exponent <= z_written_exponent;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(z_candidate_read && (z_written || z_pending)));
+            assert (!(z_clear && z_pending));
         end
     end
 

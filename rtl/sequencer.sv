@@ -3816,7 +3816,13 @@ module sequencer #(
                                 end
                                 4'd3: phase_step <= 4'd4;
                                 default: begin
-                                    if (ratio_done) begin
+                                    // Every ratio of this pass is below one, so END
+                                    // wins only when the floor left no candidate.
+                                    if (ratio_done && ratio_is_end) begin
+                                        status <= STATUS_INFEASIBLE;
+                                        phase <= PHASE_RESULT;
+                                        phase_entry <= 1'b1;
+                                    end else if (ratio_done) begin
                                         winner <= ratio_win_key;
                                         phase <= PHASE_EXCHANGE;
                                         phase_entry <= 1'b1;
