@@ -99,6 +99,7 @@ module nowra_qp_tb;
     // CLOCKS
     real clk_period = 7.14;
     bit  tck_running = 1'b1;
+    real tck_stretch = 0.0;     // added once to the next low phase of tck
 
     initial begin
         if (!$value$plusargs("period_ns=%f", clk_period)) begin
@@ -129,7 +130,8 @@ module nowra_qp_tb;
             tck = tck_running;
             #(TCK_PERIOD / 2.0);
             tck = 1'b0;
-            #(TCK_PERIOD / 2.0);
+            #(TCK_PERIOD / 2.0 + tck_stretch);
+            tck_stretch = 0.0;
         end
     end
 
@@ -242,6 +244,7 @@ module nowra_qp_tb;
     int     core_reset_count = 0;
     longint period_ends[$];
     int     configuration_limit = 0;
+    realtime last_frame_end = 0.0;
 
     task automatic rx_cycle(bit valid, byte unsigned data, output longint edge_cycle);
         @(posedge rx_clk);
@@ -279,6 +282,7 @@ module nowra_qp_tb;
             rx_cycle(1'b1, value[i], edge_cycle);
         end
         rx_cycle(1'b0, 8'h00, edge_cycle);
+        last_frame_end = $realtime;
 
         if (complete && !link_abort && reset_mark == core_reset_count && well_formed(value)) begin
             if (value[0] == PERIOD_TYPE) begin
@@ -299,6 +303,7 @@ module nowra_qp_tb;
 
     byte unsigned result_frame[$];
     longint       result_first_cycle = 0;
+    realtime      result_first_time = 0.0;
     longint       result_busy_mark = 0;
     bit           result_cut = 1'b0;
     bit           monitor_armed = 1'b0;
@@ -308,6 +313,11 @@ module nowra_qp_tb;
     int           expected_sequence = 0;
     int           last_solve_cycles = 0;
     longint       last_busy_cycles = 0;
+    realtime      first_latency = 0.0;      // frame end to first result byte, first result of the run
+
+    // While collecting, results are kept for the run to judge instead of meeting expects.
+    bit           collecting = 1'b0;
+    frame_pattern collected[$];
     event         core_reset_started;
 
     always @(tx_sample) begin
@@ -315,6 +325,7 @@ module nowra_qp_tb;
             if (tx_sample.tx_valid === 1'b1) begin
                 if (result_frame.size() == 0) begin
                     result_first_cycle = clk_cycle;
+                    result_first_time = $realtime;
                     result_busy_mark = busy_cycles;
                 end
                 result_frame.push_back(tx_sample.tx_data);
@@ -410,6 +421,15 @@ module nowra_qp_tb;
         total_solve_cycles += solve_cycles;
         last_solve_cycles = solve_cycles;
         last_busy_cycles = result_busy_mark;
+        if (result_count == 1) begin
+            first_latency = result_first_time - last_frame_end;
+        end
+        if (collecting) begin
+            pattern = new;
+            pattern.value = frame;
+            collected.push_back(pattern);
+            return;
+        end
 
         // expected contents
         // A result that comes before the vector reader reaches its expect is held.
@@ -464,13 +484,21 @@ module nowra_qp_tb;
 
     // A vector's expect reused out of its file's order keeps every byte but the sequence
     // number and the CRC that depends on it, which the monitor checks on its own.
-    function automatic void expect_item(case_item item, string origin);
-        bit care[$] = item.care;
-        care[SEQUENCE_AT] = 1'b0;
-        for (int i = CRC_AT; i < care.size(); i++) begin
-            care[i] = 1'b0;
+    function automatic frame_pattern item_pattern(case_item item, string origin);
+        frame_pattern pattern = new;
+        pattern.value = item.value;
+        pattern.care = item.care;
+        pattern.origin = origin;
+        pattern.care[SEQUENCE_AT] = 1'b0;
+        for (int i = CRC_AT; i < pattern.care.size(); i++) begin
+            pattern.care[i] = 1'b0;
         end
-        expect_pattern(item.value, care, origin);
+        return pattern;
+    endfunction
+
+    function automatic void expect_item(case_item item, string origin);
+        frame_pattern pattern = item_pattern(item, origin);
+        expect_pattern(pattern.value, pattern.care, origin);
     endfunction
 
     // Status 4 runs no solve, so its iteration count is taken as 0.
@@ -509,6 +537,21 @@ module nowra_qp_tb;
     task automatic quiet(real length_us);
         #(length_us * 1000.0);
     endtask
+
+    task automatic wait_collected(int count, real limit_us);
+        realtime deadline = $realtime + limit_us * 1000.0;
+        while ((collected.size() < count || result_frame.size() != 0) && $realtime < deadline) begin
+            @(posedge rx_clk);
+        end
+    endtask
+
+    function automatic int outcome_code(byte unsigned frame[$]);
+        return int'(frame[STATUS_AT] & 8'h07);
+    endfunction
+
+    function automatic int outcome_cycles(byte unsigned frame[$]);
+        return {frame[SOLVE_CYCLES_AT + 1], frame[SOLVE_CYCLES_AT]};
+    endfunction
 
     task automatic wait_result_bytes(int count, string where);
         realtime deadline = $realtime + settle_us * 1000.0;
@@ -928,6 +971,23 @@ module nowra_qp_tb;
         tap_steps(1'b0, 1);
     endtask
 
+    // The held value is taken at the rising tck edge that leaves Update-DR, three edges
+    // after Pause-DR. The low phase of tck before the first of them is stretched so that
+    // this edge comes exactly at 'when'.
+    task automatic update_at(realtime when);
+        realtime rise;
+        do begin
+            @(posedge tck);
+            rise = $realtime;
+        end while (rise + 4.0 * TCK_PERIOD <= when);
+        if (when < rise + 3.0 * TCK_PERIOD) begin
+            fail($sformatf("Update-DR asked for at %0.1f ns, too close to %0.1f ns", when, rise));
+            when = rise + 3.0 * TCK_PERIOD;
+        end
+        tck_stretch = when - rise - 3.0 * TCK_PERIOD;
+        update_from_pause();
+    endtask
+
     task automatic read_idcode(string where);
         logic [127:0] captured;
         shift_dr(32, '0, captured);
@@ -1202,6 +1262,152 @@ module nowra_qp_tb;
         read_idcode("after trst_n with tck stopped");
     endtask
 
+    // REQUESTS THAT MEET A SOLVE
+    // Results are collected while a trial runs and judged when it ends. The trials keep
+    // the configuration valid, since each ends with an accepted configuration frame.
+    localparam int  COMMIT_ABORT_CYCLES = 1;  // solve_cycles of a solve aborted as it is committed
+    localparam int  START_ABORT_CYCLES = 2;   // solve_cycles of a solve aborted as it starts
+    localparam int  START_TRIALS = 5;
+    localparam int  COMMIT_TRIALS = 6;
+    localparam int  COMMIT_DELAY = 58;        // rx_clk cycles from a first result byte to a commit
+    localparam int  END_REQUESTS = 6;
+    localparam real END_LEAD = 175.0;         // ns from Update-DR in the last cycles of a solve to its first result byte
+    localparam int  X_BYTES_SEEN = 40;        // result bytes seen while the core still pushes x
+
+    function automatic string outcome_text(frame_pattern result);
+        if (result == null) begin
+            return "no result";
+        end
+        return $sformatf("status %0d after %0d cycles", outcome_code(result.value), outcome_cycles(result.value));
+    endfunction
+
+    task automatic clear_collected();
+        collecting = 1'b0;
+        collected.delete();
+    endtask
+
+    // With one idle cycle between the frames, the period frame's end and the configuration
+    // frame's start often leave the receive FIFO in consecutive clk cycles. Each trial
+    // starts one rx_clk cycle later than the one before, 0.4 clk periods later in phase.
+    task automatic configuration_behind_period();
+        bit met = 1'b0;
+
+        section("configuration frame one idle cycle behind a period frame");
+        for (int trial = 0; trial < START_TRIALS && !met; trial++) begin
+            idle_cycles(trial);
+            collecting = 1'b1;
+            send_frame(base_period, base_period.size());
+            send_frame(base_config, base_config.size());
+            wait_until_idle($sformatf("configuration behind a period frame, trial %0d", trial));
+            $display("  trial %0d: %s", trial, outcome_text(collected.size() == 0 ? null : collected[0]));
+            if (collected.size() != 1 || outcome_code(collected[0].value) != ABORTED) begin
+                fail($sformatf("trial %0d: %0d results for one aborted solve", trial, collected.size()));
+            end else begin
+                met = outcome_cycles(collected[0].value) == START_ABORT_CYCLES;
+            end
+            clear_collected();
+        end
+        if (!met) begin
+            fail("no configuration frame met the first cycle of a solve");
+        end
+    endtask
+
+    // A second period frame waits behind a solve, and the configuration frame starts a
+    // number of rx_clk cycles after that solve's result begins. The waiting frame must be
+    // discarded, or aborted with a result once it is committed. The delay moves by one
+    // cycle a trial towards the commit, and each trial starts one rx_clk cycle later than
+    // the one before, until a configuration frame is taken in the cycle of the commit.
+    task automatic configuration_at_commit();
+        frame_pattern answer = item_pattern(base_answer, "first result of a commit trial");
+        int           delay = COMMIT_DELAY;
+        bit           met = 1'b0;
+
+        section("configuration frame as a waiting period frame is committed");
+        for (int trial = 0; trial < COMMIT_TRIALS && !met; trial++) begin
+            idle_cycles(trial);
+            collecting = 1'b1;
+            send_frame(base_period, base_period.size());
+            send_frame(base_period, base_period.size());
+            wait_result_bytes(1, $sformatf("first result of commit trial %0d", trial));
+            idle_cycles(delay);
+            send_frame(base_config, base_config.size());
+            wait_until_idle($sformatf("commit trial %0d", trial));
+            $display("  delay %0d: %s", delay, collected.size() < 2 ? "waiting frame discarded"
+                                                                    : outcome_text(collected[1]));
+
+            if (collected.size() == 0 || collected.size() > 2) begin
+                fail($sformatf("commit trial %0d: %0d results", trial, collected.size()));
+            end else begin
+                compare_result(collected[0].value, answer);
+                if (collected.size() == 1) begin
+                    delay++;
+                end else if (outcome_code(collected[1].value) != ABORTED) begin
+                    fail($sformatf("commit trial %0d: the waiting frame was solved", trial));
+                    delay--;
+                end else begin
+                    met = outcome_cycles(collected[1].value) == COMMIT_ABORT_CYCLES;
+                    delay--;
+                end
+            end
+            clear_collected();
+        end
+        if (!met) begin
+            fail("no configuration frame met the commit of a waiting period frame");
+        end
+        check_error_pin(1'b0, "after the commit trials");
+    endtask
+
+    // A request taken before the last cycle of a solve aborts it, and one taken later lets
+    // the result out whole before March C- takes the banks. Update-DR moves by one clk
+    // period a trial against the end of the solve until two trials end on either side,
+    // so that the later one met the first cycles of the result. Each request is withdrawn
+    // once its result is in. The first trial may use a valid configuration already loaded.
+    task automatic end_of_solve_requests(bit configured);
+        logic [127:0] captured;
+        frame_pattern answer = item_pattern(base_answer, "result of a solve met by MBIST");
+        realtime      offset = first_latency - END_LEAD;
+        realtime      aborted_at = -1.0;
+        realtime      solved_at = -1.0;
+        bit           bracketed = 1'b0;
+
+        section("requests swept over the end of a solve");
+        for (int trial = 0; trial < END_REQUESTS && !bracketed; trial++) begin
+            if (trial > 0 || !configured || status_error !== 1'b0) begin
+                configure($sformatf("configuration before end-of-solve trial %0d", trial));
+            end
+            shift_ir(IR_MBIST_CTRL);
+            shift_dr(1, 128'h1, captured, 1'b1);
+            configuration_limit = 0;
+            collecting = 1'b1;
+            send_frame(base_period, base_period.size());
+            update_at(last_frame_end + offset);
+            wait_collected(1, 20.0);
+            $display("  Update-DR %0.1f ns after the period frame: %s", offset,
+                     outcome_text(collected.size() == 0 ? null : collected[0]));
+
+            if (collected.size() != 1) begin
+                fail($sformatf("end-of-solve trial %0d: %0d results within 20 us", trial, collected.size()));
+            end else if (outcome_code(collected[0].value) == ABORTED) begin
+                aborted_at = offset > aborted_at ? offset : aborted_at;
+            end else if (outcome_code(collected[0].value) < CONFIGURATION_INVALID) begin
+                compare_result(collected[0].value, answer);
+                solved_at = (solved_at < 0.0 || offset < solved_at) ? offset : solved_at;
+            end else begin
+                fail($sformatf("end-of-solve trial %0d: status %0d", trial, outcome_code(collected[0].value)));
+            end
+            clear_collected();
+
+            mbist_wait_running($sformatf("end-of-solve trial %0d", trial));
+            mbist_request(1'b0);
+            quiet(2.0);
+            bracketed = aborted_at >= 0.0 && solved_at >= 0.0 && solved_at - aborted_at < 1.5 * clk_period;
+            offset += (solved_at < 0.0 ? 1.0 : -1.0) * clk_period;
+        end
+        if (!bracketed) begin
+            fail("no request met the first cycles of a result");
+        end
+    endtask
+
     // MBIST RUN
     localparam int FRAME_REQUESTS = 4;
 
@@ -1223,6 +1429,10 @@ module nowra_qp_tb;
         if (mbist_marks != 1) begin
             fail($sformatf("mbist_config.vec holds %0d '# mbist' lines instead of one", mbist_marks));
         end
+
+        configuration_behind_period();
+        configuration_at_commit();
+        end_of_solve_requests(1'b1);
 
         // A request that lands inside a well-formed period frame must reject it. The passes
         // step the request through the four bytes of a word while clk slips against rx_clk
@@ -1261,8 +1471,22 @@ module nowra_qp_tb;
         end
         check_busy_pin(1'b0, "after trst_n stopped MBIST");
 
-        section("complete run after trst_n, with a period frame rejected while it runs");
-        mbist_request(1'b1);
+        // Update-DR comes 0.1 to 0.15 us after the first result byte, while the core still
+        // pushes x bytes. The core runs at most 16 bytes ahead of tx_data through the
+        // transmit FIFO and a few more through its pointer synchronizers.
+        section("complete run after trst_n, requested while a result is sent, with a period frame rejected while it runs");
+        configure("configuration before the complete run");
+        expect_item(base_answer, "result sent as MBIST is requested");
+        shift_ir(IR_MBIST_CTRL);
+        shift_dr(1, 128'h1, captured, 1'b1);
+        configuration_limit = 0;
+        send_frame(base_period, base_period.size());
+        wait_result_bytes(1, "result to meet the request");
+        update_from_pause();
+        if (result_frame.size() >= X_BYTES_SEEN) begin
+            fail($sformatf("%0d result bytes seen at Update-DR, the x bytes may all be pushed", result_frame.size()));
+        end
+        wait_for_expects("result sent as MBIST is requested");
         mbist_wait_running("run after trst_n");
         send_frame(base_period, base_period.size());
         mbist_wait_done("run after trst_n");
