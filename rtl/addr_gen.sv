@@ -49,8 +49,9 @@ module addr_gen (
 
     // REQUESTS
     // Solver writes and reads have fixed timing and come first; a link word
-    // or a result read takes a port the solver leaves free. Nothing new is
-    // granted while MBIST asks for the memories.
+    // or a result read takes a port the solver leaves free. No link word is
+    // granted while MBIST asks for the memories, but result reads go on, since
+    // a result packet that has started must be sent whole.
 
     logic        next_men  [16];
     logic        next_wen  [16];
@@ -79,7 +80,7 @@ module addr_gen (
                 next_addr[p] = link_address;
                 next_din[p]  = link_word;
                 link_write_done = 1'b1;
-            end else if (p == PORT_VA && result_read && !park) begin
+            end else if (p == PORT_VA && result_read) begin
                 next_men[p]  = 1'b1;
                 next_addr[p] = result_address;
                 result_read_granted = 1'b1;

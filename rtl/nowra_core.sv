@@ -1209,6 +1209,7 @@ module nowra_core #(
     logic        result_zero_x;
     logic        go_cold;
     logic        solving;
+    logic        solver_quiet;
 
     sequencer #(.LANES(LANES)) u_sequencer (
         .clk                     (clk),
@@ -1218,6 +1219,7 @@ module nowra_core #(
         .go_cold                 (go_cold),
         .solve_stopped           (solve_stopped),
         .solving                 (solving),
+        .solver_quiet            (solver_quiet),
         .stage_base              (stage_base),
         .iteration_limit         (iteration_limit),
         .read_enable             (read_enable),
@@ -1368,7 +1370,7 @@ module nowra_core #(
         .rst_n               (rst_n),
         .park                (park),
         .parked              (parked),
-        .solver_quiet        (solve_stopped),
+        .solver_quiet        (solver_quiet),
         .result_busy         (result_x_busy),
         .read_enable         (read_enable),
         .read_address        (read_address),

@@ -82,6 +82,13 @@ module packet_commit (
         end
     end
 
+    // An entry taken in the cycle park rises belongs to a frame that MBIST discards.
+    logic         committing;       // a waiting frame is committed in this cycle
+    frame_state_t taken_state;
+
+    assign committing = frame_waiting && !solving && !park && !solve_start;
+    assign taken_state = park ? FRAME_DISCARD : frame_state;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_state <= FRAME_IDLE;
@@ -132,13 +139,13 @@ module packet_commit (
             end
 
             // a waiting frame runs once the previous solve has handed over its result
-            if (frame_waiting && !solving && !park && !solve_start) begin
+            if (committing) begin
                 frame_waiting <= 1'b0;
                 stage_base <= ~stage_base;
                 solve_start <= 1'b1;
             end
 
-            if (frame_state == FRAME_CONFIG_WAIT && solve_stopped && !link_write) begin
+            if (frame_state == FRAME_CONFIG_WAIT && solve_stopped && !link_write && !park) begin
                 frame_state <= FRAME_CONFIG;
             end
 
@@ -149,7 +156,8 @@ module packet_commit (
                         if (park) begin
                             frame_state <= FRAME_DISCARD;
                         end else if (entry_data[7:0] == TYPE_CONFIGURATION) begin
-                            solve_abort <= solving;
+                            // a solve committed or starting in this cycle is not yet solving
+                            solve_abort <= solving || solve_start || committing;
                             config_valid <= 1'b0;
                             frame_waiting <= 1'b0;
                             frame_state <= FRAME_CONFIG_WAIT;
@@ -161,7 +169,7 @@ module packet_commit (
                     end
                     TAG_WORD: begin
                         word_count <= word_count + 11'd1;
-                        if (frame_state == FRAME_CONFIG) begin
+                        if (taken_state == FRAME_CONFIG) begin
                             if (word_count == 11'd0) begin
                                 iteration_limit <= entry_data[7:0];
                             end else if (word_count < 11'd257) begin
@@ -179,7 +187,7 @@ module packet_commit (
                                 link_address <= {index[9:4], index[1:0]};
                                 link_word <= entry_data;
                             end
-                        end else if (frame_state == FRAME_PERIOD) begin
+                        end else if (taken_state == FRAME_PERIOD) begin
                             link_write <= 1'b1;
                             link_port <= 4'(PORT_VB);
                             link_address <= {~stage_base, word_count[6:0]};
@@ -188,7 +196,7 @@ module packet_commit (
                     end
                     TAG_END: begin
                         frame_state <= FRAME_IDLE;
-                        case (frame_state)
+                        case (taken_state)
                             FRAME_CONFIG: begin
                                 if (entry_data[0]) begin
                                     config_valid <= 1'b1;

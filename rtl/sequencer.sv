@@ -10,6 +10,7 @@ module sequencer #(
     input  logic        go_cold,
     output logic        solve_stopped,
     output logic        solving,
+    output logic        solver_quiet,
     input  logic        stage_base,
     input  logic [7:0]  iteration_limit,
 
@@ -3552,7 +3553,12 @@ module sequencer #(
                             readd_pending <= 1'b0;
                             phase_entry <= 1'b1;
                             phase_step <= '0;
-                            if (cold || go_cold) begin
+                            if (solve_abort) begin
+                                // a configuration frame taken as this solve was committed
+                                phase <= PHASE_ABORT;
+                                status <= STATUS_ABORTED;
+                                cold <= 1'b1;
+                            end else if (cold || go_cold) begin
                                 phase <= PHASE_COLD;
                                 q <= '0;
                                 active <= '0;
@@ -4123,6 +4129,10 @@ module sequencer #(
 
     assign solving = (phase != PHASE_IDLE);
     assign solve_stopped = (phase == PHASE_IDLE || phase == PHASE_RESULT) && !pipeline_busy && !angle_busy;
+
+    // MBIST may take the banks once no solve is starting and a result with x words has
+    // been handed over, because the result reads x from u_vec.
+    assign solver_quiet = solve_stopped && !solve_start && !(phase == PHASE_RESULT && status != STATUS_ABORTED);
     assign result_status = status;
     assign result_iterations = iterations;
     assign result_solve_cycles = solve_cycles;
