@@ -1256,6 +1256,7 @@ module nowra_core #(
     logic        result_zero_x;
     logic        go_cold;
     logic        solving;
+    logic        solver_quiet;
 
     sequencer #(.LANES(LANES)) u_sequencer (
         .clk                     (clk),
@@ -1265,6 +1266,7 @@ module nowra_core #(
         .go_cold                 (go_cold),
         .solve_stopped           (solve_stopped),
         .solving                 (solving),
+        .solver_quiet            (solver_quiet),
         .stage_base              (stage_base),
         .iteration_limit         (iteration_limit),
         .read_enable             (read_enable),
@@ -1417,7 +1419,7 @@ module nowra_core #(
         .rst_n               (rst_n),
         .park                (park),
         .parked              (parked),
-        .solver_quiet        (solve_stopped),
+        .solver_quiet        (solver_quiet),
         .result_busy         (result_x_busy),
         .read_enable         (read_enable),
         .read_address        (read_address),
