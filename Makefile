@@ -40,6 +40,8 @@ STAGE_INPUTS_route = flow/route.tcl
 STAGE_SETTINGS_route = GLOBAL_ROUTE_ARGS MIN_CLOCK_ROUTING_LAYER DIODE_CELL ROUTE_ITERATIONS
 STAGE_INPUTS_final = flow/final.tcl flow/rail_vias.tcl flow/gds.sh flow/fill.py
 STAGE_SETTINGS_final = FILL_OPTIONS GDS_ALLOW_EMPTY
+STAGE_INPUTS_handoff = flow/handoff.tcl flow/handoff_sdc.tcl flow/timing_model.tcl flow/libraries.tcl $(wildcard flow/constraints/*.sdc)
+STAGE_SETTINGS_handoff = RCX_RULES SPEF_CAP_SCALE HANDOFF_CORNERS HANDOFF_MODES
 
 .PHONY: synth floorplan place early check-floorplan ci-flow
 .DELETE_ON_ERROR:
@@ -143,6 +145,29 @@ $(FINAL_DIR)/nowra_qp.gds: $(RESULTS_DIR)/$(FINAL_SOURCE) $(STAMPS)/final.md5
 	FINAL_SOURCE=$(FINAL_SOURCE) FINAL_DIR=$(FINAL_DIR) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log; exit $${PIPESTATUS[0]}
 	FILL_OPTIONS="$(FILL_OPTIONS)" bash flow/gds.sh $(FINAL_DIR) $(FLOW_WORK)/gds 2>&1 | tee $(LOGS)/11_gds.log; exit $${PIPESTATUS[0]}
 
+# HAND-OFF VIEWS
+# Abstract, parasitics, timing models and constraints of the final layout,
+# written beside its GDS and netlists.
+HANDOFF_VIEWS = $(FINAL_DIR)/nowra_qp.lef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR)/nowra_qp_$(corner).spef $(FINAL_DIR)/nowra_qp_$(corner).lib) \
+                $(foreach mode,$(HANDOFF_MODES),$(FINAL_DIR)/nowra_qp_$(mode).sdc)
+.PHONY: handoff
+handoff: $(REPORTS_DIR)/handoff.ok
+
+$(REPORTS_DIR)/handoff.ok: $(FINAL_DIR)/nowra_qp.gds $(STAMPS)/handoff.md5
+	rm -f $(HANDOFF_VIEWS)
+	FINAL_DIR=$(FINAL_DIR) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/12_handoff.log; exit $${PIPESTATUS[0]}
+	for mode in $(HANDOFF_MODES); do \
+	    MODE=$$mode FINAL_DIR=$(FINAL_DIR) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/12_sdc_$$mode.log 2>&1 || { tail -20 $(LOGS)/12_sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$corner FINAL_DIR=$(FINAL_DIR) $(OPENROAD) flow/timing_model.tcl > $(LOGS)/12_timing_model_$$corner.log 2>&1 || { tail -20 $(LOGS)/12_timing_model_$$corner.log; exit 1; }; \
+	done
+	for view in $(HANDOFF_VIEWS); do \
+	    [ -s $$view ] || { echo "hand-off view $$view is missing or empty"; exit 1; }; \
+	done
+	touch $@
+
 # CHECKS
 early: $(PLACED)
 	signoff run signoff/nowra_qp.toml --early $(PLACED)
@@ -176,6 +201,7 @@ NETSIM_NETLIST ?= $(FINAL_DIR)/nowra_qp.v
 .PHONY: signoff own-checks netsim netsim-scan netsim-reset netsim-mbist
 
 signoff: eco-rounds
+	$(MAKE) handoff
 	signoff run signoff/nowra_qp.toml --out $(SIGNOFF_OUT) -j 8; echo $$? > $(FLOW_WORK)/signoff.rc
 	$(MAKE) own-checks
 	exit $$(cat $(FLOW_WORK)/signoff.rc)

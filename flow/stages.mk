@@ -26,3 +26,12 @@ export ROUTE_ITERATIONS ?= 40
 export FILL_OPTIONS = -rd threads=4
 # The SRAM views hold empty bit-cell frames, which the stream may leave empty.
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# HAND-OFF VIEWS
+# The platform's extraction rules hold the nominal corner only, so the slow
+# and fast parasitics take its capacitance times 1.12 and 0.88, as the
+# sign-off extraction does.
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export SPEF_CAP_SCALE = typ 1.0 slow 1.12 fast 0.88
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift mbist

@@ -96,7 +96,29 @@ puts the grid stage's present rail vias onto a database routed on the grid
 before 5f39ef1 (run r19).
 A stage reruns when the content of its scripts or settings changes.
 
-`make signoff` builds the chip to the GDS through the ECO rounds and runs `signoff run
+`make handoff` writes the hand-off views from the final database
+(`build/flow/final/nowra_qp.odb`, written by `make final`) into the same
+folder, beside the GDS and netlists. The step fails when a view is missing
+or empty, or when a mode's constraints do not read cleanly on the final
+netlist. The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
+(1.32 V, -40 C). OpenRCX extracts the parasitics with the platform's rules,
+which hold the nominal corner only, so the slow and fast files take its
+capacitance times 1.12 and 0.88.
+
+| view | file | target | written by |
+|---|---|---|---|
+| database and DEF | `nowra_qp.odb`, `nowra_qp.def` | `make final` | `flow/final.tcl` |
+| netlist, without and with supplies | `nowra_qp.v`, `nowra_qp_pg.v` | `make final` | `flow/final.tcl` |
+| GDS with seal ring and metal fill | `nowra_qp.gds` | `make final` | `flow/gds.sh` |
+| abstract LEF | `nowra_qp.lef` | `make handoff` | `flow/handoff.tcl` |
+| SPEF of each corner | `nowra_qp_slow.spef`, `_typ`, `_fast` | `make handoff` | `flow/handoff.tcl` |
+| SDC of each mode, as read on the final netlist | `nowra_qp_func.sdc`, `_shift`, `_mbist` | `make handoff` | `flow/handoff_sdc.tcl` |
+| Liberty timing model of the func mode, each corner | `nowra_qp_slow.lib`, `_typ`, `_fast` | `make handoff` | `flow/timing_model.tcl` |
+
+In the timing model the forwarded clock is an output timed from `rx_clk`,
+so a user of the model creates `tx_clk` on that pin again.
+
+`make signoff` builds the chip to the GDS through the ECO rounds, writes the hand-off views and runs `signoff run
 signoff/nowra_qp.toml` and the project's own checks of what the command does
 not measure: `scripts/clock_tree_check.sh` (insertion and skew),
 `scripts/utilization_check.py`, `scripts/current_density_check.py` (on the
