@@ -20,4 +20,38 @@ report_parasitic_annotation
 # became that pin's own related pin, and the rx_clk to tx_clk arcs were lost.
 delete_generated_clock [get_clocks tx_clk]
 set_propagated_clock [all_clocks]
-write_timing_model -library_name nowra_qp_$corner -cell_name nowra_qp $final/nowra_qp_$corner.lib
+set model $final/nowra_qp_$corner.lib
+write_timing_model -library_name nowra_qp_$corner -cell_name nowra_qp $model
+
+# FORWARDED CLOCK ARC
+# tx_clk comes out as data launched by both edges of rx_clk, and the fall
+# after a rising edge and the rise after a falling edge match no path
+# (29.6 and -4.8 ns on the clock tree database). The two arcs are merged
+# into one positive-unate arc with the rise of the first and the fall of
+# the second, through which a user can generate tx_clk again.
+set file [open $model]
+set text [read $file]
+close $file
+if {![regexp -indices {\n    pin\("tx_clk"\) \{\n.*?\n    \}\n} $text span]} {
+    error "no tx_clk pin in $model"
+}
+set pin [string range $text {*}$span]
+set rising_at [string first "timing_type : rising_edge;" $pin]
+set falling_at [string first "timing_type : falling_edge;" $pin]
+if {$rising_at < 0 || $falling_at < $rising_at} {
+    error "tx_clk in $model has no rising_edge arc before a falling_edge arc"
+}
+set edges [list rising [string range $pin $rising_at $falling_at] falling [string range $pin $falling_at end]]
+set tables ""
+foreach {edge table} {rising cell_rise rising rise_transition falling cell_fall falling fall_transition} {
+    if {![regexp [string map [list TABLE $table] {TABLE\([^)]*\) \{[^\}]*\}}] [dict get $edges $edge] found]} {
+        error "tx_clk in $model has no $table after the $edge edge"
+    }
+    append tables "        $found\n"
+}
+set head [string range $pin 0 [string first "      timing() \{" $pin]-1]
+set merged "$head      timing() \{\n        related_pin : \"rx_clk\";\n        timing_sense : positive_unate;\n"
+append merged "        timing_type : combinational;\n$tables      \}\n    \}\n"
+set file [open $model w]
+puts -nonewline $file [string replace $text {*}$span $merged]
+close $file

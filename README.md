@@ -115,8 +115,9 @@ capacitance times 1.12 and 0.88.
 | SDC of each mode, as read on the final netlist | `nowra_qp_func.sdc`, `_shift`, `_mbist` | `make handoff` | `flow/handoff_sdc.tcl` |
 | Liberty timing model of the func mode, each corner | `nowra_qp_slow.lib`, `_typ`, `_fast` | `make handoff` | `flow/timing_model.tcl` |
 
-In the timing model the forwarded clock is an output timed from `rx_clk`,
-so a user of the model creates `tx_clk` on that pin again.
+In the timing model `tx_clk` is reached from `rx_clk` by one positive-unate
+arc, and a user of the model must create the generated clock `tx_clk` on
+that pin again.
 
 `make signoff` builds the chip to the GDS through the ECO rounds, writes the hand-off views and runs `signoff run
 signoff/nowra_qp.toml` and the project's own checks of what the command does
