@@ -16,8 +16,8 @@ read_spef $final/nowra_qp_$corner.spef
 report_parasitic_annotation
 
 # MODEL
-# The forwarded clock is dropped first. Defined on the tx_clk port, it
-# became that pin's own related pin, and the rx_clk to tx_clk arcs were lost.
+# The forwarded clock is dropped first. Left on the tx_clk port, it becomes
+# that pin's own related pin and the arcs from rx_clk are lost.
 delete_generated_clock [get_clocks tx_clk]
 set_propagated_clock [all_clocks]
 set model $final/nowra_qp_$corner.lib
@@ -25,10 +25,9 @@ write_timing_model -library_name nowra_qp_$corner -cell_name nowra_qp $model
 
 # FORWARDED CLOCK ARC
 # tx_clk comes out as data launched by both edges of rx_clk, and the fall
-# after a rising edge and the rise after a falling edge match no path
-# (29.6 and -4.8 ns on the clock tree database). The two arcs are merged
-# into one positive-unate arc with the rise of the first and the fall of
-# the second, through which a user can generate tx_clk again.
+# after a rising edge and the rise after a falling edge match no path. The
+# two arcs are merged into one positive-unate arc with the rise of the first
+# and the fall of the second, through which a user can generate tx_clk again.
 set file [open $model]
 set text [read $file]
 close $file
