@@ -201,10 +201,10 @@ NETSIM_NETLIST ?= $(FINAL_DIR)/nowra_qp.v
 .PHONY: signoff own-checks netsim netsim-scan netsim-reset netsim-mbist
 
 signoff: eco-rounds
-	$(MAKE) handoff
 	signoff run signoff/nowra_qp.toml --out $(SIGNOFF_OUT) -j 8; echo $$? > $(FLOW_WORK)/signoff.rc
+	$(MAKE) handoff; echo $$? > $(FLOW_WORK)/handoff.rc
 	$(MAKE) own-checks
-	exit $$(cat $(FLOW_WORK)/signoff.rc)
+	exit $$(( $$(cat $(FLOW_WORK)/signoff.rc) | $$(cat $(FLOW_WORK)/handoff.rc) ))
 
 own-checks:
 	mkdir -p $(OWN_OUT)
