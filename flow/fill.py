@@ -151,14 +151,14 @@ feol_keep += shapes((1, 23), (5, 23))
 feol_area = inner - feol_keep
 note("Activ and GatPoly keep-out done")
 
-# The unit holds an Activ square and an L of GatPoly 0.5 um away, so the two
-# fills never overlap and GFil.j (GatPoly end cap over Activ:filler) cannot
-# arise. The open FEOL area is small, and GatPoly needs about 43% of it to
-# reach the 15% global minimum. Leftover strips take GatPoly squares.
+# The unit stacks a 4.7 um GatPoly square over a 4.2 um Activ square, as the
+# kit's own fill lets GatPoly cross Activ fill, with 0.25 um of end cap for
+# GFil.j (0.18 um). It gives the open FEOL area 56% Activ and 70% GatPoly,
+# since the cell rows alone stay under the 35% Activ minimum. Leftover
+# strips take GatPoly squares.
 FEOL_PITCH = 5.6
-feol = fill_cell("FILL_ACTIV_GATPOLY", [((1, 22), (0.3, 0.3, 2.9, 2.9)),
-                                        ((5, 22), (3.4, 0.45, 5.15, 5.15)),
-                                        ((5, 22), (0.45, 3.4, 3.4, 5.15))])
+feol = fill_cell("FILL_ACTIV_GATPOLY", [((1, 22), (0.7, 0.7, 4.9, 4.9)),
+                                        ((5, 22), (0.45, 0.45, 5.15, 5.15))])
 feol_left = place(feol_area, feol, (FEOL_PITCH, FEOL_PITCH), (FEOL_PITCH, FEOL_PITCH))
 poly = fill_cell("FILL_GATPOLY", [((5, 22), (0.4, 0.4, 1.6, 1.6))])
 place(feol_left, poly, (2.0, 2.0), (2.0, 2.0))
