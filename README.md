@@ -11,9 +11,20 @@ JTAG port runs memory BIST.
 
 <img src="runs/r23/layout.png" width="320" alt="routed and filled chip, run r23">
 
-The chip is **not signed off**. The RTL matches the bit-exact model on every
-vector, and every bench run meets the iteration budget (longest 1,354
-cycles). Run r20 built the RTL of 4d7be9c from an empty build folder through
+The chip is **not signed off**, and the present RTL has not yet been laid
+out to the end. The RTL matches the bit-exact model on every vector, and
+every bench run meets the iteration budget (longest 1,354 cycles). Since the
+layout of r23 it holds the zero-step marks and the exchange's exponent floor
+of the numerical specification (sections Solve, Add and Degenerate
+vertices), a configuration frame or MBIST request that meets a solve start
+or a result packet is handled as the interface specification says, and
+MBIST raises done two clk cycles after its last fail flag. `make handoff`
+writes the hand-off views. Run r24 builds this RTL (5e9b21f) from an empty
+build folder with `make signoff`. It had passed global route without
+overflow (WNS -1.19 ns there, before the ECO rounds) and was in detailed
+route when this was written ([r24](runs/r24_present_rtl_whole_run.rst)).
+The layout figures below come from the RTL of 4d7be9c, which lacks these
+changes. Run r20 built the RTL of 4d7be9c from an empty build folder through
 every stage to the routed database; run r23 took that database through
 `make eco-rounds` of 2b4663c (four ECO rounds, the first of which makes
 slack-rich repair buffers smaller), the sealed and filled GDS on its
@@ -40,7 +51,7 @@ column says otherwise.
 | setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.080 ns (u_qeven into read_data[0][1]); shift mode 0.111 ns | r23 |
 | hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.081 ns); shift mode passes without cells of its repair in functional paths | r23 |
 | recovery and removal | >= 0 | pass | r23 |
-| longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 4c0af12 |
+| longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 6d669e0 |
 | clock insertion from the pad | <= 3.5 ns | 3.265 ns | r23 |
 | clock skew, SRAM pins included | <= 0.7 ns | 0.624 ns; clock-pin slew passes | r23 |
 | static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.47% (5.68 mV) at 1.0 x, 169 mW at typical | r23 |
@@ -52,8 +63,9 @@ column says otherwise.
 | DRC | kit deck clean | passes every rule (Activ 35.06% against its 35% minimum, Metal5 52.07%; r20 failed M5.k at 61.28% before the Metal5 tile fill) | r23 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r17 |
 | LVS | clean | passes (26 of 26) | r23 |
-| coverage | 90% of lines and branches | 97.9% and 96.5% | r13 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (4d7be9c); 28 of 30, 15 of 20 on 7c1cdf6 | bench, 4d7be9c |
+| coverage | 90% of lines and branches | 97.9% and 96.5% | bench, 6d669e0 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (the check's draw for 6d669e0; 27 of 30 and 15 of 20 on 4d7be9c) | bench, 6d669e0 |
+| bench time | 40 s for all runs together | 50.0 s (CI rehearsal of 6d669e0) | bench, 6d669e0 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -117,7 +129,12 @@ capacitance times 1.12 and 0.88.
 
 In the timing model `tx_clk` is reached from `rx_clk` by one positive-unate
 arc, and a user of the model must create the generated clock `tx_clk` on
-that pin again.
+that pin again. The views have been written from the final database of r25
+(RTL d3e1ba6), not yet from one of the present RTL. There the SPEF holds
+every net, but OpenSTA's SPEF reader does not resolve the one cell whose
+leaf name holds a slash (`clone_1_u_link_clock_mux/u_cell`, a clone of the
+link clock mux), escaped or not, so the timing models take that cell's
+nets without parasitics.
 
 `make signoff` builds the chip to the GDS through the ECO rounds, writes the hand-off views and runs `signoff run
 signoff/nowra_qp.toml` and the project's own checks of what the command does
@@ -149,9 +166,10 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   straps leave no room for larger arrays, so the current has to reach the
   banks more evenly. Via1, Via2 and Via3 (0.993) and every metal layer
   pass.
-- Activ density is 35.06% against the 35% minimum (r23; r22 35.44%): the
-  smaller buffers left more rows to filler cells, which carry little
-  Activ, and the fill adds Activ only outside the cell rows.
+- Activ density was 35.06% against the 35% minimum on r23. The fill's
+  FEOL unit now stacks a GatPoly square over an Activ square, which on r25's
+  GDS gives Activ 39.89% and GatPoly 19.66% with the kit's density deck
+  and FEOL tables clean; the whole sign-off DRC has not run on it.
 - The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
   as different from the RTL, with the rest of the engine unmatched. The
   netlist's logic for them matches the RTL's, so the row in
@@ -163,12 +181,41 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   started from r20's routed database, whose stages have the same inputs at
   2b4663c but for a grid-stage rewrite that writes a byte-identical
   database and for ECO settings; bench, coverage and mutants ran in CI on
-  the same RTL. `make grid-eco` is kept for databases routed on the grid
-  before 5f39ef1 (r19) and is not part of `make signoff`.
+  the same RTL. `make grid-eco` (`flow/grid_eco.tcl`) ran at 689ba73 in
+  r19, on a database routed on the grid before 5f39ef1; it is not part of
+  `make signoff` or CI.
+- The zero-step marks bound every run of zero steps, but later in such a
+  run a mark can hide a row that truly blocks. The step with tau > 0 that
+  ends the run then crosses that row's bound, and the row blocks once the
+  marks are cleared. The exponent floor of the exchange holds rounding
+  residue out only while R is well conditioned, and a z(p) between 2^-20
+  and about 2^-10 of the largest can still end a feasible solve as
+  infeasible at the re-add (the last problem of `dependent.vec` does). In
+  a model search of 240 degenerate-vertex problems (2,160 targets held for
+  up to 14 frames) every infeasible result is gone and the largest error
+  is 1.14e-5, and five targets are still at the iteration limit after 14
+  frames. Each of them converges within 20 frames, and none repeats a
+  state.
+- The ten bench runs take 50.0 s together (CI rehearsal of 6d669e0),
+  over the 40 s the bench is held to, which slows the mutation and
+  gate-level checks. The degenerate-vertex case (37 frames at an iteration
+  limit of 4) takes `+test=dependent` to about 2 ms of simulated time.
+- A capture of MBIST_STATUS within two tck cycles of `rst_n` can show done
+  1 with the fail flags already cleared, because `rst_n` clears both on one
+  edge (found by reasoning; the tester's procedure reads the status after
+  a run, not across a reset).
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
-- Eight mutants survive on 4d7be9c (27 of 30 and 15 of 20 caught, the
-  mutation check's own draw for that RTL). Seven are of the kinds analysed
+- Seven mutants survive in the draw for 6d669e0 (28 of 30 and 15 of 20
+  caught): the transmit state's bit 2 stuck at 0 in the last-byte test,
+  the receiver's `damaged` flag stuck at 0, `late_choice` without reset,
+  the receiver's `~push` stuck at 0 in `slot_free`, the dx chain's first-row
+  test inverted in `chain_y_read`, the drop's completion test inverted in
+  the logic of `readd_pending` (which then takes `exchanged` on the drop's
+  first cycle instead of its last, the same value, by reasoning and not
+  proved) and the address generator's `any_enable` stuck at 0. None has a
+  better test yet. Eight survived on 4d7be9c (27 of 30 and 15 of 20
+  caught, the mutation check's own draw for that RTL). Seven are of the kinds analysed
   in the plan's verification section, among them the tau-71 test in a
   lane's tail update, which guards a case that the deal schedule rules out
   by an argument in the plan that no proof tool has checked. The eighth,
