@@ -342,7 +342,9 @@ Requests that meet
        ``rejected``
    * - configuration frame starts while a solve runs or a period frame waits
      - the solve is aborted (result ``aborted``), the waiting frame is
-       discarded without a result
+       discarded without a result. A waiting frame committed in the cycle in
+       which the configuration frame's first byte is taken counts as running
+       and is aborted with a result.
    * - period frame starts while a configuration frame is being received
      - impossible on one link: frames do not overlap
    * - MBIST requested while a solve runs
