@@ -136,8 +136,8 @@ leaf name holds a slash (`clone_1_u_link_clock_mux/u_cell`, a clone of the
 link clock mux), escaped or not, so the timing models take that cell's
 nets without parasitics.
 
-`make signoff` builds the chip to the GDS through the ECO rounds, writes the hand-off views and runs `signoff run
-signoff/nowra_qp.toml` and the project's own checks of what the command does
+`make signoff` builds the chip to the GDS through the ECO rounds, runs `signoff run
+signoff/nowra_qp.toml`, writes the hand-off views and runs the project's own checks of what the command does
 not measure: `scripts/clock_tree_check.sh` (insertion and skew),
 `scripts/utilization_check.py`, `scripts/current_density_check.py` (on the
 command's current maps), `scripts/antenna_strict.sh` (the kit's antenna deck
