@@ -4,8 +4,16 @@ read_db $final/nowra_qp.odb
 
 # FUNCTIONAL CONSTRAINTS
 # The written copy is read, so that a hand-off SDC that no longer loads
-# stops the step.
-tee -variable sdc_log -quiet [list read_sdc $final/nowra_qp_func.sdc]
+# stops the step. Its board driving cells are left out, because
+# write_timing_model would count them into every arc of the model.
+set file [open $final/nowra_qp_func.sdc]
+set lines [lsearch -all -inline -not -glob [split [read $file] \n] {set_driving_cell *}]
+close $file
+set channel [file tempfile model_sdc nowra_qp_func.sdc]
+puts $channel [join $lines \n]
+close $channel
+tee -variable sdc_log -quiet [list read_sdc $model_sdc]
+file delete $model_sdc
 if {[regexp {WARNING|ERROR} $sdc_log]} {
     puts $sdc_log
     error "nowra_qp_func.sdc does not read cleanly on the final netlist"

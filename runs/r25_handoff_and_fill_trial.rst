@@ -17,7 +17,11 @@ about 6 minutes: the abstract LEF (35 pins, each a bond pad on TopMetal2,
 the four supplies with their pads and grid), SPEF of the three corners with
 122,431 nets each, the Liberty model of each corner (35 pins, 61 timing
 groups) and the SDC of the three modes, each read back on the final netlist
-without a warning.
+without a warning. The timing models were first written with the SDC's
+board driving cell (buf_8) on every input, which ``write_timing_model``
+counts into every arc. Written again without it, as the committed script
+does, ``tx_data[0]``'s clock-to-output at the slow corner falls by 0.16 ns
+(6.53 to 6.37 ns at the smallest load).
 
 In the timing-model sessions 1,169 drivers have no parasitics, all of them
 outputs without a load (unused Q_N pins, the tree's dummy loads) or input
