@@ -127,9 +127,10 @@ capacitance times 1.12 and 0.88.
 | SDC of each mode, as read on the final netlist | `nowra_qp_func.sdc`, `_shift`, `_mbist` | `make handoff` | `flow/handoff_sdc.tcl` |
 | Liberty timing model of the func mode, each corner | `nowra_qp_slow.lib`, `_typ`, `_fast` | `make handoff` | `flow/timing_model.tcl` |
 
-In the timing model `tx_clk` is reached from `rx_clk` by one positive-unate
-arc, and a user of the model must create the generated clock `tx_clk` on
-that pin again. The views have been written from the final database of r25
+The timing models are written without the SDC's board driving cells, which
+`write_timing_model` would count into every arc. In them `tx_clk` is
+reached from `rx_clk` by one positive-unate arc, and a user of a model must
+create the generated clock `tx_clk` on that pin again. The views have been written from the final database of r25
 (RTL d3e1ba6), not yet from one of the present RTL. There the SPEF holds
 every net, but OpenSTA's SPEF reader does not resolve the one cell whose
 leaf name holds a slash (`clone_1_u_link_clock_mux/u_cell`, a clone of the
