@@ -1272,7 +1272,7 @@ module nowra_qp_tb;
     localparam int  START_ABORT_CYCLES = 2;   // solve_cycles of a solve aborted as it starts
     localparam int  START_TRIALS = 5;
     localparam int  COMMIT_TRIALS = 6;
-    localparam int  COMMIT_DELAY = 59;        // rx_clk cycles from a first result byte to a commit
+    localparam int  COMMIT_DELAY = 59;        // rx_clk cycles from a first result byte to a configuration frame that meets the commit
     localparam int  END_REQUESTS = 6;
     localparam real END_LEAD = 175.0;         // ns from Update-DR in the last cycles of a solve to its first result byte
     localparam int  X_BYTES_SEEN = 40;        // result bytes seen while the core still pushes x
