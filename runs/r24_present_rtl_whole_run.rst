@@ -5,9 +5,10 @@ This run lays out the RTL of 5e9b21f, which holds the zero-step marks and
 the exchange's exponent floor of the numerical specification, the request
 handling at a solve start and at a result packet, and MBIST's done two clk
 cycles after its last fail flag. It is ``make signoff NUM_CORES=8`` in a
-tree of 5e9b21f with an empty build folder, on a new machine. This record
-is written while detailed routing runs, so it gives the figures up to
-global route. Excerpts are in ``r24/``, and the placed design is
+tree of 5e9b21f with an empty build folder, on a new machine. Detailed
+routing ended with no violation after 1 hour 16 minutes, and this record
+is written while the route stage's antenna rounds run (25 nets in the
+first), so its timing figures end at global route. Excerpts are in ``r24/``, and the placed design is
 ``r24/placed.png``.
 
 Run r25, started 2 hours earlier beside it on six threads, built the RTL of
@@ -37,7 +38,7 @@ Figures
      - 0
    * - stage times (hh:mm)
      - synthesis 0:05, floorplan to placement 0:18, stitch 0:10, clock tree
-       0:08, global route 1:21
+       0:08, global route 1:21, detailed route to no violation 1:16
      - synthesis 0:04, floorplan to placement 0:09, stitch 0:04, clock tree
        0:06, global route 1:14, detailed route 2:10, final 0:05
 
@@ -53,7 +54,7 @@ and r24's figures after detailed route are not known yet.
 Not done
 --------
 
-Detailed route, the ECO rounds, the final stage, the hand-off views, the
-sign-off command and the own checks of r24 had not run when this record
-was written. The two runs shared the machine with the bench, CI and the
+The route stage's antenna rounds were running, and the ECO rounds, the
+final stage, the hand-off views, the sign-off command and the own checks
+of r24 had not run, when this record was written. The two runs shared the machine with the bench, CI and the
 hand-off trial, so their stage times are not those of a quiet machine.

@@ -227,12 +227,12 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 51.65% of the free core
    * - :doc:`r24_present_rtl_whole_run`
      - 5e9b21f, ``make signoff`` from an empty build folder
-     - global route (detailed route running when recorded)
+     - detailed route with no violation (antenna rounds running when recorded)
      - -1.19 (global route)
      - -322.77 (global route)
      - -0.17 (global route, before routing's repairs)
      - 0
-     - not routed when recorded
+     - router 0 before the antenna rounds
      - core 2,100 um, cell area 2,860,811 um2 at synthesis
    * - :doc:`r25_handoff_and_fill_trial`
      - d3e1ba6 (RTL and flow), ``make final`` from an empty build folder; ``make handoff`` of 6d669e0 and the fill of e9dafa9 on its final database and sealed GDS

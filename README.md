@@ -21,8 +21,9 @@ or a result packet is handled as the interface specification says, and
 MBIST raises done two clk cycles after its last fail flag. `make handoff`
 writes the hand-off views. Run r24 builds this RTL (5e9b21f) from an empty
 build folder with `make signoff`. It had passed global route without
-overflow (WNS -1.19 ns there, before the ECO rounds) and was in detailed
-route when this was written ([r24](runs/r24_present_rtl_whole_run.rst)).
+overflow (WNS -1.19 ns there, before the ECO rounds) and detailed route
+with no violation, and its antenna rounds were running when this was
+written ([r24](runs/r24_present_rtl_whole_run.rst)).
 The layout figures below come from the RTL of 4d7be9c, which lacks these
 changes. Run r20 built the RTL of 4d7be9c from an empty build folder through
 every stage to the routed database; run r23 took that database through
