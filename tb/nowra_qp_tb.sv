@@ -98,6 +98,7 @@ module nowra_qp_tb;
 
     // CLOCKS
     real clk_period = 7.14;
+    real clk_nominal = 7.14;
     bit  tck_running = 1'b1;
     real tck_stretch = 0.0;     // added once to the next low phase of tck
 
@@ -105,6 +106,7 @@ module nowra_qp_tb;
         if (!$value$plusargs("period_ns=%f", clk_period)) begin
             clk_period = 7.14;
         end
+        clk_nominal = clk_period;
         #1.3;
         forever begin
             clk = 1'b1;
@@ -317,6 +319,8 @@ module nowra_qp_tb;
 
     // While collecting, results are kept for the run to judge instead of meeting expects.
     bit           collecting = 1'b0;
+    bit           cut_allowed = 1'b0;       // a result frame may end early, at a slow clk
+    int           cut_results = 0;
     frame_pattern collected[$];
     event         core_reset_started;
 
@@ -352,6 +356,14 @@ module nowra_qp_tb;
         string        text = frame_text(frame);
 
         result_count++;
+        if (cut_allowed && frame.size() < RESULT_LENGTH && frame[0] == RESULT_TYPE) begin
+            cut_results++;
+            expected_sequence = (expected_sequence + 1) % 256;
+            if (period_ends.size() != 0) begin
+                void'(period_ends.pop_front());
+            end
+            return;
+        end
         if (frame.size() != RESULT_LENGTH) begin
             fail($sformatf("result frame of %0d bytes: %s", frame.size(), text));
             if (expects.size() != 0) begin
@@ -1750,6 +1762,40 @@ module nowra_qp_tb;
         end
     endtask
 
+    // SLOW CLK
+    // Below its specified frequency the core falls behind the link. At 15 ns it still
+    // takes period words as fast as they come, but pushes result bytes slower than the
+    // link sends them, so the result is cut and the next one must go out whole. At 30 ns
+    // a period frame loses words to the full receive FIFO and must be rejected.
+    localparam real DRY_PERIOD = 15.0;
+    localparam real OVERRUN_PERIOD = 30.0;
+
+    task automatic test_slow_clock();
+        realtime deadline;
+
+        section("result cut at a clk period of 15 ns");
+        clk_period = DRY_PERIOD;
+        cut_allowed = 1'b1;
+        send_frame(base_period, base_period.size());
+        deadline = $realtime + 20.0 * 1000.0;
+        while (cut_results == 0 && $realtime < deadline) begin
+            @(posedge rx_clk);
+        end
+        clk_period = clk_nominal;
+        cut_allowed = 1'b0;
+        if (cut_results != 1) begin
+            fail($sformatf("%0d cut result frames at a clk period of %0.1f ns, expected one", cut_results, DRY_PERIOD));
+        end
+        answer_invalid(1'b0, "period frame after a cut result");
+
+        section("period frame overrun at a clk period of 30 ns");
+        clk_period = OVERRUN_PERIOD;
+        send_frame(base_period, base_period.size());
+        quiet(2.0);
+        clk_period = clk_nominal;
+        answer_invalid(1'b1, "period frame after one that overran the receive FIFO");
+    endtask
+
     // STATUS RUN
     longint busy_cycles_at_period = 0;
 
@@ -1836,6 +1882,7 @@ module nowra_qp_tb;
         check_error_pin(1'b1, "after rst_n");
         check_busy_pin(1'b0, "after rst_n");
         read_idcode("after trst_n");
+        test_slow_clock();
         solve_base("solve after the status checks");
     endtask
 
