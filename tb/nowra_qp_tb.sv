@@ -771,7 +771,8 @@ module nowra_qp_tb;
         load_case(name, items);
         play_case(items);
         wait_for_expects(name);
-        quiet(20.0);
+        wait_until_idle(name);
+        quiet(2.0);
         $display("%s: %0d result frames", name, result_count - results_before);
     endtask
 
@@ -1473,7 +1474,7 @@ module nowra_qp_tb;
         section("trst_n during March C-");
         mbist_request(1'b1);
         mbist_wait_running("run to be stopped by trst_n");
-        quiet(20.0);
+        quiet(2.0);
         apply_resets(1'b0, 1'b1, 1'b0);
         tap_to_idle();
         read_idcode("after trst_n during MBIST");
@@ -1482,7 +1483,7 @@ module nowra_qp_tb;
             if (status[1:0] != 2'b00) begin
                 fail($sformatf("MBIST_STATUS %013b after trst_n stopped the run", status));
             end
-            quiet(10.0);
+            quiet(2.0);
         end
         check_busy_pin(1'b0, "after trst_n stopped MBIST");
 
@@ -1620,7 +1621,7 @@ module nowra_qp_tb;
         send_frame(base_long_period, base_long_period.size());
         wait_until_busy("solve to be reset");
         apply_resets(1'b1, 1'b0, 1'b1);
-        quiet(10.0);
+        quiet(2.0);
         check_error_pin(1'b1, "after rst_n during a solve");
         solve_base("solve after rst_n during a solve");
 
@@ -1629,7 +1630,7 @@ module nowra_qp_tb;
         wait_result_bytes(20, "result to be cut by rst_n");
         #3.3;
         apply_resets(1'b1, 1'b0, 1'b1);
-        quiet(10.0);
+        quiet(2.0);
         check_error_pin(1'b1, "after rst_n during a result frame");
         solve_base("solve after rst_n during a result frame");
 
@@ -1643,7 +1644,7 @@ module nowra_qp_tb;
                 apply_resets(1'b1, 1'b0, 1'b0);
             end
         join
-        quiet(10.0);
+        quiet(2.0);
         check_error_pin(1'b1, "after rst_n during a period frame");
         check_bypass("instruction kept through rst_n");
 
@@ -1711,7 +1712,7 @@ module nowra_qp_tb;
                     trial_over = 1'b1;
                 end
             join
-            quiet(5.0);
+            quiet(2.0);
             check_error_pin(1'b1, $sformatf("after random reset trial %0d", trial));
             fork
                 answer_invalid(1'b0, $sformatf("period frame after random reset trial %0d", trial));
