@@ -98,6 +98,7 @@ module nowra_qp_tb;
 
     // CLOCKS
     real clk_period = 7.14;
+    real clk_nominal = 7.14;
     bit  tck_running = 1'b1;
     real tck_stretch = 0.0;     // added once to the next low phase of tck
 
@@ -105,6 +106,7 @@ module nowra_qp_tb;
         if (!$value$plusargs("period_ns=%f", clk_period)) begin
             clk_period = 7.14;
         end
+        clk_nominal = clk_period;
         #1.3;
         forever begin
             clk = 1'b1;
@@ -317,6 +319,8 @@ module nowra_qp_tb;
 
     // While collecting, results are kept for the run to judge instead of meeting expects.
     bit           collecting = 1'b0;
+    bit           cut_allowed = 1'b0;       // a result frame may end early, at a slow clk
+    int           cut_results = 0;
     frame_pattern collected[$];
     event         core_reset_started;
 
@@ -352,6 +356,14 @@ module nowra_qp_tb;
         string        text = frame_text(frame);
 
         result_count++;
+        if (cut_allowed && frame.size() < RESULT_LENGTH && frame[0] == RESULT_TYPE) begin
+            cut_results++;
+            expected_sequence = (expected_sequence + 1) % 256;
+            if (period_ends.size() != 0) begin
+                void'(period_ends.pop_front());
+            end
+            return;
+        end
         if (frame.size() != RESULT_LENGTH) begin
             fail($sformatf("result frame of %0d bytes: %s", frame.size(), text));
             if (expects.size() != 0) begin
@@ -759,7 +771,8 @@ module nowra_qp_tb;
         load_case(name, items);
         play_case(items);
         wait_for_expects(name);
-        quiet(20.0);
+        wait_until_idle(name);
+        quiet(2.0);
         $display("%s: %0d result frames", name, result_count - results_before);
     endtask
 
@@ -1461,7 +1474,7 @@ module nowra_qp_tb;
         section("trst_n during March C-");
         mbist_request(1'b1);
         mbist_wait_running("run to be stopped by trst_n");
-        quiet(20.0);
+        quiet(2.0);
         apply_resets(1'b0, 1'b1, 1'b0);
         tap_to_idle();
         read_idcode("after trst_n during MBIST");
@@ -1470,7 +1483,7 @@ module nowra_qp_tb;
             if (status[1:0] != 2'b00) begin
                 fail($sformatf("MBIST_STATUS %013b after trst_n stopped the run", status));
             end
-            quiet(10.0);
+            quiet(2.0);
         end
         check_busy_pin(1'b0, "after trst_n stopped MBIST");
 
@@ -1608,7 +1621,7 @@ module nowra_qp_tb;
         send_frame(base_long_period, base_long_period.size());
         wait_until_busy("solve to be reset");
         apply_resets(1'b1, 1'b0, 1'b1);
-        quiet(10.0);
+        quiet(2.0);
         check_error_pin(1'b1, "after rst_n during a solve");
         solve_base("solve after rst_n during a solve");
 
@@ -1617,7 +1630,7 @@ module nowra_qp_tb;
         wait_result_bytes(20, "result to be cut by rst_n");
         #3.3;
         apply_resets(1'b1, 1'b0, 1'b1);
-        quiet(10.0);
+        quiet(2.0);
         check_error_pin(1'b1, "after rst_n during a result frame");
         solve_base("solve after rst_n during a result frame");
 
@@ -1631,7 +1644,7 @@ module nowra_qp_tb;
                 apply_resets(1'b1, 1'b0, 1'b0);
             end
         join
-        quiet(10.0);
+        quiet(2.0);
         check_error_pin(1'b1, "after rst_n during a period frame");
         check_bypass("instruction kept through rst_n");
 
@@ -1699,7 +1712,7 @@ module nowra_qp_tb;
                     trial_over = 1'b1;
                 end
             join
-            quiet(5.0);
+            quiet(2.0);
             check_error_pin(1'b1, $sformatf("after random reset trial %0d", trial));
             fork
                 answer_invalid(1'b0, $sformatf("period frame after random reset trial %0d", trial));
@@ -1748,6 +1761,40 @@ module nowra_qp_tb;
                 read_idcode($sformatf("after result reset at cycle %0d", offset));
             join
         end
+    endtask
+
+    // SLOW CLK
+    // Below its specified frequency the core falls behind the link. At 15 ns it still
+    // takes period words as fast as they come, but pushes result bytes slower than the
+    // link sends them, so the result is cut and the next one must go out whole. At 30 ns
+    // a period frame loses words to the full receive FIFO and must be rejected.
+    localparam real DRY_PERIOD = 15.0;
+    localparam real OVERRUN_PERIOD = 30.0;
+
+    task automatic test_slow_clock();
+        realtime deadline;
+
+        section("result cut at a clk period of 15 ns");
+        clk_period = DRY_PERIOD;
+        cut_allowed = 1'b1;
+        send_frame(base_period, base_period.size());
+        deadline = $realtime + 20.0 * 1000.0;
+        while (cut_results == 0 && $realtime < deadline) begin
+            @(posedge rx_clk);
+        end
+        clk_period = clk_nominal;
+        cut_allowed = 1'b0;
+        if (cut_results != 1) begin
+            fail($sformatf("%0d cut result frames at a clk period of %0.1f ns, expected one", cut_results, DRY_PERIOD));
+        end
+        answer_invalid(1'b0, "period frame after a cut result");
+
+        section("period frame overrun at a clk period of 30 ns");
+        clk_period = OVERRUN_PERIOD;
+        send_frame(base_period, base_period.size());
+        quiet(2.0);
+        clk_period = clk_nominal;
+        answer_invalid(1'b1, "period frame after one that overran the receive FIFO");
     endtask
 
     // STATUS RUN
@@ -1836,6 +1883,7 @@ module nowra_qp_tb;
         check_error_pin(1'b1, "after rst_n");
         check_busy_pin(1'b0, "after rst_n");
         read_idcode("after trst_n");
+        test_slow_clock();
         solve_base("solve after the status checks");
     endtask
 
