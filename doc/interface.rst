@@ -195,6 +195,13 @@ one in this table and its CRC matches. Any other frame is rejected. A rejected
 frame changes no state that the solver reads, and sets the ``rejected`` flag
 of the first result packet that the chip starts after the frame has ended.
 
+The link relies on ``clk`` running at its rated frequency, because neither
+direction has flow control. With ``clk`` far below it, a result packet whose
+next byte has not reached the transmit FIFO when it is due is cut short
+(``tx_valid`` falls early), its sequence number is not sent again and the
+next packet goes out whole. A received frame that meets a full receive FIFO
+loses bytes and is rejected.
+
 Configuration payload
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -378,46 +378,41 @@ The bench reports the largest ``iteration_cycles`` of a run as the figure
 ``bench_max_iteration_cycles``, which must stay at or below 1,400. The units
 have benches of their own in ``tests/units``.
 
-The mutation check of sign-off passes on the RTL of 7c1cdf6 with 28 of 30
-mutants caught over all modules and 15 of 20 in control logic (run r14).
-Six of its seven survivors are of the kinds below (the reset of
-``late_choice``, the load of ``readd_pending``, the dx chain's y read, the
-transmit state after a dry frame and both receive-FIFO survivors). The
-seventh holds the test ``lane_tau[l] == 7'd71`` at 0 in the update of a
-lane's tail in the sequencer. It can only matter when a lane's group ends
-while the tail of its group before is still counting. The deal schedule
-steps 16, 16 and 40 cycles round the three lanes, so a lane gets a group at
-most every 72 cycles, each group ends 71 cycles after its deal, and a tail
-counts for five. Two ends on one lane are therefore at least 72 cycles
-apart and the guard never acts. This argument has not been checked by a
-proof tool, and no directed test covers the guard.
+The mutation check of sign-off draws its mutants from the RTL of 5e9b21f.
+With the bench of 3116056 it catches 30 of 30 over all modules and 15 of 20
+in control logic. The ``status`` run catches the transmit state after a
+result that runs dry and the receive side's ``damaged`` flag by running
+``clk`` below its rated frequency (see the link framing section of
+:doc:`interface`). Five mutants survive, and we list them as known
+weaknesses of the bench:
 
-On the RTL of 57b9b03 the check caught 27 of 30 and 15 of 20. Eight
-survived, and we list them as known weaknesses of the bench:
+* Three change nothing that a port can show. The reset of ``late_choice``
+  is reloaded from reset-held stages on every edge of a reset that lasts at
+  least 28 periods. The condition that loads ``readd_pending`` in the drop
+  phase, inverted, loads ``exchanged`` in the drop's first cycle instead of
+  its last, and ``exchanged`` holds for the whole drop. The inverted
+  first-product test of the dx chain's y read only moves the cycle in which
+  a dx store gives way during term 15, and no bench run reaches that case.
+  These are arguments, with a shadow copy of ``readd_pending`` compared in
+  simulation for the second, and no proof tool has checked them.
+* ``~push`` stuck at 0 in the receive FIFO's free-slot term acts only when
+  the FIFO is full while its output slot is empty. The overrun case of the
+  ``status`` run loses words and rejects the frame with and without it.
+* The bank enable term of the address generator's park condition stuck at
+  0 lets MBIST raise BIST_EN after one idle cycle instead of the two that
+  the MBIST section of :doc:`interface` gives. It shows only at the macro
+  pins, which the bench cannot probe by name on the final netlist, and the
+  bank wrappers' assertions, which check only the cycle of the change and
+  the one before, pass it in the ``mbist`` run too.
 
-* Four change nothing that a port can show: the reset of ``late_choice``
-  (reloaded from reset-held stages on every edge of a reset that lasts at
-  least 28 periods), the condition that loads ``readd_pending`` in the drop
-  phase (loaded again with the same value before it is read), the
-  inverted first-product test of the dx chain's y read, which moves only the
-  cycle in which a dx store gives way and which no run reached, and
-  ``drop_state[1]`` inverted in the load of the next v and b. The last one
-  moves the clear of ``next_vb_loaded`` from the idle state of a drop to its
-  first load, and the drop's start state clears the flag again before any
-  step reads it. A k-induction proof (sby) on a copy of the sequencer with
-  both versions of the flag side by side showed that they agree in every
-  state that reads the flag. That copy is not kept in the repository.
-* Three act only where the specification gives no outcome: the transmit
-  state after a result frame runs dry (it never does at the specified
-  clocks) and two in the receive FIFO when it is full (the link has no
-  back-pressure).
-* One shows only at the macro pins: the bank enable term of the address
-  generator's park condition stuck at 0. MBIST then raises BIST_EN in the
-  cycle after the last link write, without the idle cycle ahead of it. The
-  kit's macro models do not react to this, and the mutation check runs
-  without the bank wrappers' assertions. The ``mbist`` run sends its
-  requests into period frames so that those assertions catch it in RTL
-  simulation.
+The test ``lane_tau[l] == 7'd71`` in the update of a lane's tail in the
+sequencer can only matter when a lane's group ends while the tail of its
+group before is still counting. The deal schedule steps 16, 16 and 40
+cycles round the three lanes, so a lane gets a group at most every 72
+cycles, each group ends 71 cycles after its deal, and a tail counts for
+five. Two ends on one lane are therefore at least 72 cycles apart and the
+guard never acts. This argument has not been checked by a proof tool, and
+no directed test covers the guard.
 
 Memories
 --------

@@ -64,9 +64,9 @@ column says otherwise.
 | DRC | kit deck clean | passes every rule (Activ 35.06% against its 35% minimum, Metal5 52.07%; r20 failed M5.k at 61.28% before the Metal5 tile fill) | r23 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r17 |
 | LVS | clean | passes (26 of 26) | r23 |
-| coverage | 90% of lines and branches | 97.9% and 96.5% | bench, 6d669e0 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (the check's draw for 6d669e0; 27 of 30 and 15 of 20 on 4d7be9c) | bench, 6d669e0 |
-| bench time | 40 s for all runs together | 50.0 s (CI rehearsal of 6d669e0) | bench, 6d669e0 |
+| coverage | 90% of lines and branches | 98.1% and 96.9% | bench, 3116056 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 15 of 20 (the check's draw for the RTL of 5e9b21f) | bench, 3116056 |
+| bench time | 40 s for all runs together | 48.1 s, measured beside a layout run (50.0 s in the CI rehearsal of 6d669e0) | bench, 3116056 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -198,9 +198,9 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   is 1.14e-5, and five targets are still at the iteration limit after 14
   frames. Each of them converges within 20 frames, and none repeats a
   state.
-- The ten bench runs take 50.0 s together (CI rehearsal of 6d669e0),
-  over the 40 s the bench is held to, which slows the mutation and
-  gate-level checks. The degenerate-vertex case (37 frames at an iteration
+- The ten bench runs take 48.1 s together on 3116056, measured beside a
+  layout run (50.0 s in the CI rehearsal of 6d669e0), over the 40 s the
+  bench is held to, which slows the mutation and gate-level checks. The degenerate-vertex case (37 frames at an iteration
   limit of 4) takes `+test=dependent` to about 2 ms of simulated time.
 - A capture of MBIST_STATUS within two tck cycles of `rst_n` can show done
   1 with the fail flags already cleared, because `rst_n` clears both on one
@@ -208,24 +208,19 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   a run, not across a reset).
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
-- Seven mutants survive in the draw for 6d669e0 (28 of 30 and 15 of 20
-  caught): the transmit state's bit 2 stuck at 0 in the last-byte test,
-  the receiver's `damaged` flag stuck at 0, `late_choice` without reset,
-  the receiver's `~push` stuck at 0 in `slot_free`, the dx chain's first-row
+- Five mutants survive in the draw for 5e9b21f with the bench of 3116056
+  (30 of 30 and 15 of 20 caught): `late_choice` without reset, the
+  receiver's `~push` stuck at 0 in `slot_free`, the dx chain's first-row
   test inverted in `chain_y_read`, the drop's completion test inverted in
-  the logic of `readd_pending` (which then takes `exchanged` on the drop's
-  first cycle instead of its last, the same value, by reasoning and not
-  proved) and the address generator's `any_enable` stuck at 0. None has a
-  better test yet. Eight survived on 4d7be9c (27 of 30 and 15 of 20
-  caught, the mutation check's own draw for that RTL). Seven are of the kinds analysed
-  in the plan's verification section, among them the tau-71 test in a
-  lane's tail update, which guards a case that the deal schedule rules out
-  by an argument in the plan that no proof tool has checked. The eighth,
-  new in this draw (`drop_state[1]` inverted in the condition that loads
-  `next_vb_loaded`, sequencer line 2446), has no better test yet. On 57b9b03 eight survived, each with its reason in that section.
-  One of them (the address generator's bank enable stuck at 0) is caught
-  in RTL simulation by the bank wrappers' assertions, which the mutation
-  check does not run.
+  the logic of `readd_pending` and the address generator's `any_enable`
+  stuck at 0. The plan's verification section gives the reason for each.
+  Those for `late_choice`, `chain_y_read` and `readd_pending` are arguments
+  that no proof tool has checked. `~push` acts only when the receive FIFO
+  is full with its output slot empty, where the overrun case rejects the
+  frame with and without it, and `any_enable` breaks the two idle cycles ahead of BIST_EN only at the
+  macro pins, which the bench does not see. The cut result and overrun
+  checks that catch two earlier survivors run `clk` far below its rated
+  frequency, where the interface specification states the outcome.
 - The locked `top_layer` limit counts the 31 signal ports, whose bond pads
   lie on TopMetal2, as signal routing above Metal5.
 - The periodic rebuild of the factors (design review S2) is not built.
