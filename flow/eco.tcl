@@ -109,13 +109,75 @@ global_route -start_incremental
 # After r20's third round u_core/read_data[0][1] missed setup by 0.177 ns:
 # its data come across the core from u_qeven's A_DOUT[1], whose clock
 # arrives 0.36 ns after the register's, and repair_timing could not buffer
-# the bank output (RSZ-0075) in any round, while the register's own paths
-# kept 1.23 ns. A register at the end of a failing setup path whose own
-# paths keep ECO_SKEW_SETUP_SLACK ns of setup slack, and whose inputs keep
-# ECO_SKEW_HOLD_SLACK ns of hold slack, gets ECO_SKEW_DELAY_CELL in front of
-# its clock pin (about 0.33 ns at the slow corner with one clock pin behind
-# it), kept from later repair.
+# the bank output (RSZ-0075) in any round. A register at the end of a
+# failing setup path gets a delay cell in front of its clock pin, kept from
+# later repair. ECO_SKEW_DELAY_CELLS lists the cells by size with their
+# delays at the slow and fast corner (ns, one clock pin behind them, read
+# from the kit's Liberty). The smallest cell that covers the miss is taken,
+# else the largest one after which the register's own paths keep
+# ECO_SKEW_SETUP_MARGIN ns of setup slack and its data input keeps
+# ECO_SKEW_HOLD_MARGIN ns of hold slack.
+# After r26's third round u_core/read_data[7][17] missed by 0.361 ns with
+# 0.53 ns left on its own paths, most of it lost in an inv_1 that drove
+# 142 fF with 0.9 ns of slew. Where no cell covers the miss, every cell on
+# the register's worst own path whose output slew exceeds ECO_SKEW_OWN_SLEW
+# ns first goes up to four times its drive (or the largest the kit has).
+proc own_slack {clock} {
+    set own [find_timing_paths -path_delay max -from $clock -group_path_count 1]
+    return [expr {[llength $own] ? [get_property [lindex $own 0] slack] : 1e3}]
+}
+
+proc skew_cell {need own_slack hold_slack} {
+    set chosen {}
+    foreach {cell slow fast} $::env(ECO_SKEW_DELAY_CELLS) {
+        if {$own_slack < $slow + $::env(ECO_SKEW_SETUP_MARGIN) || $hold_slack < $fast + $::env(ECO_SKEW_HOLD_MARGIN)} break
+        set chosen [list $cell $slow]
+        if {$slow >= $need} break
+    }
+    return $chosen
+}
+
+proc stronger_cell {cell} {
+    if {![regexp {^(.*)_([0-9]+)$} $cell -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> size] || $size <= $drive} continue
+        if {[lsearch -exact $::env(DONT_USE_CELLS) $name] >= 0} continue
+        if {$best eq "" || ($best_drive < 4 * $drive && $size > $best_drive) || ($size >= 4 * $drive && $size < $best_drive)} {
+            set best $name
+            set best_drive $size
+        }
+    }
+    return $best
+}
+
+proc strengthen_own_path {clock} {
+    set own [find_timing_paths -path_delay max -from $clock -group_path_count 1]
+    if {![llength $own]} {
+        return 0
+    }
+    set resized 0
+    foreach pin [[[lindex $own 0] path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$pin instance]
+        set cell [get_property $inst ref_name]
+        if {![regexp {^sg13g2_(inv|buf|nand|nor|and|or|a2|o2|mux|xor|xnor|sdfrbpq|dfrbpq)} $cell]} continue
+        if {[get_property $pin slew_max] <= $::env(ECO_SKEW_OWN_SLEW)} continue
+        set stronger [stronger_cell $cell]
+        if {$stronger eq ""} continue
+        puts [format "  %s %s -> %s (%.3f ns of slew)" [get_full_name $inst] $cell $stronger [get_property $pin slew_max]]
+        replace_cell $inst $stronger
+        incr resized
+    }
+    return $resized
+}
+
 set late_clocks 0
+set strengthened 0
 # A later search frees the path ends of an earlier one, so endpoints and
 # slacks are read out first (reading a freed one stopped the program on
 # signal 11 in a trial of this section).
@@ -129,25 +191,33 @@ foreach item $failing {
     if {[get_property $end lib_pin_name] ne "D"} continue
     set clock [get_pins -quiet -of_objects [$end instance] -filter "lib_pin_name == CLK"]
     if {[llength $clock] != 1} continue
-    set own [find_timing_paths -path_delay max -from $clock -group_path_count 1]
-    set own_slack [expr {[llength $own] ? [get_property [lindex $own 0] slack] : 1e3}]
+    set need [expr {-$slack + $::env(ECO_SKEW_GAIN_MARGIN)}]
+    set own_slack [own_slack $clock]
     set inputs [find_timing_paths -path_delay min -to $end -group_path_count 1]
     set hold_slack [expr {[llength $inputs] ? [get_property [lindex $inputs 0] slack] : 1e3}]
-    if {$own_slack < $::env(ECO_SKEW_SETUP_SLACK) || $hold_slack < $::env(ECO_SKEW_HOLD_SLACK)} {
+    set chosen [skew_cell $need $own_slack $hold_slack]
+    if {$chosen eq "" || [lindex $chosen 1] < $need} {
+        puts [format "%s (%.3f ns): own paths %.3f ns, strengthened" [get_full_name $end] $slack $own_slack]
+        incr strengthened [strengthen_own_path $clock]
+        set own_slack [own_slack $clock]
+        set chosen [skew_cell $need $own_slack $hold_slack]
+    }
+    if {$chosen eq ""} {
         puts [format "%s (%.3f ns) keeps its clock: own paths %.3f ns, hold %.3f ns" [get_full_name $end] $slack $own_slack $hold_slack]
         continue
     }
     set dbu [$block getDbUnitsPerMicron]
     set box [[sta::sta_to_db_pin $clock] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    insert_buffer -buffer_cell $::env(ECO_SKEW_DELAY_CELL) -net [get_nets -of_objects $clock] -load_pins $clock \
+    insert_buffer -buffer_cell [lindex $chosen 0] -net [get_nets -of_objects $clock] -load_pins $clock \
         -location $location -buffer_name eco_skew_delay -net_name eco_skew_delay_net
     set delay [[[sta::sta_to_db_pin $clock] getNet] getFirstOutput]
     [$delay getInst] setDoNotTouch 1
-    puts [format "%s (%.3f ns; own paths %.3f ns, hold %.3f ns): %s in front of its clock" \
-        [get_full_name $end] $slack $own_slack $hold_slack [[$delay getInst] getName]]
+    puts [format "%s (%.3f ns; own paths %.3f ns, hold %.3f ns): %s %s in front of its clock" \
+        [get_full_name $end] $slack $own_slack $hold_slack [lindex $chosen 0] [[$delay getInst] getName]]
     incr late_clocks
 }
+puts "cells made stronger on own paths: $strengthened"
 puts "failing registers with a later clock: $late_clocks"
 
 buffer_bank_clocks $block
