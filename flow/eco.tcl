@@ -115,8 +115,9 @@ global_route -start_incremental
 # delays at the slow and fast corner (ns, one clock pin behind them, read
 # from the kit's Liberty). The smallest cell that covers the miss is taken,
 # else the largest one after which the register's own paths keep
-# ECO_SKEW_SETUP_MARGIN ns of setup slack and its data input keeps
-# ECO_SKEW_HOLD_MARGIN ns of hold slack.
+# ECO_SKEW_SETUP_MARGIN ns of setup slack, its data input keeps
+# ECO_SKEW_HOLD_MARGIN ns of hold slack and its clock stays within the
+# skew bound below.
 # After r26's third round u_core/read_data[7][17] missed by 0.361 ns with
 # 0.53 ns left on its own paths, most of it lost in an inv_1 that drove
 # 142 fF with 0.9 ns of slew. Where no cell covers the miss, every cell on
@@ -127,10 +128,10 @@ proc own_slack {clock} {
     return [expr {[llength $own] ? [get_property [lindex $own 0] slack] : 1e3}]
 }
 
-proc skew_cell {need own_slack hold_slack} {
+proc skew_cell {need own_slack hold_slack room} {
     set chosen {}
     foreach {cell slow fast} $::env(ECO_SKEW_DELAY_CELLS) {
-        if {$own_slack < $slow + $::env(ECO_SKEW_SETUP_MARGIN) || $hold_slack < $fast + $::env(ECO_SKEW_HOLD_MARGIN)} break
+        if {$own_slack < $slow + $::env(ECO_SKEW_SETUP_MARGIN) || $hold_slack < $fast + $::env(ECO_SKEW_HOLD_MARGIN) || $slow > $room} break
         set chosen [list $cell $slow]
         if {$slow >= $need} break
     }
@@ -176,6 +177,72 @@ proc strengthen_own_path {clock} {
     return $resized
 }
 
+# A delay may take a register's clock no later than ECO_CLOCK_SKEW_TARGET
+# ns after the earliest clock pin of its clock, macros included (pins that
+# more than one clock reaches, behind the link clock mux, are left out). r26's
+# fourth round put an sd3 cell in front of read_data[7][17], whose clock
+# then arrived 0.777 ns after the earliest pin (0.7 ns allowed).
+proc clock_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    return [expr {$arrival eq "" || $arrival eq "INF" ? "" : $arrival}]
+}
+
+set earliest {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [clock_arrival $pin]
+        set clocks [get_property $pin clocks]
+        set name [get_name $clock]
+        if {$arrival eq "" || [llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $name} continue
+        if {![dict exists $earliest $name] || $arrival < [dict get $earliest $name]} {
+            dict set earliest $name $arrival
+        }
+    }
+}
+
+proc clock_room {pin} {
+    set arrival [clock_arrival $pin]
+    set room 1e3
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        return $room
+    }
+    foreach clock $clocks {
+        set name [get_name $clock]
+        if {$arrival eq "" || ![dict exists $::earliest $name]} continue
+        set room [expr {min($room, [dict get $::earliest $name] + $::env(ECO_CLOCK_SKEW_TARGET) - $arrival)}]
+    }
+    return $room
+}
+
+# Delay cells of earlier rounds that now take their register past that
+# bound go down to the largest cell that keeps it.
+set delays_smaller 0
+foreach delay [get_cells -quiet eco_skew_delay*] {
+    set output [get_pins -of_objects $delay -filter "direction == output"]
+    set clock [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $clock] != 1} continue
+    set room [clock_room $clock]
+    if {$room >= 0} continue
+    set cell [get_property $delay ref_name]
+    set present [lsearch -exact $::env(ECO_SKEW_DELAY_CELLS) $cell]
+    if {$present < 0} continue
+    set smaller ""
+    foreach {candidate slow fast} $::env(ECO_SKEW_DELAY_CELLS) {
+        if {[lindex $::env(ECO_SKEW_DELAY_CELLS) [expr {$present + 1}]] - $slow + $room >= 0} {
+            set smaller $candidate
+        }
+    }
+    if {$smaller eq "" || $smaller eq $cell} continue
+    set inst [sta::sta_to_db_inst $delay]
+    $inst setDoNotTouch 0
+    replace_cell $delay $smaller
+    $inst setDoNotTouch 1
+    puts [format "%s %s -> %s (%.3f ns past the bound)" [get_full_name $delay] $cell $smaller [expr {-$room}]]
+    incr delays_smaller
+}
+puts "delay cells made smaller for the clock skew bound: $delays_smaller"
+
 set late_clocks 0
 set strengthened 0
 # A later search frees the path ends of an earlier one, so endpoints and
@@ -195,12 +262,13 @@ foreach item $failing {
     set own_slack [own_slack $clock]
     set inputs [find_timing_paths -path_delay min -to $end -group_path_count 1]
     set hold_slack [expr {[llength $inputs] ? [get_property [lindex $inputs 0] slack] : 1e3}]
-    set chosen [skew_cell $need $own_slack $hold_slack]
+    set room [clock_room $clock]
+    set chosen [skew_cell $need $own_slack $hold_slack $room]
     if {$chosen eq "" || [lindex $chosen 1] < $need} {
         puts [format "%s (%.3f ns): own paths %.3f ns, strengthened" [get_full_name $end] $slack $own_slack]
         incr strengthened [strengthen_own_path $clock]
         set own_slack [own_slack $clock]
-        set chosen [skew_cell $need $own_slack $hold_slack]
+        set chosen [skew_cell $need $own_slack $hold_slack $room]
     }
     if {$chosen eq ""} {
         puts [format "%s (%.3f ns) keeps its clock: own paths %.3f ns, hold %.3f ns" [get_full_name $end] $slack $own_slack $hold_slack]
@@ -319,6 +387,15 @@ foreach inst [$block getInsts] {
 }
 puts "early banks with a clock delay: $delayed_banks"
 
+# The root of a tree net's name, after the level and leaf prefixes
+# (clknet_4_5__leaf_link_clk and clknet_leaf_40_link_clk give link_clk).
+proc clock_root {name} {
+    if {![regsub {^clknet_(leaf_)?[0-9_]+(leaf_)?} $name "" root] || $root eq ""} {
+        return ""
+    }
+    return $root
+}
+
 # CLOCK PINS ON UPPER TREE NETS
 # A few registers hang on a net of the tree's upper levels, whose driver
 # stands 450 um off, and their clock pins saw 236 ps of slew at typical
@@ -347,7 +424,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$trunk} continue
-    if {![regexp {(pad_\w+)$} [$net getName] -> root]} {
+    if {[set root [clock_root [$net getName]]] eq ""} {
         puts "WARNING no clock root in the name [$net getName]"
         continue
     }
@@ -392,7 +469,7 @@ foreach clock [all_registers -edge_triggered -clock_pins] {
     set inst [$pin getInst]
     set net [$pin getNet]
     if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} continue
-    if {![regexp {(pad_\w+)$} [$net getName] -> root]} {
+    if {[set root [clock_root [$net getName]]] eq ""} {
         puts "WARNING no clock root in the name [$net getName]"
         continue
     }
