@@ -243,3 +243,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - router's check 0 after two antenna rounds; kit density deck passes on the new fill (Activ 39.89%)
      - core 2,100 um, cell area 2,855,682 um2 at synthesis
+   * - :doc:`r26_present_rtl_signoff`
+     - 5e9b21f (RTL), r24's routed database, ``make signoff`` of a06b4d0 with ``flow/eco.tcl`` of 4ee4931 from the fourth round
+     - four ECO rounds, final views and filled GDS, the whole sign-off command, hand-off views, own checks (MBIST on the netlist not ended at recording)
+     - +0.0003 (sign-off, slow)
+     - 0
+     - passes in every mode (worst 0.070)
+     - 0
+     - sign-off DRC fails M5Fil.h in three windows, every other rule passes; LVS passes
+     - core 2,100 um, 52.81% of the free core

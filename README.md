@@ -9,61 +9,51 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r23/layout.png" width="320" alt="routed and filled chip, run r23">
+<img src="runs/r26/layout.png" width="320" alt="routed and filled chip, run r26">
 
-The chip is **not signed off**, and the present RTL has not yet been laid
-out to the end. The RTL matches the bit-exact model on every vector, and
-every bench run meets the iteration budget (longest 1,354 cycles). Since the
-layout of r23 it holds the zero-step marks and the exchange's exponent floor
-of the numerical specification (sections Solve, Add and Degenerate
-vertices), a configuration frame or MBIST request that meets a solve start
-or a result packet is handled as the interface specification says, and
-MBIST raises done two clk cycles after its last fail flag. `make handoff`
-writes the hand-off views. Run r24 builds this RTL (5e9b21f) from an empty
-build folder with `make signoff`. It had passed global route without
-overflow (WNS -1.19 ns there, before the ECO rounds) and detailed route
-with no violation, and its antenna rounds were running when this was
-written ([r24](runs/r24_present_rtl_whole_run.rst)).
-The layout figures below come from the RTL of 4d7be9c, which lacks these
-changes. Run r20 built the RTL of 4d7be9c from an empty build folder through
-every stage to the routed database; run r23 took that database through
-`make eco-rounds` of 2b4663c (four ECO rounds, the first of which makes
-slack-rich repair buffers smaller), the sealed and filled GDS on its
-outline (core 2,100 um, die 2,810 um square, 7,896,100 um2) and the
-sign-off in pieces on that one layout. Setup passes in every mode at every
-corner (worst 0.080 ns), hold passes (0.081 ns), shift mode included, DRC
-passes every rule of the kit's deck and utilization is 51.65% against 52%.
-Clock insertion (3.265 ns), skew (0.624 ns) and clock-pin slew, static IR
-drop (0.47%), slew and load limits, LVS and the scan, reset and MBIST runs
-on the final netlist pass. Two of the project's own checks miss: Via4 on
-the banks' supply pins carries up to 1.97 times its current limit (29
-arrays), and the stricter antenna deck marks logic nets just over the
-ratio limit. The rtl check reports the MBIST read register as different
-from the RTL, where the netlist's logic for it matches the RTL's; that row
-is held as a fault of the command, and the MBIST simulation of the final
-netlist stands in. The figures below come from r23 (RTL 4d7be9c, routed
-database of r20, ECO rounds and final stage of 2b4663c) unless the run
-column says otherwise.
+The chip is **not signed off**. Run r26 laid out the present RTL
+(5e9b21f), which holds the zero-step marks and the exchange's exponent
+floor of the numerical specification, the request handling at a solve start
+and at a result packet, and MBIST's done two clk cycles after its last fail
+flag. It took r24's routed database through four ECO rounds to the sealed
+and filled GDS on its outline (core 2,100 um, die 2,810 um square,
+7,896,100 um2), ran `signoff run`, wrote the hand-off views and ran the own
+checks ([r26](runs/r26_present_rtl_signoff.rst)). Setup passes in every
+mode at every corner with 0.0003 ns to spare, hold passes (0.070 ns), LVS
+passes, and every DRC rule but one passes. The command fails three checks.
+Metal5 and its fill cover 22.7 to 24.2% of three 800 um windows over the
+banks near the core's centre, against the 25% of M5Fil.h. One link-domain
+clock pin sees 166 ps of slew at typical against 150 ps. The record check
+fails because the run's figures moved from those in `runs/signoff.csv`,
+which this run did not rewrite. The rtl check stays open as a fault of the
+command, and routing under the locked top_layer row. Of the own checks, clk
+skew (0.777 ns against 0.7 ns), utilization (52.81% against 52%) and
+current density (Via4 2.05, Via2 and Via3 1.12 times the limit) miss, while
+insertion, the stricter antenna deck and the scan and reset runs on the
+final netlist pass. The ECO and fill mends for the command's misses and the
+skew are in 2e41692 and 3c58b7a, and run r27 applies them to r26's layout
+as a fifth ECO round. Its results are not in this tree. The figures below
+come from r26 unless the run column says otherwise.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.080 ns (u_qeven into read_data[0][1]); shift mode 0.111 ns | r23 |
-| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.081 ns); shift mode passes without cells of its repair in functional paths | r23 |
-| recovery and removal | >= 0 | pass | r23 |
-| longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 6d669e0 |
-| clock insertion from the pad | <= 3.5 ns | 3.265 ns | r23 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.624 ns; clock-pin slew passes | r23 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.47% (5.68 mV) at 1.0 x, 169 mW at typical | r23 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 1.97 times the limit read per square micron of cut on u_bounds' supply pin (29 arrays over); Via2 and Via3 0.99, Via1 0.62; every metal layer passes (Metal1 0.75) | r23 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.0003 ns (u_sequencer/read_enable[2] into active[60]); shift mode 0.204 ns | r26 |
+| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.070 ns) | r26 |
+| recovery and removal | >= 0 | pass | r26 |
+| longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 3116056 |
+| clock insertion from the pad | <= 3.5 ns | 3.443 ns | r26 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.777 ns, fails (read_data[7][17] behind the ECO's dlygate4sd3; 0.596 ns without it); clock-pin slew fails at one link register (166 ps at typical) | r26 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.46% (5.54 mV) at 1.0 x, 172.6 mW at typical | r26 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 2.05 times the limit read per square micron of cut on u_bounds' supply pin (37 arrays over), Via2 and Via3 1.12 on one VSS array; every metal layer passes (Metal1 0.69) | r26 |
 | MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r23 |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,336 or 1,337 flops); four-state reset check passes | r23 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 51.65% (r22 before the smaller repair buffers: 53.90%) | r23 |
-| global route | no overflow | 0 | r20 |
-| DRC | kit deck clean | passes every rule (Activ 35.06% against its 35% minimum, Metal5 52.07%; r20 failed M5.k at 61.28% before the Metal5 tile fill) | r23 |
-| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,775 registers | r17 |
-| LVS | clean | passes (26 of 26) | r23 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,346 or 1,347 flops); four-state reset check passes | r26 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.81%, fails (r23 51.65%) | r26 |
+| global route | no overflow | 0 | r24 |
+| DRC | kit deck clean | fails M5Fil.h in three 800 um windows (22.7 to 24.2% of Metal5 and fill against 25%); every other rule passes (Activ 39.71%, Metal2 35.06%, Metal5 50.95%) | r26 |
+| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,858 registers | r26 |
+| LVS | clean | passes (26 of 26) | r26 |
 | coverage | 90% of lines and branches | 98.1% and 96.9% | bench, 3116056 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 15 of 20 (the check's draw for the RTL of 5e9b21f) | bench, 3116056 |
 | bench time | 40 s for all runs together | 48.1 s, measured beside a layout run (50.0 s in the CI rehearsal of 6d669e0) | bench, 3116056 |
@@ -131,8 +121,7 @@ capacitance times 1.12 and 0.88.
 The timing models are written without the SDC's board driving cells, which
 `write_timing_model` would count into every arc. In them `tx_clk` is
 reached from `rx_clk` by one positive-unate arc, and a user of a model must
-create the generated clock `tx_clk` on that pin again. The views have been written from the final database of r25
-(RTL d3e1ba6), not yet from one of the present RTL. There the SPEF holds
+create the generated clock `tx_clk` on that pin again. r26 wrote the views from its final database (present RTL). The SPEF holds
 every net, but OpenSTA's SPEF reader does not resolve the one cell whose
 leaf name holds a slash (`clone_1_u_link_clock_mux/u_cell`, a clone of the
 link clock mux), escaped or not, so the timing models take that cell's
@@ -156,36 +145,47 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- The stricter antenna deck (`scripts/antenna_strict.sh`) marks 6 gates on
-  three logic nets (r23; r22: 12 gates on six), each a long Metal2 run
-  whose driver joins only above Metal2, at ratios of 200.09 to 201.65
-  against 200. The router's check and its repair with a 5% margin do not
-  see them; a diode beside each listed gate is not yet in the flow.
-- Current density: Via4 carries up to 1.97 times 70% of the LEF limit read
+- The sign-off command fails on r26 in three checks. M5Fil.h: the fill
+  kept every layer off the SRAM macros, so over the banks near the core's
+  centre the 8 um straps were the only Metal5; 3c58b7a lets Metal5 fill
+  cover the macros, which draw nothing above Metal4. Clock-pin slew:
+  `u_rx_fifo/storage[9][29]` hangs on an upper net of the link clock tree,
+  which the ECO's move to a leaf net skipped because it knew only the roots
+  that begin with `pad_` (2e41692). Record: `runs/signoff.csv` still holds
+  r20's figures.
+- Clock skew misses (0.777 ns) because the ECO's largest delay cell put
+  `read_data[7][17]`'s clock 0.78 ns after the earliest clk pin. 2e41692
+  bounds every such delay by 0.65 ns from the earliest pin and takes that
+  cell down to dlygate4sd2, which on r26's extraction leaves the register
+  about 0.07 ns short of setup before the round's repair.
+- Utilization is 52.81% against 52% (r23 51.65%). The ECO rounds made 6,746
+  repair buffers smaller in the first round, as in r23, and the present RTL
+  adds about 5,100 um2 of logic.
+- Current density: Via4 carries up to 2.05 times 70% of the LEF limit read
   per square micron of cut where the banks' Metal5 straps land on their
-  supply pins, most at the east ends of u_bounds and u_amat3 (29 arrays
-  over). The arrays nearest the east VDD pad take the most; the 8 um
-  straps leave no room for larger arrays, so the current has to reach the
-  banks more evenly. Via1, Via2 and Via3 (0.993) and every metal layer
-  pass.
-- Activ density was 35.06% against the 35% minimum on r23. The fill's
-  FEOL unit now stacks a GatPoly square over an Activ square, which on r25's
-  GDS gives Activ 39.89% and GatPoly 19.66% with the kit's density deck
-  and FEOL tables clean; the whole sign-off DRC has not run on it.
+  supply pins, most at the east ends of u_bounds and u_amat3 (37 arrays
+  over), and one VSS array of Via2 and Via3 at (1956.40, 2451.18) um
+  carries 1.12 times. The 8 um straps leave no room for larger Via4 arrays,
+  so the current has to reach the banks more evenly.
+- The stricter antenna deck (`scripts/antenna_strict.sh`) marks nothing on
+  r26 (r23: 6 gates at ratios of 200.09 to 201.65 against 200).
 - The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
-  as different from the RTL, with the rest of the engine unmatched. The
-  netlist's logic for them matches the RTL's, so the row in
-  `signoff/pending` is held as a fault of the command (`tool:`); equiv,
-  gatesim and the MBIST simulation of the final netlist pass, and the last
-  stands in.
-- r23's sign-off ran in pieces (a subset, DRC and LVS in runs of their
-  own, then the own checks), not as the single `make signoff`, and r23
-  started from r20's routed database, whose stages have the same inputs at
-  2b4663c but for a grid-stage rewrite that writes a byte-identical
-  database and for ECO settings; bench, coverage and mutants ran in CI on
-  the same RTL. `make grid-eco` (`flow/grid_eco.tcl`) ran at 689ba73 in
-  r19, on a database routed on the grid before 5f39ef1; it is not part of
-  `make signoff` or CI.
+  as different from the RTL, with the rest of the engine unmatched, and on
+  r26 it lists `u_mbist/macro_third` among the 1,213 too. The netlist's
+  logic for them matches the RTL's, so the row in `signoff/pending` is held
+  as a fault of the command (`tool:`); equiv, gatesim and the MBIST
+  simulation of the final netlist pass, and the last stands in.
+- r26 is `make signoff` in a tree of a06b4d0 on r24's build folder, whose
+  stages up to detailed routing kept their results because their inputs
+  had the same content. `flow/eco.tcl` and `flow/stages.mk` of 4ee4931
+  replaced those of a06b4d0 before the fourth round, the hand-off views,
+  the stricter antenna deck and the netlist runs ran beside the command,
+  and the own-checks step was stopped after the current-density check. The
+  command's bench, coverage and mutants ran on the bench of a06b4d0 (28 of
+  30 and 15 of 20 mutants); the figures of the present bench come from
+  3116056. `make grid-eco` (`flow/grid_eco.tcl`) ran at 689ba73 in r19, on
+  a database routed on the grid before 5f39ef1; it is not part of `make
+  signoff` or CI.
 - The zero-step marks bound every run of zero steps, but later in such a
   run a mark can hide a row that truly blocks. The step with tau > 0 that
   ends the run then crosses that row's bound, and the row blocks once the
