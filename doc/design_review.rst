@@ -138,7 +138,8 @@ First review
        r20's routed database): Via4 1.987 on 29 arrays; in the current map
        the arrays nearest the east VDD pad take the most, and the 8 um
        straps leave no room for larger arrays. r23 (smaller repair
-       buffers, 2b4663c): Via4 1.973. Open.
+       buffers, 2b4663c): Via4 1.973. r26 (present RTL): Via4 2.045 on 37
+       arrays, and Via2 and Via3 1.117 on one VSS array. Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.
@@ -249,7 +250,7 @@ These cases were found by reading the specification and the plan.
      - Mode shift leaves ``scan_en`` free.
      - Sign-off timing in mode shift.
      - ``shift.sdc`` leaves ``scan_en`` free. Sign-off timing in ``shift``
-       passes in run r23 at every corner (setup 0.111 ns, hold 0.081 ns).
+       passes in run r26 at every corner (setup 0.204 ns, hold 0.070 ns).
    * - S6
      - The power workload cannot load the lanes and factor banks as sign-off
        requires. Add sweeps use 71% of the lane slots and leave the R banks
@@ -260,7 +261,7 @@ These cases were found by reading the specification and the plan.
        and one write per factor bank each cycle is not built.
      - ``scripts/current_density_check.py`` on the sign-off current maps.
      - Open, listed in ``signoff/pending``. The script runs on the maps of the
-       unscaled workload (run r23: IR drop 0.47%, Via4 1.97 times the
+       unscaled workload (run r26: IR drop 0.46%, Via4 2.05 times the
        script's limit).
 
 Plan budgets
