@@ -116,9 +116,9 @@ Own checks
   array at (1956.40, 2451.18) um (r23 0.993).
 - ``scripts/antenna_strict.sh`` passes with no marker (r23 32 markers on 6
   gates).
-- ``make netsim``: scan shift through all eight chains and the four-state
-  reset check pass on the final netlist. The MBIST run had not ended when
-  this was written.
+- ``make netsim``: scan shift through all eight chains, the four-state
+  reset check and MBIST on all 11 macros (with the planted fault reported)
+  pass on the final netlist.
 
 The layout is ``r26/layout.png``.
 

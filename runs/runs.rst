@@ -245,7 +245,7 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, cell area 2,855,682 um2 at synthesis
    * - :doc:`r26_present_rtl_signoff`
      - 5e9b21f (RTL), r24's routed database, ``make signoff`` of a06b4d0 with ``flow/eco.tcl`` of 4ee4931 from the fourth round
-     - four ECO rounds, final views and filled GDS, the whole sign-off command, hand-off views, own checks (MBIST on the netlist not ended at recording)
+     - four ECO rounds, final views and filled GDS, the whole sign-off command, hand-off views, own checks
      - +0.0003 (sign-off, slow)
      - 0
      - passes in every mode (worst 0.070)

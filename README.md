@@ -29,8 +29,8 @@ which this run did not rewrite. The rtl check stays open as a fault of the
 command, and routing under the locked top_layer row. Of the own checks, clk
 skew (0.777 ns against 0.7 ns), utilization (52.81% against 52%) and
 current density (Via4 2.05, Via2 and Via3 1.12 times the limit) miss, while
-insertion, the stricter antenna deck and the scan and reset runs on the
-final netlist pass. The ECO and fill mends for the command's misses and the
+insertion, the stricter antenna deck and the scan, reset and MBIST runs on
+the final netlist pass. The ECO and fill mends for the command's misses and the
 skew are in 2e41692 and 3c58b7a, and run r27 applies them to r26's layout
 as a fifth ECO round. Its results are not in this tree. The figures below
 come from r26 unless the run column says otherwise.
@@ -47,7 +47,7 @@ come from r26 unless the run column says otherwise.
 | clock skew, SRAM pins included | <= 0.7 ns | 0.777 ns, fails (read_data[7][17] behind the ECO's dlygate4sd3; 0.596 ns without it); clock-pin slew fails at one link register (166 ps at typical) | r26 |
 | static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.46% (5.54 mV) at 1.0 x, 172.6 mW at typical | r26 |
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 2.05 times the limit read per square micron of cut on u_bounds' supply pin (37 arrays over), Via2 and Via3 1.12 on one VSS array; every metal layer passes (Metal1 0.69) | r26 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r23 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r26 |
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,346 or 1,347 flops); four-state reset check passes | r26 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.81%, fails (r23 51.65%) | r26 |
 | global route | no overflow | 0 | r24 |
