@@ -500,6 +500,45 @@ foreach clock [all_registers -edge_triggered -clock_pins] {
     incr far_clock_pins
 }
 puts "clock pins moved to a nearer leaf: $far_clock_pins"
+
+# BANK CLOCK GATES ON AN UPPER TREE NET
+# The tree stage hangs each bank's clock gate on a leaf net, so a bank's
+# clock comes a leaf buffer, the gate and the bank buffer after the
+# registers' leaves. In r26 u_rodd's clock pins arrived at 3.262 ns against
+# a register median of 2.759 ns, and read_data[7][17], fed from its B_DOUT
+# through seven repeaters, stayed 0.07 ns short of setup once its clock
+# delay was bounded by the skew target. The gate of a bank whose clock pins
+# arrive after the late-bank bound above moves to the net that feeds its
+# leaf buffer, if that net has room under the fanout limit.
+set early_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set bank -1e30
+    foreach load [$output getITerms] {
+        if {![string match bank_clock_* [leaf_name [[$load getInst] getName]]]} continue
+        foreach iterm [[[[$load getInst] findITerm X] getNet] getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set bank [expr {max($bank, [latest_arrival $pin])}]
+        }
+    }
+    if {$bank <= $late_bank} continue
+    set clock [$inst findITerm CLK]
+    set leaf [$clock getNet]
+    if {$leaf eq "NULL" || ![string match clknet_leaf_* [$leaf getName]]} continue
+    set buffer [[$leaf getFirstOutput] getInst]
+    set upper [[$buffer findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} continue
+    $clock disconnect
+    $clock connect $upper
+    dict set clock_nets [$leaf getName] $leaf
+    dict set clock_nets [$upper getName] $upper
+    puts [format "%s (bank clock %.3f ns) from %s to %s" [$inst getName] [expr {$bank * 1e9}] [$leaf getName] [$upper getName]]
+    incr early_gates
+}
+puts "bank clock gates moved to an upper tree net: $early_gates"
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # DRIVERS LEFT ON LONG NETS
