@@ -135,5 +135,9 @@ ECO and the fill, mended in 2e41692 (delays that keep each clock within
 0.65 ns of the earliest pin of its clock, smaller delays where an earlier
 round passed that bound, link-tree registers on upper nets moved to a leaf)
 and 3c58b7a (Metal5 fill over the SRAM macros, which draw nothing above
-Metal4). Run r27 applies them as a fifth round on this layout.
-Utilization and current density have no mend yet.
+Metal4). A fifth round with 2e41692 alone took the sd3 of
+``read_data[7][17]`` down to sd2 and left the register at -0.070 ns, which
+its repair could not mend, so that run was stopped before its sign-off.
+8da947b moves the clock gates of the late banks up one tree level, and run
+r28 applies all three as a fifth round on this layout. Utilization and
+current density have no mend yet.

@@ -31,8 +31,8 @@ skew (0.777 ns against 0.7 ns), utilization (52.81% against 52%) and
 current density (Via4 2.05, Via2 and Via3 1.12 times the limit) miss, while
 insertion, the stricter antenna deck and the scan, reset and MBIST runs on
 the final netlist pass. The ECO and fill mends for the command's misses and the
-skew are in 2e41692 and 3c58b7a, and run r27 applies them to r26's layout
-as a fifth ECO round. Its results are not in this tree. The figures below
+skew are in 2e41692, 8da947b and 3c58b7a, and run r28 applies them to
+r26's layout as a fifth ECO round. Its results are not in this tree. The figures below
 come from r26 unless the run column says otherwise.
 
 ## Targets
@@ -157,7 +157,10 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   `read_data[7][17]`'s clock 0.78 ns after the earliest clk pin. 2e41692
   bounds every such delay by 0.65 ns from the earliest pin and takes that
   cell down to dlygate4sd2, which on r26's extraction leaves the register
-  about 0.07 ns short of setup before the round's repair.
+  about 0.07 ns short of setup. 8da947b takes the clock gates of the late
+  banks (u_linv, u_qodd, u_rodd) up one level of the tree, which on the
+  same extraction, without parasitics for the new branches, leaves every
+  setup path met.
 - Utilization is 52.81% against 52% (r23 51.65%). The ECO rounds made 6,746
   repair buffers smaller in the first round, as in r23, and the present RTL
   adds about 5,100 um2 of logic.
