@@ -66,7 +66,6 @@ macro_cell = re.compile(r"^RM_IHPSG13_")
 via_cell = re.compile(r"^VIA_")
 
 hard = pya.Region()
-macros = pya.Region()
 cells = pya.Region()
 seal_cells = 0
 kinds = {"pad": 0, "macro": 0, "standard": 0, "unknown": 0}
@@ -84,7 +83,6 @@ for instance in top.each_inst():
     elif macro_cell.match(name):
         kinds["macro"] += 1
         hard.insert(box)
-        macros.insert(box)
     elif name.startswith("sg13g2_"):
         kinds["standard"] += 1
         cells.insert(box)
@@ -110,11 +108,6 @@ note(f"inside the seal ring {inner.area() * dbu * dbu / 1e6:.3f} mm2")
 trans = shapes((26, 0))
 no_metal_fill = shapes((160, 0))
 hard_keep = grown(hard, PAD_MARGIN)
-# The SRAM macros draw nothing above Metal4, so Metal5 fill may cover them.
-# Over the banks near the core's centre, the 8 um straps alone left three
-# 800 um windows under the 25% minimum of M5Fil.h (run r26).
-over_macros = {"Metal5"}
-hard_low_keep = grown(hard - macros, PAD_MARGIN)
 
 
 def fill_cell(name, boxes):
@@ -196,7 +189,6 @@ def tiled(border):
 tiling = tiled(6.0)
 tiling.input("inner", inner)
 tiling.input("hard", hard_keep)
-tiling.input("hard_low", hard_low_keep)
 tiling.input("trans", trans)
 tiling.input("nomet", no_metal_fill)
 metal_area = {}
@@ -210,8 +202,7 @@ for name, layer, space, trans_space in metal_layers:
     drawn = " + ".join(term for datatype, term in terms if datatype in (0, 2, 29)) or "Region.new"
     blocked = " + ".join(term for datatype, term in terms if datatype in (23, 24)) or "Region.new"
     half = space / 2
-    keep = "hard_low" if name in over_macros else "hard"
-    expression = (f"inner - {keep} - nomet - ({blocked}).sized({um(half)}) - ({drawn}).sized({um(half)})"
+    expression = (f"inner - hard - nomet - ({blocked}).sized({um(half)}) - ({drawn}).sized({um(half)})"
                   f" - trans.sized({um(trans_space - half)})")
     metal_area[name] = pya.Region()
     tiling.output(name, metal_area[name])
