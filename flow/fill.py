@@ -254,6 +254,14 @@ for name, layer, space, trans_space in metal_layers[:5]:
     tiling.input(name, scratch, scratch_top.cell_index(), index)
     note(f"{name}: {count_fill(tile)} tiles")
 
+# Over the logic near the core's centre the Metal5 wires leave few openings
+# for a 4 um tile, and three 800 um windows held 22.7 to 24.2% of Metal5 and
+# fill against the 25% of M5Fil.h (run r26). Metal5 takes 2 um tiles in what
+# the large ones leave, which adds less than the gap polygons below would.
+small = fill_cell("FILL_METAL5_SMALL", [((67, 22), (METAL_SPACE / 2, METAL_SPACE / 2, METAL_SPACE / 2 + 2.0, METAL_SPACE / 2 + 2.0))])
+place(left, small, (2.0 + METAL_SPACE, 2.0 + METAL_SPACE), (2.6, 2.6))
+note(f"Metal5: {count_fill(small)} small tiles")
+
 # Metal5 gets tiles only: with the 8 um Metal5 straps over the banks
 # (ec75c36) its polygons took the layer to 61.28% against the 60% global
 # maximum (M5.k, run r20; 0.733 mm2 of polygons).
