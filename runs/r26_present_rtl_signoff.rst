@@ -85,8 +85,9 @@ Sign-off
   for the link trees' nets.
 - drc fails M5Fil.h alone: the 800 um windows centred at (1200, 1200),
   (1200, 1600) and (1600, 1200) um hold 22.7 to 24.2% of Metal5 and fill
-  against 25%. The fill keeps every layer off the SRAM macros, and over the
-  banks there the 8 um straps are the only Metal5. Every other rule passes,
+  against 25%. The windows lie over the logic, where the Metal5 wires leave
+  few openings for the fill's 4 um tiles (14 to 17% drawn, 5 to 10% fill).
+  Every other rule passes,
   Activ 39.71% and Metal2 35.06% (35% minimum).
 - LVS passes (26 of 26). IR drop 0.46% (5.54 mV) at 172.64 mW, slew, load,
   fanout, corners, parasitics, gatesim, equiv, crossings, sdc and
@@ -134,10 +135,14 @@ The misses of the sign-off command and of the clock skew have causes in the
 ECO and the fill, mended in 2e41692 (delays that keep each clock within
 0.65 ns of the earliest pin of its clock, smaller delays where an earlier
 round passed that bound, link-tree registers on upper nets moved to a leaf)
-and 3c58b7a (Metal5 fill over the SRAM macros, which draw nothing above
-Metal4). A fifth round with 2e41692 alone took the sd3 of
+and in the fill. 3c58b7a let Metal5 fill cover the SRAM macros, but the
+banks' straps already cover 79% of them and it added 0.005 mm2 (tried on
+this run's GDS), so 66288bb took it back. d5de02a adds 2 um Metal5 tiles where the 4 um
+ones do not fit; on this run's sealed GDS the three windows then hold 28.8
+to 32.0% and Metal5 grows from 4.02 to 4.31 mm2. A fifth round with 2e41692 alone took the sd3 of
 ``read_data[7][17]`` down to sd2 and left the register at -0.070 ns, which
 its repair could not mend, so that run was stopped before its sign-off.
 8da947b moves the clock gates of the late banks up one tree level, and run
-r28 applies all three as a fifth round on this layout. Utilization and
+r28 applies both ECO mends as a fifth round on this layout, with the fill
+of 3c58b7a. Utilization and
 current density have no mend yet.

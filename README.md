@@ -22,7 +22,7 @@ checks ([r26](runs/r26_present_rtl_signoff.rst)). Setup passes in every
 mode at every corner with 0.0003 ns to spare, hold passes (0.070 ns), LVS
 passes, and every DRC rule but one passes. The command fails three checks.
 Metal5 and its fill cover 22.7 to 24.2% of three 800 um windows over the
-banks near the core's centre, against the 25% of M5Fil.h. One link-domain
+logic near the core's centre, against the 25% of M5Fil.h. One link-domain
 clock pin sees 166 ps of slew at typical against 150 ps. The record check
 fails because the run's figures moved from those in `runs/signoff.csv`,
 which this run did not rewrite. The rtl check stays open as a fault of the
@@ -30,9 +30,11 @@ command, and routing under the locked top_layer row. Of the own checks, clk
 skew (0.777 ns against 0.7 ns), utilization (52.81% against 52%) and
 current density (Via4 2.05, Via2 and Via3 1.12 times the limit) miss, while
 insertion, the stricter antenna deck and the scan, reset and MBIST runs on
-the final netlist pass. The ECO and fill mends for the command's misses and the
-skew are in 2e41692, 8da947b and 3c58b7a, and run r28 applies them to
-r26's layout as a fifth ECO round. Its results are not in this tree. The figures below
+the final netlist pass. The ECO mends for the clock-pin slew and the skew are in
+2e41692 and 8da947b, and run r28 applies them to r26's layout as a fifth ECO
+round with r26's fill rules. Its results are not in this tree. The Metal5
+fill of d5de02a, which adds 2 um tiles where the 4 um ones do not fit, has been
+tried on r26's GDS only (the three windows then hold 28.8 to 32.0%). The figures below
 come from r26 unless the run column says otherwise.
 
 ## Targets
@@ -145,10 +147,13 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- The sign-off command fails on r26 in three checks. M5Fil.h: the fill
-  kept every layer off the SRAM macros, so over the banks near the core's
-  centre the 8 um straps were the only Metal5; 3c58b7a lets Metal5 fill
-  cover the macros, which draw nothing above Metal4. Clock-pin slew:
+- The sign-off command fails on r26 in three checks. M5Fil.h: over the
+  logic near the core's centre the Metal5 wires leave few openings for the
+  fill's 4 um tiles (in a 200 um square at (900, 900) um, 14% drawn and 10%
+  fill). Letting Metal5 fill cover the SRAM macros (3c58b7a) added only
+  0.005 mm2, since the banks' straps already cover 79% of them, and was
+  taken back in 66288bb. d5de02a adds 2 um Metal5 tiles where the 4 um ones
+  do not fit. Clock-pin slew:
   `u_rx_fifo/storage[9][29]` hangs on an upper net of the link clock tree,
   which the ECO's move to a leaf net skipped because it knew only the roots
   that begin with `pad_` (2e41692). Record: `runs/signoff.csv` still holds
