@@ -248,9 +248,12 @@ set strengthened 0
 # A later search frees the path ends of an earlier one, so endpoints and
 # slacks are read out first (reading a freed one stopped the program on
 # signal 11 in a trial of this section).
+# Registers within ECO_SKEW_SLACK ns of failing count too: after r28's
+# round, which read 0.000 ns at u_sequencer/active[60], the sign-off read
+# -0.0001 ns there.
 set failing {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(ECO_PATH_COUNT) \
-        -endpoint_path_count 1 -slack_max 0] {
+        -endpoint_path_count 1 -slack_max $::env(ECO_SKEW_SLACK)] {
     lappend failing [list [get_property $path_end endpoint] [get_property $path_end slack]]
 }
 foreach item $failing {
@@ -258,7 +261,7 @@ foreach item $failing {
     if {[get_property $end lib_pin_name] ne "D"} continue
     set clock [get_pins -quiet -of_objects [$end instance] -filter "lib_pin_name == CLK"]
     if {[llength $clock] != 1} continue
-    set need [expr {-$slack + $::env(ECO_SKEW_GAIN_MARGIN)}]
+    set need [expr {$::env(ECO_SKEW_SLACK) - $slack + $::env(ECO_SKEW_GAIN_MARGIN)}]
     set own_slack [own_slack $clock]
     set inputs [find_timing_paths -path_delay min -to $end -group_path_count 1]
     set hold_slack [expr {[llength $inputs] ? [get_property [lindex $inputs 0] slack] : 1e3}]

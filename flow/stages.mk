@@ -26,6 +26,7 @@ export ROUTE_ITERATIONS ?= 40
 # Delay cells for late register clocks: name, slow and fast delay (ns).
 export ECO_SKEW_DELAY_CELLS = sg13g2_dlygate4sd1_1 0.19 0.10 sg13g2_dlygate4sd2_1 0.27 0.15 sg13g2_dlygate4sd3_1 0.55 0.29
 export ECO_SKEW_GAIN_MARGIN = 0.03
+export ECO_SKEW_SLACK = 0.02
 export ECO_SKEW_SETUP_MARGIN = 0.20
 export ECO_SKEW_HOLD_MARGIN = 0.15
 export ECO_SKEW_OWN_SLEW = 0.4
