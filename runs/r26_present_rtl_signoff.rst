@@ -142,7 +142,12 @@ ones do not fit; on this run's sealed GDS the three windows then hold 28.8
 to 32.0% and Metal5 grows from 4.02 to 4.31 mm2. A fifth round with 2e41692 alone took the sd3 of
 ``read_data[7][17]`` down to sd2 and left the register at -0.070 ns, which
 its repair could not mend, so that run was stopped before its sign-off.
-8da947b moves the clock gates of the late banks up one tree level, and run
-r28 applies both ECO mends as a fifth round on this layout, with the fill
-of 3c58b7a. Utilization and
+8da947b moves the clock gates of the late banks up one tree level. Run r28
+applied both ECO mends as a fifth round on this layout, with the fill of
+3c58b7a. Its round moved the gates of u_linv, u_qodd and u_rodd and the
+two link registers, and its sign-off read setup -0.0001 ns at
+``u_sequencer/active[60]`` (func and mbist, slow; the round had read 0.000
+ns there), so that run was stopped after its slack check. 9979c9e gives a
+late clock to registers within 0.02 ns of failing too, and run r29 applies
+it as a sixth round on r28's, with the fill of d5de02a. Utilization and
 current density have no mend yet.

@@ -31,8 +31,10 @@ skew (0.777 ns against 0.7 ns), utilization (52.81% against 52%) and
 current density (Via4 2.05, Via2 and Via3 1.12 times the limit) miss, while
 insertion, the stricter antenna deck and the scan, reset and MBIST runs on
 the final netlist pass. The ECO mends for the clock-pin slew and the skew are in
-2e41692 and 8da947b, and run r28 applies them to r26's layout as a fifth ECO
-round with r26's fill rules. Its results are not in this tree. The Metal5
+2e41692 and 8da947b. Run r28 applied them to r26's layout as a fifth ECO
+round and read setup -0.0001 ns at one sequencer register, so 9979c9e adds
+a setup margin to the ECO's late clocks and run r29 applies it as a sixth
+round. Its results are not in this tree. The Metal5
 fill of d5de02a, which adds 2 um tiles where the 4 um ones do not fit, has been
 tried on r26's GDS only (the three windows then hold 28.8 to 32.0%). The figures below
 come from r26 unless the run column says otherwise.
