@@ -139,7 +139,8 @@ and in the fill. 3c58b7a let Metal5 fill cover the SRAM macros, but the
 banks' straps already cover 79% of them and it added 0.005 mm2 (tried on
 this run's GDS), so 66288bb took it back. d5de02a adds 2 um Metal5 tiles where the 4 um
 ones do not fit; on this run's sealed GDS the three windows then hold 28.8
-to 32.0% and Metal5 grows from 4.02 to 4.31 mm2. A fifth round with 2e41692 alone took the sd3 of
+to 32.0%, Metal5 grows from 4.02 to 4.31 mm2, and the kit's density deck
+passes (Metal5 54.58%, ``r26/drc.txt``). A fifth round with 2e41692 alone took the sd3 of
 ``read_data[7][17]`` down to sd2 and left the register at -0.070 ns, which
 its repair could not mend, so that run was stopped before its sign-off.
 8da947b moves the clock gates of the late banks up one tree level. Run r28

@@ -36,7 +36,8 @@ round and read setup -0.0001 ns at one sequencer register, so 9979c9e adds
 a setup margin to the ECO's late clocks and run r29 applies it as a sixth
 round. Its results are not in this tree. The Metal5
 fill of d5de02a, which adds 2 um tiles where the 4 um ones do not fit, has been
-tried on r26's GDS only (the three windows then hold 28.8 to 32.0%). The figures below
+tried on r26's GDS only, where the three windows then hold 28.8 to 32.0%
+and the kit's density deck passes (Metal5 54.58%). The figures below
 come from r26 unless the run column says otherwise.
 
 ## Targets
