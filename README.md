@@ -33,8 +33,13 @@ insertion, the stricter antenna deck and the scan, reset and MBIST runs on
 the final netlist pass. The ECO mends for the clock-pin slew and the skew are in
 2e41692 and 8da947b. Run r28 applied them to r26's layout as a fifth ECO
 round and read setup -0.0001 ns at one sequencer register, so 9979c9e adds
-a setup margin to the ECO's late clocks and run r29 applies it as a sixth
-round. Its results are not in this tree. The Metal5
+a setup margin to the ECO's late clocks, and run r29 applied it as a sixth
+round with the small Metal5 tiles of d5de02a
+([r29](runs/r29_sixth_eco_round.rst)). In r29's first sign-off run every
+check that ended passed, slack (0.0171 ns) and clocks among them, before
+the out-of-memory killer stopped the command during DRC and LVS. Its own
+clock tree check passes (skew 0.522 ns) and utilization still misses
+(52.82%). r29's whole sign-off is not in this tree. The Metal5
 fill of d5de02a, which adds 2 um tiles where the 4 um ones do not fit, has been
 tried on r26's GDS only, where the three windows then hold 28.8 to 32.0%
 and the kit's density deck passes (Metal5 54.58%). The figures below
