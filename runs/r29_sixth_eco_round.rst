@@ -60,8 +60,12 @@ equiv, crossings, sdc and macros.
      - 52.81% (fails)
      - 52.82% (fails)
 
-The sign-off command was started again alone on the machine, and its
-verdict, DRC with the small Metal5 tiles, LVS, IR drop, current density,
-the stricter antenna deck and the netlist runs of r29 are not in this
-record. The fill of d5de02a passed the kit's density deck on r26's sealed
-GDS (``r26/drc.txt``). Utilization has no mend yet.
+The sign-off command was then run again alone on the machine, with
+``--record`` (``r29/signoff.txt``, ``r29/drc.txt``): SIGNOFF OPEN, 26
+checks pass and only rtl (its ``tool:`` row) and routing (the locked
+top_layer row) are open. DRC passes every rule with the small Metal5 tiles
+(Metal5 54.58%, Metal2 35.05%, Activ 39.71%), LVS passes 26 of 26, setup
+0.0171 ns, hold 0.081 ns, IR drop 0.46% at 173.3 mW. ``runs/signoff.csv``
+holds this run's figures. The current-density check, the stricter antenna
+deck and the netlist runs of r29 are not in this record. Utilization has
+no mend yet.

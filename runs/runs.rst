@@ -254,10 +254,10 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 52.81% of the free core
    * - :doc:`r29_sixth_eco_round`
      - 5e9b21f (RTL), r26's fourth round, fifth round of 8da947b (r28), sixth round, final stage and fill of 9979c9e
-     - two ECO rounds, final views and filled GDS, sign-off command stopped by the out-of-memory killer after 21 checks, own clock tree and utilization checks
+     - two ECO rounds, final views and filled GDS, sign-off command (a first run stopped by the out-of-memory killer, a second alone: SIGNOFF OPEN, rtl and routing open), own clock tree and utilization checks
      - +0.0171 (sign-off, slow)
      - 0
      - passes in every mode (worst 0.081)
      - 0
-     - not judged (the command stopped during DRC)
+     - sign-off DRC passes every rule (Metal5 54.58%); LVS passes
      - core 2,100 um, 52.82% of the free core

@@ -9,7 +9,7 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r26/layout.png" width="320" alt="routed and filled chip, run r26">
+<img src="runs/r29/layout.png" width="320" alt="routed and filled chip, run r29">
 
 The chip is **not signed off**. Run r26 laid out the present RTL
 (5e9b21f), which holds the zero-step marks and the exchange's exponent
@@ -35,11 +35,12 @@ the final netlist pass. The ECO mends for the clock-pin slew and the skew are in
 round and read setup -0.0001 ns at one sequencer register, so 9979c9e adds
 a setup margin to the ECO's late clocks, and run r29 applied it as a sixth
 round with the small Metal5 tiles of d5de02a
-([r29](runs/r29_sixth_eco_round.rst)). In r29's first sign-off run every
-check that ended passed, slack (0.0171 ns) and clocks among them, before
-the out-of-memory killer stopped the command during DRC and LVS. Its own
-clock tree check passes (skew 0.522 ns) and utilization still misses
-(52.82%). r29's whole sign-off is not in this tree. The Metal5
+([r29](runs/r29_sixth_eco_round.rst)). Its second sign-off run ends SIGNOFF OPEN: 26 checks pass,
+DRC and LVS among them, setup 0.0171 ns and hold 0.081 ns, and only rtl
+and routing stay open under their `signoff/pending` rows. Its own clock
+tree check passes (skew 0.522 ns) and utilization still misses (52.82%).
+Current density, the stricter antenna deck and the netlist runs have not
+run on r29, so the own-check figures below are r26's. The Metal5
 fill of d5de02a, which adds 2 um tiles where the 4 um ones do not fit, has been
 tried on r26's GDS only, where the three windows then hold 28.8 to 32.0%
 and the kit's density deck passes (Metal5 54.58%). The figures below
@@ -49,21 +50,21 @@ come from r26 unless the run column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.0003 ns (u_sequencer/read_enable[2] into active[60]); shift mode 0.204 ns | r26 |
-| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.070 ns) | r26 |
-| recovery and removal | >= 0 | pass | r26 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.0171 ns (u_sequencer/read_enable[2] into working[82]); shift mode 0.204 ns | r29 |
+| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.081 ns) | r29 |
+| recovery and removal | >= 0 | pass | r29 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 3116056 |
-| clock insertion from the pad | <= 3.5 ns | 3.443 ns | r26 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.777 ns, fails (read_data[7][17] behind the ECO's dlygate4sd3; 0.596 ns without it); clock-pin slew fails at one link register (166 ps at typical) | r26 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.46% (5.54 mV) at 1.0 x, 172.6 mW at typical | r26 |
+| clock insertion from the pad | <= 3.5 ns | 3.188 ns | r29 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.522 ns; clock-pin slew passes | r29 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.46% at 1.0 x, 173.3 mW at typical | r29 |
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 2.05 times the limit read per square micron of cut on u_bounds' supply pin (37 arrays over), Via2 and Via3 1.12 on one VSS array; every metal layer passes (Metal1 0.69) | r26 |
 | MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r26 |
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,346 or 1,347 flops); four-state reset check passes | r26 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.81%, fails (r23 51.65%) | r26 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.82%, fails (r23 51.65%) | r29 |
 | global route | no overflow | 0 | r24 |
-| DRC | kit deck clean | fails M5Fil.h in three 800 um windows (22.7 to 24.2% of Metal5 and fill against 25%); every other rule passes (Activ 39.71%, Metal2 35.06%, Metal5 50.95%) | r26 |
+| DRC | kit deck clean | passes every rule (Metal5 54.58% with the small tiles, Metal2 35.05%, Activ 39.71%) | r29 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,858 registers | r26 |
-| LVS | clean | passes (26 of 26) | r26 |
+| LVS | clean | passes (26 of 26) | r29 |
 | coverage | 90% of lines and branches | 98.1% and 96.9% | bench, 3116056 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 15 of 20 (the check's draw for the RTL of 5e9b21f) | bench, 3116056 |
 | bench time | 40 s for all runs together | 48.1 s, measured beside a layout run (50.0 s in the CI rehearsal of 6d669e0) | bench, 3116056 |
