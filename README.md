@@ -156,7 +156,7 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- The sign-off command fails on r26 in three checks. M5Fil.h: over the
+- The sign-off command failed on r26 in three checks, which pass on r29. M5Fil.h: over the
   logic near the core's centre the Metal5 wires leave few openings for the
   fill's 4 um tiles (in a 200 um square at (900, 900) um, 14% drawn and 10%
   fill). Letting Metal5 fill cover the SRAM macros (3c58b7a) added only
@@ -167,7 +167,7 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   which the ECO's move to a leaf net skipped because it knew only the roots
   that begin with `pad_` (2e41692). Record: `runs/signoff.csv` still holds
   r20's figures.
-- Clock skew misses (0.777 ns) because the ECO's largest delay cell put
+- Clock skew missed on r26 (0.777 ns; r29 0.522 ns) because the ECO's largest delay cell put
   `read_data[7][17]`'s clock 0.78 ns after the earliest clk pin. 2e41692
   bounds every such delay by 0.65 ns from the earliest pin and takes that
   cell down to dlygate4sd2, which on r26's extraction leaves the register
@@ -175,7 +175,7 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   banks (u_linv, u_qodd, u_rodd) up one level of the tree, which on the
   same extraction, without parasitics for the new branches, leaves every
   setup path met.
-- Utilization is 52.81% against 52% (r23 51.65%). The ECO rounds made 6,746
+- Utilization is 52.82% against 52% on r29 (r26 52.81%, r23 51.65%). The ECO rounds made 6,746
   repair buffers smaller in the first round, as in r23, and the present RTL
   adds about 5,100 um2 of logic.
 - Current density: Via4 carries up to 2.05 times 70% of the LEF limit read
