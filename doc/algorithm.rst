@@ -120,9 +120,13 @@ The solver keeps the following between solves.
      - residuals b_cur - A x, +0 for rows in W
    * - marked
      - 64 bits
-     - rows dropped in zero steps, which are no candidates of the ratio test
+     - rows dropped in zero steps, which the ratio test ranks after every
+       other candidate
+   * - readmitted
+     - 64 bits
+     - marked rows that have been added again in the same run of zero steps
 
-The cold state is q = 0, J(m, j) = L^-1(j, m), x = g_cur = +0, no marked rows, with b_cur and
+The cold state is q = 0, J(m, j) = L^-1(j, m), x = g_cur = +0, no marked or readmitted rows, with b_cur and
 s set at the start of the next solve: b_cur(i) = s(i) = pos(b_new(i)). The
 state is cold after a configuration is accepted and after a solve that ends
 infeasible, with overflow, or aborted.
@@ -161,9 +165,14 @@ Add).
    The winner has the smallest num/den, compared exactly by the
    cross-products num1*den2 and num2*den1 without rounding, and the lowest key
    among equals. A winner with num >= den loses to the end of the path, END.
-   The order of the comparisons is free.
+   The order of the comparisons is free. A row i not in W with ds(i) < 0
+   that is marked and not readmitted is a readmission candidate. When there
+   is one and the winner is END or has num other than zero, the readmission
+   candidate with the lowest row number wins instead, with num = pos(s(i)),
+   den = neg(ds(i)) and key i, and the row is readmitted.
 4. Step: tau = 1 for END, else tau = mul(num, recip(den)). A pass with
-   tau = +0 is a zero step. Any other pass, END included, clears every mark. Then
+   tau = +0 is a zero step. Any other pass, END included, clears every mark
+   and every readmission. Then
    x(m) = fma(tau, dx(m), x(m)), lambda(p) = fma(tau, dl(p), lambda(p)),
    s(i) = fma(tau, ds(i), s(i)) for rows not in W.
 5. For END: g_cur = g_new, b_cur = b_new (copies), and stop with status
@@ -176,8 +185,8 @@ Add).
    winner before it is set to +0), g_cur, b_cur, J, R and rinv. The check
    also applies to the END iteration, where overflow replaces converged. A
    pass whose winner is dependent checks the writes of steps 4 to 6, and the
-   exchange drop and the re-add check their own. An exchange drop or a re-add
-   that stops with status infeasible ends before this check.
+   exchange drop and the re-add check their own. An exchange drop that stops
+   with status infeasible ends before this check.
 
 After a stop with status infeasible or overflow, the result carries x and the
 working set as they stand at the stop, before the state is made cold. x may
@@ -209,10 +218,11 @@ Adding row w with multiplier l:
    other than p, and position p is dropped. When the pass that found the
    dependence was a zero step, the dropped row is marked. The iteration ends
    with step 7 of Solve for these writes.
-6. The iteration after that is the re-add. Row w is added from step 1 with
-   multiplier t, and the iteration ends with step 7 for its own writes. A
-   dependence found in the re-add stops with status infeasible, before that
-   check.
+6. The iteration after that is the re-add. Row w is added with multiplier t
+   by steps 1 and 3, without the dependence test of step 2, and the
+   iteration ends with step 7 for its own writes. In exact arithmetic w is
+   independent of the working set that the exchange leaves, because the
+   dropped position had z(p) > 0.
 
 Neither the exchange drop nor the re-add runs new directions, a ratio test or
 a step.
@@ -227,29 +237,38 @@ marks, a zero step and its exchange can be undone by the next zero step, which
 returns to the working set of the pass before, and the solve cycles at the
 same point for ever.
 
-Marks bound every run of zero steps. A marked row is never added, so in one
-run each row enters W at most once and leaves it at most once. Every zero step
-adds or drops a row, and so a run has at most 128 passes before a pass with
-tau > 0 or END. Marks are kept when a solve stops at the iteration limit, so
-the next solve goes on with them.
+A run of zero steps is the sequence of passes between two passes with
+tau > 0 or END. Marks hide rounding residue within a run. In exact arithmetic
+a row dropped in a zero step has ds > 0 in the pass that follows, so there the
+mark hides only a residue; later in the same run the row can truly block.
+Marked rows therefore stay candidates of lowest rank: a marked row is
+readmitted only when the pass would otherwise step with tau > 0 or end, and
+then it joins W with s = +0 in a zero step, so that the step that ends the run
+does not cross its bound.
+
+Each row is readmitted at most once in a run. Every entry into W in a run is
+then either the first of its row, which is unmarked, or its readmission, so a
+run has at most 128 entries, at most 144 exits (16 rows can start in W), and
+at most 272 passes that add or drop a row, each followed by at most the two
+iterations of an exchange, before a pass with tau > 0 or END. Marks and
+readmissions are kept when a solve stops at the iteration limit, so the next
+solve goes on with them.
+
+A readmitted row that leaves W again in the same run is no candidate until
+the run ends. If it truly blocks after that, the step that ends the run
+crosses its bound, and once the run has ended the row blocks with num = +0.
+No case in ``tests/cases`` has that outcome.
 
 A row whose twin (the same row with the same bound) is in W can block on the
 same kind of residue and is then found dependent. Its exact z is 1 at the
 twin and 0 elsewhere, but the backward solve leaves residues that can be
 positive. A residue at a position with lambda = +0 would win the exchange
-with t = +0, and the re-add would find the row still dependent and stop the
-solve as infeasible. The exponent floor of Add step 5 keeps such residues
-out. Each z(k) sums up to 16 terms rounded to 2^-24, so the residue of an
+with t = +0, and the re-add would put a pivot of residue size into R. The
+exponent floor of Add step 5 keeps such residues out. Each z(k) sums up to 16 terms rounded to 2^-24, so the residue of an
 exact zero stays near 2^-20 of the largest term or below while R is well
 conditioned. The floor lies between 2^-20 and 2^-19 of the largest |z|, and
 a true z(p) that small can change lambda(p) by no more than 2^-19 of the
 largest change that the exchange makes.
-
-In exact arithmetic a row dropped in a zero step has ds > 0 in the pass that
-follows, so there the mark hides only a residue. Later in the same run a mark
-can hide a true candidate. The step with tau > 0 that ends the run then
-crosses that row's bound, and once the marks are cleared the row blocks with
-num = +0 in the next pass.
 
 Drop
 ~~~~

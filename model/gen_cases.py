@@ -580,9 +580,25 @@ def dependent_case():
     bounds[1] = 1.0
     linear[1] = -1.0 - 2.0 ** -16
     case.period(linear, bounds)
-    case.comment('x0 + 2^-12 x1 <= 1 is exchanged with x1 <= 1, and its re-add lies within the '
-                 'dependence tolerance of x0 <= 1, so the solve stops infeasible')
+    case.comment('x0 + 2^-12 x1 <= 1 is exchanged with x1 <= 1 and re-added beside x0 <= 1, '
+                 'which it lies within 2^-12 of')
     bounds[19] = 1.0
+    case.period(linear, bounds)
+
+    case.comment('the same band at a limit of 8: x0 <= 1, x1 <= 1 and x0 + 2^-12 x1 <= b2 as rows 0 to 2')
+    rows = np.zeros((ROWS, VARIABLES))
+    rows[0, 0] = 1.0
+    rows[1, 1] = 1.0
+    rows[2, :2] = [1.0, 2.0 ** -12]
+    case.configure(8, identity, matrix_words(rows))
+    bounds = np.full(ROWS, 10.0)
+    bounds[:2] = 1.0
+    linear = np.zeros(VARIABLES)
+    linear[:2] = [-3.0, -(1.0 + 2.0 ** -16)]
+    case.comment('b2 = 10: x = (1, 1) on rows 0 and 1, multipliers 2 and 2^-16')
+    case.period(linear, bounds)
+    case.comment('b2 = 1: row 2 is exchanged with row 1 and re-added, x = (0.999756, 0.999527) on row 2')
+    bounds[2] = 1.0
     case.period(linear, bounds)
     case.finish()
 
@@ -591,14 +607,19 @@ def dependent_case():
     case.require(any(step[1] == VARIABLES for step in steps_of(case, 'exchange')),
                  'no exchange at q = 16')
     statuses = [solve.status for solve in case.solves]
-    case.require(statuses == [CONVERGED] * 4 + [INFEASIBLE, CONVERGED, INFEASIBLE, CONVERGED, CONVERGED,
-                                                INFEASIBLE],
-                 'the outcomes differ from three infeasible problems among converged ones')
+    case.require(statuses == [CONVERGED] * 4 + [INFEASIBLE, CONVERGED, INFEASIBLE] + [CONVERGED] * 5,
+                 'the outcomes differ from two infeasible problems among converged ones')
     case.require(case.solves[6].steps[-1][0] == 'infeasible'
                  and not any(step[0] == 'exchange' for step in case.solves[6].steps),
                  'the problem without a row to exchange does not stop at its first dependence')
-    case.require([step[0] for step in case.solves[9].steps[-2:]] == ['exchange', 'infeasible'],
-                 'the last problem does not stop at the re-add')
+    for index in (9, 11):
+        kinds = [step[0] for step in case.solves[index].steps]
+        case.require('exchange' in kinds and not case.solves[index].cold_start,
+                     f'solve {index + 1} has no exchange on a warm start')
+    x = reference64.from_bits(case.solves[11].x)
+    case.require(abs(x[0] - 0.999756) < 1e-6 and abs(x[1] - 0.999527) < 1e-6
+                 and case.solves[11].active == 1 << 2,
+                 'the band input misses (0.999756, 0.999527) on row 2')
     case.require(case.solves[5].cold_start and case.solves[7].cold_start,
                  'no cold start after an infeasible problem')
     return case
@@ -663,6 +684,17 @@ DEGENERATE_VERTICES = [
 DEGENERATE_LIMIT = 4
 DEGENERATE_FRAMES = 14
 
+# Rows 0 to 23, as (coefficients of x0, x1, x2) <= bound, all through (1, 1, 1)
+# with x = 0 strictly inside. On the fourth target a row that was dropped in a
+# zero step blocks later in the same run of zero steps.
+CROSSING_ROWS = [((0, 1, 2), 3), ((2, 0, -1), 1), ((0, 1, 0), 1), ((2, 0, 0), 2), ((0, 1, 0), 1),
+                 ((2, 1, 0), 3), ((2, 0, 0), 2), ((0, 0, 2), 2), ((0, 1, 1), 2), ((2, 0, 1), 3),
+                 ((2, 0, 0), 2), ((1, 0, 2), 3), ((0, 1, 0), 1), ((1, -2, 2), 1), ((0, 1, 0), 1),
+                 ((1, 0, 0), 1), ((1, 0, 0), 1), ((2, 2, 2), 6), ((0, 2, 0), 2), ((0, 1, 2), 3),
+                 ((2, 0, -1), 1), ((2, 2, 0), 4), ((1, 0, 0), 1), ((0, 1, 0), 1)]
+CROSSING_TARGETS = [(-5.5, -1.5, 1), (1, -5.5, 0.5), (1, -1, 0.5), (1, -1, -3)]
+CROSSING_OPTIMA = [(1, 1, 1), (-1, 1, -0.5), (-1, 1, -0.5), (-1, 1, 1)]
+
 
 def degenerate_case():
     case = Case('degenerate', 'a vertex where rows meet that depend on each other, each target '
@@ -691,6 +723,30 @@ def degenerate_case():
                     break
             case.require(case.solves[-1].status == CONVERGED,
                          f'vertex {vertex + 1}: g(0..2) = {target} does not converge in {DEGENERATE_FRAMES} frames')
+
+    rows = np.zeros((ROWS, VARIABLES))
+    bounds = np.full(ROWS, 10.0)
+    for row, (coefficients, bound) in enumerate(CROSSING_ROWS):
+        rows[row, :3] = coefficients
+        bounds[row] = bound
+    case.comment('vertex 3: rows 0 to 23 through (1, 1, 1), a marked row that blocks later in a run')
+    case.configure(DEGENERATE_LIMIT, identity, matrix_words(rows))
+    for target, optimum in zip(CROSSING_TARGETS, CROSSING_OPTIMA):
+        linear = np.zeros(VARIABLES)
+        linear[:3] = target
+        case.comment(f'g(0..2) = {target}, sent until converged')
+        for _ in range(DEGENERATE_FRAMES):
+            case.period(linear, bounds)
+            case.wait_idle()
+            x = reference64.from_bits(case.solves[-1].x)
+            case.require(float(np.max(rows @ x - bounds)) <= 1e-6,
+                         f'vertex 3: g(0..2) = {target} leaves a row violated')
+            if case.solves[-1].status == CONVERGED:
+                break
+        case.require(case.solves[-1].status == CONVERGED and np.allclose(x[:3], optimum, atol=1e-6),
+                     f'vertex 3: g(0..2) = {target} does not converge at {optimum}')
+    case.require(any(step[0] == 'readmit' for solve in case.solves for step in solve.steps),
+                 'vertex 3 readmits no marked row')
     case.finish()
     return case
 

@@ -383,6 +383,8 @@ module nowra_core #(
     logic               tau_is_one;
     logic               tau_zero;
     logic [63:0]        marked;             // rows that are no primal candidates
+    logic [63:0]        readmitted;         // marked rows added again in this run
+    logic               ratio_readmit;      // a marked row wins in place of the ratio winner
     logic               special_clear;
     logic               special_seen;
     logic               dependence_valid;
@@ -750,6 +752,7 @@ module nowra_core #(
 
     logic             candidate_valid;
     logic             candidate_last;
+    logic             candidate_readmit;
     logic [31:0]      candidate_num;
     logic [31:0]      candidate_den;
     logic [6:0]       candidate_key;
@@ -810,6 +813,7 @@ module nowra_core #(
         bound_hi_written = 1'b0;
         bound_lo_written = 1'b0;
         candidate_valid = 1'b0;
+        candidate_readmit = 1'b0;
         candidate_last = 1'b0;
         candidate_num = 32'd0;
         candidate_den = 32'd0;
@@ -941,6 +945,7 @@ module nowra_core #(
                         write_address[PORT_REB] = AREA_DS + 8'(index[5:0]);
                         write_data[PORT_REB] = value;
                         candidate_valid = below_zero(value) && !marked[index[5:0]];
+                        candidate_readmit = below_zero(value) && marked[index[5:0]] && !readmitted[index[5:0]];
                         candidate_num = positive_part(read_data[PORT_QEA]);
                         candidate_den = {~value[31], value[30:0]};
                         candidate_key = {1'b0, index[5:0]};
@@ -1199,6 +1204,7 @@ module nowra_core #(
     // RATIO TEST
 
     logic        ratio_in_valid;
+    logic        ratio_in_readmit;
     logic        ratio_in_clear;
     logic        ratio_in_last;
     logic [31:0] ratio_in_num;
@@ -1207,15 +1213,59 @@ module nowra_core #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ratio_in_valid <= 1'b0;
-            ratio_in_clear <= 1'b0;
-            ratio_in_last  <= 1'b0;
+            ratio_in_valid   <= 1'b0;
+            ratio_in_readmit <= 1'b0;
+            ratio_in_clear   <= 1'b0;
+            ratio_in_last    <= 1'b0;
         end else begin
-            ratio_in_valid <= candidate_valid;
-            ratio_in_clear <= ratio_clear;
-            ratio_in_last  <= candidate_last | ratio_last;
+            ratio_in_valid   <= candidate_valid;
+            ratio_in_readmit <= candidate_readmit;
+            ratio_in_clear   <= ratio_clear;
+            ratio_in_last    <= candidate_last | ratio_last;
         end
     end
+
+    // The readmission candidate: the marked row of lowest number with ds < 0
+    // that has not been readmitted in this run. It takes the place of the
+    // ratio test's winner when that would step with tau > 0 or end.
+    logic        readmit_seen;
+    logic        readmit_take;
+    logic [31:0] readmit_num;
+    logic [31:0] readmit_den;
+    logic [5:0]  readmit_key;
+
+    assign readmit_take = ratio_in_readmit
+                        && (ratio_in_clear || !readmit_seen || ratio_in_key[5:0] < readmit_key);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            readmit_seen <= 1'b0;
+        end else if (ratio_in_clear) begin
+            readmit_seen <= ratio_in_readmit;
+        end else if (ratio_in_readmit) begin
+            readmit_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (readmit_take) begin
+            readmit_num <= ratio_in_num;
+            readmit_den <= ratio_in_den;
+            readmit_key <= ratio_in_key[5:0];
+        end
+    end
+
+    logic        ratio_raw_is_end;
+    logic        ratio_raw_moves;
+    logic [6:0]  ratio_raw_key;
+    logic [31:0] ratio_raw_num;
+    logic [31:0] ratio_raw_den;
+
+    assign ratio_readmit = readmit_seen && ratio_raw_moves;
+    assign ratio_is_end  = ratio_readmit ? 1'b0 : ratio_raw_is_end;
+    assign ratio_win_key = ratio_readmit ? {1'b0, readmit_key} : ratio_raw_key;
+    assign ratio_win_num = ratio_readmit ? readmit_num : ratio_raw_num;
+    assign ratio_win_den = ratio_readmit ? readmit_den : ratio_raw_den;
 
     always_ff @(posedge clk) begin
         ratio_in_num <= candidate_num;
@@ -1232,11 +1282,12 @@ module nowra_core #(
         .num      (ratio_in_num),
         .den      (ratio_in_den),
         .key      (ratio_in_key),
-        .done     (ratio_done),
-        .is_end   (ratio_is_end),
-        .win_key  (ratio_win_key),
-        .win_num  (ratio_win_num),
-        .win_den  (ratio_win_den)
+        .done      (ratio_done),
+        .is_end    (ratio_raw_is_end),
+        .win_key   (ratio_raw_key),
+        .win_num   (ratio_raw_num),
+        .win_den   (ratio_raw_den),
+        .win_moves (ratio_raw_moves)
     );
 
     // SEQUENCER
@@ -1313,9 +1364,11 @@ module nowra_core #(
         .ratio_done              (ratio_done),
         .ratio_is_end            (ratio_is_end),
         .ratio_win_key           (ratio_win_key),
+        .ratio_readmit           (ratio_readmit),
         .tau_is_one              (tau_is_one),
         .tau_zero                (tau_zero),
         .marked                  (marked),
+        .readmitted              (readmitted),
         .special_clear           (special_clear),
         .special_seen            (special_seen),
         .dependence_valid        (dependence_valid),

@@ -62,10 +62,12 @@ module sequencer #(
     input  logic        ratio_done,
     input  logic        ratio_is_end,
     input  logic [6:0]  ratio_win_key,
+    input  logic        ratio_readmit,
 
     output logic        tau_is_one,
     input  logic        tau_zero,
     output logic [63:0] marked,
+    output logic [63:0] readmitted,
     output logic        special_clear,
     input  logic        special_seen,
     input  logic        dependence_valid,
@@ -3496,6 +3498,7 @@ module sequencer #(
             q <= '0;
             active <= '0;
             marked <= '0;
+            readmitted <= '0;
             cold <= 1'b1;
             iterations <= '0;
             status <= STATUS_CONVERGED;
@@ -3566,6 +3569,7 @@ module sequencer #(
                                 q <= '0;
                                 active <= '0;
                                 marked <= '0;
+                                readmitted <= '0;
                             end else begin
                                 phase <= PHASE_ITERATION;
                             end
@@ -3654,6 +3658,9 @@ module sequencer #(
                         end else if (phase_step == 4'd0 && !ratio_busy) begin
                             phase_step <= 4'd1;
                         end else if (phase_step == 4'd1 && ratio_done) begin
+                            if (ratio_readmit) begin
+                                readmitted[ratio_win_key[5:0]] <= 1'b1;
+                            end
                             converged <= ratio_is_end;
                             winner <= ratio_win_key;
                             add_row <= ratio_win_key[5:0];
@@ -3704,6 +3711,7 @@ module sequencer #(
                             && (drained || (!converged && !winner[6] && q != 5'd16) || (!converged && winner[6]))) begin
                             if (converged || !tau_zero) begin
                                 marked <= '0;
+                                readmitted <= '0;
                             end
                             if (converged) begin
                                 status <= special_seen ? STATUS_OVERFLOW : STATUS_CONVERGED;
@@ -3736,15 +3744,11 @@ module sequencer #(
                         if (phase_entry) begin
                             phase_step <= 4'd0;
                         end else if (phase_step == 4'd0 && dependence_valid && !job_busy && drained) begin
-                            phase_step <= dependent ? 4'd1 : 4'd2;
+                            // the re-add of an exchange takes no dependence test
+                            phase_step <= (dependent && !exchanged) ? 4'd1 : 4'd2;
                         end else if (phase_step == 4'd1 && !chain_busy && !angle_busy && drained) begin
-                            if (exchanged) begin
-                                status <= STATUS_INFEASIBLE;
-                                phase <= PHASE_RESULT;
-                            end else begin
-                                exchange_pending <= 1'b1;
-                                phase <= PHASE_CHECK;
-                            end
+                            exchange_pending <= 1'b1;
+                            phase <= PHASE_CHECK;
                             phase_entry <= 1'b1;
                         end else if (phase_step == 4'd2) begin
                             phase <= PHASE_ADD_ROTATE;

@@ -178,6 +178,7 @@ class Chip:
         self.R = [[ZERO] * VARIABLES for _ in range(VARIABLES)]
         self.rinv = [ZERO] * VARIABLES
         self.marked = set()
+        self.readmitted = set()
         self.cold = True
 
     # COUNTED ARITHMETIC
@@ -305,13 +306,24 @@ class Chip:
         free_rows = [i for i in range(ROWS) if i not in working]
         ds = {}
         best = None
+        readmit = None
         for i in free_rows:
             ds[i] = self._sub(db[i], self._dot(constraints[i], dx))
-            if fp32.lt(ds[i], ZERO) and i not in self.marked:
+            if not fp32.lt(ds[i], ZERO):
+                continue
+            if i not in self.marked:
                 best = self._better(best, (fp32.pos(self.s[i]), fp32.neg(ds[i]), i))
+            elif i not in self.readmitted and readmit is None:
+                readmit = (fp32.pos(self.s[i]), fp32.neg(ds[i]), i)
         for p in range(q):
             if fp32.lt(dl[p], ZERO):
                 best = self._better(best, (fp32.pos(self.multipliers[p]), fp32.neg(dl[p]), ROWS + p))
+        # A marked row that blocks is readmitted where the pass would otherwise
+        # step with tau > 0 or end, so that no step crosses its bound.
+        if readmit is not None and (best is None or not fp32.is_zero(best[0])):
+            best = readmit
+            self.readmitted.add(readmit[2])
+            self.steps.append(('readmit', q, readmit[2]))
         end = best is None or not fp32.lt(best[0], best[1])
 
         # step
@@ -323,6 +335,7 @@ class Chip:
         self._zero_step = fp32.is_zero(tau)
         if not self._zero_step:
             self.marked = set()
+            self.readmitted = set()
         self.x = [self._state(self._fma(tau, dx[m], self.x[m])) for m in range(VARIABLES)]
         self.multipliers = [self._state(self._fma(tau, dl[p], self.multipliers[p]))
                             for p in range(q)]
@@ -396,7 +409,7 @@ class Chip:
         self._readd = None
         self._special = False
         status = self._add_row(w, multiplier, exchanged=True)
-        if status != INFEASIBLE and self._special:
+        if self._special:
             status = OVERFLOW
         return status
 
@@ -404,7 +417,10 @@ class Chip:
         constraints = self.configuration.constraints
         q = self.q
         d = [self._dot(_column(self.J, j), constraints[w]) for j in range(VARIABLES)]
-        if q == VARIABLES:
+        if exchanged:
+            # the exchange dropped a position with z(p) > 0, so the row is added
+            dependent = False
+        elif q == VARIABLES:
             dependent = True
         else:
             tail = d[q:]
@@ -427,10 +443,6 @@ class Chip:
             self.q = q + 1
             self.steps.append(('add', q, w))
             return None
-
-        if exchanged:
-            self.steps.append(('infeasible', q, w))
-            return INFEASIBLE
 
         # the exchange goes on in the next iteration, from this d
         self._exchange = (w, d)
