@@ -182,6 +182,7 @@ ci-flow: place check-floorplan early
 
 model-check:
 	python3 model/check_model.py
+	cd model && python3 search_vertices.py --vertices 200
 
 units:
 	bash scripts/run_units.sh
