@@ -23,8 +23,12 @@ puts "clock gates taken off the tree: [llength $gates]"
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaves cluster by
 # eight. The H-tree was 15 to 16 buffers deep with one every 100 um.
+# Leaves are buf_8: the builder chose buf_16 for 2,252 leaves of at most
+# eight sinks within 60 um (r29), 101,000 um2 of the logic, where buf_8
+# drives 2.4 pF against some 50 fF.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_buffer sg13g2_buf_8 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr root_only -repair_clock_nets
 
