@@ -252,19 +252,31 @@ iterations that way:
 * EXCHANGE_OPEN opens the exchange drop, which runs Z, SELECT, EXCHANGE and
   DROP and ends at CHECK. A SELECT with no candidate stops the solve as
   infeasible.
-* READD opens the re-add, which goes on at ADD_DOT.
+* READD opens the re-add, which goes on at ADD_DOT. ADD_TEST still waits for
+  the dependence test there but goes on to the rotations whatever it finds.
 
 EXCHANGE_OPEN and READD restart the cycle count, clear the overflow flag and
 count the iteration without a limit check. Because an exchange can take the
 count two past the limit, ITERATION stops when the count is at or above the
 limit, and the count saturates at 255.
 
-The sequencer holds the marked rows as one bit a row in ``marked``. STEP
-clears them unless tau is +0, and DROP marks the dropped row while tau is +0.
-Because the exchange writes t and not tau, tau still holds the step of the
-pass that found the dependence when the exchange reaches DROP. The core drops
-the primal candidate of a marked row but still writes its ds, so that s
-follows the step.
+The sequencer holds the marked rows as one bit a row in ``marked`` and the
+readmitted rows in ``readmitted``. STEP clears both unless tau is +0, and
+DROP marks the dropped row while tau is +0. Because the exchange writes t and
+not tau, tau still holds the step of the pass that found the dependence when
+the exchange reaches DROP. The core keeps the primal candidate of a marked
+row out of the ratio test but still writes its ds, so that s follows the
+step.
+
+A marked row with ds < 0 that is not readmitted is a readmission candidate.
+The core keeps the one with the lowest row number, with its num, den and key,
+beside the ratio test, and clears it with the test's ``clear``. The ratio test
+also reports whether its winner moves, that is, whether it is END or has a
+num other than zero. When a readmission candidate is held and the winner
+moves, the core gives the sequencer and its own tau the readmission
+candidate in place of the winner, and RATIO sets the row's bit in
+``readmitted``. The readmitted row then goes through TAU, STEP and the add
+like any primal winner, with tau = +0.
 
 The core holds the exponent floor of the exchange candidates in ``z_floor``,
 the largest exponent of z less 19, and at least 0. The floor follows each z
@@ -493,7 +505,8 @@ before ``op`` picks one.
 the first and ``last`` with the last or alone for an empty set, compares
 num1*den2 with num2*den1 exactly, and gives the winner's key, num and den, or
 END (key, num and den zero) when no candidate has num < den, five cycles after
-``last``. A new set starts only after ``done``.
+``last``, together with ``win_moves``, which is set for END and for a winner
+whose num is not zero. A new set starts only after ``done``.
 
 Candidates go alternately to two running winners, because one comparison
 takes two cycles. We merge the two winners after the last candidate by
