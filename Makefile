@@ -29,7 +29,7 @@ STAGE_INPUTS_size = flow/core_size.tcl flow/queries.tcl flow/config.mk
 STAGE_SETTINGS_size = CORE_UTILIZATION_TARGET CELL_AREA_GROWTH FROZEN_CORE_SIDE
 STAGE_INPUTS_floorplan = flow/wire_rc.tcl flow/floorplan.tcl flow/tracks.tcl flow/libraries.tcl flow/queries.tcl flow/config.mk flow/constraints/func.sdc
 STAGE_INPUTS_scan = flow/scan_replace.tcl flow/queries.tcl flow/config.mk
-STAGE_INPUTS_pdn = flow/pdn.tcl flow/rail_vias.tcl flow/config.mk
+STAGE_INPUTS_pdn = flow/pdn.tcl flow/rail_vias.tcl flow/grid_em.tcl flow/config.mk
 STAGE_INPUTS_place = flow/wire_rc.tcl flow/place.tcl flow/config.mk
 STAGE_INPUTS_stitch = flow/wire_rc.tcl flow/stitch.tcl flow/check_layout.tcl flow/queries.tcl flow/config.mk
 STAGE_INPUTS_cts = flow/wire_rc.tcl flow/queries.tcl flow/cts.tcl flow/shift_hold.tcl flow/constraints.tcl flow/libraries.tcl $(wildcard flow/constraints/*.sdc)
@@ -134,11 +134,19 @@ eco-rounds: $(RESULTS_DIR)/9_route.odb
 # The grid stage's present rail vias on the last ECO round's database when it
 # was routed on an older grid (flow/grid_eco.tcl), checked against the
 # routing in the streamed layout of that database's final stage.
-.PHONY: grid-eco
+.PHONY: grid-eco grid-eco-em
 grid-eco:
 	cp $(RESULTS_DIR)/9_route_eco.odb $(RESULTS_DIR)/9_route_eco_pregrid.odb
 	GRID_ECO_INPUT=9_route_eco_pregrid.odb GRID_ECO_OUTPUT=9_route_eco.odb GRID_ECO_GDS=$(FLOW_WORK)/gds/streamed.gds \
 	    $(OPENROAD) flow/grid_eco.tcl 2>&1 | tee $(LOGS)/9_grid_eco.log; exit $${PIPESTATUS[0]}
+
+# The grid stage's current-density shapes on a database routed on the grid
+# before them (flow/grid_eco_em.tcl), after the ECO rounds and before the
+# final stage.
+grid-eco-em:
+	cp $(RESULTS_DIR)/9_route_eco.odb $(RESULTS_DIR)/9_route_eco_pre_em.odb
+	GRID_ECO_INPUT=9_route_eco_pre_em.odb GRID_ECO_OUTPUT=9_route_eco.odb GRID_ECO_GDS=$(FLOW_WORK)/gds/streamed.gds \
+	    $(OPENROAD) flow/grid_eco_em.tcl 2>&1 | tee $(LOGS)/9_grid_eco_em.log; exit $${PIPESTATUS[0]}
 
 FINAL_SOURCE = $(if $(wildcard $(RESULTS_DIR)/9_route_eco.odb),9_route_eco.odb,9_route.odb)
 $(FINAL_DIR)/nowra_qp.gds: $(RESULTS_DIR)/$(FINAL_SOURCE) $(STAMPS)/final.md5

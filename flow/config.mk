@@ -91,6 +91,15 @@ export MACRO_STRAP_WIDTH = 8.0
 export MACRO_STRAP_SPACING = 2.0
 export MACRO_STRAP_PITCH = 20.0
 export MACRO_STRAP_OFFSET = 4.0
+# Bank taps, TopVia1 from TopMetal1 to the Metal5 straps (flow/grid_em.tcl).
+# With 3 x 3 cuts and none farther than 305 um from a bank's centre, the
+# Via4 arrays under the taps read at most 0.75 of the limit on r29's layout.
+# A reach of 190 um left more current to the rail stacks above u_reven (1.01)
+# and 300 um would drop the 2P banks' outermost VDD taps, 300.0 um out.
+export MACRO_TAP_CUTS = 3
+export MACRO_TAP_REACH = 305
+# Gaps between rails at each end of a Metal2 strap that get an extra stack
+export STRAP_END_GAPS = 10
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

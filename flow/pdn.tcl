@@ -57,6 +57,15 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
+# MACRO TAPS
+# See flow/grid_em.tcl for why the taps over the banks are thinned out.
+source $::env(FLOW_DIR)/grid_em.tcl
+lassign [macro_taps $macros $::env(MACRO_HALO) $::env(MACRO_TAP_CUTS) $::env(MACRO_TAP_REACH)] removed reduced
+puts "bank taps: $removed removed, $reduced reduced to $::env(MACRO_TAP_CUTS) x $::env(MACRO_TAP_CUTS) cuts"
+if {$reduced == 0} {
+    error "no bank tap left"
+}
+
 # PAD CONNECTIONS
 # Every cell of the pad ring carries the core supplies on buses along its
 # core-facing edge: VSS on TopMetal1 and Metal5 2-20 um deep, VDD on
@@ -480,6 +489,13 @@ if {$plates < 8} {
     error "pad ring plates: $plates"
 }
 
+# HALF-PITCH TOPMETAL2 STRAPS
+lassign [half_pitch_straps] half_straps half_arrays
+puts "half-pitch TopMetal2 straps: $half_straps with $half_arrays TopVia2 arrays"
+if {$half_straps == 0} {
+    error "no half-pitch TopMetal2 strap drawn"
+}
+
 # MACRO SUPPLY CUTS
 # A minimum Via4 cut carries 0.0101 mA at 70% of its limit, and a two-port
 # bank draws about 8 mA at its peak.
@@ -650,6 +666,24 @@ foreach strap $strap_list {
 puts "rail Via1 arrays: $added_cuts cuts added; Via2 to TopVia1 stacks on the other net's rails: $added_stacks; rails without a stack: $missing_stacks"
 if {$added_cuts == 0 || $added_stacks == 0} {
     error "no rail via array drawn"
+}
+
+# STRAP END STACKS
+# Drawn before routing, each stands half way between its rails.
+set stacks [rail_stacks]
+set templates [upper_stack_templates $stacks]
+set inside [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set end_stacks 0
+foreach place [strap_end_places $strap_list $rails $::env(STRAP_END_GAPS)] {
+    lassign $place net_name swire xc y low high
+    if {$y - $inside < $low || $y + $inside > $high} continue
+    if {[dict exists $stacks "$net_name $xc $y"] || ![dict exists $templates "$net_name $xc"]} continue
+    draw_stack $stacks $templates $net_name $swire $xc $y
+    incr end_stacks
+}
+puts "strap end stacks: $end_stacks"
+if {$end_stacks == 0} {
+    error "no strap end stack drawn"
 }
 
 write_db $::env(RESULTS_DIR)/4_pdn.odb
