@@ -855,6 +855,26 @@ holds the rows for both stages). A database routed on the older grid gets
 the rows and, wherever Metal3 to Metal5 are free, the other net's stacks
 by the grid ECO (``flow/grid_eco.tcl``, run r19).
 
+The IR analysis joins all pins of a bank's supply terminal in one node, so a
+bank also carries grid current from one end to the other through its Metal5
+straps, and on r29 the Via4 arrays under the TopVia1 taps over a bank's end
+pins read 2.05 times the limit, while the bank itself draws little (u_bounds
+94 uW). From af5a79e the grid stage (``flow/grid_em.tcl``) removes the taps
+over each bank's first and last supply pin of a net and those more than
+305 um from its centre (124 of 1,068), and makes the rest 3 x 3 cuts. A
+TopMetal2 strap is added half way between each two of the grid's TopMetal2
+straps, with TopVia2 to every TopMetal1 strap of its net, which takes back
+the drop that the fewer taps add. Near the ends of a Metal2 strap, at the
+core's edge and at a bank's halo, the last rail stacks carry the rows beyond
+them, and their five Via2 and Via3 cuts read 1.12 times the limit on r29, so
+each of the last ten rail gaps at either end gets one more Via2 to TopVia1
+stack half way between the rails (3,023). Probed on r29's routed database
+with the sign-off command's IR scripts, these shapes read 0.86 of the limit
+at worst (TopVia1), Via2 to Via4 0.81, and the drop fell from 5.56 to 5.43 mV
+on VDD. ``flow/grid_eco_em.tcl`` puts the same shapes on a database routed on
+the older grid where Metal3 to Metal5 are free; on r29 one stack found no
+room and read 1.007.
+
 Limits
 ~~~~~~
 
