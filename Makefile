@@ -186,7 +186,7 @@ check-floorplan: $(PLACED)
 ci-flow: place check-floorplan early
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci model-check units bench
+.PHONY: ci model-check units mutant-proofs bench
 
 model-check:
 	python3 model/check_model.py
@@ -195,10 +195,13 @@ model-check:
 units:
 	bash scripts/run_units.sh
 
+mutant-proofs:
+	bash scripts/mutant_proofs.sh
+
 bench:
 	signoff run signoff/nowra_qp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench -j 4
 
-ci: model-check units bench ci-flow
+ci: model-check units mutant-proofs bench ci-flow
 
 # SIGN-OFF
 # The command judges the final database, GDS and netlists. The own checks

@@ -378,41 +378,47 @@ The bench reports the largest ``iteration_cycles`` of a run as the figure
 ``bench_max_iteration_cycles``, which must stay at or below 1,400. The units
 have benches of their own in ``tests/units``.
 
-The mutation check of sign-off draws its mutants from the RTL of 5e9b21f.
-With the bench of 3116056 it catches 30 of 30 over all modules and 15 of 20
-in control logic. The ``status`` run catches the transmit state after a
-result that runs dry and the receive side's ``damaged`` flag by running
-``clk`` below its rated frequency (see the link framing section of
-:doc:`interface`). Five mutants survive, and we list them as known
-weaknesses of the bench:
+The mutation check of sign-off draws its mutants from the RTL of 0440257.
+With the bench of 0440257 it catches 29 of 30 over all modules and 15 of 20
+in control logic (CI rehearsal of 78e809e). The ``status`` run catches the
+transmit state after a result that runs dry and the receive side's
+``damaged`` flag by running ``clk`` below its rated frequency (see the link
+framing section of :doc:`interface`). Six mutants survive, and we list them
+as known weaknesses of the bench:
 
-* Three change nothing that a port can show. The reset of ``late_choice``
-  is reloaded from reset-held stages on every edge of a reset that lasts at
-  least 28 periods. The condition that loads ``readd_pending`` in the drop
-  phase, inverted, loads ``exchanged`` in the drop's first cycle instead of
-  its last, and ``exchanged`` holds for the whole drop. The inverted
-  first-product test of the dx chain's y read only moves the cycle in which
-  a dx store gives way during term 15, and no bench run reaches that case.
-  These are arguments, with a shadow copy of ``readd_pending`` compared in
-  simulation for the second, and no proof tool has checked them.
+* Two change a term that the design only reads in a state it never reaches,
+  and ``scripts/mutant_proofs.sh`` proves both with Yosys's SAT solver on
+  the sequencer, with probes added in front of its ``endmodule``
+  (``tests/formal``). The inverted TRI_BACKWARD match of the core's
+  write-back acts only on lane 2, and lane 2 never carries a KIND_TRI_FINAL
+  result: the only such op is the pivot product, which goes to lane 0, and
+  the proof shows that one cycle after any state lane 2 issues none. The
+  test ``lane_tau[l] == 7'd71`` in the update of a lane's tail only matters
+  when a group ends while the tail of the group before it still counts at
+  that tau, and the proof shows by 1-induction from reset that while a tail
+  counts it lies between 72 and 76 and a live group's tau is at most the
+  tail count less 72. The same probes fail from a free state, and the tail
+  proof fails when the tail restarts at 71.
+* Three more change nothing that a port can show. The reset of
+  ``late_choice`` is reloaded from reset-held stages on every edge of a
+  reset that lasts at least 28 periods. The condition that loads
+  ``readd_pending`` in the drop phase, inverted, loads ``exchanged`` in the
+  drop's first cycle instead of its last, and ``exchanged`` holds for the
+  whole drop. The inverted first-product test of the dx chain's y read only
+  moves the cycle in which a dx store gives way during term 15, and no bench
+  run reaches that case. These are arguments, with a shadow copy of
+  ``readd_pending`` compared in simulation for the second, and no proof tool
+  has checked them.
 * ``~push`` stuck at 0 in the receive FIFO's free-slot term acts only when
   the FIFO is full while its output slot is empty. The overrun case of the
   ``status`` run loses words and rejects the frame with and without it.
-* The bank enable term of the address generator's park condition stuck at
-  0 lets MBIST raise BIST_EN after one idle cycle instead of the two that
-  the MBIST section of :doc:`interface` gives. It shows only at the macro
-  pins, which the bench cannot probe by name on the final netlist, and the
-  bank wrappers' assertions, which check only the cycle of the change and
-  the one before, pass it in the ``mbist`` run too.
 
-The test ``lane_tau[l] == 7'd71`` in the update of a lane's tail in the
-sequencer can only matter when a lane's group ends while the tail of its
-group before is still counting. The deal schedule steps 16, 16 and 40
-cycles round the three lanes, so a lane gets a group at most every 72
-cycles, each group ends 71 cycles after its deal, and a tail counts for
-five. Two ends on one lane are therefore at least 72 cycles apart and the
-guard never acts. This argument has not been checked by a proof tool, and
-no directed test covers the guard.
+The bank enable term of the address generator's park condition stuck at 0,
+which survived the draw for 5e9b21f, lets MBIST raise BIST_EN after one idle
+cycle instead of the two that the MBIST section of :doc:`interface` gives.
+It shows only at the macro pins, which the bench cannot probe by name on the
+final netlist, and the bank wrappers' assertions, which check only the cycle
+of the change and the one before, pass it in the ``mbist`` run too.
 
 Memories
 --------
