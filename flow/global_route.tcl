@@ -77,11 +77,32 @@ if {[catch {detailed_placement -max_displacement {300 100}} message]} {
 }
 
 # ELECTRICAL REPAIR
+# Nets into kept cells (the shift-mode hold buffers and the link delay
+# cells) are left alone: repair_design stopped on a net of r31 where it
+# would have buffered in front of such a cell's input (RSZ-3006).
+proc repair_design_keeping {} {
+    set kept_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+    }
+    puts "nets into kept cells left out of repair_design: [llength $kept_nets]"
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+    foreach net $kept_nets {
+        $net setDoNotTouch 0
+    }
+}
+
 # Long wires, slews and loads are mended on the placement estimate. With
 # the global routes each repair reroutes its nets, and repair_design took
 # 35 minutes there for 2,544 buffers (run r11).
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design_keeping
 legalize_rows
 
 # GLOBAL ROUTE
@@ -143,7 +164,7 @@ report_worst_slack -min
 # On the global routes gates are sized, swapped and cloned, but no buffer
 # goes in. Taking out the rebuffer chains that setup repair strings there
 # crashed the router (run r11), and the long nets are cut already.
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design_keeping
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -global_routing
