@@ -19,7 +19,7 @@ band between the exchange's exponent floor and the dependence tolerance no
 longer ends a feasible solve as infeasible ([numerical specification,
 Degenerate vertices](doc/algorithm.rst)). The bench, the unit benches, the
 model's cases and a search of 601 degenerate vertices pass on it, and a
-clean clone of 78e809e passes CI with an empty HOME. No layout of this RTL
+clean clone of ff353d7 passes CI with an empty HOME (1,821 s). No layout of this RTL
 has reached sign-off yet. Run r30 lays it out from an empty build folder
 with buf_8 leaves in the clock tree (1487470), and run r31 lays it out on
 the grid of af5a79e, whose bank taps, half-pitch TopMetal2 straps and strap
@@ -49,9 +49,9 @@ layout, not the present RTL.
 | DRC | kit deck clean | passes every rule (Metal5 54.58% with the small tiles, Metal2 35.05%, Activ 39.71%) | r29 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,858 registers | r26 |
 | LVS | clean | passes (26 of 26) | r29 |
-| coverage | 90% of lines and branches | 98.1% and 96.9% | CI rehearsal of 78e809e |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (the check's draw for the RTL of 0440257); the two new survivors are proved unreachable by `scripts/mutant_proofs.sh` | CI rehearsal of 78e809e |
-| bench time | 40 s for all runs together | 36.9 s (the command's rtl_simulation_s in the CI rehearsal of 78e809e, beside a layout run); `scripts/run_bench.sh` 42.3 s beside a layout run | bench, 0440257 |
+| coverage | 90% of lines and branches | 98.1% and 96.9% | CI rehearsal of ff353d7 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (the check's draw for the RTL of 0440257); the two new survivors are proved unreachable by `scripts/mutant_proofs.sh` | CI rehearsal of ff353d7 |
+| bench time | 40 s for all runs together | 32.3 s (the command's rtl_simulation_s in the CI rehearsal of ff353d7, beside two layout runs; 36.9 s in that of 78e809e); `scripts/run_bench.sh` 42.3 s beside a layout run | bench, 0440257 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
