@@ -261,3 +261,21 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - sign-off DRC passes every rule (Metal5 54.58%); LVS passes
      - core 2,100 um, 52.82% of the free core
+   * - :doc:`r30_r31_present_rtl` (r30)
+     - 0440257 (RTL), clock tree of 1487470
+     - detailed route, first ECO round under way
+     - -0.76 (global route)
+     - -74.15 (global route)
+     - -0.17 (global route)
+     - 0
+     - routed with no violation; no sign-off DRC yet
+     - core 2,100 um, 52.98% of the free core at global route
+   * - :doc:`r30_r31_present_rtl` (r31)
+     - 0440257 (RTL), grid of af5a79e, global route of 5ffd122
+     - global route, detailed route under way
+     - -0.72 (global route)
+     - -73.74 (global route)
+     - -0.08 (global route)
+     - 0
+     - not routed
+     - core 2,100 um, 52.97% of the free core at global route
