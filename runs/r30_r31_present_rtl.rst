@@ -69,11 +69,20 @@ Figures
 
 The placed design of r30 is ``r30/placed.png``.
 
+r30's first ECO round read the sign-off extraction of the routed database
+at WNS -0.54 ns and TNS -3.55 ns. It made 4,791 slack-rich repair buffers
+two sizes smaller (67,280 um2) and 1,902 one size smaller (15,747 um2), gave
+35 failing registers a later clock and moved 12 clock pins to a nearer
+leaf, and its setup repair ended at WNS -0.268 ns on 12 endpoints on its
+own estimate, with 68 hold buffers. ``scripts/utilization_check.py`` reads
+50.83% on its result (``9_route_eco_1.odb``) against 52%, where r29 read
+52.82% on its final database.
+
 Not done
 --------
 
-When this record was written r30 was in its first ECO round and r31 in
-global route. The ECO rounds, the final stage, the sign-off command, the
+When this record was written r30 was in its second ECO round and r31 in
+detailed route. The ECO rounds, the final stage, the sign-off command, the
 hand-off views and the own checks of either run had not run, and no DRC or
 LVS has seen the grid of af5a79e. The next ECO rounds of r30 keep the grid
 of r24; ``make grid-eco-em`` would add the new grid's shapes to its ECO

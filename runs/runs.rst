@@ -263,7 +263,7 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 52.82% of the free core
    * - :doc:`r30_r31_present_rtl` (r30)
      - 0440257 (RTL), clock tree of 1487470
-     - detailed route, first ECO round under way
+     - first ECO round (utilization 50.83% on its result), second under way
      - -0.76 (global route)
      - -74.15 (global route)
      - -0.17 (global route)

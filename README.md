@@ -44,7 +44,7 @@ layout, not the present RTL.
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 2.054 times the limit read per square micron of cut on a bank's east-end VDD pin (37 arrays over), Via2 and Via3 1.117 on one VSS rail stack; every metal layer passes (Metal1 0.69). The grid of af5a79e reads 0.86 at worst on r29's layout (probe, not a run) | r29 |
 | MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r26 (RTL of 5e9b21f) |
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,346 or 1,347 flops); four-state reset check passes | r26 (RTL of 5e9b21f) |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.82%, fails (r23 51.65%); r30 at global route 52.98%, before the ECO's first round makes repair buffers smaller | r29 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.82%, fails (r23 51.65%); on the present RTL with buf_8 clock leaves, 50.83% after r30's first ECO round (52.98% at global route) | r29; r30 first ECO round |
 | global route | no overflow | 0 (Metal2 56.99%, Metal3 55.34%) | r30 |
 | DRC | kit deck clean | passes every rule (Metal5 54.58% with the small tiles, Metal2 35.05%, Activ 39.71%) | r29 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,858 registers | r26 |
@@ -147,12 +147,13 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   were running when this was written ([record](runs/r30_r31_present_rtl.rst));
   the figures of the targets table that come from r29 and r26 belong to the
   RTL of 5e9b21f.
-- Utilization is 52.82% against 52% on r29 (r26 52.81%, r23 51.65%) and
-  52.98% on r30 at global route, before the first ECO round makes
-  slack-rich repair buffers smaller (84,466 um2 on r29). The present RTL adds
-  about 14,200 um2 at synthesis (readmission registers and the select beside
-  the ratio test). From 1487470 the clock tree's leaves are buf_8, where r29
-  had 2,252 buf_16 leaves (101,000 um2).
+- Utilization is 52.82% against 52% on r29 (r26 52.81%, r23 51.65%). The
+  present RTL adds about 14,200 um2 at synthesis (readmission registers and
+  the select beside the ratio test), and from 1487470 the clock tree's
+  leaves are buf_8, where r29 had 2,252 buf_16 leaves (101,000 um2). r30
+  reads 52.98% at global route and 50.83% after its first ECO round, which
+  made 6,693 slack-rich repair buffers smaller (83,027 um2); its final
+  database has not been measured yet.
 - Current density on r29: Via4 carries up to 2.054 times 70% of the LEF
   limit read per square micron of cut under the bank taps over a bank's end
   pins (37 arrays over), and Via2 and Via3 up to 1.117 on six five-cut rail
