@@ -258,7 +258,8 @@ A readmitted row that leaves W again in the same run is no candidate until
 the run ends. If it truly blocks after that, the step that ends the run
 crosses its bound, and once the run has ended the row blocks with num = +0.
 Neither the cases nor ``model/search_vertices.py`` (601 vertices of 3 or 4
-dimensions with up to 47 rows through them, 8,867 frames) has that outcome.
+dimensions with up to 47 rows through them, each also with targets whose
+bounds move the vertex, 22,554 frames) has that outcome.
 
 A row whose twin (the same row with the same bound) is in W can block on the
 same kind of residue and is then found dependent. Its exact z is 1 at the

@@ -27,11 +27,24 @@ def vertex_rows(rng, count, dims):
     return rows, bounds
 
 
+def moved_bounds(rng, rows, count, dims):
+    """Bounds of the same rows through a vertex moved by up to 1/4 on each axis, so
+    that the path between two targets moves a degenerate vertex (db not zero)."""
+    vertex = np.ones(dims) + rng.integers(-2, 3, dims) / 8.0
+    bounds = np.full(ROWS, 10.0)
+    for row in range(count):
+        bounds[row] = max(rows[row, :dims] @ vertex, 0.125)
+    return bounds
+
+
 def run_targets(rows, bounds, targets, frames, tally):
+    """Each target is a linear term, or a dict of a linear term and bounds of its own."""
     case = gen_cases.Case('search', 'search')
     case.configure(gen_cases.DEGENERATE_LIMIT, gen_cases.matrix_words(np.eye(VARIABLES)),
                    gen_cases.matrix_words(rows))
     for target in targets:
+        if isinstance(target, dict):
+            target, bounds = target['linear'], target['bounds']
         linear = np.zeros(VARIABLES)
         linear[:len(target)] = target
         for _ in range(frames):
@@ -78,11 +91,16 @@ def main():
     for seed in range(arguments.first, arguments.first + arguments.vertices):
         rng = np.random.default_rng(seed)
         dims = int(rng.integers(3, 5))
-        rows, bounds = vertex_rows(rng, int(rng.integers(6, 48)), dims)
+        count = int(rng.integers(6, 48))
+        rows, bounds = vertex_rows(rng, count, dims)
         targets = [rng.integers(-16, 5, dims) / 2.0 for _ in range(8)]
         run_targets(rows, bounds, targets, arguments.frames, tally)
+        # the same rows, with each target moving the vertex
+        targets = [{'linear': rng.integers(-16, 5, dims) / 2.0, 'bounds': moved_bounds(rng, rows, count, dims)}
+                   for _ in range(8)]
+        run_targets(rows, bounds, targets, arguments.frames, tally)
 
-    print(f'{arguments.vertices + 1} vertices, {tally["frames"]} frames: '
+    print(f'{arguments.vertices + 1} vertices (each also with moving bounds), {tally["frames"]} frames: '
           f'{tally["crossed"]} frames end with a row crossed, {tally["violated"]} converged results '
           f'violate a row, {tally["infeasible"]} infeasible results, {tally["open"]} targets not '
           f'converged in {arguments.frames} frames, {tally["off_optimum"]} results off the float64 optimum')

@@ -174,8 +174,8 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 - Readmission in a run of zero steps is bounded to once a row. A readmitted
   row that leaves the working set again in the same run is no candidate
   until the run ends, so the step that ends the run could cross its bound.
-  Neither the cases nor `model/search_vertices.py` (601 vertices, 8,867
-  frames) has that outcome. The re-add of an exchange takes no dependence
+  Neither the cases nor `model/search_vertices.py` (601 vertices, each also
+  with bounds that move the vertex, 22,554 frames) has that outcome. The re-add of an exchange takes no dependence
   test, so a z(p) just above the exchange's exponent floor can leave a
   small pivot in R. The cases' worst error against the float64 optimum is
   1.89e-5, and the search finds no converged result outside the accuracy
