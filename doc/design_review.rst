@@ -138,8 +138,12 @@ First review
        r20's routed database): Via4 1.987 on 29 arrays; in the current map
        the arrays nearest the east VDD pad take the most, and the 8 um
        straps leave no room for larger arrays. r23 (smaller repair
-       buffers, 2b4663c): Via4 1.973. r26 (present RTL): Via4 2.045 on 37
-       arrays, and Via2 and Via3 1.117 on one VSS array. Open.
+       buffers, 2b4663c): Via4 1.973. r26 (RTL of 5e9b21f): Via4 2.045 on
+       37 arrays, and Via2 and Via3 1.117 on one VSS array; r29 Via4 2.054.
+       The grid of af5a79e (fewer bank taps, half-pitch TopMetal2 straps,
+       strap end stacks) reads 0.860 when probed on r29's routed database;
+       in r32 its shapes pass the kit's back-end rules, and no current map
+       of a layout routed on it exists yet. Open.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.

@@ -3,8 +3,11 @@ r30 and r31 The present RTL from its synthesis
 
 Both runs lay out the RTL of 0440257, which readmits a marked row that
 blocks at the pass that would end a run of zero steps and re-adds an
-exchanged row without a dependence test. Neither had reached sign-off when
-this record was written.
+exchanged row without a dependence test. Neither reached sign-off: both
+stopped when their machine was shut down, r30 in the extraction of its third
+ECO round and r31 in detailed route, and their build folders were lost with
+it. Run r32 lays the same RTL out again from an empty build folder
+(:doc:`r32_present_rtl`).
 
 * r30 is ``make signoff NUM_CORES=12`` in a tree of 0440257 with an empty
   build folder. Its clock tree stage ran the ``flow/cts.tcl`` of 1487470,
@@ -81,9 +84,9 @@ own estimate, with 68 hold buffers. ``scripts/utilization_check.py`` reads
 Not done
 --------
 
-When this record was written r30 was in its second ECO round and r31 in
-detailed route. The ECO rounds, the final stage, the sign-off command, the
-hand-off views and the own checks of either run had not run, and no DRC or
-LVS has seen the grid of af5a79e. The next ECO rounds of r30 keep the grid
+r30 stopped in the extraction of its third ECO round and r31 in detailed
+route. The last ECO rounds, the final stage, the sign-off command, the
+hand-off views and the own checks of either run never ran, and no DRC or
+LVS saw the grid of af5a79e in them. The next ECO rounds of r30 keep the grid
 of r24; ``make grid-eco-em`` would add the new grid's shapes to its ECO
 result.

@@ -263,7 +263,7 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 52.82% of the free core
    * - :doc:`r30_r31_present_rtl` (r30)
      - 0440257 (RTL), clock tree of 1487470
-     - first ECO round (utilization 50.83% on its result), second under way
+     - first and second ECO rounds (utilization 50.83% after the first); stopped in the third by the machine's shutdown
      - -0.76 (global route)
      - -74.15 (global route)
      - -0.17 (global route)
@@ -272,10 +272,19 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 52.98% of the free core at global route
    * - :doc:`r30_r31_present_rtl` (r31)
      - 0440257 (RTL), grid of af5a79e, global route of 5ffd122
-     - global route, detailed route under way
+     - global route; stopped in detailed route by the machine's shutdown
      - -0.72 (global route)
      - -73.74 (global route)
      - -0.08 (global route)
      - 0
      - not routed
      - core 2,100 um, 52.97% of the free core at global route
+   * - :doc:`r32_present_rtl`
+     - 0440257 (RTL), flow of b31c223 (grid of af5a79e)
+     - routed with no violation; first ECO round's detailed route stuck at 144 violations
+     - -0.74 (global route); -0.31 at the first round's start (sign-off extraction)
+     - -99.64 (global route)
+     - -0.07 (global route)
+     - 0
+     - routed with no violation (1 h 33 min); no sign-off DRC; the grid stage's shapes pass the kit's back-end rules
+     - core 2,100 um, 52.85% of the free core at global route

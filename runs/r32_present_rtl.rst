@@ -1,0 +1,110 @@
+r32 The present RTL from an empty build folder, on the grid of af5a79e
+======================================================================
+
+r32 lays out the RTL of 0440257 (readmission of a marked row at the pass
+that would end a run of zero steps, re-add of an exchanged row without a
+dependence test, and the mends of the configuration abort race, MBIST
+parking at the end of a solve, cycling at a degenerate vertex, the MBIST
+status order and the hand-off views) with the flow of b31c223: the bank
+taps, half-pitch TopMetal2 straps and strap end stacks of af5a79e in the
+grid stage, buf_8 clock leaves (1487470) and the repair of 5ffd122 that
+leaves the nets into kept cells out of repair_design. It is
+``make signoff NUM_CORES=14`` in a clone of b31c223 with an empty build
+folder, the first layout of this RTL since r30 and r31 were lost. It routed
+without violation and went into its first ECO round, whose detailed route
+had not converged when this record was written (below). The sign-off
+command, the hand-off views and the own checks have not run on it. Excerpts
+are in ``r32/``. ``r32/layout.png`` is the GDS that the first ECO round's
+final stage built from the routed database (seal ring and fill included).
+
+Grid
+----
+
+Before placement, the kit's KLayout deck (``run_drc.py`` with the main
+rules, no front-end, density or extra rules, 531 s) ran on a GDS streamed
+from the grid stage's database (macros, pads and grid, no standard cells).
+Every Metal1 to TopMetal2 and via rule passed on the grid's shapes. The deck
+marked Pad.fR on the bond pads against their I/O cells (656), which the
+sign-off command notes and does not count, and metal1_pin_Offgrid on 3,584
+pin shapes, every one inside a kit SRAM or I/O cell.
+
+The grid stage removed 124 bank taps and made 944 of 3 x 3 cuts, drew 55
+half-pitch TopMetal2 straps with 1,540 TopVia2 arrays and 3,023 strap end
+stacks (``r32/synth_cts.txt``), the same counts as r31.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r32
+     - r30 (0440257, grid of r24)
+   * - synthesis, cell area (um2)
+     - 2,875,046, of which 539,038 sequential
+     - the same
+   * - clock tree, after its repairs (WNS / TNS, ns)
+     - -1.35 / -163.22, worst hold 0.08 (as r31)
+     - -0.98 / -177.12, worst hold 0.08
+   * - global route, at the end of the stage (WNS / TNS, ns)
+     - -0.74 / -99.64, worst hold -0.07
+     - -0.76 / -74.15, worst hold -0.17
+   * - global route overflow
+     - 0 (Metal2 56.94%, Metal3 55.15%)
+     - 0 (Metal2 56.99%, Metal3 55.34%)
+   * - utilization at global route (``scripts/utilization_check.py``)
+     - 52.85% (1,835,316 um2 logic, 17,277 um2 antenna cells)
+     - 52.98%
+   * - detailed route
+     - no violation after the seventh iteration and two antenna rounds (23
+       and 1 nets); 8,303,011 um of wire, 942,132 vias
+       (``r32/detailed_route.txt``)
+     - no violation; 8,308,064 um, 941,128 vias
+   * - stage times (hh:mm)
+     - synthesis 0:05, floorplan to placement 0:17, stitch 0:06, clock tree
+       0:08, global route 0:59, detailed route 1:33, final stage 0:07,
+       extraction 0:09
+     - synthesis 0:03, floorplan to placement 0:12, stitch 0:02, clock
+       tree 0:07, global route 1:00, detailed route 0:56
+
+Detailed routing took 1 h 33 min against r30's 56 min on the older grid.
+Its first three iterations each took 15 to 17 minutes with 54,517, 26,535
+and 23,366 violations, most of them Metal2 shorts and spacing (15,249 and
+8,551 after the first), and the count fell to 1,080 at the third.
+
+First ECO round
+---------------
+
+``r32/eco_round1.txt``. The round read the sign-off extraction of the
+routed database's final views at WNS -0.31 ns and TNS -9.69 ns with the
+flow's constraints, gave 58 failing registers a later clock, moved 17 clock
+pins to a nearer leaf and two bank clock buffers to their gates, made 4,935
+slack-rich repair buffers two sizes smaller (69,306 um2) and 1,558 one size
+smaller (12,757 um2), and its setup repair ended at WNS -0.100 ns on 37
+endpoints on its own estimate, with 127 hold buffers. 6,804 cells were new,
+resized or moved and 10,619 nets were rerouted.
+
+Its detailed route began at 45,943 violations and fell to 144 at the
+seventh iteration (37 Metal2 spacing, 84 Metal2 shorts, 18 on Metal3 and 5
+Metal4 spacing). The eighth and ninth iterations ended at 144 again, and
+they ran ever longer (5, 7 and 11 minutes), the ninth on one thread for its
+whole time, which points to one region that the router cannot resolve.
+The round's detailed route reports its markers only when it ends, so where
+they lie is not known yet. r30, on the older grid and without the repair
+of 5ffd122, finished two rounds. The strap end stacks of af5a79e
+put Metal3 to Metal5 landings on the last ten rail gaps of each Metal2
+strap, at the core's edge and at each bank's halo, where a bank's signal
+pins also come out. That is the first place to look, not a finding.
+
+Not done
+--------
+
+When this record was written the round's detailed route was in its tenth
+iteration. The second ECO round, the final stage, the sign-off command with
+its extraction, IR drop and current maps, the hand-off views and the own
+checks (clock tree, utilization, current density, the stricter antenna
+deck, scan shift, the four-state reset check and MBIST on the final
+netlist) have not run on r32. The next step is the round's markers: a copy
+of the round that stops its detailed route after the seventh iteration
+writes ``eco_drc.rpt`` with their places.

@@ -19,14 +19,17 @@ band between the exchange's exponent floor and the dependence tolerance no
 longer ends a feasible solve as infeasible ([numerical specification,
 Degenerate vertices](doc/algorithm.rst)). The bench, the unit benches, the
 model's cases and a search of 601 degenerate vertices pass on it, and a
-clean clone of ff353d7 passes CI with an empty HOME (1,821 s). No layout of this RTL
-has reached sign-off yet. Run r30 lays it out from an empty build folder
-with buf_8 leaves in the clock tree (1487470), and run r31 lays it out on
-the grid of af5a79e, whose bank taps, half-pitch TopMetal2 straps and strap
-end stacks read 0.86 of the current-density limit at worst when probed on
-r29's layout ([r30 and r31](runs/r30_r31_present_rtl.rst)). The last layout
-signed off by the command is r29, of the RTL of 5e9b21f, which ended SIGNOFF
-OPEN with only the rtl and routing rows open
+clean clone of b31c223 passes CI with an empty HOME (3,622 s, beside a
+layout run on 14 threads). No layout of this RTL has reached sign-off. Runs
+r30 and r31 were lost with their machine before their ECO rounds ended
+([r30 and r31](runs/r30_r31_present_rtl.rst)). Run r32 lays the RTL out
+again from an empty build folder on the grid of af5a79e (bank taps,
+half-pitch TopMetal2 straps, strap end stacks), whose shapes pass the kit's
+back-end rules: it routed with no violation, and its first ECO round's
+detailed route stayed at 144 violations for three iterations and had not
+ended when this was written ([r32](runs/r32_present_rtl.rst)). The last
+layout signed off by the command is r29, of the RTL of 5e9b21f, which ended
+SIGNOFF OPEN with only the rtl and routing rows open
 ([r29](runs/r29_sixth_eco_round.rst)); its figures below describe that
 layout, not the present RTL.
 
@@ -44,14 +47,14 @@ layout, not the present RTL.
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 2.054 times the limit read per square micron of cut on a bank's east-end VDD pin (37 arrays over), Via2 and Via3 1.117 on one VSS rail stack; every metal layer passes (Metal1 0.69). The grid of af5a79e reads 0.86 at worst on r29's layout (probe, not a run) | r29 |
 | MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r26 (RTL of 5e9b21f) |
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,346 or 1,347 flops); four-state reset check passes | r26 (RTL of 5e9b21f) |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.82%, fails (r23 51.65%); on the present RTL with buf_8 clock leaves, 50.83% after r30's first ECO round (52.98% at global route) | r29; r30 first ECO round |
-| global route | no overflow | 0 (Metal2 56.99%, Metal3 55.34%) | r30 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.82%, fails (r23 51.65%); on the present RTL with buf_8 clock leaves, 50.83% after r30's first ECO round (52.98% at global route), 52.85% at r32's global route | r29; r30 first ECO round; r32 |
+| global route | no overflow | 0 (Metal2 56.94%, Metal3 55.15%) | r32 |
 | DRC | kit deck clean | passes every rule (Metal5 54.58% with the small tiles, Metal2 35.05%, Activ 39.71%) | r29 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,858 registers | r26 |
 | LVS | clean | passes (26 of 26) | r29 |
 | coverage | 90% of lines and branches | 98.1% and 96.9% | CI rehearsal of ff353d7 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (the check's draw for the RTL of 0440257); the two new survivors are proved unreachable by `scripts/mutant_proofs.sh` | CI rehearsal of ff353d7 |
-| bench time | 40 s for all runs together | 32.3 s (the command's rtl_simulation_s in the CI rehearsal of ff353d7, beside two layout runs; 36.9 s in that of 78e809e); `scripts/run_bench.sh` 42.3 s beside a layout run | bench, 0440257 |
+| bench time | 40 s for all runs together | 32.3 s (the command's rtl_simulation_s in the CI rehearsal of ff353d7, beside two layout runs; 36.9 s in that of 78e809e); 72 s by the same measure in the CI rehearsal of b31c223, beside a layout run on 14 threads and a DRC run; `scripts/run_bench.sh` 42.3 s beside a layout run | bench, 0440257 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -144,16 +147,21 @@ Results go to `build/`, which is not part of the repository.
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
 - No layout of the present RTL (0440257) has been signed off. r30 and r31
-  were running when this was written ([record](runs/r30_r31_present_rtl.rst));
-  the figures of the targets table that come from r29 and r26 belong to the
-  RTL of 5e9b21f.
+  were lost with their machine ([record](runs/r30_r31_present_rtl.rst)),
+  and r32's first ECO round did not converge in detailed routing: 144
+  violations (Metal2 shorts and spacing most of them) through its seventh to
+  ninth iterations, the ninth on one thread for 11 minutes
+  ([record](runs/r32_present_rtl.rst)). Where the markers lie is not known
+  yet. The figures of the targets table that come from r29 and r26 belong
+  to the RTL of 5e9b21f.
 - Utilization is 52.82% against 52% on r29 (r26 52.81%, r23 51.65%). The
   present RTL adds about 14,200 um2 at synthesis (readmission registers and
   the select beside the ratio test), and from 1487470 the clock tree's
   leaves are buf_8, where r29 had 2,252 buf_16 leaves (101,000 um2). r30
-  reads 52.98% at global route and 50.83% after its first ECO round, which
-  made 6,693 slack-rich repair buffers smaller (83,027 um2); its final
-  database has not been measured yet.
+  read 52.98% at global route and 50.83% after its first ECO round, which
+  made 6,693 slack-rich repair buffers smaller (83,027 um2); r32 reads
+  52.85% at global route. No final database of the present RTL has been
+  measured.
 - Current density on r29: Via4 carries up to 2.054 times 70% of the LEF
   limit read per square micron of cut under the bank taps over a bank's end
   pins (37 arrays over), and Via2 and Via3 up to 1.117 on six five-cut rail
@@ -161,10 +169,11 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   bank's supply terminal in one node, so a bank carries grid current end to
   end. The grid of af5a79e thins the bank taps, adds TopMetal2 straps at half
   pitch and adds stacks near the strap ends; probed on r29's layout it reads
-  0.86 at worst, but no run has routed it and no DRC has run on its shapes
-  yet (r31 is its first run). `make grid-eco-em` puts the same shapes on a
-  database routed on the older grid, where on r29 one stack found no room
-  and read 1.007.
+  0.86 at worst. In r32 its shapes pass the kit's back-end rules (grid stage,
+  before placement), but no IR analysis or current map of a layout routed
+  on it exists yet. `make grid-eco-em` puts the same shapes on a database
+  routed on the older grid, where on r29 one stack found no room and read
+  1.007.
 - The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
   as different from the RTL, with the rest of the engine unmatched, and on
   r26 it lists `u_mbist/macro_third` among the 1,213 too. The netlist's
