@@ -85,8 +85,10 @@ proc reroute_new {block before extra} {
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    # The markers are also written every fifth iteration (eco_drc.rpt-N.rpt),
+    # so that a route that stops converging shows where.
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+        -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
     # Diodes go in one round at a time, each followed by detailed routing,
     # since repair_antennas takes one iteration on detailed routes (GRT-0121).
     # After r16's single round of three iterations one net was left at a
