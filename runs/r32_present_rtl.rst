@@ -105,6 +105,7 @@ iteration. The second ECO round, the final stage, the sign-off command with
 its extraction, IR drop and current maps, the hand-off views and the own
 checks (clock tree, utilization, current density, the stricter antenna
 deck, scan shift, the four-state reset check and MBIST on the final
-netlist) have not run on r32. The next step is the round's markers: a copy
-of the round that stops its detailed route after the seventh iteration
-writes ``eco_drc.rpt`` with their places.
+netlist) have not run on r32. The next step is the round's markers. From
+2320ec8 the ECO's detailed route writes them every fifth iteration
+(``reports/eco_drc.rpt-5.rpt``, ``-10`` and on), so a rerun of the round on
+r32's routed database shows where they lie by its tenth iteration.
