@@ -12,8 +12,9 @@ leaves the nets into kept cells out of repair_design. It is
 ``make signoff NUM_CORES=14`` in a clone of b31c223 with an empty build
 folder, the first layout of this RTL since r30 and r31 were lost. It routed
 without violation and went into its first ECO round, whose detailed route
-had not converged when this record was written (below). The sign-off
-command, the hand-off views and the own checks have not run on it. Excerpts
+ended without violation after 1 h 34 min; the round was in its antenna
+repair when this record was written. The sign-off command, the hand-off
+views and the own checks have not run on it. Excerpts
 are in ``r32/``. ``r32/layout.png`` is the GDS that the first ECO round's
 final stage built from the routed database (seal ring and fill included).
 
@@ -57,8 +58,8 @@ Figures
      - 52.85% (1,835,316 um2 logic, 17,277 um2 antenna cells)
      - 52.98%
    * - detailed route
-     - no violation after the seventh iteration and two antenna rounds (23
-       and 1 nets); 8,303,011 um of wire, 942,132 vias
+     - no violation at the end of its iterations and after two antenna
+       rounds (23 and 1 nets); 8,303,011 um of wire, 942,132 vias
        (``r32/detailed_route.txt``)
      - no violation; 8,308,064 um, 941,128 vias
    * - stage times (hh:mm)
@@ -87,25 +88,28 @@ resized or moved and 10,619 nets were rerouted.
 
 Its detailed route began at 45,943 violations and fell to 144 at the
 seventh iteration (37 Metal2 spacing, 84 Metal2 shorts, 18 on Metal3 and 5
-Metal4 spacing). The eighth and ninth iterations ended at 144 again, and
-they ran ever longer (5, 7 and 11 minutes), the ninth on one thread for its
-whole time, which points to one region that the router cannot resolve.
-The round's detailed route reports its markers only when it ends, so where
-they lie is not known yet. r30, on the older grid and without the repair
-of 5ffd122, finished two rounds. The strap end stacks of af5a79e
-put Metal3 to Metal5 landings on the last ten rail gaps of each Metal2
-strap, at the core's edge and at each bank's halo, where a bank's signal
-pins also come out. That is the first place to look, not a finding.
+Metal4 spacing). The eighth and ninth iterations ended at 144 again; the
+seventh to ninth ran 5, 7 and 11 minutes, the ninth on one thread. Then the count
+fell to 69, 36, 27 and 27, and the fourteenth iteration, the router's first
+on stubborn tiles, ended at 0 after 12 minutes: 1 h 34 min in all. The
+check after it found 122 nets over the antenna ratio, and the round's
+first diode round began.
+
+Where the plateau lay is not known, since the round's route reports its
+markers only when it ends. The first route's report after its fifth
+iteration (``reports/route_drc.rpt-5.rpt``) places all of its 172 markers
+in 250 x 100 um at the die's centre, x 1,250 to 1,500 um and y 1,350 to
+1,450 um, among the clock roots (``clknet_0_pad_clk_regs`` and the root
+buffer's input net are among their sources).
 
 Not done
 --------
 
-When this record was written the round's detailed route was in its tenth
-iteration. The second ECO round, the final stage, the sign-off command with
-its extraction, IR drop and current maps, the hand-off views and the own
-checks (clock tree, utilization, current density, the stricter antenna
-deck, scan shift, the four-state reset check and MBIST on the final
-netlist) have not run on r32. The next step is the round's markers. From
-2320ec8 the ECO's detailed route writes them every fifth iteration
-(``reports/eco_drc.rpt-5.rpt``, ``-10`` and on), so a rerun of the round on
-r32's routed database shows where they lie by its tenth iteration.
+When this record was written the round was in its first diode round. The
+second ECO round, the final stage, the sign-off command with its
+extraction, IR drop and current maps, the hand-off views and the own checks
+(clock tree, utilization, current density, the stricter antenna deck, scan
+shift, the four-state reset check and MBIST on the final netlist) have not
+run on r32. From 2320ec8 the ECO's detailed route writes its
+markers every fifth iteration (``reports/eco_drc.rpt-5.rpt``, ``-10`` and
+on), so that a rerun shows where such a plateau lies.

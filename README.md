@@ -25,9 +25,9 @@ r30 and r31 were lost with their machine before their ECO rounds ended
 ([r30 and r31](runs/r30_r31_present_rtl.rst)). Run r32 lays the RTL out
 again from an empty build folder on the grid of af5a79e (bank taps,
 half-pitch TopMetal2 straps, strap end stacks), whose shapes pass the kit's
-back-end rules: it routed with no violation, and its first ECO round's
-detailed route stayed at 144 violations for three iterations and had not
-ended when this was written ([r32](runs/r32_present_rtl.rst)). The last
+back-end rules: it routed with no violation in 1 h 33 min, and its first
+ECO round routed with no violation after 1 h 34 min and was in its antenna
+repair when this was written ([r32](runs/r32_present_rtl.rst)). The last
 layout signed off by the command is r29, of the RTL of 5e9b21f, which ended
 SIGNOFF OPEN with only the rtl and routing rows open
 ([r29](runs/r29_sixth_eco_round.rst)); its figures below describe that
@@ -147,13 +147,12 @@ Results go to `build/`, which is not part of the repository.
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
 - No layout of the present RTL (0440257) has been signed off. r30 and r31
-  were lost with their machine ([record](runs/r30_r31_present_rtl.rst)),
-  and r32's first ECO round did not converge in detailed routing: 144
-  violations (Metal2 shorts and spacing most of them) through its seventh to
-  ninth iterations, the ninth on one thread for 11 minutes
-  ([record](runs/r32_present_rtl.rst)). Where the markers lie is not known
-  yet. The figures of the targets table that come from r29 and r26 belong
-  to the RTL of 5e9b21f.
+  were lost with their machine ([record](runs/r30_r31_present_rtl.rst)).
+  r32 is in its first ECO round, whose detailed route took 1 h 34 min (144
+  violations through its seventh to ninth iterations before they cleared),
+  and detailed routing of r32 took 1 h 33 min against r30's 56 min
+  ([record](runs/r32_present_rtl.rst)). The figures of the
+  targets table that come from r29 and r26 belong to the RTL of 5e9b21f.
 - Utilization is 52.82% against 52% on r29 (r26 52.81%, r23 51.65%). The
   present RTL adds about 14,200 um2 at synthesis (readmission registers and
   the select beside the ratio test), and from 1487470 the clock tree's
