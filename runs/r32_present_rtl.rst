@@ -12,8 +12,10 @@ leaves the nets into kept cells out of repair_design. It is
 ``make signoff NUM_CORES=14`` in a clone of b31c223 with an empty build
 folder, the first layout of this RTL since r30 and r31 were lost. It routed
 without violation and went into its first ECO round, whose detailed route
-ended without violation after 1 h 34 min; the round was in its antenna
-repair when this record was written. The sign-off command, the hand-off
+ended without violation after 1 h 34 min. The round ended after two diode
+rounds (122 nets, then 1) with no violation and no antenna marker, 2 h 17
+min after its final stage began, and utilization reads 50.80% on its
+result. The second round was beginning when this record was written. The sign-off command, the hand-off
 views and the own checks have not run on it. Excerpts
 are in ``r32/``. ``r32/layout.png`` is the GDS that the first ECO round's
 final stage built from the routed database (seal ring and fill included).
@@ -92,8 +94,12 @@ Metal4 spacing). The eighth and ninth iterations ended at 144 again; the
 seventh to ninth ran 5, 7 and 11 minutes, the ninth on one thread. Then the count
 fell to 69, 36, 27 and 27, and the fourteenth iteration, the router's first
 on stubborn tiles, ended at 0 after 12 minutes: 1 h 34 min in all. The
-check after it found 122 nets over the antenna ratio, and the round's
-first diode round began.
+check after it found 122 nets over the antenna ratio; the first diode
+round left one, the second none, and both reroutes ended with no violation.
+``scripts/utilization_check.py`` reads 50.80% on the round's result
+(``9_route_eco_1.odb``, ``r32/utilization_eco1.txt``: 1,762,508 um2 of
+logic and 18,137 um2 of antenna cells in 3,505,446 um2 of free core),
+against r30's 50.83% after its first round.
 
 Where the plateau lay is not known, since the round's route reports its
 markers only when it ends. The first route's report after its fifth
@@ -105,8 +111,8 @@ buffer's input net are among their sources).
 Not done
 --------
 
-When this record was written the round was in its first diode round. The
-second ECO round, the final stage, the sign-off command with its
+When this record was written the second ECO round was beginning. The
+second to fourth ECO rounds, the final stage, the sign-off command with its
 extraction, IR drop and current maps, the hand-off views and the own checks
 (clock tree, utilization, current density, the stricter antenna deck, scan
 shift, the four-state reset check and MBIST on the final netlist) have not

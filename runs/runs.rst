@@ -281,7 +281,7 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 52.97% of the free core at global route
    * - :doc:`r32_present_rtl`
      - 0440257 (RTL), flow of b31c223 (grid of af5a79e)
-     - routed with no violation; first ECO round routed with no violation after 1 h 34 min (144 violations through its seventh to ninth iterations), in its antenna repair
+     - first ECO round, routed with no violation (its detailed route 1 h 34 min, 144 violations through its seventh to ninth iterations); utilization 50.80% on its result
      - -0.74 (global route); -0.31 at the first round's start (sign-off extraction)
      - -99.64 (global route)
      - -0.07 (global route)

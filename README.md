@@ -26,8 +26,9 @@ r30 and r31 were lost with their machine before their ECO rounds ended
 again from an empty build folder on the grid of af5a79e (bank taps,
 half-pitch TopMetal2 straps, strap end stacks), whose shapes pass the kit's
 back-end rules: it routed with no violation in 1 h 33 min, and its first
-ECO round routed with no violation after 1 h 34 min and was in its antenna
-repair when this was written ([r32](runs/r32_present_rtl.rst)). The last
+ECO round ended with no violation and 50.80% utilization after 2 h 17 min
+([r32](runs/r32_present_rtl.rst)); its later rounds and the sign-off had
+not run when this was written. The last
 layout signed off by the command is r29, of the RTL of 5e9b21f, which ended
 SIGNOFF OPEN with only the rtl and routing rows open
 ([r29](runs/r29_sixth_eco_round.rst)); its figures below describe that
@@ -47,7 +48,7 @@ layout, not the present RTL.
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 2.054 times the limit read per square micron of cut on a bank's east-end VDD pin (37 arrays over), Via2 and Via3 1.117 on one VSS rail stack; every metal layer passes (Metal1 0.69). The grid of af5a79e reads 0.86 at worst on r29's layout (probe, not a run) | r29 |
 | MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r26 (RTL of 5e9b21f) |
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,346 or 1,347 flops); four-state reset check passes | r26 (RTL of 5e9b21f) |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.82%, fails (r23 51.65%); on the present RTL with buf_8 clock leaves, 50.83% after r30's first ECO round (52.98% at global route), 52.85% at r32's global route | r29; r30 first ECO round; r32 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.82%, fails (r23 51.65%); on the present RTL with buf_8 clock leaves, 50.83% after r30's first ECO round (52.98% at global route), 52.85% at r32's global route and 50.80% after its first ECO round (grid of af5a79e) | r29; r30 first ECO round; r32 first ECO round |
 | global route | no overflow | 0 (Metal2 56.94%, Metal3 55.15%) | r32 |
 | DRC | kit deck clean | passes every rule (Metal5 54.58% with the small tiles, Metal2 35.05%, Activ 39.71%) | r29 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,858 registers | r26 |
@@ -148,8 +149,9 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
 
 - No layout of the present RTL (0440257) has been signed off. r30 and r31
   were lost with their machine ([record](runs/r30_r31_present_rtl.rst)).
-  r32 is in its first ECO round, whose detailed route took 1 h 34 min (144
-  violations through its seventh to ninth iterations before they cleared),
+  r32 has finished its first ECO round, whose detailed route took 1 h 34
+  min (144 violations through its seventh to ninth iterations before they
+  cleared),
   and detailed routing of r32 took 1 h 33 min against r30's 56 min
   ([record](runs/r32_present_rtl.rst)). The figures of the
   targets table that come from r29 and r26 belong to the RTL of 5e9b21f.
@@ -159,8 +161,8 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   leaves are buf_8, where r29 had 2,252 buf_16 leaves (101,000 um2). r30
   read 52.98% at global route and 50.83% after its first ECO round, which
   made 6,693 slack-rich repair buffers smaller (83,027 um2); r32 reads
-  52.85% at global route. No final database of the present RTL has been
-  measured.
+  52.85% at global route and 50.80% after its first ECO round. No final
+  database of the present RTL has been measured.
 - Current density on r29: Via4 carries up to 2.054 times 70% of the LEF
   limit read per square micron of cut under the bank taps over a bank's end
   pins (37 arrays over), and Via2 and Via3 up to 1.117 on six five-cut rail
