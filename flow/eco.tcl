@@ -633,7 +633,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(ECO
         if {[get_property $pin direction] ne "output"} continue
         set cell [get_property [$pin instance] ref_name]
         if {[regexp {^sg13g2_(buf|inv|dlygate|sdfrbp|dfrbp|slgcp|IOPad)} $cell]} continue
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        # A top-level port on the path has no cell behind it.
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
         set slew [get_property $pin slew_max]
         if {$slew <= $::env(ECO_PATH_SLEW)} continue
         set net [get_nets -quiet -of_objects $pin]
