@@ -458,6 +458,73 @@ foreach inst [$block getInsts] {
     puts [format "%s from %s to %s, %.0f um from its buffer" [$inst getName] [$net getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
 
+# LEAF BUFFERS ACROSS A MACRO FROM THEIR REGISTERS
+# After r32's second round clkbuf_leaf_809 and clkbuf_leaf_816 stood below
+# u_vec at y 1,898 um, while every register on their nets (u_addr_gen's
+# port_din) lay above it at y 2,136 to 2,174 um; those clock pins saw 155 to
+# 175 ps of slew at typical against 150 ps, and no nearer leaf had room. A
+# leaf buffer with a register clock pin over ECO_CLOCK_PIN_SLEW ns at the
+# slow corner, whose every sink (diodes and the tree's dummy loads aside)
+# lies more than ECO_LEAF_SINK_DISTANCE um from it, moves to the middle of
+# its sinks' box with the dummy loads on its net, so that the upper level's
+# buffer drives the long wire and the leaf's own wire stays short.
+# Legalization then places them.
+set leaf_moves 0
+set slow_leaves [dict create]
+foreach clock [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $clock slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_PIN_SLEW)} continue
+    set pin [sta::sta_to_db_pin $clock]
+    if {$pin eq "NULL"} continue
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![string match clknet_leaf_* [$net getName]]} continue
+    dict set slow_leaves [$net getName] $net
+}
+set reach [expr {$::env(ECO_LEAF_SINK_DISTANCE) * $dbu}]
+dict for {name net} $slow_leaves {
+    set buffer [[$net getFirstOutput] getInst]
+    lassign [$buffer getLocation] bx by
+    set xs {}
+    set ys {}
+    set dummies {}
+    set near 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} {
+            lappend dummies $inst
+            continue
+        }
+        if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $bx) + abs($y - $by) <= $reach} {
+            set near 1
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$near || ![llength $xs]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    foreach inst [list $buffer {*}$dummies] {
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus PLACED
+    }
+    set input [[$buffer findITerm A] getNet]
+    dict set clock_nets [$input getName] $input
+    dict set clock_nets $name $net
+    set index [lsearch -exact -index 0 $leaves $net]
+    lset leaves $index 2 $cx
+    lset leaves $index 3 $cy
+    puts [format "%s from (%.1f, %.1f) to (%.1f, %.1f) um with %d dummy loads, %d sinks" [$buffer getName] \
+        [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] \
+        [llength $dummies] [llength $xs]]
+    incr leaf_moves
+}
+puts "leaf buffers moved to their registers: $leaf_moves"
+
 # CLOCK PINS FAR FROM THEIR LEAF BUFFER
 # Placement put u_addr_gen/port_din[112], [114] and [116] above u_vec while
 # their leaf buffer stood below it, 215 um away with 0.22 pF of wire, and
