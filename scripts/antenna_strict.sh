@@ -57,7 +57,9 @@ open(deck, "w").write(text)
 PY
 
 klayout -b -r "$deck" -rd input="$gds" -rd report="$report" -rd log="$log" -rd threads="$threads" \
-    -rd run_mode=deep > "$out/klayout.out" 2>&1 || { tail -5 "$out/klayout.out"; fail "klayout stopped (exit $?)"; }
+    -rd run_mode=deep > "$out/klayout.out" 2>&1
+status=$?
+[ $status -eq 0 ] || { tail -5 "$out/klayout.out"; fail "klayout stopped (exit $status)"; }
 [ -s "$report" ] || fail "klayout wrote no report"
 python3 - "$report" <<'PY'
 import re, sys, collections
