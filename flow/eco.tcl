@@ -217,6 +217,52 @@ proc clock_room {pin} {
     return $room
 }
 
+# Bank clock delays of earlier rounds (the early-bank rule below) whose
+# bank's clock pins now arrive more than ECO_CLOCK_SKEW_TARGET ns after
+# clk's earliest clock pin are taken out, and the pins go back to the net in
+# front of the delay. After r32's third round u_amat0's pins, behind such a
+# delay, were clk's latest pins at 3.505 ns, 0.904 ns after the earliest.
+proc remove_late_bank_delays {block} {
+    set removed {}
+    if {![dict exists $::earliest clk]} {
+        return $removed
+    }
+    set bound [expr {[dict get $::earliest clk] + $::env(ECO_CLOCK_SKEW_TARGET)}]
+    foreach inst [$block getInsts] {
+        if {![string match eco_bank_clock_delay* [leaf_name [$inst getName]]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        set pins {}
+        set bank -1e30
+        foreach iterm [$output getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            lappend pins $iterm
+            set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            if {$arrival ne ""} {
+                set bank [expr {max($bank, $arrival)}]
+            }
+        }
+        if {![llength $pins] || $bank <= $bound} continue
+        puts [format "%s (bank clock %.3f ns, bound %.3f ns) taken out before %d pins" [$inst getName] $bank $bound [llength $pins]]
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        lappend removed $input
+    }
+    return $removed
+}
+set late_bank_delays 0
+foreach net [remove_late_bank_delays $block] {
+    dict set late_bank_delay_nets [$net getName] $net
+    incr late_bank_delays
+}
+puts "bank clock delays taken out: $late_bank_delays"
+
 # Delay cells of earlier rounds that now take their register past that
 # bound go down to the largest cell that keeps it.
 set delays_smaller 0
@@ -316,10 +362,17 @@ proc latest_arrival {pin} {
     $paths finish
     return $worst
 }
+# Pins that more than one clock reaches, behind the link clock mux, are left
+# out: after r32's first round the link transmitter's flops, which clk
+# reaches through that mux, stood at 4.06 ns as the latest register, 0.8 ns
+# after clk's latest register of its own, so the early-bank rule below gave
+# u_amat0 a delay that made it clk's latest pin (3.505 ns, skew 0.904 ns
+# after the third round).
 sta::worst_slack_cmd max
 set register_arrivals {}
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[llength [get_property $pin clocks]] != 1} continue
     lappend register_arrivals [latest_arrival $pin]
 }
 set register_arrivals [lsort -real $register_arrivals]
@@ -415,6 +468,10 @@ foreach net [$block getNets] {
     lappend leaves [list $net [llength [$net getITerms]] {*}[[$driver getInst] getLocation]]
 }
 set clock_nets {}
+# The nets in front of the bank clock delays taken out above are rerouted.
+if {[info exists late_bank_delay_nets]} {
+    set clock_nets [dict merge $clock_nets $late_bank_delay_nets]
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sg13g2_*df* [$master getName]]} continue
