@@ -141,9 +141,11 @@ First review
        buffers, 2b4663c): Via4 1.973. r26 (RTL of 5e9b21f): Via4 2.045 on
        37 arrays, and Via2 and Via3 1.117 on one VSS array; r29 Via4 2.054.
        The grid of af5a79e (fewer bank taps, half-pitch TopMetal2 straps,
-       strap end stacks) reads 0.860 when probed on r29's routed database;
-       in r32 its shapes pass the kit's back-end rules, and no current map
-       of a layout routed on it exists yet. Open.
+       strap end stacks) reads 0.860 when probed on r29's routed database.
+       r32, routed on it, passes on the command's current maps of its
+       final database (third ECO round): 0.738 at worst on a TopVia1 VSS
+       array, Via2 to Via4 0.730, Via1 0.463, every metal layer 0.510 or
+       less (second round 0.739). Passes.
    * - R8
      - Two lanes cannot hold the budgets. A J column pair takes 32 cycles and a
        drop rotation up to 64, so an iteration takes about 1,650 cycles.
@@ -265,8 +267,8 @@ These cases were found by reading the specification and the plan.
        and one write per factor bank each cycle is not built.
      - ``scripts/current_density_check.py`` on the sign-off current maps.
      - Open, listed in ``signoff/pending``. The script runs on the maps of the
-       unscaled workload (run r26: IR drop 0.46%, Via4 2.05 times the
-       script's limit).
+       unscaled workload (run r32: IR drop 0.38%, current density 0.738 of
+       the script's limit at worst).
 
 Plan budgets
 ------------

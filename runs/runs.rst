@@ -280,11 +280,11 @@ global router's total, taken as an estimate where the design was not routed.
      - not routed
      - core 2,100 um, 52.97% of the free core at global route
    * - :doc:`r32_present_rtl`
-     - 0440257 (RTL), flow of b31c223 (grid of af5a79e)
-     - first ECO round, routed with no violation (its detailed route 1 h 34 min, 144 violations through its seventh to ninth iterations); utilization 50.80% on its result
-     - -0.74 (global route); -0.31 at the first round's start (sign-off extraction)
-     - -99.64 (global route)
-     - -0.07 (global route)
+     - 0440257 (RTL), flow of b31c223 (grid of af5a79e), ECO rounds of 43e2f22 and 9371ba7
+     - third ECO round, sign-off (SIGNOFF OPEN, only the rtl and routing rows of signoff/pending); clock tree fails (clk insertion 3.505 ns, skew 0.904 ns); current density 0.738, utilization 50.86%, scan, reset, MBIST and antenna_strict pass
+     - 0.0643 (sign-off); -0.74 at global route
+     - 0 (sign-off); -99.64 at global route
+     - 0.080 (sign-off)
      - 0
-     - routed with no violation (1 h 33 min); no sign-off DRC; the grid stage's shapes pass the kit's back-end rules
-     - core 2,100 um, 52.85% of the free core at global route
+     - sign-off DRC passes (863 rules); LVS passes
+     - core 2,100 um, 50.86% of the free core

@@ -9,7 +9,7 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r29/layout.png" width="320" alt="routed and filled chip, run r29">
+<img src="runs/r32/layout.png" width="320" alt="routed, sealed and filled chip, run r32 after its third ECO round">
 
 The chip is **not signed off**. The present RTL (0440257) readmits a row
 that was marked in a run of zero steps when it blocks at the pass that would
@@ -20,41 +20,39 @@ longer ends a feasible solve as infeasible ([numerical specification,
 Degenerate vertices](doc/algorithm.rst)). The bench, the unit benches, the
 model's cases and a search of 601 degenerate vertices pass on it, and a
 clean clone of b31c223 passes CI with an empty HOME (3,622 s, beside a
-layout run on 14 threads). No layout of this RTL has reached sign-off. Runs
-r30 and r31 were lost with their machine before their ECO rounds ended
-([r30 and r31](runs/r30_r31_present_rtl.rst)). Run r32 lays the RTL out
-again from an empty build folder on the grid of af5a79e (bank taps,
-half-pitch TopMetal2 straps, strap end stacks), whose shapes pass the kit's
-back-end rules: it routed with no violation in 1 h 33 min, and its first
-ECO round ended with no violation and 50.80% utilization after 2 h 17 min
-([r32](runs/r32_present_rtl.rst)); its later rounds and the sign-off had
-not run when this was written. The last
-layout signed off by the command is r29, of the RTL of 5e9b21f, which ended
-SIGNOFF OPEN with only the rtl and routing rows open
-([r29](runs/r29_sixth_eco_round.rst)); its figures below describe that
-layout, not the present RTL.
+layout run on 14 threads). Run r32 lays this RTL out from an empty build
+folder on the grid of af5a79e and repairs it in three ECO rounds
+([r32](runs/r32_present_rtl.rst)). On the third round's database the
+sign-off command reads SIGNOFF OPEN (only the rtl and routing rows held
+open in `signoff/pending` fail), and every figure below comes from that run
+unless its row names another. Of the project's own checks, current density
+(0.738 of the limit at worst), utilization (50.86%), scan shift, the reset
+check, MBIST on the final netlist and the stricter antenna deck
+pass, and the clock tree fails: clk's insertion is 3.505 ns against
+3.5 ns and its skew 0.904 ns against 0.7 ns, both at u_amat0's clock pins
+(open items below).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.0171 ns (u_sequencer/read_enable[2] into working[82]); shift mode 0.204 ns | r29 |
-| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.081 ns) | r29 |
-| recovery and removal | >= 0 | pass | r29 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.0643 ns (u_sequencer/dot_time[0] into op_tag[6]); shift mode 0.116 ns | r32 |
+| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.080 ns, fast corner, into read_data[1][16]) | r32 |
+| recovery and removal | >= 0 | pass | r32 |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 0440257 |
-| clock insertion from the pad | <= 3.5 ns | 3.188 ns | r29 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.522 ns; clock-pin slew passes | r29 |
-| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.46% at 1.0 x, 173.3 mW at typical | r29 |
-| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | Via4 2.054 times the limit read per square micron of cut on a bank's east-end VDD pin (37 arrays over), Via2 and Via3 1.117 on one VSS rail stack; every metal layer passes (Metal1 0.69). The grid of af5a79e reads 0.86 at worst on r29's layout (probe, not a run) | r29 |
-| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r26 (RTL of 5e9b21f) |
-| scan shift through every chain, final netlist | passes | passes (eight chains of 1,346 or 1,347 flops); four-state reset check passes | r26 (RTL of 5e9b21f) |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 52.82%, fails (r23 51.65%); on the present RTL with buf_8 clock leaves, 50.83% after r30's first ECO round (52.98% at global route), 52.85% at r32's global route and 50.80% after its first ECO round (grid of af5a79e) | r29; r30 first ECO round; r32 first ECO round |
+| clock insertion from the pad | <= 3.5 ns | 3.505 ns, fails, at u_amat0's A_CLK (3.332 ns after the second ECO round); rx_clk 2.808 ns | r32 |
+| clock skew, SRAM pins included | <= 0.7 ns | 0.904 ns, fails, from u_amat2's A_CLK (2.601 ns) to u_amat0's (0.732 ns after the second round); clock-pin slew passes (typical corner, 150 ps) | r32 |
+| static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.38% at 1.0 x on VDD (4.61 mV), 0.32% on VSS; 150.6 mW at typical | r32 |
+| current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | passes, worst 0.738 of the limit on a nine-cut TopVia1 VSS array; Via2 to Via4 0.730 on one five-cut VSS stack, Via1 0.463, every metal layer 0.510 or less | r32 |
+| MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r32 |
+| scan shift through every chain, final netlist | passes | passes (eight chains of 1,363 or 1,364 flops); four-state reset check passes | r32 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 50.86%, passes (52.85% at global route; the ECO rounds made 6,493 slack-rich repair buffers smaller) | r32 |
 | global route | no overflow | 0 (Metal2 56.94%, Metal3 55.15%) | r32 |
-| DRC | kit deck clean | passes every rule (Metal5 54.58% with the small tiles, Metal2 35.05%, Activ 39.71%) | r29 |
-| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,858 registers | r26 |
-| LVS | clean | passes (26 of 26) | r29 |
-| coverage | 90% of lines and branches | 98.1% and 96.9% | CI rehearsal of ff353d7 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (the check's draw for the RTL of 0440257); the two new survivors are proved unreachable by `scripts/mutant_proofs.sh` | CI rehearsal of ff353d7 |
+| DRC | kit deck clean | passes (863 rules, density included; 656 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, are not counted) | r32 |
+| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,995 registers | r32 |
+| LVS | clean | passes (26 of 26) | r32 |
+| coverage | 90% of lines and branches | 98.1% and 96.9% | r32 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (the check's draw for the RTL of 0440257); the two new survivors are proved unreachable by `scripts/mutant_proofs.sh` | r32 sign-off |
 | bench time | 40 s for all runs together | 32.3 s (the command's rtl_simulation_s in the CI rehearsal of ff353d7, beside two layout runs; 36.9 s in that of 78e809e); 72 s by the same measure in the CI rehearsal of b31c223, beside a layout run on 14 threads and a DRC run; `scripts/run_bench.sh` 42.3 s beside a layout run | bench, 0440257 |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
@@ -123,7 +121,7 @@ capacitance times 1.12 and 0.88.
 The timing models are written without the SDC's board driving cells, which
 `write_timing_model` would count into every arc. In them `tx_clk` is
 reached from `rx_clk` by one positive-unate arc, and a user of a model must
-create the generated clock `tx_clk` on that pin again. r26 wrote the views from its final database (present RTL). The SPEF holds
+create the generated clock `tx_clk` on that pin again. r32 wrote the views from its final database (third ECO round). The SPEF holds
 every net, but OpenSTA's SPEF reader does not resolve the one cell whose
 leaf name holds a slash (`clone_1_u_link_clock_mux/u_cell`, a clone of the
 link clock mux), escaped or not, so the timing models take that cell's
@@ -147,37 +145,22 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- No layout of the present RTL (0440257) has been signed off. r30 and r31
-  were lost with their machine ([record](runs/r30_r31_present_rtl.rst)).
-  r32 has finished its first ECO round, whose detailed route took 1 h 34
-  min (144 violations through its seventh to ninth iterations before they
-  cleared),
-  and detailed routing of r32 took 1 h 33 min against r30's 56 min
-  ([record](runs/r32_present_rtl.rst)). The figures of the
-  targets table that come from r29 and r26 belong to the RTL of 5e9b21f.
-- Utilization is 52.82% against 52% on r29 (r26 52.81%, r23 51.65%). The
-  present RTL adds about 14,200 um2 at synthesis (readmission registers and
-  the select beside the ratio test), and from 1487470 the clock tree's
-  leaves are buf_8, where r29 had 2,252 buf_16 leaves (101,000 um2). r30
-  read 52.98% at global route and 50.83% after its first ECO round, which
-  made 6,693 slack-rich repair buffers smaller (83,027 um2); r32 reads
-  52.85% at global route and 50.80% after its first ECO round. No final
-  database of the present RTL has been measured.
-- Current density on r29: Via4 carries up to 2.054 times 70% of the LEF
-  limit read per square micron of cut under the bank taps over a bank's end
-  pins (37 arrays over), and Via2 and Via3 up to 1.117 on six five-cut rail
-  stacks near the ends of Metal2 straps. The IR analysis joins all pins of a
-  bank's supply terminal in one node, so a bank carries grid current end to
-  end. The grid of af5a79e thins the bank taps, adds TopMetal2 straps at half
-  pitch and adds stacks near the strap ends; probed on r29's layout it reads
-  0.86 at worst. In r32 its shapes pass the kit's back-end rules (grid stage,
-  before placement), but no IR analysis or current map of a layout routed
-  on it exists yet. `make grid-eco-em` puts the same shapes on a database
-  routed on the older grid, where on r29 one stack found no room and read
-  1.007.
+- The clock tree of r32 misses its limits at one bank: clk reaches
+  u_amat0's clock pins at 3.505 ns (insertion limit 3.5 ns) against 2.601
+  ns at u_amat2's (skew 0.904 ns, limit 0.7 ns; the latest register is at
+  3.265 ns). The ECO's early-bank rule took the link transmitter's flops,
+  which clk reaches through the link clock mux, as the latest register
+  (4.06 ns), so the second round put a buf_8 delay in front of u_amat0's
+  pins; and u_amat0's clock gate hangs on `clknet_8_251__leaf_pad_clk_regs`,
+  which from the third round also drives leaves 809 and 816, moved about
+  250 um across u_vec to their registers so that their clock pins meet the
+  150 ps slew limit (3.332 ns and 0.732 ns after the second round). The ECO
+  of 2b8b1cf leaves pins that more than one clock reaches out of that rule
+  and takes out bank clock delays past the skew target; no round has run
+  with it ([record](runs/r32_present_rtl.rst)).
 - The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
   as different from the RTL, with the rest of the engine unmatched, and on
-  r26 it lists `u_mbist/macro_third` among the 1,213 too. The netlist's
+  r26 and r32 it lists `u_mbist/macro_third` among the 1,213 too. The netlist's
   logic for them matches the RTL's, so the row in `signoff/pending` is held
   as a fault of the command (`tool:`); equiv, gatesim and the MBIST
   simulation of the final netlist pass, and the last stands in.
