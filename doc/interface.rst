@@ -95,8 +95,9 @@ from the chip.
      - out
      - south
      - ``clk``, asynchronous to the board
-     - 1 from the first byte of a configuration frame to its end, while a
-       solve runs or a period frame waits, and while MBIST runs
+     - 1 from the first byte of a configuration frame to its end (unless
+       MBIST discards the frame), while a solve runs or a period frame waits,
+       and while MBIST runs
    * - ``status_error``
      - out
      - south
