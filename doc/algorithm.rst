@@ -118,15 +118,11 @@ The solver keeps the following between solves.
    * - s
      - 64 words
      - residuals b_cur - A x, +0 for rows in W
-   * - marked
-     - 64 bits
-     - rows dropped in zero steps, which the ratio test ranks after every
-       other candidate
-   * - readmitted
-     - 64 bits
-     - marked rows that have been added again in the same run of zero steps
 
-The cold state is q = 0, J(m, j) = L^-1(j, m), x = g_cur = +0, no marked or readmitted rows, with b_cur and
+With the configuration the solver also keeps ea(i), the largest exponent
+field among A(i, 0..15), for each row i.
+
+The cold state is q = 0, J(m, j) = L^-1(j, m), x = g_cur = +0, with b_cur and
 s set at the start of the next solve: b_cur(i) = s(i) = pos(b_new(i)). The
 state is cold after a configuration is accepted and after a solve that ends
 infeasible, with overflow, or aborted.
@@ -136,16 +132,16 @@ Solve
 
 A solve runs on the committed g_new and b_new. Each pass through the loop
 below is one iteration. A pass whose primal winner depends on the working
-set is followed by two more iterations, the exchange drop and the re-add (see
-Add).
+set is followed by two more iterations, the exchange drop and the re-add, and
+by two more for each further exchange of the same row (see Add).
 
 1. If ``iteration_limit`` iterations have been taken, stop with status
    iteration limit. This check is not made before an exchange drop or a
    re-add, so a solve whose last allowed pass finds a dependent row takes
-   ``iteration_limit`` + 2 iterations. Once the dependence is found, the
-   exchange runs to its end, because a stop before the re-add would leave
-   multipliers that belong to a working set containing the exchanged row,
-   which the next solve could not start from.
+   ``iteration_limit`` + 2 iterations, or two more for each further exchange.
+   Once the dependence is found, the exchange runs to its end, because a stop
+   before the re-add would leave multipliers that belong to a working set
+   containing the exchanged row, which the next solve could not start from.
 2. Directions:
 
    * dg(m) = sub(g_new(m), g_cur(m)) and db(i) = sub(b_new(i), b_cur(i)).
@@ -157,29 +153,27 @@ Add).
      acc = neg(add(d(k), y(k))); then for j = q-1 down to k+1,
      acc = fma(neg(R(k, j)), dl(j), acc); dl(k) = mul(acc, rinv(k)).
    * dx(m) = dot(J(m, :), y).
+   * edx is the largest exponent field among dx(0..15).
 
 3. Ratio test. For every row i not in W: ds(i) = sub(db(i), dot(A(i, :), dx)).
-   The row is a candidate when ds(i) < 0 and it is not marked, with num = pos(s(i)),
-   den = neg(ds(i)) and key i. Every position p < q with dl(p) < 0 is a
+   The row is a candidate when ds(i) < 0 and the exponent field of ds(i) is
+   at least ea(i) + edx - 143, with num = pos(s(i)), den = neg(ds(i)) and
+   key i. A negative ds(i) below that floor, less than 2^-16 of
+   max|A(i, :)| max|dx|, is taken as the residue of a zero (see Degenerate
+   vertices). Every position p < q with dl(p) < 0 is a
    candidate with num = pos(lambda(p)), den = neg(dl(p)) and key 64 + p.
    The winner has the smallest num/den, compared exactly by the
    cross-products num1*den2 and num2*den1 without rounding, and the lowest key
    among equals. A winner with num >= den loses to the end of the path, END.
-   The order of the comparisons is free. A row i not in W with ds(i) < 0
-   that is marked and not readmitted is a readmission candidate. When there
-   is one and the winner is END or has num other than zero, the readmission
-   candidate with the lowest row number wins instead, with num = pos(s(i)),
-   den = neg(ds(i)) and key i, and the row is readmitted.
-4. Step: tau = 1 for END, else tau = mul(num, recip(den)). A pass with
-   tau = +0 is a zero step. Any other pass, END included, clears every mark
-   and every readmission. Then
+   The order of the comparisons is free.
+4. Step: tau = 1 for END, else tau = mul(num, recip(den)). Then
    x(m) = fma(tau, dx(m), x(m)), lambda(p) = fma(tau, dl(p), lambda(p)),
    s(i) = fma(tau, ds(i), s(i)) for rows not in W.
 5. For END: g_cur = g_new, b_cur = b_new (copies), and stop with status
    converged. Otherwise g_cur(m) = fma(tau, dg(m), g_cur(m)) and
    b_cur(i) = fma(tau, db(i), b_cur(i)) for all 64 rows.
-6. A dual winner at position p is dropped, and in a zero step its row is
-   marked. A primal winner w gets s(w) = +0 and is added with lambda = +0.
+6. A dual winner at position p is dropped. A primal winner w gets s(w) = +0
+   and is added with lambda = +0.
 7. If any value written to the state in this iteration is infinite or NaN, stop
    with status overflow. Every write counts: x, lambda, s (also that of a
    winner before it is set to +0), g_cur, b_cur, J, R and rinv. The check
@@ -199,8 +193,9 @@ Adding row w with multiplier l:
 
 1. d(j) = dot(J(:, j), A(w, :)) for j = 0..15.
 2. The row depends on the working set when q = 16, or when
-   nz <= mul(nd, 2^-20), where nz = dot(d(q..15), d(q..15)) and
-   nd = dot(d, d), each accumulated with ascending index.
+   nz <= mul(nd, 2^-40), where nz = dot(d(q..15), d(q..15)) and
+   nd = dot(d, d), each accumulated with ascending index: the part of the
+   row outside the span of W is at most 2^-20 of its length.
 3. If it is independent: for k = 14 down to q, (c, s, r, skip) =
    givens(d(k), d(k+1)); d(k) = r, d(k+1) = +0, and unless skip, columns k and
    k+1 of J are rotated, as (u, v), for m = 0..15. Then column q of R is
@@ -215,14 +210,17 @@ Adding row w with multiplier l:
    num = pos(lambda(p)), den = z(p), compared as in the ratio test, lowest p
    among equals. With no candidate, stop with status infeasible. Otherwise
    t = mul(num, recip(den)), lambda(j) = fma(neg(t), z(j), lambda(j)) for j
-   other than p, and position p is dropped. When the pass that found the
-   dependence was a zero step, the dropped row is marked. The iteration ends
+   other than p, c = add(t, c), and position p is dropped. c is set to +0 by
+   every pass of Solve, so it is t after the first exchange of a row and the
+   sum of the t of each exchange after a further one. The iteration ends
    with step 7 of Solve for these writes.
-6. The iteration after that is the re-add. Row w is added with multiplier t
-   by steps 1 and 3, without the dependence test of step 2, and the
-   iteration ends with step 7 for its own writes. In exact arithmetic w is
-   independent of the working set that the exchange leaves, because the
-   dropped position had z(p) > 0.
+6. The iteration after that is the re-add: row w is added with
+   multiplier c by steps 1 to 4. In exact arithmetic w is independent of the
+   working set that the exchange leaves, because the dropped position had
+   z(p) > 0. When the test of step 2 still finds it dependent, the dropped
+   z(p) was a residue of a zero, and the next iteration is a further
+   exchange drop from the d of this test, which drops another position. The
+   iteration ends with step 7 for its own writes.
 
 Neither the exchange drop nor the re-add runs new directions, a ratio test or
 a step.
@@ -231,46 +229,33 @@ Degenerate vertices
 ~~~~~~~~~~~~~~~~~~~
 
 Several rows can pass through x with s = +0, and a multiplier in W can be +0.
-A row that depends on W then has ds = 0 in exact arithmetic, but rounding in
-dx leaves a residue of either sign, so the row can win with num = +0. Without
-marks, a zero step and its exchange can be undone by the next zero step, which
-returns to the working set of the pass before, and the solve cycles at the
-same point for ever.
+A row that depends on W, with a bound that moves with theirs (a twin, the
+same row with the same bound, is one), has ds = 0 in exact arithmetic, but
+rounding in dx leaves a residue of either sign. A residue taken as a block
+would win with num = +0, the row would be found dependent and exchanged with
+its twin, the twin's own residue would undo the exchange in the next pass,
+and the solve would cycle at the same point. The floor of Solve step 3 takes
+a negative ds(i) below 2^-16 of max|A(i, :)| max|dx| as such a residue. The
+residue of a zero in a word of dx comes from sums of 16 products, each
+rounded to 2^-24 of its size, so it lies well below 2^-16 of max|dx| while J
+keeps its columns near orthogonal. A row whose true ds lies below the floor
+is not stopped by it: in one pass it can move past its bound by no more than
+tau 2^-16 max|A(i, :)| max|dx|, and it blocks with num = +0 in a later pass
+where its ds lies above the floor.
 
-A run of zero steps is the sequence of passes between two passes with
-tau > 0 or END. Marks hide rounding residue within a run. In exact arithmetic
-a row dropped in a zero step has ds > 0 in the pass that follows, so there the
-mark hides only a residue; later in the same run the row can truly block.
-Marked rows therefore stay candidates of lowest rank: a marked row is
-readmitted only when the pass would otherwise step with tau > 0 or end, and
-then it joins W with s = +0 in a zero step, so that the step that ends the run
-does not cross its bound.
+Rows with ds above the floor and multipliers are candidates in every pass, so
+a step never passes a bound that the ratio test sees. A pass with tau = +0
+changes W and nothing else. The method holds no rule that bounds the number
+of such passes at one point other than the floor, and no proof that they end.
 
-Each row is readmitted at most once in a run. Every entry into W in a run is
-then either the first of its row, which is unmarked, or its readmission, so a
-run has at most 128 entries, at most 144 exits (16 rows can start in W), and
-at most 272 passes that add or drop a row, each followed by at most the two
-iterations of an exchange, before a pass with tau > 0 or END. Marks and
-readmissions are kept when a solve stops at the iteration limit, so the next
-solve goes on with them.
-
-A readmitted row that leaves W again in the same run is no candidate until
-the run ends. If it truly blocks after that, the step that ends the run
-crosses its bound, and once the run has ended the row blocks with num = +0.
-Neither the cases nor ``model/search_vertices.py`` (601 vertices of 3 or 4
-dimensions with up to 47 rows through them, each also with targets whose
-bounds move the vertex, 22,554 frames) has that outcome.
-
-A row whose twin (the same row with the same bound) is in W can block on the
-same kind of residue and is then found dependent. Its exact z is 1 at the
-twin and 0 elsewhere, but the backward solve leaves residues that can be
-positive. A residue at a position with lambda = +0 would win the exchange
-with t = +0, and the re-add would put a pivot of residue size into R. The
-exponent floor of Add step 5 keeps such residues out. Each z(k) sums up to 16 terms rounded to 2^-24, so the residue of an
-exact zero stays near 2^-20 of the largest term or below while R is well
-conditioned. The floor lies between 2^-20 and 2^-19 of the largest |z|, and
-a true z(p) that small can change lambda(p) by no more than 2^-19 of the
-largest change that the exchange makes.
+A dependent row whose exact z is 1 at its twin and 0 elsewhere gets z from a
+backward solve that leaves residues, which can be positive. The exponent
+floor of Add step 5 keeps out residues below 2^-20 of the largest |z|; a
+larger residue at a position with a small multiplier can still win the
+exchange. The dropped position then leaves w dependent on the working set,
+the re-add's test finds it so, and a further exchange drops the twin. The
+row takes c, the t of both exchanges, so H x + g + A_W' lambda is kept.
+Each further exchange leaves one position fewer, so one row has at most 16.
 
 Drop
 ~~~~

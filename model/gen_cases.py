@@ -600,6 +600,24 @@ def dependent_case():
     case.comment('b2 = 1: row 2 is exchanged with row 1 and re-added, x = (0.999756, 0.999527) on row 2')
     bounds[2] = 1.0
     case.period(linear, bounds)
+
+    case.comment('x0 <= 1 and x0 + 2^-11 x1 <= b1 as rows 0 and 1, at a limit of 8: row 1 lies '
+                 '2^-11 of its length outside the span of row 0 and is independent')
+    rows = np.zeros((ROWS, VARIABLES))
+    rows[0, 0] = 1.0
+    rows[1, :2] = [1.0, 2.0 ** -11]
+    case.configure(8, identity, matrix_words(rows))
+    bounds = np.full(ROWS, 10.0)
+    bounds[0] = 1.0
+    for first in (-1001.0, -101.0):
+        linear = np.zeros(VARIABLES)
+        linear[:2] = [first, -1.0]
+        bounds[1] = 10.0
+        case.comment(f'g(0..1) = ({first}, -1), b1 = 10: x = (1, 1) on row 0')
+        case.period(linear, bounds)
+        bounds[1] = 1.0
+        case.comment(f'g(0..1) = ({first}, -1), b1 = 1: the optimum has row 1 active alone')
+        case.period(linear, bounds)
     case.finish()
 
     x = reference64.from_bits(case.solves[1].x)
@@ -607,8 +625,17 @@ def dependent_case():
     case.require(any(step[1] == VARIABLES for step in steps_of(case, 'exchange')),
                  'no exchange at q = 16')
     statuses = [solve.status for solve in case.solves]
-    case.require(statuses == [CONVERGED] * 4 + [INFEASIBLE, CONVERGED, INFEASIBLE] + [CONVERGED] * 5,
+    case.require(statuses == [CONVERGED] * 4 + [INFEASIBLE, CONVERGED, INFEASIBLE] + [CONVERGED] * 9,
                  'the outcomes differ from two infeasible problems among converged ones')
+    # x1 = 1 - 2^-11 lambda, x0 = 1 - 2^-11 x1, lambda = (-g0 - 1 + 2^-11) / (1 + 2^-22)
+    for index, first in ((13, -1001.0), (15, -101.0)):
+        multiplier = (-first - 1.0 + 2.0 ** -11) / (1.0 + 2.0 ** -22)
+        x1 = 1.0 - 2.0 ** -11 * multiplier
+        optimum = (1.0 - 2.0 ** -11 * x1, x1)
+        x = reference64.from_bits(case.solves[index].x)
+        case.require(case.solves[index].active == 1 << 1
+                     and all(abs(x[k] - optimum[k]) <= 1e-3 * (1 + abs(optimum[k])) for k in range(2)),
+                     f'g0 = {first}: row 1 is not active alone at the optimum {optimum}')
     case.require(case.solves[6].steps[-1][0] == 'infeasible'
                  and not any(step[0] == 'exchange' for step in case.solves[6].steps),
                  'the problem without a row to exchange does not stop at its first dependence')
@@ -695,6 +722,35 @@ CROSSING_ROWS = [((0, 1, 2), 3), ((2, 0, -1), 1), ((0, 1, 0), 1), ((2, 0, 0), 2)
 CROSSING_TARGETS = [(-5.5, -1.5, 1), (1, -5.5, 0.5), (1, -1, 0.5), (1, -1, -3)]
 CROSSING_OPTIMA = [(1, 1, 1), (-1, 1, -0.5), (-1, 1, -0.5), (-1, 1, 1)]
 
+# Held targets at vertices with twin rows, each as (iteration limit, rows of L^-1
+# that differ from the identity, {row: ((coefficients of x0, x1, x2), bound)},
+# [(g(0..2), {row: bound that differs}, optimum or None)]). Every target is sent
+# until it converges; each must converge within HELD_FRAMES at its optimum with
+# no row violated. In the first, a row that joined W in a zero step and left it
+# again in an exchange was crossed by the step after. In the second, a multiplier
+# residue of an exchange ended each run of zero steps and the solve cycled. In the
+# third, the exchange took a residue of z and the re-add put twin rows into W.
+HELD_FRAMES = 12
+HELD_VERTICES = [
+    (3, {},
+     {10: ((0, 1, 0), 1), 18: ((0, 1, 1), 2), 23: ((-1, 1, 1), 1), 32: ((1, -1, 1), 1),
+      33: ((1, -1, 1), 1), 50: ((1, 1, -1), 1), 53: ((0, 1, 0), 1), 54: ((0, 1, 0), 1)},
+     [((-6, -5, 1.5), {}, (1, 1, 1)),
+      ((2.5, 2.5, -4), {10: 1.0625, 33: 0.75}, None),
+      ((-6, -7, -6), {10: 1.0625, 33: 0.75}, None),
+      ((-1, -1, -3), {}, (1, 1, 1))]),
+    (4, {1: (-0.25, 1, 0), 2: (-0.25, -0.5, 1)},
+     {30: ((1, 1, -1), 1), 37: ((-1, 1, 1), 1), 39: ((0, 1, 0), 1), 42: ((0, 1, 0), 1),
+      57: ((1, 0, 1), 2)},
+     [((2, -7.5, -4.5), {}, None),
+      ((-7.5, -4, -4.5), {57: 1.875}, (0.9375, 1, 0.9375))]),
+    (4, {},
+     {19: ((-3, 2, 3), 2), 38: ((1, -2, 2), 1), 43: ((0, 0, 1), 0.875), 44: ((2, -3, 2), 1),
+      46: ((2, -3, 2), 1), 61: ((-1, 3, 0), 2)},
+     [((-2.5, -4, -3), {}, None),
+      ((2.5, 1.5, -5.5), {19: 1.75, 43: 1}, (-0.9720812, -0.8248731, 0.1611675))]),
+]
+
 
 def degenerate_case():
     case = Case('degenerate', 'a vertex where rows meet that depend on each other, each target '
@@ -745,8 +801,38 @@ def degenerate_case():
                 break
         case.require(case.solves[-1].status == CONVERGED and np.allclose(x[:3], optimum, atol=1e-6),
                      f'vertex 3: g(0..2) = {target} does not converge at {optimum}')
-    case.require(any(step[0] == 'readmit' for solve in case.solves for step in solve.steps),
-                 'vertex 3 readmits no marked row')
+
+    for number, (limit, factor_rows, places, targets) in enumerate(HELD_VERTICES, start=4):
+        rows = np.zeros((ROWS, VARIABLES))
+        bounds = np.full(ROWS, 10.0)
+        for row, (coefficients, bound) in places.items():
+            rows[row, :3] = coefficients
+            bounds[row] = bound
+        inverse_factor = np.eye(VARIABLES)
+        for row, values in factor_rows.items():
+            inverse_factor[row, :3] = values
+        case.comment(f'vertex {number}: rows {sorted(places)} at an iteration limit of {limit}')
+        case.configure(limit, matrix_words(inverse_factor), matrix_words(rows))
+        for target, changed, optimum in targets:
+            linear = np.zeros(VARIABLES)
+            linear[:3] = target
+            target_bounds = bounds.copy()
+            for row, bound in changed.items():
+                target_bounds[row] = bound
+            case.comment(f'g(0..2) = {target}, bounds {changed or "as configured"}, sent until converged')
+            for _ in range(HELD_FRAMES):
+                case.period(linear, target_bounds)
+                case.wait_idle()
+                if case.solves[-1].status != ITERATION_LIMIT:
+                    break
+            x = reference64.from_bits(case.solves[-1].x)
+            case.require(case.solves[-1].status == CONVERGED,
+                         f'vertex {number}: g(0..2) = {target} does not converge in {HELD_FRAMES} frames')
+            case.require(float(np.max(rows @ x - target_bounds)) <= 1e-6,
+                         f'vertex {number}: g(0..2) = {target} leaves a row violated')
+            if optimum is not None:
+                case.require(np.allclose(x[:3], optimum, atol=1e-5),
+                             f'vertex {number}: g(0..2) = {target} does not converge at {optimum}')
     case.finish()
     return case
 

@@ -8,7 +8,8 @@ from .packets import (ABORTED, CONFIGURATION, CONFIGURATION_INVALID, CONVERGED,
 
 ZERO = fp32.POS_ZERO
 ONE = fp32.ONE
-DEPENDENCE_SCALE = 0x35800000  # 2^-20
+DEPENDENCE_SCALE = 0x2B800000  # 2^-40
+RESIDUE_SPAN = 16  # ds below 2^-16 of max|A(i,:)| max|dx| is rounding residue
 Z_EXPONENT_SPAN = 20  # exchange candidates lie within 2^20 of the largest |z|
 ITERATION_COUNT_LIMIT = 255  # the result field saturates
 
@@ -45,6 +46,10 @@ class Configuration:
     iteration_limit: int = 1
     inverse_factor: list = field(default_factory=lambda: [[ZERO] * VARIABLES for _ in range(VARIABLES)])
     constraints: list = field(default_factory=lambda: [[ZERO] * VARIABLES for _ in range(ROWS)])
+
+    def __post_init__(self):
+        # the largest exponent field of each row of A, for the residue floor of the ratio test
+        self.row_exponent = [max(fp32.exponent_of(a) for a in row) for row in self.constraints]
 
 
 def active_mask(rows):
@@ -177,8 +182,6 @@ class Chip:
         self.J = [[inverse_factor[j][m] for j in range(VARIABLES)] for m in range(VARIABLES)]
         self.R = [[ZERO] * VARIABLES for _ in range(VARIABLES)]
         self.rinv = [ZERO] * VARIABLES
-        self.marked = set()
-        self.readmitted = set()
         self.cold = True
 
     # COUNTED ARITHMETIC
@@ -246,7 +249,7 @@ class Chip:
         status = None
         self._exchange = None
         self._readd = None
-        self._zero_step = False
+        self._carried = ZERO
         while status is None:
             # The drop and the re-add of an exchange run even past the limit,
             # because a stop before the re-add leaves multipliers that belong
@@ -277,6 +280,7 @@ class Chip:
         q = self.q
         J, R = self.J, self.R
         constraints = self.configuration.constraints
+        self._carried = ZERO
 
         # directions
         dg = [self._sub(self.g_new[m], self.g_cur[m]) for m in range(VARIABLES)]
@@ -306,36 +310,23 @@ class Chip:
         free_rows = [i for i in range(ROWS) if i not in working]
         ds = {}
         best = None
-        readmit = None
+        dx_exponent = max(fp32.exponent_of(v) for v in dx)
         for i in free_rows:
             ds[i] = self._sub(db[i], self._dot(constraints[i], dx))
-            if not fp32.lt(ds[i], ZERO):
-                continue
-            if i not in self.marked:
+            # A ds whose exponent lies RESIDUE_SPAN or more below that of
+            # max|A(i,:)| max|dx| is rounding residue and no candidate.
+            floor = self.configuration.row_exponent[i] + dx_exponent - 127 - RESIDUE_SPAN
+            if fp32.lt(ds[i], ZERO) and fp32.exponent_of(ds[i]) >= floor:
                 best = self._better(best, (fp32.pos(self.s[i]), fp32.neg(ds[i]), i))
-            elif i not in self.readmitted and readmit is None:
-                readmit = (fp32.pos(self.s[i]), fp32.neg(ds[i]), i)
         for p in range(q):
             if fp32.lt(dl[p], ZERO):
                 best = self._better(best, (fp32.pos(self.multipliers[p]), fp32.neg(dl[p]), ROWS + p))
-        # A marked row that blocks is readmitted where the pass would otherwise
-        # step with tau > 0 or end, so that no step crosses its bound.
-        if readmit is not None and (best is None or not fp32.is_zero(best[0])):
-            best = readmit
-            self.readmitted.add(readmit[2])
-            self.steps.append(('readmit', q, readmit[2]))
         end = best is None or not fp32.lt(best[0], best[1])
 
         # step
         self._special = False
         tau = ONE if end else self._mul(best[0], self._recip(best[1]))
 
-        # A zero step marks the row that leaves the working set, here or in the
-        # exchange that follows; any other step clears the marks.
-        self._zero_step = fp32.is_zero(tau)
-        if not self._zero_step:
-            self.marked = set()
-            self.readmitted = set()
         self.x = [self._state(self._fma(tau, dx[m], self.x[m])) for m in range(VARIABLES)]
         self.multipliers = [self._state(self._fma(tau, dl[p], self.multipliers[p]))
                             for p in range(q)]
@@ -356,8 +347,6 @@ class Chip:
             key = best[2]
             if key >= ROWS:
                 self.steps.append(('drop', q, key - ROWS))
-                if self._zero_step:
-                    self.marked.add(self.W[key - ROWS])
                 self._drop(key - ROWS)
             else:
                 self.s[key] = ZERO
@@ -394,11 +383,11 @@ class Chip:
             if j != p:
                 self.multipliers[j] = self._state(
                     self._fma(fp32.neg(t), z[j], self.multipliers[j]))
+        # The row takes t and what earlier exchanges of the same row gave it.
+        self._carried = self._add(t, self._carried)
         self.steps.append(('exchange', q, p))
-        if self._zero_step:
-            self.marked.add(self.W[p])
         self._drop(p)
-        self._readd = (w, t)
+        self._readd = (w, self._carried)
         if self._special:
             return OVERFLOW
         return None
@@ -408,19 +397,16 @@ class Chip:
         w, multiplier = self._readd
         self._readd = None
         self._special = False
-        status = self._add_row(w, multiplier, exchanged=True)
+        status = self._add_row(w, multiplier)
         if self._special:
             status = OVERFLOW
         return status
 
-    def _add_row(self, w, multiplier, exchanged=False):
+    def _add_row(self, w, multiplier):
         constraints = self.configuration.constraints
         q = self.q
         d = [self._dot(_column(self.J, j), constraints[w]) for j in range(VARIABLES)]
-        if exchanged:
-            # the exchange dropped a position with z(p) > 0, so the row is added
-            dependent = False
-        elif q == VARIABLES:
+        if q == VARIABLES:
             dependent = True
         else:
             tail = d[q:]
@@ -444,7 +430,8 @@ class Chip:
             self.steps.append(('add', q, w))
             return None
 
-        # the exchange goes on in the next iteration, from this d
+        # the exchange goes on in the next iteration, from this d; after a
+        # re-add this is a further exchange of the same row
         self._exchange = (w, d)
         return None
 
