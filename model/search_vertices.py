@@ -1,111 +1,194 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
 import gen_cases
 from nowra_model import fp32, reference64
 from nowra_model.packets import CONVERGED, INFEASIBLE, ROWS, VARIABLES
+from nowra_model.solver import Chip
 
+# A row counts as violated when it is over its bound by more than this share
+# of |A(i,:)| |x| + |b(i)|, the size of the terms that fp32 rounds.
 VIOLATION = 1e-5
+TARGETS = 8
 
 
-def vertex_rows(rng, count, dims):
-    """Rows with small integer coefficients through (1, ..., 1), with x = 0 strictly inside."""
+def vertex_problem(rng):
+    """Rows with small integer coefficients through (1, ..., 1) with x = 0 strictly
+    inside, at random row numbers, some as twins (the same row and bound)."""
+    dims = int(rng.integers(3, 6))
+    count = int(rng.integers(6, 40))
     rows = np.zeros((ROWS, VARIABLES))
     bounds = np.full(ROWS, 10.0)
     vertex = np.ones(dims)
+    placed = rng.choice(ROWS, size=count, replace=False)
     row = 0
     while row < count:
-        coefficients = rng.integers(-2, 3, dims).astype(float)
+        coefficients = rng.integers(-3, 4, dims).astype(float)
         if coefficients @ vertex <= 0:
             continue
-        rows[row, :dims] = coefficients
-        bounds[row] = coefficients @ vertex
+        rows[placed[row], :dims] = coefficients
+        bounds[placed[row]] = coefficients @ vertex
         row += 1
-    return rows, bounds
+        if row < count and rng.random() < 0.3:
+            rows[placed[row], :dims] = coefficients
+            bounds[placed[row]] = coefficients @ vertex
+            row += 1
+    inverse_factor = np.eye(VARIABLES)
+    if rng.random() < 0.5:
+        for i in range(dims):
+            for j in range(i):
+                inverse_factor[i, j] = rng.integers(-4, 5) / 4.0
+    return dims, placed, rows, bounds, inverse_factor
 
 
-def moved_bounds(rng, rows, count, dims):
-    """Bounds of the same rows through a vertex moved by up to 1/4 on each axis, so
-    that the path between two targets moves a degenerate vertex (db not zero)."""
+def moved_bounds(rng, rows, placed, dims):
+    """Bounds of the same rows through a vertex moved by up to 1/4 on each axis."""
     vertex = np.ones(dims) + rng.integers(-2, 3, dims) / 8.0
     bounds = np.full(ROWS, 10.0)
-    for row in range(count):
+    for row in placed:
         bounds[row] = max(rows[row, :dims] @ vertex, 0.125)
     return bounds
 
 
-def run_targets(rows, bounds, targets, frames, tally):
-    """Each target is a linear term, or a dict of a linear term and bounds of its own."""
-    case = gen_cases.Case('search', 'search')
-    case.configure(gen_cases.DEGENERATE_LIMIT, gen_cases.matrix_words(np.eye(VARIABLES)),
-                   gen_cases.matrix_words(rows))
-    for target in targets:
-        if isinstance(target, dict):
-            target, bounds = target['linear'], target['bounds']
-        linear = np.zeros(VARIABLES)
-        linear[:len(target)] = target
-        for _ in range(frames):
-            case.period(linear, bounds)
-            case.wait_idle()
-            solve = case.solves[-1]
+def over(rows, bounds, x):
+    return rows @ x - bounds - VIOLATION * (np.abs(rows) @ np.abs(x) + np.abs(bounds))
+
+
+def hold_targets(seed, limit, inverse_factor, rows, targets, frames):
+    """Send each (linear, bounds) target until it converges; count what goes wrong."""
+    tally = dict(targets=0, frames=0, crossed=0, violated=0, infeasible=0, open=0, off_optimum=0)
+    misses = []
+    name = seed if isinstance(seed, str) else f'seed {seed}'
+    chip = Chip()
+    chip.configure(limit, gen_cases.matrix_words(inverse_factor), gen_cases.matrix_words(rows))
+    for number, (linear, bounds) in enumerate(targets):
+        tally['targets'] += 1
+        linear_words, bound_words = gen_cases.words(linear), gen_cases.words(bounds)
+        crossed = False
+        for frame in range(frames):
+            chip.period(linear_words, bound_words)
+            solve = chip.finish()[0].solve
             tally['frames'] += 1
-            chip = case.chip
-            working = set(chip.W)
-            crossed = max((-fp32.to_float(chip.s[i]) for i in range(ROWS) if i not in working), default=0.0)
-            if crossed > VIOLATION:
+            # rows outside W against the bounds reached on the path
+            x = reference64.from_bits(chip.x)
+            reached = reference64.from_bits(chip.b_cur)
+            outside = [i for i in range(ROWS) if i not in chip.W]
+            if not crossed and float(np.max(over(rows, reached, x)[outside])) > 0:
+                crossed = True
                 tally['crossed'] += 1
+                misses.append(f'{name} target {number}: a row outside W crossed at frame {frame + 1}')
             if solve.status == INFEASIBLE:
                 tally['infeasible'] += 1
+                misses.append(f'{name} target {number}: infeasible')
                 break
             if solve.status == CONVERGED:
-                x = reference64.from_bits(solve.x)
-                if float(np.max(rows @ x - bounds)) > VIOLATION:
+                if float(np.max(over(rows, bounds, x))) > 0:
                     tally['violated'] += 1
+                    misses.append(f'{name} target {number}: converged with a row violated')
+                try:
+                    _, error = reference64.check(inverse_factor_words(inverse_factor), gen_cases.matrix_words(rows),
+                                                 solve.linear, solve.bounds, solve.x)
+                except RuntimeError:
+                    error = None
+                if error is not None and error > reference64.TOLERANCE:
+                    tally['off_optimum'] += 1
+                    misses.append(f'{name} target {number}: {error:.3g} off the float64 optimum')
                 break
         else:
             tally['open'] += 1
-    tally['off_optimum'] += len(case.misses)
+            misses.append(f'{name} target {number}: not converged in {frames} frames')
+    return tally, misses
 
 
-def main():
-    parser = argparse.ArgumentParser(description='Degenerate vertices against the model: rows crossed, '
-                                     'infeasible results, solves that do not converge, and accuracy.')
-    parser.add_argument('--vertices', type=int, default=300)
-    parser.add_argument('--first', type=int, default=0)
-    parser.add_argument('--frames', type=int, default=40)
-    arguments = parser.parse_args()
+def inverse_factor_words(inverse_factor):
+    return gen_cases.matrix_words(inverse_factor)
 
-    tally = dict(frames=0, crossed=0, violated=0, infeasible=0, open=0, off_optimum=0)
 
-    # the vertex of the degenerate case that crosses a marked row, with its own targets first
+def search_seed(arguments):
+    seed, frames = arguments
+    rng = np.random.default_rng(seed)
+    dims, placed, rows, bounds, inverse_factor = vertex_problem(rng)
+    limit = int(rng.integers(1, 13))
+    targets = []
+    for _ in range(TARGETS):
+        linear = np.zeros(VARIABLES)
+        linear[:dims] = rng.integers(-16, 6, dims) / 2.0
+        targets.append((linear, moved_bounds(rng, rows, placed, dims) if rng.random() < 0.5 else bounds))
+    return hold_targets(seed, limit, inverse_factor, rows, targets, frames)
+
+
+def crossing_vertex(frames):
     rows = np.zeros((ROWS, VARIABLES))
     bounds = np.full(ROWS, 10.0)
     for row, (coefficients, bound) in enumerate(gen_cases.CROSSING_ROWS):
         rows[row, :3] = coefficients
         bounds[row] = bound
-    run_targets(rows, bounds, gen_cases.CROSSING_TARGETS, arguments.frames, tally)
+    targets = []
+    for target in gen_cases.CROSSING_TARGETS:
+        linear = np.zeros(VARIABLES)
+        linear[:3] = target
+        targets.append((linear, bounds))
+    return hold_targets('crossing', gen_cases.DEGENERATE_LIMIT, np.eye(VARIABLES), rows, targets, frames)
 
-    for seed in range(arguments.first, arguments.first + arguments.vertices):
-        rng = np.random.default_rng(seed)
-        dims = int(rng.integers(3, 5))
-        count = int(rng.integers(6, 48))
-        rows, bounds = vertex_rows(rng, count, dims)
-        targets = [rng.integers(-16, 5, dims) / 2.0 for _ in range(8)]
-        run_targets(rows, bounds, targets, arguments.frames, tally)
-        # the same rows, with each target moving the vertex
-        targets = [{'linear': rng.integers(-16, 5, dims) / 2.0, 'bounds': moved_bounds(rng, rows, count, dims)}
-                   for _ in range(8)]
-        run_targets(rows, bounds, targets, arguments.frames, tally)
 
-    print(f'{arguments.vertices + 1} vertices (each also with moving bounds), {tally["frames"]} frames: '
-          f'{tally["crossed"]} frames end with a row crossed, {tally["violated"]} converged results '
-          f'violate a row, {tally["infeasible"]} infeasible results, {tally["open"]} targets not '
-          f'converged in {arguments.frames} frames, {tally["off_optimum"]} results off the float64 optimum')
-    misses = sum(tally[key] for key in ('crossed', 'violated', 'infeasible', 'open', 'off_optimum'))
-    print('PASS' if misses == 0 else 'FAIL')
+def held_vertices(frames):
+    """The held-target vertices of the degenerate case, with their own limits and L^-1."""
+    tally, misses = None, []
+    for number, (limit, factor_rows, places, targets) in enumerate(gen_cases.HELD_VERTICES, start=4):
+        rows = np.zeros((ROWS, VARIABLES))
+        bounds = np.full(ROWS, 10.0)
+        for row, (coefficients, bound) in places.items():
+            rows[row, :3] = coefficients
+            bounds[row] = bound
+        inverse_factor = np.eye(VARIABLES)
+        for row, values in factor_rows.items():
+            inverse_factor[row, :3] = values
+        held = []
+        for target, changed, _ in targets:
+            linear = np.zeros(VARIABLES)
+            linear[:3] = target
+            target_bounds = bounds.copy()
+            for row, bound in changed.items():
+                target_bounds[row] = bound
+            held.append((linear, target_bounds))
+        vertex_tally, vertex_misses = hold_targets(f'vertex {number}', limit, inverse_factor, rows, held, frames)
+        tally = vertex_tally if tally is None else {key: tally[key] + vertex_tally[key] for key in tally}
+        misses += vertex_misses
+    return tally, misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Targets held at random degenerate vertices against the model: '
+                                     'rows crossed, violated or infeasible results, targets never reached, '
+                                     'and results off the float64 optimum.')
+    parser.add_argument('--vertices', type=int, default=300)
+    parser.add_argument('--first', type=int, default=0)
+    parser.add_argument('--frames', type=int, default=400)
+    parser.add_argument('--jobs', type=int, default=4)
+    arguments = parser.parse_args()
+
+    tally, misses = crossing_vertex(arguments.frames)
+    held_tally, held_misses = held_vertices(arguments.frames)
+    tally = {key: tally[key] + held_tally[key] for key in tally}
+    misses += held_misses
+    seeds = [(seed, arguments.frames) for seed in range(arguments.first, arguments.first + arguments.vertices)]
+    with Pool(arguments.jobs) as pool:
+        for seed_tally, seed_misses in pool.imap_unordered(search_seed, seeds, chunksize=4):
+            for key in tally:
+                tally[key] += seed_tally[key]
+            misses += seed_misses
+
+    for miss in sorted(misses):
+        print(miss)
+    print(f'{arguments.vertices + 4} vertices, {tally["targets"]} targets held up to {arguments.frames} periods, '
+          f'{tally["frames"]} frames: {tally["crossed"]} targets with a row outside W crossed, {tally["violated"]} '
+          f'converged results with a row violated, {tally["infeasible"]} infeasible, {tally["open"]} never '
+          f'converged, {tally["off_optimum"]} off the float64 optimum')
+    print('PASS' if not misses else 'FAIL')
     return 1 if misses else 0
 
 

@@ -227,18 +227,24 @@ the register arrivals and takes out a bank clock delay of an earlier round
 whose bank arrives more than ``ECO_CLOCK_SKEW_TARGET`` after clk's earliest
 pin. The new step, run alone on the third round's database with its
 sign-off extraction, takes out u_amat0's delay and no other (3.505 ns
-against a bound of 3.251 ns). A fourth round with it was started in the
-build folder. Its log shows the delay taken out, clk's latest register at
-3.265 ns (no bank earlier than 2.615 ns, so no new bank delay) and one cell
-changed; u_amat2's pins at 2.601 ns would then leave about 0.73 ns of skew
-if u_amat0 lost only the buf_8's delay, which is an estimate, not a run.
-Its detailed route had not ended when this record was written.
+against a bound of 3.251 ns).
+
+A fourth round with it ran on the third round's database and sign-off
+extraction (one cell changed, three nets rerouted, route clean), followed by
+the final stage and the command's extraction alone (``--only parasitics``)
+and ``scripts/clock_tree_check.sh`` (``r32/eco_round4.txt``). clk's
+insertion is now 3.350 ns and passes, and its skew is 0.749 ns and fails.
+u_amat0 is still clk's latest sink (3.350 ns, through ``clknet_8_251``),
+85 ps after the latest register, and u_amat2 (2.601 ns) and u_qodd
+(2.606 ns) are the earliest. The round's own timing put every bank at or
+after its bound of 2.615 ns, so it gave no bank a delay. No sign-off of
+the fourth round was run.
 
 Not done
 --------
 
 The command's rtl row (``tool:``) failed again in both sign-off runs, as
-listed in ``signoff/pending``. No fourth ECO round has ended, so the clock
-tree's insertion and skew stay over their limits on r32's final database.
+listed in ``signoff/pending``. The clock tree's skew stays over its limit
+after the fourth round, which had no sign-off run.
 The second round's scan shift and ``scripts/antenna_strict.sh`` were ended
 by the kernel for memory and were not run again on that round.
