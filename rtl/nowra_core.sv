@@ -47,7 +47,7 @@ module nowra_core #(
     localparam logic [4:0] SOURCE_SCALE      = 5'd3;
     localparam logic [4:0] SOURCE_PORT       = 5'd4;   // read register of the port in the select field
     localparam logic [4:0] SOURCE_BOUND_HI   = 5'd5;
-    localparam logic [4:0] SOURCE_AMAT       = 5'd6;   // A bank in the select field
+    localparam logic [4:0] SOURCE_CARRIED    = 5'd6;   // c, the multiplier that an exchanged row takes
     localparam logic [4:0] SOURCE_HOLD       = 5'd7;   // hold register in the select field
     localparam logic [4:0] SOURCE_COEF_C     = 5'd8;
     localparam logic [4:0] SOURCE_COEF_S     = 5'd9;
@@ -80,9 +80,11 @@ module nowra_core #(
     localparam logic [3:0] KIND_CAPTURE      = 4'd14;
     localparam logic [3:0] KIND_DX_SUM       = 4'd15;  // lane 2 only, index[3:0] row of dx
 
-    localparam logic [1:0] CAPTURE_TAU        = 2'd0;
-    localparam logic [1:0] CAPTURE_MULTIPLIER = 2'd1;
-    localparam logic [1:0] CAPTURE_NZ         = 2'd2;
+    localparam logic [2:0] CAPTURE_TAU        = 3'd0;
+    localparam logic [2:0] CAPTURE_MULTIPLIER = 3'd1;
+    localparam logic [2:0] CAPTURE_NZ         = 3'd2;
+    localparam logic [2:0] CAPTURE_NDS        = 3'd3;
+    localparam logic [2:0] CAPTURE_CARRIED    = 3'd4;
 
     localparam logic [1:0] TRI_FORWARD  = 2'd0;
     localparam logic [1:0] TRI_BACKWARD = 2'd1;
@@ -381,10 +383,6 @@ module nowra_core #(
     logic [3:0]         store_dx_index;     // the word for the next store_dx
 
     logic               tau_is_one;
-    logic               tau_zero;
-    logic [63:0]        marked;             // rows that are no primal candidates
-    logic [63:0]        readmitted;         // marked rows added again in this run
-    logic               ratio_readmit;      // a marked row wins in place of the ratio winner
     logic               special_clear;
     logic               special_seen;
     logic               dependence_valid;
@@ -469,6 +467,7 @@ module nowra_core #(
     logic [31:0] coef_s_context [4];
     logic [31:0] tau;
     logic [31:0] multiplier;
+    logic [31:0] carried;
     logic [31:0] acc_first;
     logic [31:0] pivot_value;
     logic [31:0] chain_sum [16];        // triangular solves, by chain
@@ -501,9 +500,9 @@ module nowra_core #(
 
     function automatic logic [15:0] source_set(int lane, int operand);
         case (operand)
-            0:       return (lane == 0) ? 16'b0111_1111_0011_0011 : 16'b0000_0111_0011_0011;
+            0:       return (lane == 0) ? 16'b0111_1111_0111_0011 : 16'b0000_0111_0011_0011;
             1:       return (lane == 0) ? 16'b0000_1000_1001_1111 : 16'b0000_0000_1001_0111;
-            default: return 16'b1000_0000_0001_0011;
+            default: return (lane == 0) ? 16'b1000_0000_0101_0011 : 16'b1000_0000_0001_0011;
         endcase
     endfunction
 
@@ -532,10 +531,10 @@ module nowra_core #(
                     SOURCE_NEG_ZERO:   value = 32'h80000000;
                     SOURCE_POS_ZERO:   value = 32'h00000000;
                     SOURCE_ONE:        value = WORD_ONE;
-                    SOURCE_SCALE:      value = 32'h35800000;
+                    SOURCE_SCALE:      value = 32'h2B800000;
                     SOURCE_PORT:       value = port_value;
                     SOURCE_BOUND_HI:   value = bound_hi_data;
-                    SOURCE_AMAT:       value = read_data[PORT_A0 + int'(select[1:0])];
+                    SOURCE_CARRIED:    value = carried;
                     SOURCE_HOLD:       value = hold[g][select[1:0]];
                     SOURCE_COEF_C:     value = (g <= 1 && select[2]) ? coef_c_context[select[1:0]] : coef_c[g];
                     SOURCE_COEF_S:     value = (g <= 1 && select[2]) ? coef_s_context[select[1:0]] : coef_s[g];
@@ -752,20 +751,24 @@ module nowra_core #(
 
     logic             candidate_valid;
     logic             candidate_last;
-    logic             candidate_readmit;
     logic [31:0]      candidate_num;
     logic [31:0]      candidate_den;
     logic [6:0]       candidate_key;
 
     logic             capture_first, capture_pivot;
     logic [31:0]      capture_first_value, capture_pivot_value;
-    logic             capture_tau, capture_multiplier, capture_nz, capture_nds;
+    logic             capture_tau, capture_multiplier, capture_nz, capture_nds, capture_carried;
     logic [31:0]      capture_value;
     logic [15:0]      z_positive_set;
     logic             z_written;
     logic [7:0]       z_written_exponent;
     logic             z_candidate_read;
     logic [7:0]       z_floor;           // lowest exponent of an exchange candidate
+    logic [8:0]       residue_floor [LANES];   // lowest exponent of the primal candidate landing on each lane
+    logic             dx_taken;
+    logic             dx_taken_twice;
+    logic [7:0]       dx_taken_exponent;
+    logic             primal_judged;
     logic             special_hit;
     logic [PORTS-1:0] lane_written;      // ports a lane result has claimed this cycle
     logic             write_collision;
@@ -813,7 +816,6 @@ module nowra_core #(
         bound_hi_written = 1'b0;
         bound_lo_written = 1'b0;
         candidate_valid = 1'b0;
-        candidate_readmit = 1'b0;
         candidate_last = 1'b0;
         candidate_num = 32'd0;
         candidate_den = 32'd0;
@@ -826,11 +828,16 @@ module nowra_core #(
         capture_multiplier = 1'b0;
         capture_nz = 1'b0;
         capture_nds = 1'b0;
+        capture_carried = 1'b0;
         capture_value = 32'd0;
         z_positive_set = '0;
         z_written = 1'b0;
         z_written_exponent = 8'd0;
         z_candidate_read = 1'b0;
+        dx_taken = 1'b0;
+        dx_taken_twice = 1'b0;
+        dx_taken_exponent = 8'd0;
+        primal_judged = 1'b0;
         special_hit = 1'b0;
         lane_written = '0;
         write_collision = 1'b0;
@@ -876,6 +883,11 @@ module nowra_core #(
                         write_enable[home] = 1'b1;
                         write_address[home] = index[7:0];
                         write_data[home] = value;
+                        if (kind == KIND_HOME_DX) begin
+                            dx_taken_twice = dx_taken_twice | dx_taken;
+                            dx_taken = 1'b1;
+                            dx_taken_exponent = value[30:23];
+                        end
                     end
                     KIND_BOUND_HI: begin
                         bound_write = 1'b1;
@@ -944,8 +956,8 @@ module nowra_core #(
                         write_enable[PORT_REB] = 1'b1;
                         write_address[PORT_REB] = AREA_DS + 8'(index[5:0]);
                         write_data[PORT_REB] = value;
-                        candidate_valid = below_zero(value) && !marked[index[5:0]];
-                        candidate_readmit = below_zero(value) && marked[index[5:0]] && !readmitted[index[5:0]];
+                        candidate_valid = below_zero(value) && {1'b0, value[30:23]} >= residue_floor[l];
+                        primal_judged = 1'b1;
                         candidate_num = positive_part(read_data[PORT_QEA]);
                         candidate_den = {~value[31], value[30:0]};
                         candidate_key = {1'b0, index[5:0]};
@@ -963,11 +975,14 @@ module nowra_core #(
                     end
                     KIND_CAPTURE: begin
                         capture_value = value;
-                        case (index[1:0])
+                        case (index[2:0])
                             CAPTURE_TAU:        capture_tau = 1'b1;
                             CAPTURE_MULTIPLIER: capture_multiplier = 1'b1;
                             CAPTURE_NZ:         capture_nz = 1'b1;
-                            default:            capture_nds = 1'b1;
+                            CAPTURE_NDS:        capture_nds = 1'b1;
+                            CAPTURE_CARRIED:    capture_carried = 1'b1;
+                            default: begin
+                            end
                         endcase
                     end
                     default: begin
@@ -987,6 +1002,9 @@ module nowra_core #(
             write_enable[dx_store_port] = 1'b1;
             write_address[dx_store_port] = dx_store_address;
             write_data[dx_store_port] = dx_store_word;
+            dx_taken_twice = dx_taken_twice | dx_taken;
+            dx_taken = 1'b1;
+            dx_taken_exponent = dx_store_word[30:23];
         end
 
         // copies that do not pass a lane
@@ -1084,6 +1102,100 @@ module nowra_core #(
         end
     end
 
+    // RESIDUE FLOOR OF THE PRIMAL CANDIDATES
+
+    // ea(i), the largest exponent field of row i of A. A configuration frame
+    // writes A(i, j) into bank j div 4 at 4 i + j mod 4, row by row with j
+    // ascending, so one running maximum serves the row being written. A word
+    // held for its port is taken again, which changes nothing.
+    logic [7:0] row_exponent [64];
+    logic       a_word_taken;
+    logic       a_word_first;
+    logic [5:0] a_word_row;
+    logic [7:0] a_word_exponent;
+    logic [7:0] a_row_largest;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_word_taken <= 1'b0;
+        end else begin
+            a_word_taken <= link_write && link_port >= 4'(PORT_A0) && link_port < 4'(PORT_LI);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        logic [7:0] largest;
+
+        a_word_first <= link_port == 4'(PORT_A0) && link_address[1:0] == 2'd0;
+        a_word_row <= link_address[7:2];
+        a_word_exponent <= link_word[30:23];
+        largest = (a_word_first || a_word_exponent > a_row_largest) ? a_word_exponent : a_row_largest;
+        if (a_word_taken) begin
+            a_row_largest <= largest;
+            row_exponent[a_word_row] <= largest;
+        end
+    end
+
+    // edx, the largest exponent field of this pass's dx. It takes each dx
+    // word a cycle after its write and starts again with every iteration.
+    logic       dx_pending;
+    logic [7:0] dx_pending_exponent;
+    logic [7:0] dx_exponent;
+    logic [4:0] dx_count;           // dx words in dx_exponent
+    logic       dx_complete;        // dx_count was 16 in the cycle before
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dx_pending <= 1'b0;
+            dx_exponent <= 8'd0;
+            dx_count <= 5'd0;
+            dx_complete <= 1'b0;
+        end else begin
+            dx_pending <= dx_taken;
+            dx_complete <= dx_count == 5'd16;
+            if (special_clear) begin
+                dx_exponent <= 8'd0;
+                dx_count <= 5'd0;
+            end else if (dx_pending) begin
+                dx_count <= dx_count + 5'd1;
+                if (dx_pending_exponent > dx_exponent) begin
+                    dx_exponent <= dx_pending_exponent;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        dx_pending_exponent <= dx_taken_exponent;
+    end
+
+    // The floor ea(i) + edx - 143 follows the candidate's operation through
+    // its lane: ea of the tag's row is selected as the operation enters, and
+    // the sum is formed in the cycle before the result lands, clamped at 0.
+    logic [7:0] candidate_row_exponent [LANES][3];
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++) begin
+            logic [9:0] sum;
+
+            candidate_row_exponent[l][0] <= row_exponent[late_stage[3][l][5:0]];
+            candidate_row_exponent[l][1] <= candidate_row_exponent[l][0];
+            candidate_row_exponent[l][2] <= candidate_row_exponent[l][1];
+            sum = {2'b00, candidate_row_exponent[l][2]} + {2'b00, dx_exponent};
+            residue_floor[l] <= (sum >= 10'd143) ? 9'(sum - 10'd143) : 9'd0;
+        end
+    end
+
+    // Every floor that a primal candidate meets was formed from the whole of dx.
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!dx_taken_twice);
+            assert (!(special_clear && dx_pending));
+            assert (dx_count <= 5'd16);
+            assert (!(primal_judged && !dx_complete));
+        end
+    end
+
     // CAPTURE REGISTERS
 
     logic [31:0] nz_value;
@@ -1136,6 +1248,9 @@ module nowra_core #(
         if (capture_nds) begin
             nds_value <= capture_value;
         end
+        if (capture_carried) begin
+            carried <= capture_value;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1159,8 +1274,6 @@ module nowra_core #(
             end
         end
     end
-
-    assign tau_zero = tau[30:23] == 8'd0;
 
     // ANGLE UNIT
 
@@ -1204,7 +1317,6 @@ module nowra_core #(
     // RATIO TEST
 
     logic        ratio_in_valid;
-    logic        ratio_in_readmit;
     logic        ratio_in_clear;
     logic        ratio_in_last;
     logic [31:0] ratio_in_num;
@@ -1213,59 +1325,15 @@ module nowra_core #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ratio_in_valid   <= 1'b0;
-            ratio_in_readmit <= 1'b0;
-            ratio_in_clear   <= 1'b0;
-            ratio_in_last    <= 1'b0;
+            ratio_in_valid <= 1'b0;
+            ratio_in_clear <= 1'b0;
+            ratio_in_last  <= 1'b0;
         end else begin
-            ratio_in_valid   <= candidate_valid;
-            ratio_in_readmit <= candidate_readmit;
-            ratio_in_clear   <= ratio_clear;
-            ratio_in_last    <= candidate_last | ratio_last;
+            ratio_in_valid <= candidate_valid;
+            ratio_in_clear <= ratio_clear;
+            ratio_in_last  <= candidate_last | ratio_last;
         end
     end
-
-    // The readmission candidate: the marked row of lowest number with ds < 0
-    // that has not been readmitted in this run. It takes the place of the
-    // ratio test's winner when that would step with tau > 0 or end.
-    logic        readmit_seen;
-    logic        readmit_take;
-    logic [31:0] readmit_num;
-    logic [31:0] readmit_den;
-    logic [5:0]  readmit_key;
-
-    assign readmit_take = ratio_in_readmit
-                        && (ratio_in_clear || !readmit_seen || ratio_in_key[5:0] < readmit_key);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            readmit_seen <= 1'b0;
-        end else if (ratio_in_clear) begin
-            readmit_seen <= ratio_in_readmit;
-        end else if (ratio_in_readmit) begin
-            readmit_seen <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (readmit_take) begin
-            readmit_num <= ratio_in_num;
-            readmit_den <= ratio_in_den;
-            readmit_key <= ratio_in_key[5:0];
-        end
-    end
-
-    logic        ratio_raw_is_end;
-    logic        ratio_raw_moves;
-    logic [6:0]  ratio_raw_key;
-    logic [31:0] ratio_raw_num;
-    logic [31:0] ratio_raw_den;
-
-    assign ratio_readmit = readmit_seen && ratio_raw_moves;
-    assign ratio_is_end  = ratio_readmit ? 1'b0 : ratio_raw_is_end;
-    assign ratio_win_key = ratio_readmit ? {1'b0, readmit_key} : ratio_raw_key;
-    assign ratio_win_num = ratio_readmit ? readmit_num : ratio_raw_num;
-    assign ratio_win_den = ratio_readmit ? readmit_den : ratio_raw_den;
 
     always_ff @(posedge clk) begin
         ratio_in_num <= candidate_num;
@@ -1282,12 +1350,11 @@ module nowra_core #(
         .num      (ratio_in_num),
         .den      (ratio_in_den),
         .key      (ratio_in_key),
-        .done      (ratio_done),
-        .is_end    (ratio_raw_is_end),
-        .win_key   (ratio_raw_key),
-        .win_num   (ratio_raw_num),
-        .win_den   (ratio_raw_den),
-        .win_moves (ratio_raw_moves)
+        .done     (ratio_done),
+        .is_end   (ratio_is_end),
+        .win_key  (ratio_win_key),
+        .win_num  (ratio_win_num),
+        .win_den  (ratio_win_den)
     );
 
     // SEQUENCER
@@ -1364,11 +1431,7 @@ module nowra_core #(
         .ratio_done              (ratio_done),
         .ratio_is_end            (ratio_is_end),
         .ratio_win_key           (ratio_win_key),
-        .ratio_readmit           (ratio_readmit),
         .tau_is_one              (tau_is_one),
-        .tau_zero                (tau_zero),
-        .marked                  (marked),
-        .readmitted              (readmitted),
         .special_clear           (special_clear),
         .special_seen            (special_seen),
         .dependence_valid        (dependence_valid),

@@ -12,8 +12,7 @@ module ratio_test (
     output logic        is_end,
     output logic [6:0]  win_key,
     output logic [31:0] win_num,
-    output logic [31:0] win_den,
-    output logic        win_moves
+    output logic [31:0] win_den
 );
 
     // Two running winners take alternate candidates, because one comparison
@@ -422,34 +421,25 @@ module ratio_test (
     // the decision loads one flop instead of every result bit. The ports
     // therefore have a multiplexer behind their flops, which their consumers
     // have slack for. END is reported with zero fields.
-    // A finalist moves when it is END or its num is not zero, so that a step
-    // with it has tau > 0.
     entry_t result_challenger, result_incumbent;
     logic   result_pick;
-    logic   result_challenger_moves, result_incumbent_moves;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            done                    <= 1'b0;
-            result_pick             <= 1'b0;
-            result_challenger       <= END_SHOWN;
-            result_incumbent        <= END_SHOWN;
-            result_challenger_moves <= 1'b1;
-            result_incumbent_moves  <= 1'b1;
+            done              <= 1'b0;
+            result_pick       <= 1'b0;
+            result_challenger <= END_SHOWN;
+            result_incumbent  <= END_SHOWN;
         end else begin
             done <= compare_merge;
             if (compare_merge) begin
-                result_pick             <= candidate_wins;
-                result_challenger       <= compare_entry.is_end ? END_SHOWN : compare_entry;
-                result_incumbent        <= current[compare_slot].is_end ? END_SHOWN : current[compare_slot];
-                result_challenger_moves <= compare_entry.is_end | (compare_entry.num[30:0] != 31'd0);
-                result_incumbent_moves  <= current[compare_slot].is_end
-                                         | (current[compare_slot].num[30:0] != 31'd0);
+                result_pick       <= candidate_wins;
+                result_challenger <= compare_entry.is_end ? END_SHOWN : compare_entry;
+                result_incumbent  <= current[compare_slot].is_end ? END_SHOWN : current[compare_slot];
             end
         end
     end
 
     assign {win_num, win_den, win_key, is_end} = result_pick ? result_challenger : result_incumbent;
-    assign win_moves = result_pick ? result_challenger_moves : result_incumbent_moves;
 
 endmodule

@@ -62,12 +62,8 @@ module sequencer #(
     input  logic        ratio_done,
     input  logic        ratio_is_end,
     input  logic [6:0]  ratio_win_key,
-    input  logic        ratio_readmit,
 
     output logic        tau_is_one,
-    input  logic        tau_zero,
-    output logic [63:0] marked,
-    output logic [63:0] readmitted,
     output logic        special_clear,
     input  logic        special_seen,
     input  logic        dependence_valid,
@@ -151,6 +147,7 @@ module sequencer #(
     localparam logic [4:0] SOURCE_SCALE      = 5'd3;
     localparam logic [4:0] SOURCE_PORT       = 5'd4;
     localparam logic [4:0] SOURCE_BOUND_HI   = 5'd5;
+    localparam logic [4:0] SOURCE_CARRIED    = 5'd6;
     localparam logic [4:0] SOURCE_HOLD       = 5'd7;
     localparam logic [4:0] SOURCE_COEF_C     = 5'd8;
     localparam logic [4:0] SOURCE_COEF_S     = 5'd9;
@@ -183,10 +180,11 @@ module sequencer #(
     localparam logic [3:0] KIND_CAPTURE     = 4'd14;
     localparam logic [3:0] KIND_DX_SUM      = 4'd15;
 
-    localparam logic [1:0] CAPTURE_TAU        = 2'd0;
-    localparam logic [1:0] CAPTURE_MULTIPLIER = 2'd1;
-    localparam logic [1:0] CAPTURE_NZ         = 2'd2;
-    localparam logic [1:0] CAPTURE_NDS        = 2'd3;
+    localparam logic [2:0] CAPTURE_TAU        = 3'd0;
+    localparam logic [2:0] CAPTURE_MULTIPLIER = 3'd1;
+    localparam logic [2:0] CAPTURE_NZ         = 3'd2;
+    localparam logic [2:0] CAPTURE_NDS        = 3'd3;
+    localparam logic [2:0] CAPTURE_CARRIED    = 3'd4;
 
     localparam logic [1:0] TRI_FORWARD  = 2'd0;
     localparam logic [1:0] TRI_BACKWARD = 2'd1;
@@ -405,7 +403,7 @@ module sequencer #(
     logic [15:0] longest_iteration;
     logic        converged;        // the ratio test ended at END
     logic [6:0]  winner;           // ratio winner key
-    logic        exchanged;
+    logic        exchanged;        // an exchange has run since the pass, so c holds its sum of t
     logic        exchange_pending; // the added row is dependent, its exchange goes on next
     logic        readd_pending;    // the exchange's drop is done, its row goes in next
     logic [5:0]  add_row;
@@ -1874,7 +1872,7 @@ module sequencer #(
                                 tag_of(KIND_RBANK, {2'b01, AREA_DG + job_count[7:0]}, 1'b0, 1'b0));
                 end
                 JOB_NZND: begin
-                    // nd = d.d at 4 j, nz = tail.tail at 4 (j - q) + 2, then nd 2^-20
+                    // nd = d.d at 4 j, nz = tail.tail at 4 (j - q) + 2, then nd 2^-40
                     logic [3:0]  term;
                     logic [11:0] home;
 
@@ -1890,7 +1888,7 @@ module sequencer #(
                     end
                     if (job_count == 9'd64) begin
                         op = fma_op(constant(SOURCE_POS_ZERO), constant(SOURCE_SCALE), constant(SOURCE_NEG_ZERO),
-                                    tag_of(KIND_CAPTURE, {8'd0, CAPTURE_NDS}, 1'b0, 1'b0));
+                                    tag_of(KIND_CAPTURE, {7'd0, CAPTURE_NDS}, 1'b0, 1'b0));
                         op.late_a = LATE_FB;
                     end
                     if (job_count[1:0] == 2'd2) begin
@@ -1902,7 +1900,7 @@ module sequencer #(
                             job_reads = add_read(job_reads, int'(home[11:8]), home[7:0]);
                             op = fma_op(at_port(int'(home[11:8])), at_port(int'(home[11:8])), constant(SOURCE_NEG_ZERO),
                                         tag_of((tail_term == 5'd15) ? KIND_CAPTURE : KIND_NONE,
-                                               {8'd0, CAPTURE_NZ}, 1'b0, 1'b0));
+                                               {7'd0, CAPTURE_NZ}, 1'b0, 1'b0));
                             if (tail_term != q) begin
                                 op.late_c = LATE_FB;
                             end
@@ -1911,7 +1909,7 @@ module sequencer #(
                 end
                 JOB_TAU: begin
                     op = fma_op(constant(SOURCE_WIN_NUM), constant(SOURCE_ANGLE_R), constant(SOURCE_NEG_ZERO),
-                                tag_of(KIND_CAPTURE, {8'd0, CAPTURE_TAU}, 1'b0, 1'b0));
+                                tag_of(KIND_CAPTURE, {7'd0, CAPTURE_TAU}, 1'b0, 1'b0));
                 end
                 JOB_COLUMN: begin
                     // column q of R is d(0..q), the last entry the final r
@@ -1936,7 +1934,7 @@ module sequencer #(
                         op = copy_op(constant(SOURCE_ANGLE_R),
                                      tag_of(KIND_RBANK, {2'b00, AREA_RINV + 8'(q)}, 1'b1, 1'b0));
                     end else begin
-                        op = copy_op(exchanged ? constant(SOURCE_MULTIPLIER) : constant(SOURCE_POS_ZERO),
+                        op = copy_op(exchanged ? constant(SOURCE_CARRIED) : constant(SOURCE_POS_ZERO),
                                      tag_of(KIND_VB, {2'b00, AREA_LAMBDA + 8'(q)}, 1'b1, 1'b0));
                     end
                 end
@@ -1953,7 +1951,7 @@ module sequencer #(
                 JOB_T: begin
                     job_reads = add_read(job_reads, PORT_VA, AREA_LAMBDA + 8'(winner[3:0]));
                     op = fma_op(positive(at_port(PORT_VA)), constant(SOURCE_ANGLE_R), constant(SOURCE_NEG_ZERO),
-                                tag_of(KIND_CAPTURE, {8'd0, CAPTURE_MULTIPLIER}, 1'b0, 1'b0));
+                                tag_of(KIND_CAPTURE, {7'd0, CAPTURE_MULTIPLIER}, 1'b0, 1'b0));
                 end
                 JOB_LAMBDA_UPDATE: begin
                     logic [3:0] position;
@@ -1966,6 +1964,12 @@ module sequencer #(
                         op = fma_op(negated(constant(SOURCE_MULTIPLIER)), at_port(PORT_QEA), at_port(PORT_VA),
                                     tag_of(KIND_VB, {2'b00, AREA_LAMBDA + 8'(position) - ((position > drop_position) ? 8'd1 : 8'd0)},
                                            1'b1, 1'b0));
+                    end else begin
+                        // c = add(t, c) in the dropped position's slot; c is +0 in
+                        // the first exchange after a pass
+                        op = fma_op(constant(SOURCE_MULTIPLIER), constant(SOURCE_ONE),
+                                    exchanged ? constant(SOURCE_CARRIED) : constant(SOURCE_POS_ZERO),
+                                    tag_of(KIND_CAPTURE, {7'd0, CAPTURE_CARRIED}, 1'b0, 1'b0));
                     end
                 end
                 default: begin
@@ -3497,8 +3501,6 @@ module sequencer #(
             phase_step <= '0;
             q <= '0;
             active <= '0;
-            marked <= '0;
-            readmitted <= '0;
             cold <= 1'b1;
             iterations <= '0;
             status <= STATUS_CONVERGED;
@@ -3568,8 +3570,6 @@ module sequencer #(
                                 phase <= PHASE_COLD;
                                 q <= '0;
                                 active <= '0;
-                                marked <= '0;
-                                readmitted <= '0;
                             end else begin
                                 phase <= PHASE_ITERATION;
                             end
@@ -3658,9 +3658,6 @@ module sequencer #(
                         end else if (phase_step == 4'd0 && !ratio_busy) begin
                             phase_step <= 4'd1;
                         end else if (phase_step == 4'd1 && ratio_done) begin
-                            if (ratio_readmit) begin
-                                readmitted[ratio_win_key[5:0]] <= 1'b1;
-                            end
                             converged <= ratio_is_end;
                             winner <= ratio_win_key;
                             add_row <= ratio_win_key[5:0];
@@ -3709,10 +3706,6 @@ module sequencer #(
                         // A drop touches nothing that the last updates still write.
                         if (!phase_entry && !step_busy
                             && (drained || (!converged && !winner[6] && q != 5'd16) || (!converged && winner[6]))) begin
-                            if (converged || !tau_zero) begin
-                                marked <= '0;
-                                readmitted <= '0;
-                            end
                             if (converged) begin
                                 status <= special_seen ? STATUS_OVERFLOW : STATUS_CONVERGED;
                                 phase <= PHASE_RESULT;
@@ -3744,8 +3737,7 @@ module sequencer #(
                         if (phase_entry) begin
                             phase_step <= 4'd0;
                         end else if (phase_step == 4'd0 && dependence_valid && !job_busy && drained) begin
-                            // the re-add of an exchange takes no dependence test
-                            phase_step <= (dependent && !exchanged) ? 4'd1 : 4'd2;
+                            phase_step <= dependent ? 4'd1 : 4'd2;
                         end else if (phase_step == 4'd1 && !chain_busy && !angle_busy && drained) begin
                             exchange_pending <= 1'b1;
                             phase <= PHASE_CHECK;
@@ -3873,10 +3865,6 @@ module sequencer #(
                     PHASE_DROP: begin
                         if (!phase_entry && !drop_busy && !sweep_busy && !angle_busy && drained) begin
                             active[working[drop_position]] <= 1'b0;
-                            // tau still holds the pass's step, also in an exchange
-                            if (tau_zero) begin
-                                marked[working[drop_position]] <= 1'b1;
-                            end
                             for (int i = 0; i < 15; i++) begin
                                 if (4'(i) >= drop_position) begin
                                     working[i] <= working[i + 1];
@@ -3903,7 +3891,7 @@ module sequencer #(
                     end
                     // The exchange's drop and its re-add are iterations of their
                     // own. Neither checks the limit, which a solve can then pass
-                    // by two, so the count saturates.
+                    // by two for each exchange of the row, so the count saturates.
                     PHASE_EXCHANGE_OPEN, PHASE_READD: begin
                         if (iteration_cycles > longest_iteration) begin
                             longest_iteration <= iteration_cycles;
