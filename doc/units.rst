@@ -252,31 +252,27 @@ iterations that way:
 * EXCHANGE_OPEN opens the exchange drop, which runs Z, SELECT, EXCHANGE and
   DROP and ends at CHECK. A SELECT with no candidate stops the solve as
   infeasible.
-* READD opens the re-add, which goes on at ADD_DOT. ADD_TEST still waits for
-  the dependence test there but goes on to the rotations whatever it finds.
+* READD opens the re-add, which goes on at ADD_DOT and ADD_TEST like any
+  add.
 
 EXCHANGE_OPEN and READD restart the cycle count, clear the overflow flag and
 count the iteration without a limit check. Because an exchange can take the
 count two past the limit, ITERATION stops when the count is at or above the
 limit, and the count saturates at 255.
 
-The sequencer holds the marked rows as one bit a row in ``marked`` and the
-readmitted rows in ``readmitted``. STEP clears both unless tau is +0, and
-DROP marks the dropped row while tau is +0. Because the exchange writes t and
-not tau, tau still holds the step of the pass that found the dependence when
-the exchange reaches DROP. The core keeps the primal candidate of a marked
-row out of the ratio test but still writes its ds, so that s follows the
-step.
+The core keeps ea(i), the largest exponent field of each row of A, in 64
+registers of 8 bits. A configuration frame writes A row by row, so one
+running maximum serves the row being written. edx, the largest exponent
+field of the pass's dx, takes each dx word a cycle after its write and
+starts again with every iteration. The floor ea(i) + edx - 143 is formed in
+the lane pipeline of the candidate's operation, and a ds below it reaches
+the ratio test as not valid. Assertions in the core check that every judged
+candidate met a floor formed from all 16 dx words.
 
-A marked row with ds < 0 that is not readmitted is a readmission candidate.
-The core keeps the one with the lowest row number, with its num, den and key,
-beside the ratio test, and clears it with the test's ``clear``. The ratio test
-also reports whether its winner moves, that is, whether it is END or has a
-num other than zero. When a readmission candidate is held and the winner
-moves, the core gives the sequencer and its own tau the readmission
-candidate in place of the winner, and RATIO sets the row's bit in
-``readmitted``. The readmitted row then goes through TAU, STEP and the add
-like any primal winner, with tau = +0.
+The exchange drop ends with c = fma(t, 1, c), captured in ``carried``, with
+c taken as +0 in the first exchange after a pass. The re-add writes c as
+the row's multiplier and takes the dependence test like any add, so a row
+that is still dependent goes on to a further exchange.
 
 The core holds the exponent floor of the exchange candidates in ``z_floor``,
 the largest exponent of z less 19, and at least 0. The floor follows each z

@@ -11,26 +11,20 @@ JTAG port runs memory BIST.
 
 <img src="runs/r32/layout.png" width="320" alt="routed, sealed and filled chip, run r32 after its third ECO round">
 
-The chip is **not signed off**. The present RTL (0440257) readmits a row
-that was marked in a run of zero steps when it blocks at the pass that would
-end the run, so that no step crosses a marked row's bound, and re-adds an
-exchanged row without a dependence test, so that a row exchanged within the
-band between the exchange's exponent floor and the dependence tolerance no
-longer ends a feasible solve as infeasible ([numerical specification,
-Degenerate vertices](doc/algorithm.rst)). The bench, the unit benches, the
-model's cases and a search of 601 degenerate vertices pass on it, and a
-clean clone of b31c223 passes CI with an empty HOME (3,622 s, beside a
-layout run on 14 threads). Run r32 lays this RTL out from an empty build
-folder on the grid of af5a79e and repairs it in three ECO rounds
-([r32](runs/r32_present_rtl.rst)). On the third round's database the
-sign-off command reads SIGNOFF OPEN (only the rtl and routing rows held
-open in `signoff/pending` fail), and every figure below comes from that run
-unless its row names another. Of the project's own checks, current density
-(0.738 of the limit at worst), utilization (50.86%), scan shift, the reset
-check, MBIST on the final netlist and the stricter antenna deck
-pass, and the clock tree fails: clk's insertion is 3.505 ns against
-3.5 ns and its skew 0.904 ns against 0.7 ns, both at u_amat0's clock pins
-(open items below).
+The chip is **not signed off**. The present RTL (e431a43) follows the
+numerical specification of 816db89 ([Degenerate vertices](doc/algorithm.rst)):
+a primal candidate's ds must lie above a residue floor of 2^-16
+max|A(i,:)| max|dx|, which takes the place of marks and readmission, the
+dependence scale is 2^-40, and the re-add of an exchange takes the
+dependence test, with a further exchange for a row that is still dependent.
+The bench (all ten runs), the model's cases and the model's search of
+degenerate vertices (`model/search_vertices.py`; 90,005 vertices and 720,016
+held targets with no miss) pass on it. This RTL has not been laid out: every
+layout figure below comes from run r32 of the RTL of 0440257
+([r32](runs/r32_present_rtl.rst)), whose third ECO round reads SIGNOFF OPEN
+(only the rtl and routing rows held open in `signoff/pending` fail) and whose
+clock tree fails (skew 0.749 ns after a fourth round, against 0.7 ns). The
+layout and sign-off of the present RTL are open.
 
 ## Targets
 
@@ -164,15 +158,12 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   logic for them matches the RTL's, so the row in `signoff/pending` is held
   as a fault of the command (`tool:`); equiv, gatesim and the MBIST
   simulation of the final netlist pass, and the last stands in.
-- Readmission in a run of zero steps is bounded to once a row. A readmitted
-  row that leaves the working set again in the same run is no candidate
-  until the run ends, so the step that ends the run could cross its bound.
-  Neither the cases nor `model/search_vertices.py` (601 vertices, each also
-  with bounds that move the vertex, 22,554 frames) has that outcome. The re-add of an exchange takes no dependence
-  test, so a z(p) just above the exchange's exponent floor can leave a
-  small pivot in R. The cases' worst error against the float64 optimum is
-  1.89e-5, and the search finds no converged result outside the accuracy
-  check's tolerance.
+- The residue floor lets a row whose true ds lies below it move past its
+  bound by up to tau 2^-16 max|A(i,:)| max|dx| in one pass, and no proof
+  bounds the number of zero steps at one point; the model search found no
+  such crossing above 1e-5 and no target that was never reached. The bench
+  took 104 s of wall time for all runs on a loaded machine (budget 40 s);
+  it has not been timed alone on this RTL.
 - A capture of MBIST_STATUS within two tck cycles of `rst_n` can show done
   1 with the fail flags already cleared, because `rst_n` clears both on one
   edge (found by reasoning; the tester's procedure reads the status after
