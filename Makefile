@@ -61,7 +61,7 @@ $(NETLIST): $(STAMPS)/synth.md5
 floorplan: $(RESULTS_DIR)/4_pdn.odb
 
 $(CORE_SIDE_FILE): $(NETLIST) $(STAMPS)/size.md5
-	$(OPENROAD) flow/core_size.tcl 2>&1 | tee $(LOGS)/2_0_core_size.log
+	$(OPENROAD) flow/core_size.tcl 2>&1 | tee $(LOGS)/2_0_core_size.log; exit $${PIPESTATUS[0]}
 
 $(RESULTS_DIR)/2_floorplan.odb: $(CORE_SIDE_FILE) $(STAMPS)/floorplan.md5
 	CORE_SIDE=$$(cat $(CORE_SIDE_FILE)) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log; exit $${PIPESTATUS[0]}

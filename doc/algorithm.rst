@@ -119,8 +119,7 @@ The solver keeps the following between solves.
      - 64 words
      - residuals b_cur - A x, +0 for rows in W
 
-With the configuration the solver also keeps ea(i), the largest exponent
-field among A(i, 0..15), for each row i.
+For each row i, ea(i) is the largest exponent field among A(i, 0..15).
 
 The cold state is q = 0, J(m, j) = L^-1(j, m), x = g_cur = +0, with b_cur and
 s set at the start of the next solve: b_cur(i) = s(i) = pos(b_new(i)). The

@@ -260,9 +260,11 @@ count the iteration without a limit check. Because an exchange can take the
 count two past the limit, ITERATION stops when the count is at or above the
 limit, and the count saturates at 255.
 
-The core keeps ea(i), the largest exponent field of each row of A, in 64
-registers of 8 bits. A configuration frame writes A row by row, so one
-running maximum serves the row being written. edx, the largest exponent
+The ratio test forms ea(i), the largest exponent field of row i of A, from
+the A words of its own dot product: a lane takes the 16 words of each of
+its four rows as operand a, one row slot a cycle, and a running maximum of
+each slot moves through four 8-bit registers, so that a row's ea stands
+ready as its candidate operation enters the lane. edx, the largest exponent
 field of the pass's dx, takes each dx word a cycle after its write and
 starts again with every iteration. The floor ea(i) + edx - 143 is formed in
 the lane pipeline of the candidate's operation, and a ds below it reaches

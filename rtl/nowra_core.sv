@@ -477,6 +477,7 @@ module nowra_core #(
     logic [31:0] operand_a [LANES];
     logic [31:0] operand_b [LANES];
     logic [31:0] operand_c [LANES];
+    logic [7:0]  row_largest [LANES][4];  // ea of the ratio test's rows, by slot, one slot a cycle
 
     function automatic logic [31:0] positive_part(logic [31:0] x);
         // pos(x): x when x > 0, otherwise +0; NaN and subnormals give +0
@@ -563,6 +564,33 @@ module nowra_core #(
                     assert (source_set(g, 2)[4'(field_c[6:2])] && (field_c[6:2] != SOURCE_PORT || port_set(g, 2)[select_c]));
                     assert (!field_a[0] || pos_allowed(g, 0));
                     assert (!field_b[0] && !field_c[0]);
+                end
+            end
+
+            // ea(i), the largest exponent field of row i of A. The ratio test
+            // gives a lane four rows and takes A(i, j) of row slot s as operand
+            // a at cycle 4 j + s of the group, j ascending from 0 to 15, the first
+            // without the feedback c. Each cycle the running maximum of the slot
+            // due moves through four registers, so that the maximum of row slot
+            // s stands in row_largest[g][0] as its candidate operation, four
+            // cycles after the last term, enters the lane.
+            logic       a_term;
+            logic       a_first;
+            logic [7:0] a_exponent;
+
+            assign a_term = late_stage[2][g][LATE_WIDTH - 1] && field_a[6:2] == SOURCE_PORT
+                         && select_a >= 4'(PORT_A0) && select_a < 4'(PORT_LI);
+            assign a_first = late_stage[2][g][TAG_WIDTH +: 3] != LATE_FB;
+            assign a_exponent = read_data[select_a][30:23];
+
+            always_ff @(posedge clk) begin
+                if (a_term && (a_first || a_exponent > row_largest[g][3])) begin
+                    row_largest[g][0] <= a_exponent;
+                end else begin
+                    row_largest[g][0] <= row_largest[g][3];
+                end
+                for (int s = 1; s < 4; s++) begin
+                    row_largest[g][s] <= row_largest[g][s - 1];
                 end
             end
 
@@ -1104,38 +1132,6 @@ module nowra_core #(
 
     // RESIDUE FLOOR OF THE PRIMAL CANDIDATES
 
-    // ea(i), the largest exponent field of row i of A. A configuration frame
-    // writes A(i, j) into bank j div 4 at 4 i + j mod 4, row by row with j
-    // ascending, so one running maximum serves the row being written. A word
-    // held for its port is taken again, which changes nothing.
-    logic [7:0] row_exponent [64];
-    logic       a_word_taken;
-    logic       a_word_first;
-    logic [5:0] a_word_row;
-    logic [7:0] a_word_exponent;
-    logic [7:0] a_row_largest;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            a_word_taken <= 1'b0;
-        end else begin
-            a_word_taken <= link_write && link_port >= 4'(PORT_A0) && link_port < 4'(PORT_LI);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        logic [7:0] largest;
-
-        a_word_first <= link_port == 4'(PORT_A0) && link_address[1:0] == 2'd0;
-        a_word_row <= link_address[7:2];
-        a_word_exponent <= link_word[30:23];
-        largest = (a_word_first || a_word_exponent > a_row_largest) ? a_word_exponent : a_row_largest;
-        if (a_word_taken) begin
-            a_row_largest <= largest;
-            row_exponent[a_word_row] <= largest;
-        end
-    end
-
     // edx, the largest exponent field of this pass's dx. It takes each dx
     // word a cycle after its write and starts again with every iteration.
     logic       dx_pending;
@@ -1170,15 +1166,16 @@ module nowra_core #(
     end
 
     // The floor ea(i) + edx - 143 follows the candidate's operation through
-    // its lane: ea of the tag's row is selected as the operation enters, and
-    // the sum is formed in the cycle before the result lands, clamped at 0.
+    // its lane: ea of its row, which the lane's running maximum holds as the
+    // operation enters, is taken then, and the sum is formed in the cycle
+    // before the result lands, clamped at 0.
     logic [7:0] candidate_row_exponent [LANES][3];
 
     always_ff @(posedge clk) begin
         for (int l = 0; l < LANES; l++) begin
             logic [9:0] sum;
 
-            candidate_row_exponent[l][0] <= row_exponent[late_stage[3][l][5:0]];
+            candidate_row_exponent[l][0] <= row_largest[l][0];
             candidate_row_exponent[l][1] <= candidate_row_exponent[l][0];
             candidate_row_exponent[l][2] <= candidate_row_exponent[l][1];
             sum = {2'b00, candidate_row_exponent[l][2]} + {2'b00, dx_exponent};
