@@ -378,27 +378,32 @@ The bench reports the largest ``iteration_cycles`` of a run as the figure
 ``bench_max_iteration_cycles``, which must stay at or below 1,400. The units
 have benches of their own in ``tests/units``.
 
-The mutation check of sign-off draws its mutants from the RTL of 0440257.
-With the bench of 0440257 it catches 29 of 30 over all modules and 15 of 20
-in control logic (CI rehearsal of 78e809e). The ``status`` run catches the
+The mutation check of sign-off draws its mutants from the RTL of 2a3776a.
+With the bench of 2a3776a it catches 29 of 30 over all modules and 16 of 20
+in control logic (CI rehearsal of 2a3776a). The ``status`` run catches the
 transmit state after a result that runs dry and the receive side's
 ``damaged`` flag by running ``clk`` below its rated frequency (see the link
-framing section of :doc:`interface`). Six mutants survive, and we list them
+framing section of :doc:`interface`). Five mutants survive, and we list them
 as known weaknesses of the bench:
 
-* Two change a term that the design only reads in a state it never reaches,
-  and ``scripts/mutant_proofs.sh`` proves both with Yosys's SAT solver on
-  the sequencer, with probes added in front of its ``endmodule``
-  (``tests/formal``). The inverted TRI_BACKWARD match of the core's
-  write-back acts only on lane 2, and lane 2 never carries a KIND_TRI_FINAL
-  result: the only such op is the pivot product, which goes to lane 0, and
-  the proof shows that one cycle after any state lane 2 issues none. The
-  test ``lane_tau[l] == 7'd71`` in the update of a lane's tail only matters
-  when a group ends while the tail of the group before it still counts at
-  that tau, and the proof shows by 1-induction from reset that while a tail
-  counts it lies between 72 and 76 and a live group's tau is at most the
-  tail count less 72. The same probes fail from a free state, and the tail
-  proof fails when the tail restarts at 71.
+* One changes a term that the design never reads with a value that
+  matters, and ``scripts/mutant_proofs.sh`` proves it with Yosys's SAT
+  solver on the sequencer, with probes added in front of its ``endmodule``
+  (``tests/formal``). Bit 1 of ``drop_state`` inverted in the DROP_IDLE
+  decode of ``next_vb_loaded`` leaves the register uncleared in DROP_IDLE
+  and clears it in DROP_FIRST_LOAD. The register is read only through
+  ``want_vb`` and ``drop_ready``, in the states of ``step_started``, and
+  DROP_START writes it without reading it; the proof shows by 1-induction
+  from reset that every state outside DROP_IDLE, DROP_FIRST_LOAD,
+  DROP_SETTLE and DROP_START comes after a DROP_START since the last
+  DROP_IDLE. The same script keeps the proofs for two survivors of the draw
+  for 0440257, which that draw's terms still need: lane 2 never carries a
+  KIND_TRI_FINAL result (the only such op is the pivot product, which goes
+  to lane 0, and the proof shows that one cycle after any state lane 2
+  issues none), and while a lane's tail counts it lies between 72 and 76
+  and a live group's tau is at most the tail count less 72 (1-induction from
+  reset). The probes fail from a free state, and the tail proof fails when
+  the tail restarts at 71.
 * Three more change nothing that a port can show. The reset of
   ``late_choice`` is reloaded from reset-held stages on every edge of a
   reset that lasts at least 28 periods. The condition that loads

@@ -26,3 +26,25 @@
         probe_lane2_exclusive = $countones({dot_ops[2].valid, tri_ops[2].valid, ratio_ops[2].valid, step_ops[2].valid,
                                             job_ops[2].valid, pass_ops[2].valid, drop_ops[2].valid, chain_dx_op.valid}) <= 1;
     end
+
+    // next_vb_loaded is read through want_vb and drop_ready only, and both
+    // act only in the states of step_started. probe_vb_fresh is set by
+    // DROP_START, which writes next_vb_loaded without reading it, and
+    // cleared in DROP_IDLE; probe_vb_ok says that every state outside
+    // DROP_IDLE, DROP_FIRST_LOAD, DROP_SETTLE and DROP_START comes after a
+    // DROP_START since the last DROP_IDLE.
+    (* keep *) logic probe_vb_fresh;
+    (* keep *) logic probe_vb_ok;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            probe_vb_fresh <= 1'b0;
+        end else if (drop_state == DROP_START) begin
+            probe_vb_fresh <= 1'b1;
+        end else if (drop_state == DROP_IDLE) begin
+            probe_vb_fresh <= 1'b0;
+        end
+    end
+
+    assign probe_vb_ok = probe_vb_fresh || drop_state == DROP_IDLE || drop_state == DROP_FIRST_LOAD
+                         || drop_state == DROP_SETTLE || drop_state == DROP_START;

@@ -33,7 +33,7 @@ layout and sign-off of the present RTL are open.
 | setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.0643 ns (u_sequencer/dot_time[0] into op_tag[6]); shift mode 0.116 ns | r32 |
 | hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.080 ns, fast corner, into read_data[1][16]) | r32 |
 | recovery and removal | >= 0 | pass | r32 |
-| longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 0440257 |
+| longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349 | bench, 2a3776a |
 | clock insertion from the pad | <= 3.5 ns | 3.505 ns, fails, at u_amat0's A_CLK (3.332 ns after the second ECO round); rx_clk 2.808 ns | r32 |
 | clock skew, SRAM pins included | <= 0.7 ns | 0.904 ns, fails, from u_amat2's A_CLK (2.601 ns) to u_amat0's (0.732 ns after the second round); clock-pin slew passes (typical corner, 150 ps) | r32 |
 | static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.38% at 1.0 x on VDD (4.61 mV), 0.32% on VSS; 150.6 mW at typical | r32 |
@@ -45,9 +45,9 @@ layout and sign-off of the present RTL are open.
 | DRC | kit deck clean | passes (863 rules, density included; 656 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, are not counted) | r32 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,995 registers | r32 |
 | LVS | clean | passes (26 of 26) | r32 |
-| coverage | 90% of lines and branches | 98.1% and 96.9% | r32 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (the check's draw for the RTL of 0440257); the two new survivors are proved unreachable by `scripts/mutant_proofs.sh` | r32 sign-off |
-| bench time | 40 s for all runs together | 32.3 s (the command's rtl_simulation_s in the CI rehearsal of ff353d7, beside two layout runs; 36.9 s in that of 78e809e); 72 s by the same measure in the CI rehearsal of b31c223, beside a layout run on 14 threads and a DRC run; `scripts/run_bench.sh` 42.3 s beside a layout run | bench, 0440257 |
+| coverage | 90% of lines and branches | 98.1% and 96.8% | CI rehearsal of 2a3776a |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 (the check's draw for the RTL of 2a3776a); the one new survivor is proved to change nothing that is read by `scripts/mutant_proofs.sh` | CI rehearsal of 2a3776a |
+| bench time | 40 s for all runs together | 89.2 s, fails (the command's rtl_simulation_s in the CI rehearsal of 2a3776a, beside a layout run on 12 threads; not timed alone on this RTL); 32.3 s in the CI rehearsal of ff353d7 for the RTL and cases before 816db89 | CI rehearsal of 2a3776a |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -170,10 +170,10 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   a run, not across a reset).
 - The workload loads 71% of the lane slots and leaves the R banks idle, so
   power, IR drop and current density are not yet scaled to a full load.
-- Six mutants survive in the draw for 0440257 (29 of 30 and 15 of 20
-  caught). Two, the TRI_BACKWARD match of lane 2's write-back and the tail
-  guard's `lane_tau[l] == 7'd71`, act only in states that
-  `scripts/mutant_proofs.sh` proves unreachable. Four are known:
+- Five mutants survive in the draw for 2a3776a (29 of 30 and 16 of 20
+  caught). One, bit 1 of `drop_state` inverted in the DROP_IDLE decode of
+  `next_vb_loaded`, changes the register only where it is not read, which
+  `scripts/mutant_proofs.sh` proves. Four are known:
   `late_choice` without reset, the receiver's `~push` stuck at 0 in
   `slot_free`, the dx chain's first-row test inverted in `chain_y_read` and
   the drop's completion test inverted in the logic of `readd_pending`. The
