@@ -419,8 +419,20 @@ foreach arrival $register_arrivals {
         set latest [expr {max($latest, $arrival)}]
     }
 }
+# The skew limit counts the banks' clock pins too, and after r32's fourth
+# round u_amat0's stood at 3.350 ns, later than every register, while
+# u_amat2's at 2.601 ns were 0.749 ns before them and got no delay (the
+# registers' latest less the target was 2.615 ns). So the latest bank pin
+# counts as well.
+set latest_register $latest
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[llength [get_property $pin clocks]] != 1} continue
+    set latest [expr {max($latest, [latest_arrival $pin])}]
+}
 set early_bank [expr {$latest - $::env(ECO_CLOCK_SKEW_TARGET) * 1e-9}]
-puts [format "latest register clock %.3f ns, banks before %.3f ns get a delay" [expr {$latest * 1e9}] [expr {$early_bank * 1e9}]]
+puts [format "latest register clock %.3f ns, latest clock pin with the banks %.3f ns, banks before %.3f ns get a delay" \
+    [expr {$latest_register * 1e9}] [expr {$latest * 1e9}] [expr {$early_bank * 1e9}]]
 set delayed_banks 0
 foreach inst [$block getInsts] {
     if {![string match bank_clock_* [leaf_name [$inst getName]]]} continue
