@@ -288,3 +288,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - sign-off DRC passes (863 rules); LVS passes
      - core 2,100 um, 50.86% of the free core
+   * - :doc:`r33_present_rtl`
+     - 2a3776a (RTL), ECO of a9effdf
+     - global route; detailed route under way when recorded
+     - -0.86 (global route)
+     - -64.16 (global route)
+     - -0.08 (global route)
+     - 0
+     - not routed
+     - core 2,100 um, 53.37% of the free core at global route

@@ -9,9 +9,9 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r32/layout.png" width="320" alt="routed, sealed and filled chip, run r32 after its third ECO round">
+<img src="runs/r32/layout.png" width="320" alt="routed, sealed and filled chip, run r32 (RTL of 0440257) after its third ECO round">
 
-The chip is **not signed off**. The present RTL (e431a43) follows the
+The chip is **not signed off**. The present RTL (2a3776a) follows the
 numerical specification of 816db89 ([Degenerate vertices](doc/algorithm.rst)):
 a primal candidate's ds must lie above a residue floor of 2^-16
 max|A(i,:)| max|dx|, which takes the place of marks and readmission, the
@@ -19,12 +19,15 @@ dependence scale is 2^-40, and the re-add of an exchange takes the
 dependence test, with a further exchange for a row that is still dependent.
 The bench (all ten runs), the model's cases and the model's search of
 degenerate vertices (`model/search_vertices.py`; 90,005 vertices and 720,016
-held targets with no miss) pass on it. This RTL has not been laid out: every
-layout figure below comes from run r32 of the RTL of 0440257
-([r32](runs/r32_present_rtl.rst)), whose third ECO round reads SIGNOFF OPEN
-(only the rtl and routing rows held open in `signoff/pending` fail) and whose
-clock tree fails (skew 0.749 ns after a fourth round, against 0.7 ns). The
-layout and sign-off of the present RTL are open.
+held targets with no miss) pass on it. Its layout, run r33
+([r33](runs/r33_present_rtl.rst)), has reached global route with no
+overflow (WNS -0.86 ns there, utilization 53.37% against the 52% target);
+its detailed route, ECO rounds, sign-off and own checks are open. Every
+layout figure in the table below that names r32 comes from the RTL of
+0440257 ([r32](runs/r32_present_rtl.rst)), whose third ECO round reads
+SIGNOFF OPEN (only the rtl and routing rows held open in `signoff/pending`
+fail) and whose clock tree fails (skew 0.749 ns after a fourth round,
+against 0.7 ns).
 
 ## Targets
 
@@ -47,7 +50,7 @@ layout and sign-off of the present RTL are open.
 | LVS | clean | passes (26 of 26) | r32 |
 | coverage | 90% of lines and branches | 98.1% and 96.8% | CI rehearsal of 2a3776a |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 (the check's draw for the RTL of 2a3776a); the one new survivor is proved to change nothing that is read by `scripts/mutant_proofs.sh` | CI rehearsal of 2a3776a |
-| bench time | 40 s for all runs together | 89.2 s, fails (the command's rtl_simulation_s in the CI rehearsal of 2a3776a, beside a layout run on 12 threads; not timed alone on this RTL); 32.3 s in the CI rehearsal of ff353d7 for the RTL and cases before 816db89 | CI rehearsal of 2a3776a |
+| bench time | 40 s for all runs together | fails: `scripts/run_bench.sh` 65.5 s on 2a3776a beside a layout run on 12 threads (the dependent run 15.3 s, extreme 12.4 s); the command's rtl_simulation_s 89.2 s in the CI rehearsal of 2a3776a, four runs at a time beside that layout run; 42.3 s by `scripts/run_bench.sh` for 0440257 beside a layout run | bench, 2a3776a |
 | macro area | >= 779,000 um2 | 779,265 um2 (eleven macros) | r02 |
 
 The run records in [runs/](runs/runs.rst) give the reports behind each figure
@@ -162,8 +165,9 @@ Every open item is listed with its figure in `signoff/pending`. The main ones:
   bound by up to tau 2^-16 max|A(i,:)| max|dx| in one pass, and no proof
   bounds the number of zero steps at one point; the model search found no
   such crossing above 1e-5 and no target that was never reached. The bench
-  took 104 s of wall time for all runs on a loaded machine (budget 40 s);
-  it has not been timed alone on this RTL.
+  takes longer than its 40 s budget: 65.5 s for all runs beside a layout
+  run, against 42.3 s for the RTL and cases of 0440257; it has not been
+  timed on an idle machine.
 - A capture of MBIST_STATUS within two tck cycles of `rst_n` can show done
   1 with the fail flags already cleared, because `rst_n` clears both on one
   edge (found by reasoning; the tester's procedure reads the status after
