@@ -244,7 +244,10 @@ Not done
 --------
 
 The command's rtl row (``tool:``) failed again in both sign-off runs, as
-listed in ``signoff/pending``. The clock tree's skew stays over its limit
+listed in ``signoff/pending``, and once more alone on the fourth round's
+final database (``signoff run --only rtl``, signoff 1.6d, 689 s): 4 of 6
+items pass, and 1,213 of 11,353 registers (u_mbist/macro_third among them)
+and 16 BIST_MEN macro inputs are reported as differing from the RTL. The clock tree's skew stays over its limit
 after the fourth round, which had no sign-off run.
 The second round's scan shift and ``scripts/antenna_strict.sh`` were ended
 by the kernel for memory and were not run again on that round.
