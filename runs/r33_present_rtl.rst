@@ -13,7 +13,9 @@ with 6 threads (``make synth`` and ``make floorplan``), and the make of
 ``signoff`` went on from placement. During global route the clone
 followed main to a9effdf, whose only flow change is the early-bank rule of
 the ECO (``flow/eco.tcl``), read when the ECO rounds begin. Excerpts are in
-``r33/``; ``r33/placed.png`` is the placed database (6_stitched.def).
+``r33/``; ``r33/placed.png`` is the placed database (6_stitched.def) and
+``r33/layout.png`` the routed GDS with seal ring and fill, before any ECO
+round.
 
 Before the layout
 -----------------
@@ -76,11 +78,19 @@ Figures
      - 53.37% (1,853,386 um2 logic, 17,353 um2 antenna cells), above the
        52% target
      - 52.85%
+   * - detailed route
+     - no violation at the sixth iteration (57,022, 27,536, 24,866, 1,336,
+       150, 13, 0); 29 nets over the antenna ratio took 42 diodes, and the
+       reroute ended at 0 (875 at its first iteration) with no antenna
+       violation; 8,481,396 um of wire, 963,032 vias
+       (``r33/detailed_route.txt``)
+     - no violation after two antenna rounds; 8,303,011 um, 942,132 vias
    * - stage times (hh:mm)
      - synthesis 0:05, floorplan to grid 0:02 (6 threads); placement
-       0:19, stitch 0:07, clock tree 0:09, global route 1:10 (12 threads)
+       0:19, stitch 0:07, clock tree 0:09, global route 1:10, detailed
+       route 1:29, final stage and GDS 0:07 (12 threads)
      - floorplan to placement 0:17, stitch 0:06, clock tree 0:08, global
-       route 0:59 (14 threads)
+       route 0:59, detailed route 1:33, final stage 0:07 (14 threads)
 
 Utilization at global route is 0.52 points above r32's there; r32's ECO
 rounds took it from 52.85% to 50.86% by making slack-rich repair buffers
@@ -97,6 +107,8 @@ round's database with its sign-off extraction the new rule's bound is
 State of the run
 ----------------
 
-Detailed routing began 2 h 33 min after synthesis began. Nothing after global
-route is recorded here yet: no detailed route figures, no ECO round, no
-final views, no sign-off and no own checks of this layout.
+The routed database went through the final stage to a sealed, filled GDS,
+and the ECO rounds began with the sign-off extraction of its final views.
+Nothing after that is recorded here: no ECO round, no sign-off and no own
+checks of this layout. The timing and clock figures above are the flow's
+own, from global route.

@@ -290,10 +290,10 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um, 50.86% of the free core
    * - :doc:`r33_present_rtl`
      - 2a3776a (RTL), ECO of a9effdf
-     - global route; detailed route under way when recorded
+     - detailed route and GDS; ECO rounds under way when recorded
      - -0.86 (global route)
      - -64.16 (global route)
      - -0.08 (global route)
      - 0
-     - not routed
+     - detailed route 0 violations, 0 antenna violations; no sign-off DRC yet
      - core 2,100 um, 53.37% of the free core at global route

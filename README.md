@@ -20,9 +20,10 @@ dependence test, with a further exchange for a row that is still dependent.
 The bench (all ten runs), the model's cases and the model's search of
 degenerate vertices (`model/search_vertices.py`; 90,005 vertices and 720,016
 held targets with no miss) pass on it. Its layout, run r33
-([r33](runs/r33_present_rtl.rst)), has reached global route with no
-overflow (WNS -0.86 ns there, utilization 53.37% against the 52% target);
-its detailed route, ECO rounds, sign-off and own checks are open. Every
+([r33](runs/r33_present_rtl.rst)), is routed with no violation and
+streamed to a sealed, filled GDS (global route: no overflow, WNS -0.86 ns,
+utilization 53.37% against the 52% target); its ECO rounds, sign-off and
+own checks are open. Every
 layout figure in the table below that names r32 comes from the RTL of
 0440257 ([r32](runs/r32_present_rtl.rst)), whose third ECO round reads
 SIGNOFF OPEN (only the rtl and routing rows held open in `signoff/pending`
