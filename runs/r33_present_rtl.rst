@@ -108,7 +108,20 @@ State of the run
 ----------------
 
 The routed database went through the final stage to a sealed, filled GDS,
-and the ECO rounds began with the sign-off extraction of its final views.
-Nothing after that is recorded here: no ECO round, no sign-off and no own
-checks of this layout. The timing and clock figures above are the flow's
-own, from global route.
+and the ECO rounds began with the sign-off extraction of its final views
+(``r33/eco_round1_start.txt``). With it the first round read WNS -0.49 ns,
+TNS -16.07 ns and a worst hold slack of -0.31 ns. It gave 73 failing
+registers a later clock, and the registers' clock pins had a median of
+2.761 ns. It moved the clock buffers of u_amat0 (3.259 ns) and u_qeven
+(3.301 ns) to their gates. The early-bank rule of a9effdf took 3.301 ns,
+u_qeven's pins before that move, as the latest pin (the registers' latest
+was 3.065 ns), and put delays in front of u_vec (2.606 ns), u_amat2 (2.595
+ns), u_qodd (2.605 ns) and u_reven (2.392 ns), whose bound was 2.651 ns.
+Moving a buffer makes its bank earlier, so this bound may be later than
+the round's result needs; the next round's extraction shows it, and the
+rule that takes out delays past the skew target acts on it. The round made
+5,008 slack-rich repair buffers two sizes smaller (70,475 um2) and 2,034 one
+size smaller (16,448 um2), and its timing before setup repair read WNS
+-0.32 ns and TNS -3.68 ns on its own estimate. The round's detailed route
+was running when this record was written. Nothing after that is recorded
+here: no finished ECO round, no sign-off and no own checks of this layout.
