@@ -23,8 +23,8 @@ $(shell mkdir -p $(LOGS) $(RESULTS_DIR) $(REPORTS_DIR) $(STAMPS))
 $(STAMPS)/%.md5: FORCE
 	@{ cat $(STAGE_INPUTS_$*); echo '$(foreach name,$(STAGE_SETTINGS_$*),$(name)=$($(name)))'; } | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-STAGE_INPUTS_synth = $(VERILOG_FILES) flow/constraints/func.sdc flow/constraints/common.sdc
-STAGE_SETTINGS_synth = SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_OPT_HIER SYNTH_INSBUF ABC_CLOCK_PERIOD_IN_PS ABC_AREA LIB_FILES DONT_USE_CELLS
+STAGE_INPUTS_synth = $(VERILOG_FILES) flow/synth.tcl flow/constraints/func.sdc flow/constraints/common.sdc
+STAGE_SETTINGS_synth = SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_OPT_HIER SYNTH_INSBUF ABC_CLOCK_PERIOD_IN_PS ABC_AREA ABC_SPEED_MODULES LIB_FILES DONT_USE_CELLS
 STAGE_INPUTS_size = flow/core_size.tcl flow/queries.tcl flow/config.mk
 STAGE_SETTINGS_size = CORE_UTILIZATION_TARGET CELL_AREA_GROWTH FROZEN_CORE_SIDE
 STAGE_INPUTS_floorplan = flow/wire_rc.tcl flow/floorplan.tcl flow/tracks.tcl flow/libraries.tcl flow/queries.tcl flow/config.mk flow/constraints/func.sdc

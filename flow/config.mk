@@ -51,6 +51,9 @@ export ABC_AREA = 1
 # Constants and unused outputs are propagated across the kept module
 # boundaries, so logic behind tied or unread ports is removed.
 export SYNTH_OPT_HIER = 1
+# The flow's script with the mapping split by module (flow/synth.tcl).
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export ABC_SPEED_MODULES = async_fifo link_rx link_tx jtag_tap mbist result_tx packet_commit
 
 # FLOORPLAN
 export REMOVE_ABC_BUFFERS = 1
