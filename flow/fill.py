@@ -59,13 +59,17 @@ def band(region, distance):
 
 
 # OUTLINES
-# Pad-ring cells and macros block every layer. Any cell we do not know is
-# treated like a macro, so a new block can never be filled over by accident.
+# Pad-ring cells and macros block every layer, but for Metal2 in the ring's
+# own cells (PAD RING below). Any cell we do not know is treated like a
+# macro, so a new block can never be filled over by accident.
 pad_cell = re.compile(r"^(sg13g2_(IOPad|Filler\d|Corner)|bondpad_)")
+ring_cell = re.compile(r"^sg13g2_(IOPad|Filler\d|Corner)")
 macro_cell = re.compile(r"^RM_IHPSG13_")
 via_cell = re.compile(r"^VIA_")
 
 hard = pya.Region()
+ring = pya.Region()
+hard_beol = pya.Region()
 cells = pya.Region()
 seal_cells = 0
 kinds = {"pad": 0, "macro": 0, "standard": 0, "unknown": 0}
@@ -80,17 +84,25 @@ for instance in top.each_inst():
     if pad_cell.match(name):
         kinds["pad"] += 1
         hard.insert(box)
+        if ring_cell.match(name):
+            ring.insert(box)
+        else:
+            hard_beol.insert(box)
     elif macro_cell.match(name):
         kinds["macro"] += 1
         hard.insert(box)
+        hard_beol.insert(box)
     elif name.startswith("sg13g2_"):
         kinds["standard"] += 1
         cells.insert(box)
     else:
         kinds["unknown"] += 1
         hard.insert(box)
+        hard_beol.insert(box)
         print(f"fill: unknown cell {name} blocks every layer")
 hard.merge()
+hard_beol.merge()
+ring.merge()
 cells = (cells + hard).merged()
 note(f"outlines: {kinds}")
 
@@ -108,6 +120,7 @@ note(f"inside the seal ring {inner.area() * dbu * dbu / 1e6:.3f} mm2")
 trans = shapes((26, 0))
 no_metal_fill = shapes((160, 0))
 hard_keep = grown(hard, PAD_MARGIN)
+hard_beol_keep = grown(hard_beol, PAD_MARGIN)
 
 
 def fill_cell(name, boxes):
@@ -176,6 +189,21 @@ metal_layers = [(f"Metal{level}", layer, METAL_SPACE, 1.0) for level, layer in e
 metal_layers += [("TopMetal1", 126, TOP_SPACE, 4.9), ("TopMetal2", 134, TOP_SPACE, 4.9)]
 
 
+# PAD RING
+# The pad ring's filler and corner cells carry no Metal2 and its pad cells
+# 7% to 66%, against the 35% minimum over the die (M2.j), and the ring's
+# cells cover 21.4% of the die. The kit's own metal fill
+# (sg13g2_filler_Metal) fills the open Metal2 inside every cell but for the
+# keep-outs from drawn metal, TRANS and the no-fill layers, and so does this
+# stage for Metal2 in the ring's cells, in sparser tiles than elsewhere
+# (RING_STEP), so that the 800 um windows at the die's edges stay well under
+# the 75% of M2Fil.k. The tiles add 0.292 mm2 of Metal2, 3.70% of the die
+# (run r38). Bond pads and macros stay closed to fill.
+RING_LAYERS = {"Metal2"}
+RING_TILE = 4.58
+RING_STEP = 10.0
+
+
 def tiled(border):
     tiling = pya.TilingProcessor()
     tiling.dbu = dbu
@@ -189,9 +217,12 @@ def tiled(border):
 tiling = tiled(6.0)
 tiling.input("inner", inner)
 tiling.input("hard", hard_keep)
+tiling.input("ring", ring)
+tiling.input("hard_beol", hard_beol_keep)
 tiling.input("trans", trans)
 tiling.input("nomet", no_metal_fill)
 metal_area = {}
+ring_area = {}
 for name, layer, space, trans_space in metal_layers:
     terms = []
     for datatype in (0, 2, 23, 24, 29):
@@ -207,6 +238,11 @@ for name, layer, space, trans_space in metal_layers:
     metal_area[name] = pya.Region()
     tiling.output(name, metal_area[name])
     tiling.queue(f"_output({name}, {expression})")
+    if name in RING_LAYERS:
+        ring_expression = expression.replace("inner - hard", "(inner & ring) - hard_beol", 1)
+        ring_area[name] = pya.Region()
+        tiling.output(f"{name}_ring", ring_area[name])
+        tiling.queue(f"_output({name}_ring, {ring_expression})")
 tiling.execute("metal fill areas")
 note("metal keep-outs done")
 
@@ -253,6 +289,11 @@ for name, layer, space, trans_space in metal_layers[:5]:
     scratch_top.shapes(index).insert(left - cuts)
     tiling.input(name, scratch, scratch_top.cell_index(), index)
     note(f"{name}: {count_fill(tile)} tiles")
+    if name in ring_area:
+        ring_tile = fill_cell(f"FILL_{name.upper()}_RING",
+                              [((layer, 22), (inset, inset, inset + RING_TILE, inset + RING_TILE))])
+        place(ring_area[name], ring_tile, (RING_TILE + space, RING_TILE + space), (RING_STEP, RING_STEP))
+        note(f"{name}: {count_fill(ring_tile)} tiles in the pad ring")
 
 # Over the logic near the core's centre the Metal5 wires leave few openings
 # for a 4 um tile, and three 800 um windows held 22.7 to 24.2% of Metal5 and
