@@ -11,6 +11,6 @@ nowra_qp,max_delays_ns,96.42
 nowra_qp,period_ns,7.14
 nowra_qp,power_mw,150.592
 nowra_qp,setup_slack_ns,0.064319
-nowra_qp,synth_cells,107320
+nowra_qp,synth_cells,108775
 nowra_qp,timed_endpoints,89866
 nowra_qp,wire_length_um,8.3699e+06
