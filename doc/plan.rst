@@ -563,6 +563,16 @@ die is 2,010 + 2 x 355 = 2,720 um square (7,398,400 um\ :sup:`2`). Run r09
 the synthesized netlist holds 96,493 cells (the sign-off figure
 ``synth_cells`` of run r09) in place of the estimated 32,000.
 
+The size check allows the synthesized netlist 1.5 times the planned 64,000
+cells, buffers and ties aside (96,000). Mapped everywhere with the flow's
+area script, which maps for delay on this kit, the RTL of 8ddc160 gives
+96,877. From 7fcdca3 the link's FIFOs, receiver and transmitter, the JTAG
+port, MBIST and the result and packet units are mapped with the flow's
+speed script (``flow/synth.tcl``, ``ABC_SPEED_MODULES``), which gives them
+2,228 fewer cells; ABC's own longest path in each of them is at most
+1.87 ns, against 3.98 ns in the sequencer. The netlist then holds 94,649
+(run r38).
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -846,6 +856,16 @@ area. Each strap carries a placement blockage of its own outline, since a cell
 under it could not reach its Metal1 pins, which takes 5.8% of the row area.
 The grid script draws these straps itself, because pdngen drops a stripe that
 no via joins and would join two parallel straps along their whole length.
+
+The pad ring's cells cover 21.4% of the die, and they carry little Metal2:
+none in the I/O fillers and corner cells, 7% to 66% in the pad cells. The
+fill stage (``flow/fill.py``) tiles the open Metal2 inside these cells, as
+the kit's own metal fill does, keeping 0.42 um from their drawn Metal2 and
+1 um from TRANS; bond pads and macros stay closed. The tiles are 4.58 um
+squares on a 10 um pitch, sparser than elsewhere, so that the 800 um
+windows along the die's edges stay well under the 75% maximum (M2Fil.k).
+On a GDS of the floorplan database they add 0.292 mm\ :sup:`2`, 3.70% of
+the die (run r38).
 
 Each rail's stack to a TopMetal1 strap is one row of five cuts, the height
 of the rail. Read per square micron of cut, the Via1 rows carried up to

@@ -1,0 +1,105 @@
+r38 Synthesis within the size limit, and Metal2 fill in the pad ring
+====================================================================
+
+r38 answers two failures that a whole ``make signoff`` of 2fff565 (RTL of
+8ddc160) showed: the size check read 96,877 synthesized cells, buffers and
+ties aside, against 96,000 (1.5 times the planned 64,000), and the DRC
+read Metal2 under its 35% global minimum (M2.j). Two changes answer them:
+
+- 7fcdca3: ``flow/synth.tcl`` runs the flow's synthesis script with its
+  one technology mapping split in two. The modules of ``ABC_SPEED_MODULES``
+  (the link's FIFOs, receiver and transmitter, the JTAG port, MBIST, and
+  the result and packet units) are mapped with the flow's speed script,
+  the rest as before with the area script, which maps for delay on this
+  kit.
+- 6bab1e9: the fill stage tiles Metal2 inside the pad ring's cells
+  (4.58 um squares on a 10 um pitch), as the kit's own metal fill does;
+  bond pads and macros stay closed.
+
+The run is ``make signoff NUM_CORES=8`` in a clone of e2f4d40 (these two
+commits and the new ``synth_cells`` record) with an empty build folder. It
+stood in detailed routing when this record was written; no ECO round,
+sign-off run or own check of it exists yet. Excerpts are in
+``r38/synth_cts_grt.txt`` and ``r38/fill_trial.txt``.
+
+Synthesis
+---------
+
+Mapped with the area script everywhere, the RTL of 8ddc160 gives 96,877
+cells (signoff's size check). ABC runs on a copy of the netlist just
+before the flow's mapping, once with the area and once with the speed
+script, gave for the whole design 96,877 and 79,116 cells; the speed
+script's netlist was 0.1 to 0.4 ns slower by ABC's own timing in the
+angle unit, the lanes, the ratio test and the core, so it is used only
+where paths are short. In the eight modules named above it gives 7,725
+cells for 9,953, and ABC's longest path in each is at most 1.87 ns
+(MBIST), against 3.98 ns in the sequencer. The size check then passes
+with 94,649 (``synth_cells`` 108,775 with buffers and ties, recorded).
+Two other trials changed little and are not used: a Han-Carlson or
+Brent-Kung carry tree in place of the flow's Kogge-Stone map (96,593 and
+97,377), and a global required time in ABC's mapping (96,293 at 4.5 ns).
+
+The synthesized area is 2,906,671 um\ :sup:`2` (2,906,122 before), and the
+core side for 52% is 2,095.4 um, inside the frozen 2,100 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r38 (synthesis of 7fcdca3)
+     - r37 (8ddc160, area script everywhere)
+   * - clock tree, after its repairs: WNS / TNS / worst hold (ns)
+     - -0.51 / -63.10 / 0.04, 523 hold buffers
+     - -0.99 / -50.56 / 0.08, 511 hold buffers
+   * - clk insertion / skew at the clock tree (ns)
+     - 3.339 / 0.363
+     - 3.336 / 0.479
+   * - rx_clk insertion / skew at the clock tree (ns)
+     - 2.695 / 0.403
+     - 2.637 / 0.431
+   * - global route: overflow; Metal2 / Metal3 use
+     - 0; 58.79% / 55.65%
+     - not reached in r37
+   * - global route, after its repairs: WNS / TNS / worst hold (ns)
+     - -0.90 / -233.36 / -0.01
+     - not reached in r37
+
+The worst endpoints after the tree and at global route are W's register
+(``u_sequencer/working_row``), as in r37; the sequencer and the core are
+mapped as before. The speed-mapped modules' worst paths at the tree are
+the link transmitter's CRC and the transmit FIFO's empty flag, with
+0.72 ns and more to spare in their max-delay group.
+
+Metal2 fill in the pad ring
+---------------------------
+
+The pad ring's cells cover 1.692 mm\ :sup:`2`, 21.4% of the die. The I/O
+fillers and corner cells carry no Metal2, and the pad cells 7% to 66%, so
+the ring held the die's Metal2 down. The trial streams the floorplan
+database (pad ring, macros and grid, no placed cells and no routing),
+seals it and fills it with the fill of 2fff565 and with that of 6bab1e9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fill of 2fff565
+     - fill of 6bab1e9
+   * - Metal2 fill over the die (mm2)
+     - 3.5966
+     - 3.8887, of it 13,925 tiles in the ring
+   * - Metal2 outside the core in the die's corner window (0, 0) to (800, 800) um
+     - 40.0%
+     - 47.4%
+   * - kit deck, Metal2 and Metal2-fill tables
+     - not run
+     - clean
+
+The ring's tiles add 0.292 mm\ :sup:`2`, 3.70% of the die, to whatever the
+routed layout holds. With the core empty the stage fills it to 77% and
+more, so both GDS break M2Fil.k in the same twelve core windows and the
+new one M2.k (61.29% over the die against 60%); these come from the empty
+core, which a routed layout does not have. Along the die's edges the
+densest 800 um window reads 61.86% even with that empty core, under the
+75% of M2Fil.k. Whether the routed layout of r38 meets M2.j is for its
+sign-off DRC, which has not run.

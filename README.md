@@ -25,12 +25,23 @@ cases and the model's search of degenerate vertices
 `--first 21000 --vertices 40000` on the model of edf85f3: 60,000 random
 vertices and 480,272 held targets, with no miss) pass on it.
 
-No layout of this RTL has finished. Its run r37
-([r37](runs/r37_present_rtl.rst)) stands at the clock-tree stage: clk
-3.336 ns of insertion and 0.479 ns of skew, WNS -0.99 ns into W's register
-(`u_sequencer/working_row`) from a path through the core's write-back
-decode that the RTL of 2a3776a did not have; its global route, ECO rounds,
-sign-off and own checks are open. The clock tree is
+Synthesis maps the link's FIFOs, receiver and transmitter, the JTAG port,
+MBIST and the result and packet units with the flow's speed script and
+the rest with its area script (`flow/synth.tcl`, from 7fcdca3): 94,649
+cells, buffers and ties aside, against the size limit of 96,000 and the
+96,877 that the area script gives everywhere. The fill stage tiles Metal2
+inside the pad ring's cells (from 6bab1e9), which adds 0.292 mm2, 3.70%
+of the die, against the 35% minimum of Metal2 density (M2.j).
+
+No layout of this RTL has finished. Its run r38
+([r38](runs/r38_size_and_fill.rst)), on the synthesis of 7fcdca3, stood
+in detailed routing when recorded: clk 3.339 ns of insertion and 0.363 ns
+of skew at the clock-tree stage, and at global route no overflow and WNS
+-0.90 ns, TNS -233.36 ns, into W's register (`u_sequencer/working_row`),
+the endpoint that r37 (the same RTL with the area script everywhere,
+stopped at global route) read at -0.99 ns after its tree, on a path
+through the core's write-back decode; its ECO rounds, sign-off and own
+checks are open. The clock tree is
 now built without obstruction avoidance ([r34](runs/r34_clock_tree_obstructions.rst)):
 on the placed database of 2a3776a clk reads 3.256 ns of insertion and
 0.398 ns of skew at the clock-tree stage, against 3.573 ns and 0.872 ns
@@ -60,8 +71,8 @@ against 0.7 ns).
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,363 or 1,364 flops); four-state reset check passes | r32 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 50.86%, passes (52.85% at global route; the ECO rounds made 6,493 slack-rich repair buffers smaller); the RTL of 8ddc160 needs a core side of 2,095.8 um for 52% by the synthesis estimate, inside the frozen 2,100 um | r32 |
 | global route | no overflow | 0 (Metal2 56.94%, Metal3 55.15%) | r32 |
-| DRC | kit deck clean | passes (863 rules, density included; 656 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, are not counted) | r32 |
-| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check); 10,995 registers | r32 |
+| DRC | kit deck clean | passes (863 rules, density included; 656 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, are not counted); not run on a layout of the present RTL, whose fill adds Metal2 tiles in the pad ring (0.292 mm2, 3.70% of the die, on a GDS of the floorplan) | r32; r38 |
+| synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check), 94,649; synth_cells 108,775 with buffers and ties | synthesis of 7fcdca3 (r38) |
 | LVS | clean | passes (26 of 26) | r32 |
 | coverage | 90% of lines and branches | 98.1% and 96.9% | CI rehearsal of 8ddc160 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 (the check's draw for the RTL of 8ddc160); two of the five survivors are proved to change nothing that is read by `scripts/mutant_proofs.sh` | CI rehearsal of 8ddc160 |
@@ -156,6 +167,13 @@ Results go to `build/`, which is not part of the repository.
 ## Open items
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
+
+- The recorded sign-off figures `cell_area_um2` (1,782,850 um2) and
+  `excepted_endpoints` (12,867) are r32's. The synthesis of 7fcdca3 has no
+  routed, repaired and signed-off layout yet, so the two stay open in
+  `signoff/pending` until a whole `make signoff` records its own; the
+  early run on its placed database reads 12,613 excepted endpoints (CI
+  rehearsal of e2f4d40). `synth_cells` is recorded for it (108,775).
 
 - The clock tree of r32 misses its limits at one bank: clk reaches
   u_amat0's clock pins at 3.505 ns (insertion limit 3.5 ns) against 2.601
