@@ -17,9 +17,11 @@ read Metal2 under its 35% global minimum (M2.j). Two changes answer them:
   bond pads and macros stay closed.
 
 The run is ``make signoff NUM_CORES=8`` in a clone of e2f4d40 (these two
-commits and the new ``synth_cells`` record) with an empty build folder. It
-stood in detailed routing when this record was written; no ECO round,
-sign-off run or own check of it exists yet. Excerpts are in
+commits and the new ``synth_cells`` record) with an empty build folder. Detailed
+routing ended at 00:58 with no violation and no antenna marker; the first
+ECO round's final views (GDS filled by the stage of 6bab1e9) were written
+at 01:06, and the round was in its reroute when this record was written.
+No ECO round has finished, and no sign-off run or own check of it exists. Excerpts are in
 ``r38/synth_cts_grt.txt`` and ``r38/fill_trial.txt``.
 
 Synthesis
@@ -101,5 +103,11 @@ more, so both GDS break M2Fil.k in the same twelve core windows and the
 new one M2.k (61.29% over the die against 60%); these come from the empty
 core, which a routed layout does not have. Along the die's edges the
 densest 800 um window reads 61.86% even with that empty core, under the
-75% of M2Fil.k. Whether the routed layout of r38 meets M2.j is for its
-sign-off DRC, which has not run.
+75% of M2Fil.k. On the GDS of r38's routed database (the first ECO round's final views,
+before its repairs) the own script ``r38/metal2_density.py`` reads Metal2
+at 38.41% over the die (3.0327 mm\ :sup:`2`, of it 1.5188 of fill), against
+the 35% of M2.j, and its 800 um windows at 400 um steps read 26.18% to 48.07% (M2Fil.h and M2Fil.k: 25% to 75%). The kit's full BEOL deck on the floorplan trial GDS
+(``r38/fill_trial.txt``) breaks no Metal2-fill rule; it lists M2.c1 (two
+markers), metal1_pin_Offgrid and the Pad rules inside the kit's pad cells,
+which were not traced on that unrouted GDS. The sign-off DRC of r38 has not
+run.

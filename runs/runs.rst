@@ -335,10 +335,10 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um (2,095.8 um needed at 52%); clk 3.336 ns insertion, 0.479 ns skew at the clock tree
    * - :doc:`r38_size_and_fill`
      - 8ddc160 (RTL), synthesis of 7fcdca3, fill of 6bab1e9
-     - detailed route running when recorded
+     - detailed route (no violation); first ECO round running when recorded
      - -0.90 (global route); -0.51 (clock tree)
      - -233.36 (global route)
      - -0.01 (global route)
      - 0
      - not routed
-     - 94,649 synthesized cells (limit 96,000); clk 3.339 ns insertion, 0.363 ns skew at the clock tree; Metal2 fill in the pad ring adds 3.70% of the die
+     - 94,649 synthesized cells (limit 96,000); clk 3.339 ns insertion, 0.363 ns skew at the clock tree; Metal2 fill in the pad ring adds 3.70% of the die; Metal2 38.41% on the routed GDS (own script)

@@ -34,8 +34,9 @@ inside the pad ring's cells (from 6bab1e9), which adds 0.292 mm2, 3.70%
 of the die, against the 35% minimum of Metal2 density (M2.j).
 
 No layout of this RTL has finished. Its run r38
-([r38](runs/r38_size_and_fill.rst)), on the synthesis of 7fcdca3, stood
-in detailed routing when recorded: clk 3.339 ns of insertion and 0.363 ns
+([r38](runs/r38_size_and_fill.rst)), on the synthesis of 7fcdca3, routed
+with no violation and stood in its first ECO round when recorded; Metal2
+reads 38.41% over the die on the GDS of its routed database (own script): clk 3.339 ns of insertion and 0.363 ns
 of skew at the clock-tree stage, and at global route no overflow and WNS
 -0.90 ns, TNS -233.36 ns, into W's register (`u_sequencer/working_row`),
 the endpoint that r37 (the same RTL with the area script everywhere,
@@ -71,7 +72,7 @@ against 0.7 ns).
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,363 or 1,364 flops); four-state reset check passes | r32 |
 | standard-cell utilization outside macros and halos | 52% at RTL freeze | 50.86%, passes (52.85% at global route; the ECO rounds made 6,493 slack-rich repair buffers smaller); the RTL of 8ddc160 needs a core side of 2,095.8 um for 52% by the synthesis estimate, inside the frozen 2,100 um | r32 |
 | global route | no overflow | 0 (Metal2 56.94%, Metal3 55.15%) | r32 |
-| DRC | kit deck clean | passes (863 rules, density included; 656 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, are not counted); not run on a layout of the present RTL, whose fill adds Metal2 tiles in the pad ring (0.292 mm2, 3.70% of the die, on a GDS of the floorplan) | r32; r38 |
+| DRC | kit deck clean | passes (863 rules, density included; 656 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, are not counted); not run on a layout of the present RTL, whose fill adds Metal2 tiles in the pad ring (0.292 mm2, 3.70% of the die, on a GDS of the floorplan); Metal2 38.41% over the die by an own script on r38's routed GDS | r32; r38 |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check), 94,649; synth_cells 108,775 with buffers and ties | synthesis of 7fcdca3 (r38) |
 | LVS | clean | passes (26 of 26) | r32 |
 | coverage | 90% of lines and branches | 98.1% and 96.9% | CI rehearsal of 8ddc160 |
