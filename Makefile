@@ -123,9 +123,9 @@ eco: $(RESULTS_DIR)/$(ECO_INPUT)
 	ECO_INPUT=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) CORNERS="slow fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_$(basename $(ECO_INPUT)).log; exit $${PIPESTATUS[0]}
 
 # Rounds with the sign-off extraction between them (flow/eco_rounds.sh).
-# r20 closed setup and clock-pin slew in a fourth round with the rules of
-# flow/eco.tcl that it called for (run r21).
-ECO_ROUNDS ?= 4
+# r38's layout met setup and hold at the sign-off extraction after its
+# third round.
+ECO_ROUNDS ?= 3
 .PHONY: eco-rounds
 eco-rounds: $(RESULTS_DIR)/9_route.odb
 	FLOW_WORK=$(FLOW_WORK) FINAL_DIR=$(FINAL_DIR) bash flow/eco_rounds.sh $(ECO_ROUNDS) build/signoff/eco
