@@ -17,12 +17,22 @@ read Metal2 under its 35% global minimum (M2.j). Two changes answer them:
   bond pads and macros stay closed.
 
 The run is ``make signoff NUM_CORES=8`` in a clone of e2f4d40 (these two
-commits and the new ``synth_cells`` record) with an empty build folder. Detailed
-routing ended at 00:58 with no violation and no antenna marker; the first
-ECO round's final views (GDS filled by the stage of 6bab1e9) were written
-at 01:06, and the round was in its reroute when this record was written.
-No ECO round has finished, and no sign-off run or own check of it exists. Excerpts are in
-``r38/synth_cts_grt.txt`` and ``r38/fill_trial.txt``.
+commits and the new ``synth_cells`` record) with an empty build folder,
+through detailed routing (no violation, no antenna marker). Its ECO rounds
+ran on that routed database in a second call, ``make signoff NUM_CORES=8``
+in the same clone at 286e2c0 (documents only changed), which starts the
+rounds anew from ``9_route.odb``. After the third round the sign-off
+extraction showed setup and hold met, and the fourth round was stopped in
+its repair. The sign-off command (``signoff run signoff/nowra_qp.toml -j 8
+--record``), ``make handoff`` and the own checks of ``make own-checks``
+were then started on the third round's final views, as ``make signoff``
+runs them after ``ECO_ROUNDS`` = 3 (750a7ac). They were stopped before the
+sign-off command had ended (see Sign-off below), and the build folder did
+not outlast the machine it was on: no database, GDS or report of r38
+remains beyond the excerpts in ``r38/``. The clone has no locked limits
+beside it, so its lock check was not applicable. ``r38/layout.png`` is the
+third round's GDS (seal ring and fill included), drawn by
+``flow/gds_picture.py``. Run r39 lays out 750a7ac anew.
 
 Synthesis
 ---------
@@ -109,5 +119,81 @@ at 38.41% over the die (3.0327 mm\ :sup:`2`, of it 1.5188 of fill), against
 the 35% of M2.j, and its 800 um windows at 400 um steps read 26.18% to 48.07% (M2Fil.h and M2Fil.k: 25% to 75%). The kit's full BEOL deck on the floorplan trial GDS
 (``r38/fill_trial.txt``) breaks no Metal2-fill rule; it lists M2.c1 (two
 markers), metal1_pin_Offgrid and the Pad rules inside the kit's pad cells,
-which were not traced on that unrouted GDS. The sign-off DRC of r38 has not
-run.
+which were traced in its report database by cell: both M2.c1 markers lie
+in the kit's dual-port SRAM row decoder ``RM_IHPSG13_2P_ROWDEC6``, none at
+a pad-ring tile (``r38/m2c1_trace.txt``). The kit's density deck on the GDS
+of r38's routed database (the final stage of ``9_route.odb``, with the fill
+of 6bab1e9) passes every density rule, Metal2 at 38.41%, Metal4 at 55.49%
+and Metal5 at 55.42% against 35% to 60% (``r38/density_round0.txt``). The
+sign-off DRC of r38 did not finish.
+
+ECO rounds
+----------
+
+Each round reads the database of the round before with the sign-off
+extraction of its final views (``signoff run --only parasitics``), and the
+figures below are those of that extraction at the slow corner in mode
+``func`` (hold: worst of the slow and fast corners), read from its timing
+reports; the clock figures are ``scripts/clock_tree_check.sh`` on the same
+extraction. Excerpts of the rounds' logs are in
+``r38/eco_round1.txt`` to ``r38/eco_round3.txt``, the clock checks in
+``r38/clock_tree.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS (ns)
+     - hold (ns)
+     - clk insertion / skew (ns)
+     - round's changes
+   * - routed (``9_route.odb``)
+     - -0.772 (TNS -7.87)
+     - -0.080
+     - not measured
+     - 
+   * - after round 1
+     - -0.248, into ``operand_a[0][15]``
+     - -0.111, at u_qeven's B port
+     - 3.278 / 0.635
+     - 6,818 slack-rich repair buffers made smaller (84,820 um\ :sup:`2`),
+       7,040 cells new, resized or moved, 10,942 nets rerouted
+   * - after round 2
+     - -0.158, into ``operand_a[0][15]``; recovery -0.032 into
+       ``u_addr_gen/port_wen[4]``
+     - 0.082
+     - 3.326 / 0.679
+     - 108 cells, 214 nets
+   * - after round 3
+     - 0.054, ``u_sequencer/read_enable[15]`` into ``working_row[66]``
+     - 0.077 (fast corner, ``u_addr_gen/port_din[79]`` into u_amat2)
+     - 3.326 / 0.624
+     - 34 cells, 68 nets; three early banks given a clock delay
+
+The first round's three diode passes left one net over the antenna limit
+(``u_core/u_addr_gen/net56142``, Metal2 ratio 256.02 against 200); the
+second round's check found none. The latest clk pins after the second
+round were the ``operand_a[0]`` registers behind the rounds' clock delays
+(3.326 ns), and the third round's delays in front of three early banks
+took the skew from 0.679 ns to 0.624 ns.
+
+Sign-off
+--------
+
+The sign-off command ran on the third round's final views. When it was
+stopped, DRC, LVS, levels, faults, goals and records had not ended and no
+``report.json`` was written; every other check had ended and passed, but
+routing, which was open on the pending row ``nowra_qp:routing:top_layer``
+alone, and the lock check, not applicable in the clone. The rtl check
+passed (6 of 6 items) on the final netlist of the RTL of 8ddc160 and noted
+that nothing failed under the pending row ``nowra_qp:rtl``. The IR check's
+log read 0.36% (4.29 mV) on VDD and 0.30% (3.54 mV) on VSS at 1.0 x peak
+power. No figure of this run was recorded in ``signoff.csv``.
+
+Of the own checks, the utilization check (51.96% against 52%,
+``r38/utilization.txt``) and the clock-tree check (clk 3.326 ns of
+insertion and 0.624 ns of skew, rx_clk 2.370 ns and 0.353 ns, tck
+1.432 ns and 0.694 ns, ``r38/clock_tree.txt``) ended and passed. The
+current-density check, the strict antenna check and the netlist
+simulations (scan shift, reset, MBIST) had not ended; the scan simulation
+had found eight chains of 1,367 flops.

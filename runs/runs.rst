@@ -335,10 +335,10 @@ global router's total, taken as an estimate where the design was not routed.
      - core 2,100 um (2,095.8 um needed at 52%); clk 3.336 ns insertion, 0.479 ns skew at the clock tree
    * - :doc:`r38_size_and_fill`
      - 8ddc160 (RTL), synthesis of 7fcdca3, fill of 6bab1e9
-     - detailed route (no violation); first ECO round running when recorded
-     - -0.90 (global route); -0.51 (clock tree)
-     - -233.36 (global route)
-     - -0.01 (global route)
+     - three ECO rounds; sign-off stopped before DRC, LVS, levels, faults, goals and records ended; no view kept
+     - 0.054 (sign-off extraction, third round)
      - 0
-     - not routed
-     - 94,649 synthesized cells (limit 96,000); clk 3.339 ns insertion, 0.363 ns skew at the clock tree; Metal2 fill in the pad ring adds 3.70% of the die; Metal2 38.41% on the routed GDS (own script)
+     - 0.077 (sign-off extraction, third round)
+     - 0
+     - sign-off DRC not finished; kit density deck on the routed GDS clean (Metal2 38.41%)
+     - 94,649 synthesized cells (limit 96,000); utilization 51.96%; clk 3.326 ns insertion, 0.624 ns skew
