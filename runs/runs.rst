@@ -342,3 +342,12 @@ global router's total, taken as an estimate where the design was not routed.
      - 0
      - sign-off DRC not finished; kit density deck on the routed GDS clean (Metal2 38.41%)
      - 94,649 synthesized cells (limit 96,000); utilization 51.96%; clk 3.326 ns insertion, 0.624 ns skew
+   * - :doc:`r39_rebuild_of_r38`
+     - 750a7ac (RTL 8ddc160, synthesis of 7fcdca3, fill of 6bab1e9, three ECO rounds)
+     - detailed route (no violation, no antenna marker); first ECO round running when recorded
+     - -0.90 (global route)
+     - -233.36 (global route)
+     - -0.01 (global route)
+     - 0
+     - not run
+     - as r38 at each stage: 94,649 synthesized cells; clk 3.339 ns insertion, 0.363 ns skew at the clock tree
