@@ -9,7 +9,7 @@ lanes, a Givens angle unit and an exact ratio test over eleven SRAM macros.
 The host talks to it over two 100 MHz source-synchronous byte links, and a
 JTAG port runs memory BIST.
 
-<img src="runs/r32/layout.png" width="320" alt="routed, sealed and filled chip, run r32 (RTL of 0440257) after its third ECO round">
+<img src="runs/r38/layout.png" width="320" alt="routed, sealed and filled chip, run r38 (RTL of 8ddc160) after its third ECO round">
 
 The chip is **not signed off**. The present RTL (8ddc160) follows the
 numerical specification of edf85f3 ([Degenerate vertices](doc/algorithm.rst)):
@@ -33,46 +33,50 @@ cells, buffers and ties aside, against the size limit of 96,000 and the
 inside the pad ring's cells (from 6bab1e9), which adds 0.292 mm2, 3.70%
 of the die, against the 35% minimum of Metal2 density (M2.j).
 
-No layout of this RTL has finished. Its run r38
-([r38](runs/r38_size_and_fill.rst)), on the synthesis of 7fcdca3, routed
-with no violation and stood in its first ECO round when recorded; Metal2
-reads 38.41% over the die on the GDS of its routed database (own script): clk 3.339 ns of insertion and 0.363 ns
-of skew at the clock-tree stage, and at global route no overflow and WNS
--0.90 ns, TNS -233.36 ns, into W's register (`u_sequencer/working_row`),
-the endpoint that r37 (the same RTL with the area script everywhere,
-stopped at global route) read at -0.99 ns after its tree, on a path
-through the core's write-back decode; its ECO rounds, sign-off and own
-checks are open. The clock tree is
-now built without obstruction avoidance ([r34](runs/r34_clock_tree_obstructions.rst)):
-on the placed database of 2a3776a clk reads 3.256 ns of insertion and
-0.398 ns of skew at the clock-tree stage, against 3.573 ns and 0.872 ns
-before, and 3.321 ns and 0.588 ns at global route (r35, stopped there).
-The last finished layout is r32 of the RTL of 0440257
-([r32](runs/r32_present_rtl.rst)), which holds neither the method of
-816db89 nor that of edf85f3 (it readmits marked rows, re-adds without a
-dependence test and keys positions after every row). Every layout figure
-in the table below that names r32 comes from it: its third ECO round reads
-SIGNOFF OPEN (only the rtl and routing rows held open in `signoff/pending`
-fail), and its clock tree fails (skew 0.749 ns after a fourth round,
-against 0.7 ns).
+No layout of the present RTL has finished. Run r38
+([r38](runs/r38_size_and_fill.rst)), on the synthesis of 7fcdca3 and the
+fill of 6bab1e9, routed with no violation and no antenna marker, and
+after three ECO rounds the sign-off extraction of its final views met
+setup and hold; clk read 3.326 ns of insertion and 0.624 ns of skew, and
+the kit's density rules passed on the GDS of its routed database (Metal2
+38.41%). Its sign-off run was stopped before DRC, LVS, levels, faults,
+goals and records had ended, and none of its views remains. Run r39
+([r39](runs/r39_rebuild_of_r38.rst)) lays out the same RTL, synthesis and
+fill again from an empty build folder at 750a7ac, with r38's figures at
+every stage so far; it routed with no violation and no antenna marker and
+stood in its first ECO round when recorded.
+
+The last finished layout is r32 ([r32](runs/r32_present_rtl.rst)), the
+flow of b31c223 on the RTL of 0440257. It holds none of the mends of the
+solve that 816db89 and edf85f3 made: ties of the ratio test and of the
+exchange to the lowest row number, the residue floor and residue cut, the
+dependence scale of 2^-40, the re-add with its dependence test and further
+exchanges, and the exchange's correction of g_cur (it readmits marked
+rows, re-adds without a dependence test and keys positions after every
+row). Its third ECO round reads SIGNOFF OPEN (only the rtl and routing
+rows held open in `signoff/pending` fail), and its clock tree misses skew
+(0.749 ns after a fourth round, against 0.7 ns) and insertion (3.505 ns
+after the third, against 3.5 ns). Rows of the table below that name r32
+are its figures; rows that name r38 are those of r38's third ECO round at
+the sign-off extraction, or of its own checks, with no finished sign-off.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.0643 ns (u_sequencer/dot_time[0] into op_tag[6]); shift mode 0.116 ns | r32 |
-| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.080 ns, fast corner, into read_data[1][16]) | r32 |
-| recovery and removal | >= 0 | pass | r32 |
+| setup at 140 MHz, slow corner | WNS >= 0 with 0.20 ns (link 0.30 ns) uncertainty | passes, worst 0.054 ns (u_sequencer/read_enable[15] into working_row[66]); shift mode 0.222 ns | r38 (third ECO round) |
+| hold, slow and fast | >= 0 with 50 ps | passes in every mode at every corner (worst 0.077 ns, fast corner, u_addr_gen/port_din[79] into u_amat2) | r38 (third ECO round) |
+| recovery and removal | >= 0 | pass (the second round missed recovery by 0.032 ns into u_addr_gen/port_wen[4]) | r38 (third ECO round) |
 | longest iteration | <= 1,400 cycles | 1,354 (drop at q = 16); every other run 1,331 or 1,349; the exchange drop at q = 16, with its correction of g_cur, 912 cycles in the dependent case | bench, 8ddc160 |
-| clock insertion from the pad | <= 3.5 ns | 3.505 ns, fails, at u_amat0's A_CLK (3.332 ns after the second ECO round); rx_clk 2.808 ns | r32 |
-| clock skew, SRAM pins included | <= 0.7 ns | 0.904 ns, fails, from u_amat2's A_CLK (2.601 ns) to u_amat0's (0.732 ns after the second round); clock-pin slew passes (typical corner, 150 ps) | r32 |
+| clock insertion from the pad | <= 3.5 ns | passes, clk 3.326 ns (operand_a[0] registers behind the ECO's clock delays); rx_clk 2.370 ns; tck 1.432 ns | r38 |
+| clock skew, SRAM pins included | <= 0.7 ns | passes, clk 0.624 ns (earliest pin 2.702 ns); rx_clk 0.353 ns; clock-pin slew passes (typical corner, 150 ps) | r38 |
 | static IR drop at 1.25 x peak power | <= 2% per rail (1.6% at 1.0 x) | 0.38% at 1.0 x on VDD (4.61 mV), 0.32% on VSS; 150.6 mW at typical | r32 |
 | current density in straps, vias, pads | < 70% of the LEF DC limit at 125 C | passes, worst 0.738 of the limit on a nine-cut TopVia1 VSS array; Via2 to Via4 0.730 on one five-cut VSS stack, Via1 0.463, every metal layer 0.510 or less | r32 |
 | MBIST on every macro, final netlist | passes | passes (11 of 11), and the planted fault is reported | r32 |
 | scan shift through every chain, final netlist | passes | passes (eight chains of 1,363 or 1,364 flops); four-state reset check passes | r32 |
-| standard-cell utilization outside macros and halos | 52% at RTL freeze | 50.86%, passes (52.85% at global route; the ECO rounds made 6,493 slack-rich repair buffers smaller); the RTL of 8ddc160 needs a core side of 2,095.8 um for 52% by the synthesis estimate, inside the frozen 2,100 um | r32 |
-| global route | no overflow | 0 (Metal2 56.94%, Metal3 55.15%) | r32 |
-| DRC | kit deck clean | passes (863 rules, density included; 656 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, are not counted); not run on a layout of the present RTL, whose fill adds Metal2 tiles in the pad ring (0.292 mm2, 3.70% of the die, on a GDS of the floorplan); Metal2 38.41% over the die by an own script on r38's routed GDS | r32; r38 |
+| standard-cell utilization outside macros and halos | 52% at RTL freeze | 51.96%, passes (1,821,574 um2 of logic and antenna cells in 3,505,446 um2 free) | r38 |
+| global route | no overflow | 0 (Metal2 58.79%, Metal3 55.65%) | r38 |
+| DRC | kit deck clean | passes (863 rules, density included; 656 Pad.fR markers where bond pads meet their I/O cells, inside the kit's cells, are not counted); the sign-off DRC of a layout of the present RTL has not finished; on the GDS of r38's routed database the kit's density deck passes every density rule (Metal2 38.41%, against 35% to 60%), and the two M2.c1 markers of the full deck on a GDS of the floorplan lie in the kit's SRAM row decoder cell, none at a pad-ring fill tile | r32; r38 (routed database) |
 | synthesized cells, buffers and ties aside | <= 96,000 (1.5 x 64,000) | passes (size check), 94,649; synth_cells 108,775 with buffers and ties | synthesis of 7fcdca3 (r38) |
 | LVS | clean | passes (26 of 26) | r32 |
 | coverage | 90% of lines and branches | 98.1% and 96.9% | CI rehearsal of 8ddc160 |
@@ -115,7 +119,7 @@ sign-off run on the placed database. Single stages are `make synth`,
 `make final` (final views, GDS with seal ring and metal fill). `make eco`
 repairs the routed database from the sign-off extraction of its final views
 (`ECO_INPUT`, `ECO_SPEF_DIR`), and `make eco-rounds` runs `ECO_ROUNDS`
-rounds (4), each on the extraction of the round before
+rounds (3), each on the extraction of the round before
 (`flow/eco_rounds.sh`, with `build/flow` as the build). `make grid-eco`
 puts the grid stage's present rail vias onto a database routed on the grid
 before 5f39ef1 (run r19), and `make grid-eco-em` puts the bank taps,
@@ -169,32 +173,19 @@ Results go to `build/`, which is not part of the repository.
 
 Every open item is listed with its figure in `signoff/pending`. The main ones:
 
-- The recorded sign-off figures `cell_area_um2` (1,782,850 um2) and
-  `excepted_endpoints` (12,867) are r32's. The synthesis of 7fcdca3 has no
-  routed, repaired and signed-off layout yet, so the two stay open in
-  `signoff/pending` until a whole `make signoff` records its own; the
-  early run on its placed database reads 12,613 excepted endpoints (CI
-  rehearsal of e2f4d40). `synth_cells` is recorded for it (108,775).
-
-- The clock tree of r32 misses its limits at one bank: clk reaches
-  u_amat0's clock pins at 3.505 ns (insertion limit 3.5 ns) against 2.601
-  ns at u_amat2's (skew 0.904 ns, limit 0.7 ns; the latest register is at
-  3.265 ns). The ECO's early-bank rule took the link transmitter's flops,
-  which clk reaches through the link clock mux, as the latest register
-  (4.06 ns), so the second round put a buf_8 delay in front of u_amat0's
-  pins; and u_amat0's clock gate hangs on `clknet_8_251__leaf_pad_clk_regs`,
-  which from the third round also drives leaves 809 and 816, moved about
-  250 um across u_vec to their registers so that their clock pins meet the
-  150 ps slew limit (3.332 ns and 0.732 ns after the second round). The ECO
-  of 2b8b1cf leaves pins that more than one clock reaches out of that rule
-  and takes out bank clock delays past the skew target; no round has run
-  with it ([record](runs/r32_present_rtl.rst)).
-- The rtl check reports the 64 flops of the MBIST read register (84ee0f2)
-  as different from the RTL, with the rest of the engine unmatched, and on
-  r26 and r32 it lists `u_mbist/macro_third` among the 1,213 too. The netlist's
-  logic for them matches the RTL's, so the row in `signoff/pending` is held
-  as a fault of the command (`tool:`); equiv, gatesim and the MBIST
-  simulation of the final netlist pass, and the last stands in.
+- No layout of the present RTL has finished a whole sign-off (r38 stopped
+  in it; r39 lays it out again). Until one does, the recorded sign-off
+  figures `cell_area_um2` and `excepted_endpoints` are r32's and stay open
+  in `signoff/pending`, and so does the clock tree: r32 reads clk 3.505 ns
+  of insertion and 0.904 ns of skew against 3.5 ns and 0.7 ns, where r38
+  read 3.326 ns and 0.624 ns after its third ECO round.
+- The rtl check reported the 64 flops of the MBIST read register as
+  different from the RTL on every final netlist from r15 to r32, though
+  their logic matches, and the row in `signoff/pending` is held as a fault
+  of the command (`tool:`), with the MBIST simulation of the final netlist
+  standing in. On r38's final netlist (RTL of 8ddc160) the check passed and
+  noted that nothing fails under the row; it goes with the first whole
+  sign-off of that RTL's layout.
 - A run of zero steps at a degenerate vertex ends under the least-index
   rule when the rows through x are independent; when they depend on each
   other, exchanges enter the run and no proof bounds it. The model's search
