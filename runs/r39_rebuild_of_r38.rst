@@ -25,6 +25,11 @@ marker: 8,470,547 um of wire and 964,832 vias. The stages ended at 15:27
 (synthesis), 15:48 (placement), 16:09 (clock tree), 17:34 (global route)
 and 19:55 (detailed routing), UTC on 2026-12-31.
 
-When this record was written, the first ECO round was running; the ECO
-rounds, the sign-off, the hand-off views and the own checks of r39 have
-not ended, so no figure of them is given here.
+The first ECO round read the routed database with the sign-off extraction
+of its final views at the same figures as r38's (WNS -0.77 ns, TNS
+-7.87 ns, worst hold -0.08 ns) and made the same repair: 6,818 repair
+buffers made smaller (84,820 um\ :sup:`2` given back), 7,040 cells new,
+resized or moved and 10,942 nets to reroute (``logs/9_eco_9_route.log``,
+as in ``r38/eco_round1.txt``). When this record was written that round's
+reroute was running; the ECO rounds, the sign-off, the hand-off views and
+the own checks of r39 have not ended, so no figure of them is given here.
